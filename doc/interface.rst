@@ -1,0 +1,377 @@
+Interface specification
+=======================
+
+Stockerau-ILM resolves SR-MPLS anycast labels for the eight ingress pipelines of a router.
+Each pipeline presents one request per ``core_clk`` cycle and receives its result exactly 16
+cycles later. A request carries a top label, a flow hash and the ingress neighbour. The result
+carries the outgoing label and the adjacency of one member of the anycast group that the label
+resolves to, or a drop. Software programs the tables over an AXI4-Lite register port.
+
+This document states what is seen at the ports and registers. It is the reference for the
+testbench and the reference model. Where two requests can meet on one table entry or resource,
+it gives the outcome or says that the order is free.
+
+Clocks
+------
+
+=================== =========== ============================================================
+Clock               Period      Relation
+=================== =========== ============================================================
+``core_clk``        667 ps      lookups, tables, update broadcast
+``reg_clk``         1334 ps     ``core_clk`` divided by two; every rising edge of ``reg_clk``
+                                coincides with a rising edge of ``core_clk``
+``sensor_ref_clk``  20 ns       asynchronous to both
+=================== =========== ============================================================
+
+Every flip-flop is clocked on the rising edge. In scan shift every clock port runs at 10 ns.
+
+Ports
+-----
+
+Pipeline ``p`` (0 to 7) uses bits ``[W*p +: W]`` of each bus of width ``8*W``.
+
+=================== ====== ======= ============== ===============================================
+Port                Dir    Width   Clock          Meaning
+=================== ====== ======= ============== ===============================================
+``core_clk``        in     1                      lookup clock
+``core_rst_n``      in     1       async          core domain reset, active low
+``reg_clk``         in     1                      register port clock
+``reg_rst_n``       in     1       async          register and sensor domain reset, active low
+``sensor_ref_clk``  in     1                      sensor reference, 50 MHz
+``req_valid``       in     8       ``core_clk``   request valid
+``req_label``       in     160     ``core_clk``   top label, 20 bits per pipeline
+``req_hash``        in     128     ``core_clk``   flow hash, 16 bits per pipeline
+``req_neighbor``    in     48      ``core_clk``   ingress neighbour, 6 bits per pipeline
+``res_valid``       out    8       ``core_clk``   result valid
+``res_drop``        out    8       ``core_clk``   the lookup is dropped
+``res_label``       out    160     ``core_clk``   outgoing label, 20 bits per pipeline
+``res_adjacency``   out    128     ``core_clk``   adjacency, 16 bits per pipeline
+``reg_awaddr``      in     16      ``reg_clk``    AXI4-Lite write address
+``reg_awvalid``     in     1       ``reg_clk``
+``reg_awready``     out    1       ``reg_clk``
+``reg_wdata``       in     32      ``reg_clk``    AXI4-Lite write data
+``reg_wstrb``       in     4       ``reg_clk``
+``reg_wvalid``      in     1       ``reg_clk``
+``reg_wready``      out    1       ``reg_clk``
+``reg_bresp``       out    2       ``reg_clk``    OKAY (0) or SLVERR (2)
+``reg_bvalid``      out    1       ``reg_clk``
+``reg_bready``      in     1       ``reg_clk``
+``reg_araddr``      in     16      ``reg_clk``    AXI4-Lite read address
+``reg_arvalid``     in     1       ``reg_clk``
+``reg_arready``     out    1       ``reg_clk``
+``reg_rdata``       out    32      ``reg_clk``
+``reg_rresp``       out    2       ``reg_clk``    OKAY (0) or SLVERR (2)
+``reg_rvalid``      out    1       ``reg_clk``
+``reg_rready``      in     1       ``reg_clk``
+``overtemp_alarm``  out    1       ``reg_clk``    over-temperature alarm
+``scan_en``         in     1                      scan shift enable, 0 in functional mode
+``test_mode``       in     1                      test mode, 0 in functional mode
+``scan_in``         in     16                     scan chain inputs
+``scan_out``        out    16                     scan chain outputs
+=================== ====== ======= ============== ===============================================
+
+The AXI4-Lite protection signals (AWPROT, ARPROT) are not present. In functional mode
+``scan_en`` and ``test_mode`` must be 0 and ``scan_in`` is ignored. ``scan_out`` carries no
+functional information.
+
+Lookup
+------
+
+A request of pipeline ``p`` is taken at every ``core_clk`` rising edge at which ``req_valid[p]``
+is 1, while the core domain is out of reset. There is no back-pressure. The result of a request
+taken at edge ``t`` is driven on the result ports of the same pipeline from edge ``t + 16`` until
+edge ``t + 17``, so egress samples it at edge ``t + 17``. The latency is therefore 16 cycles,
+counted from the edge that takes the request to the edge that launches its result. Every request
+gives exactly one result, with ``res_valid`` set, and results leave in request order.
+
+The result is computed from the label ``L``, the hash ``H`` and the ingress neighbour ``N`` as
+follows. A lookup that drops returns ``res_drop`` = 1 with ``res_label`` and ``res_adjacency`` at
+0. While ``res_valid[p]`` is 0, the pipeline's ``res_drop``, ``res_label`` and ``res_adjacency``
+are 0.
+
+1. The local SRGB (base ``B``, size ``S``) gives the SID index ``I = L - B``. The lookup drops
+   when ``L < B`` or ``L - B >= S``.
+2. Range entry ``e`` matches when it is valid and ``start[e] <= I <= end[e]``. The lookup drops
+   when no entry matches. Of the matching entries the winner has the highest preference, then the
+   lowest start, then the lowest entry number. Its group ``G`` selects the header.
+3. The header of group ``G`` gives the member row ``R``, the member count ``C`` and the enable
+   flag. The lookup drops when the enable flag is 0 or ``C`` is 0. A count above 8 acts as 8.
+4. Member ``m`` (0 to 7) of row ``R`` is eligible when ``m < C``, its loop-free flag is 1, its
+   neighbour differs from ``N`` and its weight is not 0. The lookup drops when no member is
+   eligible.
+5. With ``w[m]`` the weight of member ``m`` if eligible and 0 otherwise, ``total`` is the sum of
+   ``w[0..7]`` (11 bits), ``pick = (H * total) >> 16`` (an unsigned 16 x 11 bit product, so
+   ``pick < total``), and the chosen member is the lowest ``m`` for which
+   ``w[0] + ... + w[m] > pick``.
+6. The SRGB table entry of the chosen member's neighbour (base ``Bn``, size ``Sn``) gives the
+   outgoing label ``Bn + I``. The lookup drops when ``I >= Sn`` or when ``Bn + I`` does not fit
+   in 20 bits. Otherwise ``res_label`` is ``Bn + I`` and ``res_adjacency`` is the chosen
+   member's adjacency.
+
+All eight pipelines hold the same tables, apart from the short window described under table
+operations.
+
+Table formats
+-------------
+
+Range entry (``RANGE_ENTRIES`` entries, 64 in this release):
+
+========== ======= ===========================================
+Field      Bits    Meaning
+========== ======= ===========================================
+start      20      first SID index of the range
+end        20      last SID index of the range (inclusive)
+preference 8       higher wins
+group      8       header address
+valid      1       the entry takes part in the match
+========== ======= ===========================================
+
+Local SRGB: base (20 bits) and size (20 bits).
+
+Header word (256 words of 32 bits, one per group):
+
+========== ======== ==========================================
+Field      Bits     Meaning
+========== ======== ==========================================
+row        [7:0]    member row
+count      [11:8]   number of members in use, 0 to 8
+enable     [16]     the group is usable
+           others   stored and read back, no function
+========== ======== ==========================================
+
+Member word (8 members of 32 bits in each of 256 rows):
+
+=========== ======== ==========================================
+Field       Bits     Meaning
+=========== ======== ==========================================
+adjacency   [15:0]   adjacency identifier
+weight      [23:16]  share of the flow hash, 0 excludes the member
+neighbor    [29:24]  neighbour that the member leads to
+loop_free   [31]     the member has a loop-free path
+            [30]     stored and read back, no function
+=========== ======== ==========================================
+
+SRGB table (64 entries, one per neighbour): base (20 bits) and size (20 bits).
+
+Register map
+------------
+
+Addresses are byte addresses. Bits [1:0] of an address are ignored. A write whose ``reg_wstrb``
+is not ``4'b1111`` is answered with SLVERR and has no effect. An address that is not in the map
+is answered with SLVERR, and a read of it returns 0. Bits that the table does not name read as 0
+and are ignored on writes.
+
+Registers in the core domain (marked *core*) answer every access with SLVERR while the core
+domain is in reset, and the access has no effect.
+
+================== ========= ====== =============================================================
+Address            Name      Access Contents
+================== ========= ====== =============================================================
+0x0000             ID        RO     0x5349_4C4D
+0x0004             CONFIG    RO     [7:0] ``RANGE_ENTRIES``, [15:8] pipelines (8), [23:16] SRGB
+                                    entries (64)
+0x0008             STATUS    RO     [0] core domain in reset, [1] table operation in progress,
+                                    [2] ``overtemp_alarm``
+0x000C             CONTROL   RW     [0] sensor enable (reset 0)
+0x0010             WINDOW    RW     *core*. [7:0] slot window in ``core_clk`` cycles (reset 64)
+0x0014             THRESHOLD RW     [9:0] over-temperature threshold (reset 0x3FF)
+0x0018             TEMP      RO     [9:0] latest temperature code, [16] a code was captured
+0x001C             VOLTAGE   RO     [9:0] latest supply voltage code, [16] a code was captured
+0x0020             OP_ADDR   RW     [7:0] entry, group or row, [18:16] lane for read-back
+0x0024             OP_CMD    RW     [2:0] operation code. A write starts the operation. A read
+                                    returns the last code written and, in [8], whether the last
+                                    operation ended with SLVERR
+0x0040 to 0x005C   OP_DATA   RW     eight data words, ``OP_DATA[k]`` at 0x0040 + 4k
+0x0060 to 0x007C   FORCED    RO     *core*. [15:0] forced slots of lane ``k`` at 0x0060 + 4k,
+                                    saturating at 0xFFFF
+0x1000 + 8n        SRGB_BASE RW     *core*. [19:0] base of SRGB entry ``n`` (0 to 63)
+0x1004 + 8n        SRGB_SIZE RW     *core*. [19:0] size of SRGB entry ``n``
+================== ========= ====== =============================================================
+
+A write of SRGB_BASE is held in a staging register, and the following write of SRGB_SIZE for
+the same entry writes base and size together in one ``core_clk`` cycle. A SRGB_SIZE write
+without a preceding SRGB_BASE write for that entry keeps the entry's base. A read returns the
+entry as stored. The write response is sent after the entry is written.
+
+Table operations
+----------------
+
+Lane tables are written and read by table operations. You write ``OP_DATA`` and ``OP_ADDR``,
+then write the operation code to ``OP_CMD``. The write response of that ``OP_CMD`` write comes
+when the operation has ended in every lane that it concerns, so a second operation never starts
+before the first has ended. Because AXI4-Lite writes are taken one at a time, an SRGB write
+never overlaps a table operation.
+
+===== ================ ===================================================================
+Code  Operation        Data
+===== ================ ===================================================================
+0     range write      ``OP_ADDR`` [6:0] entry. ``OP_DATA[0]`` [19:0] start, ``OP_DATA[1]``
+                       [19:0] end, ``OP_DATA[2]`` [7:0] preference, [15:8] group, [31] valid
+1     local SRGB write ``OP_DATA[0]`` [19:0] base, ``OP_DATA[1]`` [19:0] size
+2     header write     ``OP_ADDR`` [7:0] group. ``OP_DATA[0]`` header word
+3     member write     ``OP_ADDR`` [7:0] row. ``OP_DATA[m]`` member ``m``
+4     range read       as code 0, from lane ``OP_ADDR`` [18:16], into ``OP_DATA``
+5     local SRGB read  as code 1, from the selected lane, into ``OP_DATA``
+6     header read      as code 2, from the selected lane, into ``OP_DATA[0]``
+7     member read      as code 3, from the selected lane, into ``OP_DATA[0..7]``
+===== ================ ===================================================================
+
+A range operation with an entry number at or above ``RANGE_ENTRIES`` is answered with SLVERR and
+has no effect. A read fills the ``OP_DATA`` words named in the table, with unnamed bits 0, and
+leaves the other words unchanged.
+
+Writes go to all eight lanes. A range or local SRGB write changes the lane's table between two
+cycles, and costs no lookup. A header or member write needs the lane's single-port memory for
+one cycle, which it takes in a free slot, a cycle in which the pipeline has no request. The
+lane offers the write to every request slot from the first one after it receives the operation.
+If the window (WINDOW, default 64) passes with no free slot, the lane takes the next slot
+anyway. The request in that slot is returned with ``res_valid`` and ``res_drop`` set, and the
+lane's FORCED counter counts it. A header or member write therefore costs each lane at most one
+lookup. A member write changes all eight members of the row at once.
+
+A header or member read uses free slots only. If the window passes with no free slot, the read
+is abandoned, the ``OP_CMD`` write is answered with SLVERR, and ``OP_DATA`` is unchanged. Range and
+local SRGB reads need no slot and never fail.
+
+Ordering:
+
+- Every lookup sees each table either wholly before or wholly after a write. Within one
+  pipeline, once a lookup has seen the new contents every later lookup does too.
+- A lookup of pipeline ``p`` whose request is taken before the ``OP_CMD`` write's data and
+  address are both accepted sees the old contents. One whose request is taken after the write
+  response sees the new contents. In between, the boundary falls at a point that depends on the
+  lane's free cycles, and it is free to fall anywhere.
+- Lanes apply one write at different cycles, so for up to the window plus the latency two
+  pipelines can resolve one label differently.
+- The write response comes only after every lookup that used the old contents has left the
+  result ports. Software can therefore rely on it before it writes the SRGB table.
+- A lane takes its slot no later than the request taken WINDOW + 12 ``core_clk`` cycles after
+  the ``OP_CMD`` write's data and address are both accepted. The response comes within
+  WINDOW + 48 ``core_clk`` cycles of that point, unless ``reg_bready`` holds it.
+- A SRGB write changes the entry at one ``core_clk`` edge. Lookups whose results launch before
+  the write's data and address are accepted use the old entry, those whose requests are taken
+  after the response use the new one, and in between the order is free but monotonic.
+- Equal ranges resolve by preference, then start, then entry number, so the result does not
+  depend on the order of writes.
+
+Two update orders are safe while traffic runs. With a spare row, you write the new members
+into it, then write the header to point at it. Without a spare row, you rewrite the row in place
+with the unused members at weight 0, then write the header with the new count.
+
+Register port
+-------------
+
+The port takes one write and one read at a time, and they run independently. ``reg_awready``
+and ``reg_wready`` are 1 while no write is in progress and the register domain is out of reset.
+They take the address and the data in either order, and the write runs once it has both. The next
+write is taken after the response has been accepted. ``reg_arready`` is 1 while no read is in
+progress, and the next read is taken after the read data has been accepted. Responses
+are held until the master accepts them.
+
+Sensor and alarm
+----------------
+
+While CONTROL[0] is 1, the sensor interface converts continuously, alternating temperature and
+supply voltage, and stores each code in TEMP or VOLTAGE with bit 16 set. Conversions start
+within 1 us after the bit is set. ``overtemp_alarm`` is 1 while TEMP[16] is 1 and the
+temperature code is above THRESHOLD, and it follows a change of either within two ``reg_clk``
+cycles. The sensor black box ``thermal_sensor`` starts a conversion when ``start`` is 1 at a
+rising edge of its ``ref_clk``, with ``select`` 0 for temperature and 1 for voltage, and returns
+the code with a one-cycle ``valid`` pulse a fixed number of ``ref_clk`` cycles later.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously, and it must be held for its
+minimum length while every clock runs. Inside each domain the reset is passed through two
+further plain flip-flops, so that the domain's logic sees it assert and release on clock edges.
+Counting the edges of the domain's clock:
+
+- after the reset input falls, the domain works normally at the first two edges and is in reset
+  from the third;
+- the domain leaves reset at the fourth edge after the first edge that samples the reset input
+  high (setup met). That fourth edge is the first at which a port of the domain takes a transfer.
+
+============== ============================== ================================================
+Reset          Minimum length                 Domains
+============== ============================== ================================================
+``core_rst_n`` 16 ``core_clk`` cycles         core
+``reg_rst_n``  8 ``sensor_ref_clk`` cycles    register and sensor (the sensor domain has its
+               (160 ns)                       own synchronizer on ``sensor_ref_clk``)
+============== ============================== ================================================
+
+``core_rst_n`` alone clears the lookup pipelines (a request in flight gives no result), the
+range valid bits, the local SRGB (base and size 0, so every lookup drops), the SRGB sizes (so
+every neighbour drops until written), the slot window (64), the FORCED counters and the table
+operation in progress. SRGB bases, range entry fields and the memories keep their contents.
+During it requests are ignored and ``res_valid`` is 0. The register domain keeps running:
+STATUS[0] reads 1, *core* registers and ``OP_CMD`` answer SLVERR, and an ``OP_CMD`` write still
+waiting for its response when the reset comes is answered with SLVERR.
+
+``reg_rst_n`` alone clears the register port (``reg_awready``, ``reg_wready``, ``reg_arready``,
+``reg_bvalid`` and ``reg_rvalid`` are 0, and transfers in progress are dropped without a
+response), CONTROL, THRESHOLD, TEMP, VOLTAGE, OP_ADDR, OP_CMD and OP_DATA, the sensor interface
+and ``overtemp_alarm``. Lookups continue. A table operation in progress is cancelled in every
+lane that has not applied it yet, so those lanes keep their old contents. The port takes a new
+``OP_CMD`` write after the reset, but the operation starts only when the cancellation has ended
+in every lane.
+
+Both resets together clear all of the above.
+
+Lane interface
+--------------
+
+This section is internal. It fixes the ports between the top and ``resolver_lane``. The lane
+is placed eight times without parameter overrides.
+
+======================= ===== ====== =====================================================
+Port                    Dir   Width  Meaning
+======================= ===== ====== =====================================================
+``core_clk``            in    1
+``core_rst_n``          in    1      the core domain reset, already synchronized
+``req_valid``           in    1      request from the top's request stage
+``req_label``           in    20
+``req_hash``            in    16
+``req_neighbor``        in    6
+``winner_valid``        out   1      registered at S12
+``winner_drop``         out   1
+``winner_adjacency``    out   16     0 when dropped
+``winner_neighbor``     out   6      0 when dropped
+``winner_index``        out   20     SID index, 0 when dropped
+``update_load``         in    1      write ``update_data`` into staging word ``update_word``
+``update_word``         in    2      staging word for loads and read-back
+``update_data``         in    64
+``update_start``        in    1      start ``update_op`` on this lane (one cycle)
+``update_op``           in    3      operation code as in ``OP_CMD``
+``update_addr``         in    8      entry, group or row
+``update_seq``          in    1      sequence bit of the operation, per lane
+``update_cancel``       in    1      cancel the pending operation (one cycle)
+``update_done``         out   1      sequence bit of the last ended operation
+``update_error``        out   1      the last ended operation was abandoned or cancelled
+``slot_window``         in    8      WINDOW
+``readback_data``       out   64     staging word selected by ``update_word`` one cycle earlier
+``forced_slot``         out   1      one-cycle pulse for each forced slot
+``scan_en``             in    1
+``test_mode``           in    1      holds the memories' chip enables low
+``scan_in``             in    2
+``scan_out``            out   2
+======================= ===== ====== =====================================================
+
+The staging register holds four 64-bit words. Range entry: word 0 [19:0] start, [39:20] end,
+[47:40] preference, [55:48] group, [56] valid. Local SRGB: word 0 [19:0] base, [39:20] size.
+Header: word 0 [31:0]. Member row: word ``b`` holds members ``2b`` ([31:0]) and ``2b+1``
+([63:32]), which is the data of member bank ``b``. A read operation puts its result into the
+staging register in the same format.
+
+The top toggles its sequence bit for lane ``k`` when it starts an operation there, and drives
+``update_start`` only for the lanes that the operation concerns (all eight for a write, the
+selected lane for a read). A lane holds one pending operation. It sets ``update_done`` to the
+operation's sequence bit when the operation ends or is cancelled. A write ends 16 cycles after
+the edge at which it was applied (range and local SRGB) or at which its slot was taken (header
+and member), so that no lookup that used the old contents is still inside the block. A read
+ends when its data is in the staging register. The top takes an operation as ended when every
+concerned lane's ``update_done`` equals its sequence bit.
+
+Both ``core_rst_n`` and the sequence bits belong to the core domain, so a register-domain
+reset never clears a sequence bit. It makes the top assert ``update_cancel``, after which every
+lane echoes the sequence bit of the cancelled operation.
