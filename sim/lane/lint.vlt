@@ -1,0 +1,10 @@
+`verilator_config
+
+// Scan inputs are connected when the chains are stitched after synthesis
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/resolver_lane.sv" -match "*'scan_in'*"
+
+// Member bit 30 is stored and read back but has no function
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/member_select.sv" -match "*'word'[30]*"
+
+// The pick keeps only the upper bits of the product
+lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/member_select.sv" -match "*'product'[15:0]*"
