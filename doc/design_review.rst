@@ -1,0 +1,139 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work started. Every finding
+was shown by a worked case, and the *Stockerau-ILM specification* carries every fix. DR-13 to
+DR-15 concern the reset and read-back details that the specification adds to the architecture,
+and were checked the same way. Bench runs are named by their plusarg (``+test=NAME``), as in the
+*Verification plan*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The kit's models of ``fakeram7_256x32`` and ``fakeram_256x64`` store ``wd_in | mem[addr_in]``
+       and set every word to X on an unknown address with ``ce_in`` high. Moving group 5 from row
+       3 to row 4 stores row 7. A lookup that matches no range drives an unknown header address,
+       and the unknown read data then wipes all four member banks.
+     - serious
+     - The project's own models of both memories, with the LEF's pins and a plain overwrite, named
+       at sign-off. ``ce_in`` is high only for a matched lookup or a slot, and addresses are never
+       unknown.
+     - ``+test=table_writes`` (a group moved to another row, then unmatched lookups),
+       ``+test=xcheck``, and the testbench on the netlists at sign-off
+   * - DR-2
+     - With a request in every cycle, a header or member write waits for ``req_valid`` low, which
+       never comes. BVALID never rises, and the port refuses every later operation.
+     - serious
+     - Range and local SRGB writes need no slot. A header or member write takes the first free
+       slot, or the next slot once the window (64 cycles after reset) has passed. That request
+       returns with ``drop`` set and is counted in FORCED.
+     - ``+test=table_writes`` at full load (exactly one lookup lost per lane and write, response
+       within WINDOW + 48 cycles)
+   * - DR-3
+     - ``core_rst_n`` falls after lanes 0 to 5 have applied a write and before lanes 6 and 7 have,
+       so no completion comes and the port waits forever. Or ``reg_rst_n`` falls while lanes 6 and
+       7 still hold a write, and lane 7's late completion is counted for the next operation.
+     - serious
+     - Sequence bits echoed by ``update_done``. The port accepts no table operation while the core
+       domain is in reset and answers an outstanding one with SLVERR. A register-domain reset
+       cancels the lanes' pending operation before a new one starts.
+     - ``+test=resets`` (each reset alone during a table write, and a table write in the first
+       cycle after each reset ends)
+   * - DR-4
+     - Range valid bits sit behind the entries' clock gates with a synchronous reset. No write
+       happens during reset, so the gated clock has no edge, ``valid[5]`` stays X, and the resolve,
+       the header address and ``res_drop`` follow it.
+     - serious
+     - Every clock gate's enable includes the reset, or the reset bits sit on the ungated clock.
+     - ``+test=xcheck`` (no control output unknown after reset) and ``+test=resets`` (a reset in
+       mid-traffic, after which no old range entry matches)
+   * - DR-5
+     - Two 135 um columns filled a 270 um box, so the centre channel had no width, and three 88 um
+       slots left 3 um gaps. A 129 x 88 um slot at 63% left 0.07 um2 for each logic cell.
+     - serious
+     - A lane of about 144 x 88 um, a bounding box of about 312 x 580 um, and a 12 um strip beside
+       and under the notch. Trial synthesis sets the final outline.
+     - the floorplan check on the placed design (utilization, channel widths, keep-outs, pin
+       sides), and the top's global route with its congestion map
+   * - DR-6
+     - The pick multiply of a 16-bit hash by an 11-bit total needs about 450 ps in one stage,
+       against about 470 ps left after flop overhead, derate and uncertainty.
+     - serious
+     - Reduction to two rows in S10 and the final add in S11, with the total in carry-save form
+       where timing needs it. The latency becomes 16.
+     - placed timing of the lane at SS with scan, clock gates, OCV and uncertainty
+   * - DR-7
+     - With the request stage sampling at edge 0, the result stage launched at edge 15 while the
+       plan said 16. Egress sizes its delay line from the specified number, so every result would
+       meet the wrong header.
+     - moderate
+     - Latency counted from the request stage's sampling edge to the result stage's launching
+       edge, exactly 16, and measured by the same definition.
+     - the testbench's latency check on every result in every run, and ``FIGURE latency_cycles``
+       of ``+test=workload``
+   * - DR-8
+     - Lane 2 is busy with a header write of entry 5 and a read-back of entry 9 pending. The first
+       free cycle carries both, and the single-port header sees a read and a write in one cycle.
+     - moderate
+     - One table operation in flight at a time. A read-back waits for a pending write.
+     - ``+test=readback`` (a read-back issued while a write is pending on a busy lane)
+   * - DR-9
+     - A lookup enters lane 6 one cycle before a member-row write's slot and reads the old row.
+       The response came four cycles after the slot, software rewrote SRGB entry 12, and the
+       lookup left with the old adjacency and the new label.
+     - moderate
+     - A write ends only after its slot has passed the top's SRGB read stage.
+     - ``+test=table_writes`` (a member row rewritten, the SRGB entry rewritten on its response,
+       every lookup in flight checked against the reference model)
+   * - DR-10
+     - Base 0xFF000, size 0x2000, index 0x1500. The index is below the size, but base + index
+       truncates to 0x00500, which left with ``drop`` low.
+     - moderate
+     - A carry out of the 20-bit add drops the lookup.
+     - ``+test=directed``, the SRGB carry case of the directed cases
+   * - DR-11
+     - With 256 groups on 256 rows no row is free for make-before-break, and a row written one
+       bank at a time lets lookups pick from old and new members under the old count.
+     - moderate
+     - One member-row write covers all eight members in one slot. Both update orders (spare row,
+       or in place with unused members at weight 0) are specified.
+     - ``+test=table_writes`` (an in-place group change under full traffic)
+   * - DR-12
+     - Requests of lanes 3, 4, 6 and 7, results of lanes 6 and 7, the register port, the
+       broadcast, a read-back bus per lane and scan made about 526 signals in the 12 um centre
+       channel, against about 770 vertical tracks, of which about 577 were taken as usable.
+     - moderate
+     - The register port runs over lanes 3 and 4 on M7, and one read-back bus is shared.
+     - the top's global route with no overflow, and its congestion map
+   * - DR-13
+     - Resets assert asynchronously into synchronous-reset logic and into the other domain. An
+       OP_CMD write awaits its response when ``core_rst_n`` alone falls near a ``reg_clk`` edge.
+       One state bit sees the reset and another does not, the outstanding flag clears without
+       BVALID, and the master hangs. ``res_valid`` can go metastable.
+     - serious
+     - Two plain flops after each synchronizer. Their output alone is the domain's reset and the
+       status seen by the other domain.
+     - ``+test=resets`` (a core reset alone during a table write gives SLVERR), and the
+       clock-domain crossing check at sign-off. Metastability itself is not simulated.
+   * - DR-14
+     - A one-bit sequence echo after a register-domain reset gives false completions. A lane that
+       still holds the old operation echoes a bit that matches the next one.
+     - serious
+     - Sequence bits per lane in the core domain. A register-domain reset cancels the pending
+       operation, every cancelled lane echoes the cancelled operation's bit, and no operation
+       starts until every lane matches.
+     - ``+test=resets`` (a register-domain reset during a write pending in busy lanes, then two
+       further operations)
+   * - DR-15
+     - A read-back on a fully loaded pipeline would take a forced slot and drop a live lookup.
+     - moderate
+     - Header and member read-backs use free slots only. A read that finds none within the window
+       is abandoned and answered with SLVERR. Forced slots are for writes only.
+     - ``+test=readback`` under full load

@@ -1,0 +1,24 @@
+Stockerau-ILM
+=============
+
+Stockerau-ILM is the SR-MPLS anycast label resolver of the router's ingress pipelines, built in
+ASAP7 at 1.5 GHz as eight placements of one hardened lane under a top with the shared SRGB table,
+the register port and the thermal sensor.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   floorplan
+   budgets
+   verification
+   design_review
+   integration
+
+The *Stockerau-ILM specification* describes the design. The *Interface specification* is the
+reference for everything seen at the ports and registers, and the testbench and the reference
+model are written from it. The *Floorplan* and the *Port budgets* give the geometry and the
+timing budgets of both levels, and the *Verification plan* lists the testbench runs and the
+sign-off checks. The *Design review* keeps the review findings with their fixes and tests, and
+the *Integration notes* are for chip integration.

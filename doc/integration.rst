@@ -1,0 +1,161 @@
+Integration notes
+=================
+
+Stockerau-ILM is handed to chip integration as one hardened block, ``anycast_resolver``, which
+contains eight placements of the hardened partition ``resolver_lane`` and the thermal sensor
+black box ``thermal_sensor``. It takes the eight requests from the abutting parser on the edges
+of the notch, returns the eight results on the west edge toward egress rewrite, and has the
+register port, the sensor reference and the alarm on the south edge. The *Interface
+specification* gives every port and register, and the *Floorplan* gives the outline and the pin
+positions.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout and collects them under
+``build/handoff/``, one folder for each level. The sensor's views are kept in the repository
+under ``views/thermal_sensor/``, because they are written by hand and not built.
+
+================= ============================ =============================================
+View              Levels                       Notes
+================= ============================ =============================================
+GDS               top and lane                 the top's GDS contains the lanes' layout
+LEF               top and lane                 abstract with pins, and obstructions on M1 to
+                                               M7 (top) or M1 to M6 (lane)
+Liberty           top and lane                 slow (SS, 0.63 V, 100 C) and fast (FF)
+Verilog netlist   top and lane                 routed, with the scan chains stitched
+SPEF              top and lane                 slow (max RC) and fast (min RC)
+SDC               top and lane                 one file for each mode (``func``, ``shift``)
+sensor views      ``thermal_sensor``           LEF, Liberty (SS, TT, FF) and a behavioural
+                                               stub
+================= ============================ =============================================
+
+The Liberty views are written one corner at a time from an SDC without the driving-cell lines,
+so that a clock port's driver is not counted into every arc. The flat timing across both levels
+is run from the routed netlists and the SPEF of both levels (the lane's read with its instance
+path). Its results, with the other sign-off figures, are recorded with the runs.
+
+The ASAP7 SRAMs exist only as abstracts: a LEF and a typical-only Liberty view, without layout.
+The GDS therefore holds ``fakeram7_256x32`` and ``fakeram_256x64`` as empty cells of those names,
+and DRC and LVS take them as black boxes. You must replace them with the memories of the target
+process before tape-out.
+
+Clocks and resets
+-----------------
+
+=================== ============ ===========================================================
+Input               Frequency    What the chip must provide
+=================== ============ ===========================================================
+``core_clk``        1.5 GHz      from the clock block
+``reg_clk``         750 MHz      ``core_clk`` divided by two in the clock block. Every rising
+                                 edge must coincide with a rising edge of ``core_clk`` at the
+                                 block's pins, because the two are timed as related clocks
+``sensor_ref_clk``  50 MHz       from the clock block, asynchronous to everything else
+every clock port    100 MHz      from the tester in ``shift``
+=================== ============ ===========================================================
+
+Both resets are active low. They may be asserted at any time, and each must be held for its
+minimum length while every clock runs. The *Interface specification*, section *Resets*, gives
+the lengths and what each reset does alone. ``core_rst_n`` and ``reg_rst_n`` may come from
+different sources, because the block keeps working correctly when only one of them is asserted.
+In functional mode ``scan_en`` and ``test_mode`` must be 0.
+
+Port budgets
+------------
+
+The top's ports are budgeted against the mean clock arrival at the block's registers, in
+``func``:
+
+======================================= ============== ===================================
+Ports                                   Clock          Budget outside the block
+======================================= ============== ===================================
+``req_*``                               ``core_clk``   input delay 235 ps
+``res_*``                               ``core_clk``   output delay 330 ps
+``reg_*``                               ``reg_clk``    600 ps each way
+``overtemp_alarm``                      ``reg_clk``    output delay 600 ps
+every other port                        (any)          half the period each way
+every port in ``shift``                 10 ns          4 ns each way
+======================================= ============== ===================================
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every port is loaded with 5 fF. The requests
+take only 235 ps because the parser abuts the notch. The results get more because egress rewrite
+lies farther away. The *Port budgets* give the lane's own budgets, which follow from the top's
+floorplan.
+
+Thermal sensor
+--------------
+
+The sensor is a black box of 39.96 x 39.96 um with its signal and supply pins on M4. It blocks
+M1 to M4 over its footprint, and no standard cell may be placed within 5 um of it. Its views were
+written from the figures of its data sheet and must be reviewed by its designers.
+
+- The LEF gives the outline, the pins and the obstructions.
+- The Liberty views, at SS, TT and FF, give 1.5 ns of setup on ``start`` and ``select``, and
+  launch ``code`` and ``valid`` 3 ns after the reference edge.
+- The stub returns a code a fixed number of reference cycles after ``start``, with a one-cycle
+  ``valid``.
+
+The data sheet's requirements and where they are met:
+
+=========================================== ================================================
+Requirement                                 Where it is met
+=========================================== ================================================
+centre within 60 um of the centroid of the  placed in the shared slot, about 11 um from the
+member banks                                centroid (*Floorplan*)
+static IR at its supply pins within 1.5%    the top's IR run, with the sensor's pins as
+                                            probes
+50 MHz reference, asynchronous              ``sensor_ref_clk``, declared asynchronous
+0.5 mW                                      taken into the top's power and IR runs
+=========================================== ================================================
+
+Power
+-----
+
+=========================== ======= ============== ===========
+Source                      Count   Each           Total
+=========================== ======= ============== ===========
+``fakeram_256x64``          32      4 mW           128 mW
+``fakeram7_256x32``         8       2.5 mW         20 mW
+``thermal_sensor``          1       0.5 mW         0.5 mW
+=========================== ======= ============== ===========
+
+The logic's power is taken from the activity of the testbench's sustained workload, in which
+all eight pipelines send a request every cycle. The static IR limit of 3% per rail is shared as
+1% inside the lane and 2% at the top, and the sensor's supply pins see at most 1.5%. The block
+expects its supply from flip-chip bumps on M9 at a 40 um pitch, VDD and VSS alternating, and
+uses M8 and M9 for its own mesh. Signals stay on M1 to M7.
+
+Partition placement
+-------------------
+
+The eight lanes share one outline and one abstract. Their pins face the centre channel or the
+notch, and their member banks face the shared slot. The *Floorplan* gives the coordinates, which
+follow from the lane's outline.
+
+============ ====================================== =============
+Instance     Slot                                   Orientation
+============ ====================================== =============
+``u_lane0``  west column, north                     R0
+``u_lane1``  west column, below ``u_lane0``         R0
+``u_lane2``  west column, above the shared slot     R0
+``u_lane3``  west column, below the shared slot     MX
+``u_lane4``  west column, south                     MX
+``u_lane5``  east column, under the notch           R180
+``u_lane6``  east column, middle                    R180
+``u_lane7``  east column, south                     R180
+============ ====================================== =============
+
+Estimates
+---------
+
+These figures rest on the abstract SRAM models and are estimates until the memories of the
+target process replace them:
+
+- all timing to and from the SRAMs, at both corners and in the flat run, because the views are
+  typical only and take a 10% derate in their place;
+- the SRAMs' power and everything that follows from it, namely the IR drop of both levels and at
+  the sensor's pins;
+- the lane's area and utilization, which use the SRAMs' LEF outlines.
+
+The sensor's timing and power come from its data sheet and are estimates in the same way until
+its designers have reviewed the views.

@@ -1,0 +1,354 @@
+Stockerau-ILM specification
+===========================
+
+Stockerau-ILM resolves SR-MPLS anycast labels for the eight ingress pipelines of the router.
+One hardened partition, ``resolver_lane``, serves one pipeline and is placed eight times
+(``u_lane0`` to ``u_lane7``) under the top, ``anycast_resolver``. A lane takes one request per
+``core_clk`` cycle, finds the mapping-server range that covers the label's SID index, reads the
+anycast group's header and member row from its own SRAMs, and picks one member by the flow hash.
+The top turns the winner into an outgoing label through the shared SRGB table, and it holds the
+AXI4-Lite register port, the table-update broadcast and the thermal sensor with its alarm. At
+1.5 GHz the eight lanes sustain 12 G lookups/s, and every result leaves exactly 16 cycles after
+its request.
+
+Everything that is seen at the ports and registers, including the result of a lookup, the
+register map, the ordering rules and the effect of each reset, is given in the *Interface
+specification*. Its section *Lane interface* fixes the ports between the top and the lane. The
+geometry is given in *Floorplan*, and the timing budgets of both levels in *Port budgets*. This
+document gives the design behind them.
+
+Levels and names
+----------------
+
+These names are fixed because the sign-off limits use them.
+
+=========================================== ==========================================================
+Item                                        Name
+=========================================== ==========================================================
+top module and sign-off level               ``anycast_resolver``
+partition module and sign-off level         ``resolver_lane``, instances ``u_lane0`` to ``u_lane7``
+modes                                       ``func`` and ``shift``
+resets                                      ``core_rst_n``, ``reg_rst_n`` (active low)
+header memory                               ``fakeram7_256x32``, one per lane
+member memory                               ``fakeram_256x64``, four per lane
+thermal sensor black box                    ``thermal_sensor``, instance ``u_sensor`` in the top
+sizing parameter                            ``RANGE_ENTRIES`` of ``resolver_lane``
+throughput and latency figures              ``FIGURE lookups_per_cycle`` and ``FIGURE latency_cycles``
+                                            from the testbench's workload run
+=========================================== ==========================================================
+
+``RANGE_ENTRIES`` is 64 by default. Trial synthesis may move it within 24 to 80, and its final
+value is set at RTL freeze. The top instantiates the lane without a parameter override, so the
+module's default is the value in every lane and in the CONFIG register.
+
+Clocks
+------
+
+======================= ========== ===================== =================================================
+Clock (SDC name = port)  Period     Source                Relation
+======================= ========== ===================== =================================================
+``core_clk``             667 ps     clock block           lookups, tables, update broadcast, both levels
+``reg_clk``              1334 ps    ``core_clk`` / 2      related to ``core_clk``, rising edges coincide
+``sensor_ref_clk``       20 ns      clock block           asynchronous to both
+every clock port         10 ns      tester                ``shift`` mode only
+======================= ========== ===================== =================================================
+
+``reg_clk`` is divided from ``core_clk`` by the clock block and enters as its own port, so the
+register port gets the divided clock at the boundary. Every rising edge of ``reg_clk`` coincides
+with every second rising edge of ``core_clk``. The two clocks are therefore timed together, and a
+path between them is held to the nearest pair of edges, which is one ``core_clk`` period. No
+synchronizer sits between them, and the clock tree must balance the two trees at the registers as
+it balances one.
+
+``sensor_ref_clk`` is declared asynchronous to the other two. Only the sensor interface runs on
+it. Single control bits cross through the two-flop synchronizer wrapper, and the captured codes
+cross as data that a toggle handshake holds stable for at least two cycles of the receiving clock
+before it is sampled. The clock-domain crossing check at sign-off covers every such path. No
+other timing exception is planned in ``func``.
+
+Lane pipeline
+-------------
+
+Latency is counted in ``core_clk`` edges from the edge at which the top's request stage samples a
+request (edge 0) to the edge at which the result stage launches its result.
+
+============== ====== ==========================================================================
+Stage          Edge   Work
+============== ====== ==========================================================================
+request stage  0      top, one register per pipeline near the notch pins
+S0             1      request register at the lane's pins
+S1             2      SID index = label minus the local SRGB base, out-of-SRGB flag. The index
+                      register is replicated so that every copy drives at most 16 comparators
+S2             3      2 x ``RANGE_ENTRIES`` comparisons (start <= index <= end, entry valid) and
+                      the first level of the preference resolve. Every range field is read here
+                      and nowhere else
+S3 to S5       4 to 6 rest of the resolve tree on registered keys (preference, then lowest start,
+                      then lowest entry number). S5 holds the winning group, which drives the
+                      header address
+S6             7      header SRAM read. Its read data (row, count, enable) drives the four member
+                      banks' address pins directly
+S7             8      member banks read one 256-bit row of eight members
+S8             9      eligibility of each member, registered beside the banks
+S9             10     prefix sums of eligible weights and their total, the total in carry-save
+                      form where timing needs it
+S10            11     partial products of flow hash x total, reduced to two rows
+S11            12     final add, pick = (hash x total) >> 16
+S12            13     first member whose running weight exceeds pick, registered at the lane's
+                      output pins (``winner_*``)
+SRGB arrival   14     top, winner registered beside the SRGB table
+SRGB read      15     top, table read, label = base + index, size and carry checks
+result stage   16     top, result registers at the west edge
+============== ====== ==========================================================================
+
+The latency is therefore exactly 16, four edges under the limit of 20. Those four edges are kept
+for transit registers that placement may call for. A transit register must be added to all eight
+paths alike, and the *Interface specification* must then state the new latency. A drop found
+at any stage is carried as a flag to S12, and the lane drives ``winner_adjacency``,
+``winner_neighbor`` and ``winner_index`` to 0 for a dropped lookup.
+
+Each stage has about 470 ps for logic and wires. This follows from the slow corner (SS, 0.63 V,
+100 C):
+
+================================================== =========
+Item                                               ps
+================================================== =========
+period                                             667
+setup uncertainty                                  -20
+clock-to-QN of a scan flop (SDFHx1, 3 fF, 40 ps)   -105
+setup of a scan flop                               -35
+5% derate on the unshared clock tree (about 300)   -15
+remaining, before 5% derate on the data path       492
+logic and wires (492 / 1.05)                       about 470
+================================================== =========
+
+The SRAM views are typical only, so they take a 10% derate. Read data then appears 240 ps after
+the edge, and inputs need 55 ps of setup and 55 ps of hold. S8 has about 340 ps of logic after
+the member read. The header's read data reaches the member banks' address pins with about 330 ps
+to spare, so the header must stand beside the banks, where that path is short enough to need only
+hold buffers. The pick multiply of a 16-bit hash by an 11-bit total needs about 450 ps in one
+stage, which does not fit, so it is split into reduction (S10) and final add (S11).
+
+The SRAMs are enabled (``ce_in``) only for a lookup that matched a range and for a table-operation
+slot. The header address of a lookup that matched nothing is forced to a known value with
+``ce_in`` low, so no address input is ever unknown. ``test_mode`` holds every ``ce_in`` low. The kit's simulation models OR a write into
+the old word and spoil the whole array on an unknown address, so the project simulates its own
+models of both memories, with the LEF's pins and a plain overwrite, and names them at sign-off.
+
+Top
+---
+
+===================== ====================== ===============================================
+Unit                  Module                 Work
+===================== ====================== ===============================================
+request stage         ``request_stage``      one register per pipeline near the notch, the
+                                             same for every lane
+SRGB table            ``srgb_table``         64 entries of base and size (20 bits each) in
+                                             flops, with eight read ports and one port for
+                                             the register domain
+SRGB lookup           ``srgb_lookup``        SRGB arrival and read stages. Drops when
+                                             index >= size or base + index carries out
+result stage          ``result_stage``       registers for the eight results beside the west
+                                             edge
+register port         ``register_port``      AXI4-Lite slave on ``reg_clk``, one write and
+                                             one read at a time, register-domain registers
+                                             and the over-temperature alarm
+core registers        ``core_registers``     WINDOW, FORCED and SRGB access in the core
+                                             domain
+update broadcast      ``update_broadcast``   one table operation at a time to the concerned
+                                             lanes, per-lane sequence bits, completion and
+                                             read-back
+sensor interface      ``sensor_interface``   conversions on ``sensor_ref_clk``, codes passed
+                                             to ``reg_clk`` by handshake
+reset synchronizers   ``reset_sync``         one for each domain (core, register, sensor)
+===================== ====================== ===============================================
+
+The over-temperature alarm compares the latest temperature code with THRESHOLD and is registered
+on ``reg_clk``.
+
+Table updates
+-------------
+
+You program a lane table by a table operation. The register domain holds OP_ADDR and OP_DATA,
+and a write of OP_CMD hands the operation to the update broadcast in the core domain. The
+broadcast loads the operation's data into the staging register of every concerned lane, one
+64-bit word per ``core_clk`` cycle (one word for a range entry, the local SRGB or a header, four
+for a member row). It then toggles the sequence bit of each concerned lane and pulses
+``update_start`` there. A lane sets ``update_done`` to the sequence bit when the operation has
+ended, and the broadcast takes the operation as ended when every concerned lane echoes its bit.
+The register port then sends the OP_CMD write's response. Only one table operation is in flight,
+and a read-back waits for a pending write, so one slot never carries a read and a write.
+
+Range entries and the local SRGB base and size are flops, each read in a single stage (S2 and
+S1). A lane writes them at one edge, with no slot, and no lookup is lost. A header or member-row
+write needs the single-port SRAM for one cycle. The lane offers the operation to every request
+slot from the first one after ``update_start``, and takes the first free slot (``req_valid``
+low). When the window (WINDOW, 64 cycles after reset) passes without one, the lane takes the next
+slot, returns that request with ``drop`` set, and pulses ``forced_slot`` for the FORCED counter.
+The operation travels down the pipeline in its slot and writes the header at S6 or all eight
+members at S7. A write ends 16 cycles after the edge at which it was applied or its slot was
+taken, so that no lookup that read the old contents is still inside the block when the response
+is sent. Software can therefore write the SRGB table as soon as it has the response. The top
+writes an SRGB entry directly, in one ``core_clk`` cycle.
+
+Header and member read-backs use free slots only. A forced slot would drop a live lookup for a
+read that software can repeat, so a read that finds no free slot within the window is abandoned.
+The lane ends it with ``update_error`` set, and the OP_CMD write is answered with SLVERR. A read
+puts its data into the lane's staging register, and the broadcast fetches the words over the one
+shared read-back bus with ``update_word``.
+
+The sequence bits are kept per lane, in the top's core domain and in each lane. A
+register-domain reset never clears them. It makes the broadcast assert ``update_cancel`` to every
+lane whose operation has not ended. A cancelled lane drops its pending operation, keeps its old
+contents and echoes the cancelled operation's bit. The broadcast starts no new operation until
+every lane's ``update_done`` equals its sequence bit, so a completion left over from before the
+reset is never counted for a later operation. A core reset clears the bits on both sides at once.
+
+Resets
+------
+
+Each domain has one reset synchronizer behind a wrapper. It asserts asynchronously and releases
+through two flops with asynchronous clear, and these are followed by two plain flops on the same
+clock. Only the output of the plain flops is the domain's reset, and only that output is the
+reset status seen by the other domain. Every register of the domain therefore sees the reset
+assert and release at a clock edge, and a reset that falls near an edge can make at most the
+first plain flop metastable, never a state bit. ``core_rst_n`` has a synchronizer on ``core_clk``.
+``reg_rst_n`` has one on ``reg_clk`` and a second on ``sensor_ref_clk`` for the sensor domain.
+``test_mode`` bypasses the synchronizers.
+
+Every other register has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous reset. Range valid bits, pipeline valid bits, sequence bits and control state are
+reset. Table contents and the SRAMs are not. A synchronous reset needs a clock edge, so every
+clock gate's enable includes the domain's reset, or the reset bits sit on the ungated clock.
+
+The core and register domains see each other's reset status as an ordinary synchronous signal,
+because their clocks are related. The register domain answers SLVERR and refuses table operations
+while it sees the core domain in reset. The core domain cancels the lanes' pending operation
+while it sees the register domain in reset. The sensor interface takes a code only for a
+conversion that it started after its own reset, so a conversion that was running when the reset
+came is never stored.
+
+The *Interface specification*, section *Resets*, gives the edge counts, the minimum lengths and
+what each reset does alone. The minimum lengths follow from the longest handshake each reset must
+clear:
+
+- ``core_rst_n`` must hold the core domain in reset across at least one ``reg_clk`` edge, so that
+  the register domain sees it and ends an outstanding OP_CMD write. The synchronizer's output
+  stays low for as long as the input, give or take one cycle, so three cycles would do. Every
+  other register of the domain needs one edge. The minimum of 16 cycles is more than five times
+  what the logic needs.
+- ``reg_rst_n`` must hold the register and sensor domains in reset together long enough to flush
+  the two synchronizer flops of each direction of the sensor handshake. The sensor domain enters
+  reset within four ``sensor_ref_clk`` edges (80 ns) of the fall. The minimum of eight cycles
+  (160 ns) leaves both domains in reset together for at least four cycles of ``sensor_ref_clk``,
+  twice what the flush needs.
+
+Power
+-----
+
+The lane has its own grid on M1 to M6 with its supply pins on M6. The top joins the lanes from
+M7 and carries its mesh on M8 and M9, which are fed from flip-chip bumps on M9 at a 40 um pitch,
+VDD and VSS alternating.
+
+The static IR limit of 3% per rail is shared because the drops of the two levels add. The lane
+takes 1%, measured in the lane's own run from its supply pins, and the top takes 2%, measured
+from the bumps to the lanes' pins and the top's cells. The sensor's supply pins are part of the
+top's grid only, and they must see at most 1.5% in the top's run. The sensor sits beside the
+member banks, where the current is highest, so the grid around it must be stronger than the
+top's 2% alone would need.
+
+Power assumes 4 mW per ``fakeram_256x64``, 2.5 mW per ``fakeram7_256x32`` and 0.5 mW for the
+sensor, which is 18.5 mW of memory per lane and 148.5 mW for the 40 SRAMs and the sensor. The
+logic's power comes from the activity of the testbench's workload run.
+
+Test and clock gating
+---------------------
+
+Every flop except the four of each reset synchronizer is a scan flop. The lane has two scan
+chains. The top has sixteen, and each of them runs through one lane chain and a share of the
+top's own flops. The chains invert, because the ASAP7 scan flops have only QN, and they take a
+lockup latch where they change clock domain. No chain ends on the first flop of a synchronizer.
+In ``shift`` every clock port runs at 10 ns from the tester, and ``scan_en`` is distributed by a
+buffer tree. ``test_mode`` bypasses the reset synchronizers and holds the SRAMs' chip enables low.
+
+Clock gates with a test enable sit behind a wrapper. They gate each range entry, each SRGB entry,
+the configuration registers and the data registers of the pipeline stages. Valid bits and control
+state stay on the ungated clock.
+
+Floorplan
+---------
+
+The outline is an L. The parser owns the north-east quarter of the bounding box, and the eight
+request buses arrive on the two edges of that notch. Results leave on the west edge. The register
+port, ``sensor_ref_clk``, the alarm, the resets and the scan pins are on the south edge. The
+*Floorplan* gives the coordinates, orientations, regions and pin placement. The main sizes follow
+from the lane's area.
+
+Lane outline. The estimate of 34,000 cells per lane holds about 5,400 scan flops, of which the
+range table takes ``RANGE_ENTRIES`` x 57 = 3,648. At about 0.1 um2 per logic cell and 0.36 um2 per
+scan flop:
+
+============================================ ============
+Item                                         um2
+============================================ ============
+header, 1 x 8.36 x 42 um                     351
+member banks, 4 x 16.72 x 42 um              2,809
+scan flops, 5,400 x 0.36                     1,944
+other cells, 28,600 x 0.1                    2,860
+total                                        7,964
+at 63% utilization                           12,641
+outline 144 x 88 um                          12,672
+============================================ ============
+
+Utilization counts cells, taps and macros over the core, so the 144 x 88 um outline gives 62.8%.
+Each range entry costs about 46 um2 of cells (57 flops, two 20-bit comparators and its share of
+the resolve), or about 73 um2 of outline, so the range of 24 to 80 entries moves the lane between
+about 9,700 and 13,800 um2. Trial synthesis sets the final outline. The five SRAMs stand in one
+row along a long edge, 75 um of the 144 um, which leaves room for a pin-access channel beside each
+macro's pin edge.
+
+Bounding box. A quarter holds three lane slots of 88 um, two channels between stacked slots and,
+in the east column, a band of 12 um under the notch for the request registers of lanes 3 to 7.
+The west half holds the lane column and a strip of 12 um on its east side, which is the centre
+channel under the notch and the request strip of lanes 0 to 2 beside it. So the width is 2 x (144
++ 12) = 312 um and the height is 2 x (3 x 88 + 2 x 7 + 12) = 580 um, and the slot channels are
+7 um. Every channel is within the limit of 12 um. The west column has five lanes, so the shared
+slot between lane 3 and lane 2 is about 144 x 118 um. It holds the SRGB table, the register port,
+the broadcast, the result registers at the west edge and the sensor with its halo. The top's
+27,000 cells take about 3,800 um2, a quarter of the slot, which leaves room for the buffers of
+the long routes.
+
+Centre channel. Top signals cross a lane only on M7, which runs vertically, so every horizontal
+move is made in a channel or in the shared slot. A 12 um channel has about 330 tracks on M3, 250
+on M5 and 185 on M7, about 760 in all. The power straps take about 25, which leaves about 740.
+The busiest section is just south of the shared slot:
+
+============================================== ========
+Signals                                        Bits
+============================================== ========
+requests of lanes 3, 4, 6 and 7 (43 each)      172
+winners of lanes 6 and 7 (44 each)             88
+broadcast shared by the lanes                  87
+per-lane update signals, 5 for each of 4 lanes 20
+shared read-back bus                           64
+scan chains, 4 for each of 4 lanes             16
+``scan_en``, ``test_mode``, core reset         3
+total                                          450
+============================================== ========
+
+This is about 61% of the usable tracks. It assumes that the winners of lanes 3 and 4 reach the
+shared slot over lane 3 on M7, as the register port does. If they use the channel instead, the
+section carries about 540 signals, 73% of the tracks. The global route of the top and its
+congestion map show which holds.
+
+Sensor. The centroid of the 32 member banks lies in the shared slot near its east end, about
+45 um below the notch's south edge, because lanes 0 to 4 keep their banks on the edge toward the
+shared slot and lanes 5 to 7 on their north edge. With the sensor's 40 um outline and its 5 um halo inside the shared slot, its centre
+can be placed within about 11 um of the centroid, against the limit of 60 um. The margin of about
+49 um covers the banks' final positions inside the lanes.
+
+Latency and budgets. The longest top paths are the winners of lanes 4 and 7 to the SRGB table and
+the requests of lanes 4 and 7 from the band under the notch, up to about 350 um. At roughly 50 ps
+per 100 um of buffered wire they take about 175 ps, well inside one stage. The SRGB arrival
+register gives the winners a cycle of their own, and the four spare latency edges allow a transit
+register where one does not suffice.
+The *Port budgets* derive the lane's budgets from these distances.
