@@ -1,0 +1,200 @@
+// Table operation broadcast
+
+module update_broadcast (
+  input  logic             core_clk,
+  input  logic             core_reset,
+  input  logic             operation_request,
+  input  logic [2:0]       operation_code,
+  input  logic [7:0]       operation_address,
+  input  logic [2:0]       operation_lane,
+  input  logic [7:0][31:0] operation_data,
+  output logic             operation_ack,
+  output logic             operation_error,
+  output logic             operation_busy,
+  output logic [3:0][63:0] readback_words,
+  output logic             update_load,
+  output logic [1:0]       update_word,
+  output logic [63:0]      update_data,
+  output logic [7:0]       update_start,
+  output logic [2:0]       update_op,
+  output logic [7:0]       update_addr,
+  output logic [7:0]       update_seq,
+  output logic [7:0]       update_cancel,
+  input  logic [7:0]       update_done,
+  input  logic [7:0]       update_error,
+  input  logic [7:0][63:0] readback_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOAD,
+    START,
+    WAIT,
+    DRAIN,
+    READBACK
+  } state_t;
+
+  state_t      state;
+  logic [7:0]  sequence_bits;
+  logic [7:0]  concerned;
+  logic [2:0]  readback_lane;
+  logic [2:0]  word_count;
+  logic [1:0]  last_word;
+  logic        all_echoed;
+  logic        operation_is_read;
+  logic [7:0]  lane_mask;
+  logic [7:0]  address_field;
+  logic [63:0] staging_word;
+  logic [63:0] readback_selected;
+  logic [3:0]  capture_enable;
+
+  // Decode the operation held by the register domain
+  assign operation_is_read = operation_code[2];
+  assign lane_mask = operation_is_read ? (8'd1 << operation_lane) : 8'hFF;
+
+  always_comb begin
+    case (operation_code[1:0])
+      2'd0: address_field = {1'b0, operation_address[6:0]};
+      2'd1: address_field = 8'd0;
+      default: address_field = operation_address;
+    endcase
+  end
+
+  // Every lane has echoed its sequence bit
+  assign all_echoed = &(update_done ~^ sequence_bits);
+  assign update_seq = sequence_bits;
+
+  // Only a member row fills more than word 0
+  assign last_word = (update_op[1:0] == 2'd3) ? 2'd3 : 2'd0;
+
+  // Sequence the operation
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      state <= IDLE;
+      sequence_bits <= '0;
+      concerned <= '0;
+      readback_lane <= '0;
+      word_count <= '0;
+      update_load <= 1'b0;
+      update_word <= '0;
+      update_start <= '0;
+      update_op <= '0;
+      update_addr <= '0;
+      update_cancel <= '0;
+      operation_ack <= 1'b0;
+      operation_error <= 1'b0;
+      operation_busy <= 1'b0;
+    end else begin
+      update_load <= 1'b0;
+      update_start <= '0;
+      update_cancel <= '0;
+      operation_busy <= (state != IDLE) | ~all_echoed;
+      case (state)
+        IDLE: begin
+          if (!operation_request) begin
+            operation_ack <= 1'b0;
+          end else if (!operation_ack && all_echoed) begin
+            update_op <= operation_code;
+            update_addr <= address_field;
+            concerned <= lane_mask;
+            readback_lane <= operation_lane;
+            word_count <= '0;
+            state <= operation_is_read ? START : LOAD;
+          end
+        end
+        LOAD: begin
+          if (!operation_request) begin
+            state <= IDLE;
+          end else begin
+            update_load <= 1'b1;
+            update_word <= word_count[1:0];
+            word_count <= word_count + 3'd1;
+            if (word_count[1:0] == last_word) begin
+              state <= START;
+            end
+          end
+        end
+        START: begin
+          if (!operation_request) begin
+            state <= IDLE;
+          end else begin
+            update_start <= concerned;
+            sequence_bits <= sequence_bits ^ concerned;
+            state <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (!operation_request) begin
+            update_cancel <= concerned;
+            state <= DRAIN;
+          end else if (all_echoed) begin
+            if ((update_error & concerned) != '0) begin
+              operation_error <= 1'b1;
+              operation_ack <= 1'b1;
+              state <= IDLE;
+            end else if (update_op[2]) begin
+              update_word <= 2'd0;
+              word_count <= 3'd1;
+              state <= READBACK;
+            end else begin
+              operation_error <= 1'b0;
+              operation_ack <= 1'b1;
+              state <= IDLE;
+            end
+          end
+        end
+        DRAIN: begin
+          if (all_echoed) begin
+            state <= IDLE;
+          end
+        end
+        READBACK: begin
+          if (!operation_request) begin
+            state <= IDLE;
+          end else begin
+            update_word <= word_count[1:0];
+            word_count <= word_count + 3'd1;
+            if (word_count == 3'd5) begin
+              operation_error <= 1'b0;
+              operation_ack <= 1'b1;
+              state <= IDLE;
+            end
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Format the staging word of the operation
+  always_comb begin
+    case (update_op[1:0])
+      2'd0: staging_word = {7'd0, operation_data[2][31], operation_data[2][15:8], operation_data[2][7:0], operation_data[1][19:0], operation_data[0][19:0]};
+      2'd1: staging_word = {24'd0, operation_data[1][19:0], operation_data[0][19:0]};
+      2'd2: staging_word = {32'd0, operation_data[0]};
+      default: staging_word = {operation_data[{word_count[1:0], 1'b1}], operation_data[{word_count[1:0], 1'b0}]};
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (state == LOAD) begin
+      update_data <= staging_word;
+    end
+  end
+
+  // Capture the selected lane's words, which arrive two cycles after their select
+  assign readback_selected = readback_data[readback_lane];
+
+  for (genvar w = 0; w < 4; w++) begin : gen_capture
+    assign capture_enable[w] = (state == READBACK) & (word_count == 3'(w + 2));
+
+    always_ff @(posedge core_clk) begin
+      if (capture_enable[w]) begin
+        readback_words[w] <= readback_selected;
+      end
+    end
+  end
+
+endmodule
