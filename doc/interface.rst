@@ -287,8 +287,9 @@ minimum length while every clock runs. Inside each domain the reset is passed th
 further plain flip-flops, so that the domain's logic sees it assert and release on clock edges.
 Counting the edges of the domain's clock:
 
-- after the reset input falls, the domain works normally at the first two edges and is in reset
-  from the third;
+- after the reset input falls, the domain works normally at the first two edges that follow the
+  fall with setup met, and is in reset from the third (a fall inside an edge's setup window can
+  add one edge);
 - the domain leaves reset at the fourth edge after the first edge that samples the reset input
   high (setup met). That fourth edge is the first at which a port of the domain takes a transfer.
 
