@@ -1,0 +1,12 @@
+# Layout picture from a DEF
+
+foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
+read_def $::env(PICTURE_DEF)
+
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::fit
+save_image -resolution 0.1 $::env(PICTURE_PNG)
+puts "wrote $::env(PICTURE_PNG)"

@@ -1,0 +1,110 @@
+# Lane flow, included by the top-level Makefile
+
+LANE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LANE_ROOT     := $(abspath $(LANE_FLOW_DIR)/../..)
+include $(LANE_ROOT)/tools/tools.mk
+
+LANE          := resolver_lane
+LANE_BUILD    := $(LANE_ROOT)/build/$(LANE)
+LANE_THREADS  ?= 8
+
+# Constraints: the project's file once it exists, else a scratch copy under build/
+LANE_SDC ?= $(firstword $(wildcard $(LANE_ROOT)/constraints/$(LANE).sdc) $(LANE_BUILD)/tmp/$(LANE).sdc)
+
+LANE_RTL := $(LANE_ROOT)/rtl/common/resolver_pkg.sv \
+  $(filter-out %/resolver_pkg.sv,$(wildcard $(LANE_ROOT)/rtl/common/*.sv)) \
+  $(wildcard $(LANE_ROOT)/rtl/lane/*.sv)
+
+LANE_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# A trial size of the range table, such as LANE_RANGE_ENTRIES=48, goes to its own folder
+LANE_SYNTH_DIR := $(LANE_BUILD)/synth$(if $(LANE_RANGE_ENTRIES),_$(LANE_RANGE_ENTRIES))
+LANE_NETLIST   := $(LANE_SYNTH_DIR)/$(LANE).v
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views lane-check lane-early
+
+lane-synth: $(LANE_NETLIST)
+
+$(LANE_NETLIST): THREADS = $(LANE_THREADS)
+$(LANE_NETLIST): SYNTH_FILES = $(LANE_RTL)
+$(LANE_NETLIST): SYNTH_SDC = $(LANE_SDC)
+$(LANE_NETLIST): SYNTH_SDC_DIRS = /opt/signoff
+$(LANE_NETLIST): SYNTH_MACRO_LIBS = $(LANE_MACRO_LIBS)
+$(LANE_NETLIST): SYNTH_PARAMETERS = $(if $(LANE_RANGE_ENTRIES),RANGE_ENTRIES=$(LANE_RANGE_ENTRIES))
+$(LANE_NETLIST): $(LANE_RTL) $(LANE_SDC) $(TOOLS_DIR)/synth.tcl
+	$(call run_synthesis,$(LANE),$(LANE_SYNTH_DIR))
+
+# Layout stages in the stock flow
+LANE_ORFS = $(ORFS) THREADS=$(LANE_THREADS) NUM_CORES=$(LANE_THREADS) \
+  DESIGN_CONFIG=$(LANE_FLOW_DIR)/config.mk WORK_HOME=$(LANE_BUILD)/orfs \
+  LANE_NETLIST=$(LANE_NETLIST) LANE_SDC=$(LANE_SDC) LANE_BUILD=$(LANE_BUILD) \
+  FLOW_COMMON=$(LANE_ROOT)/flow/common LANE_FLOW_DIR=$(LANE_FLOW_DIR) \
+  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SET_RC_TCL=$(LANE_ROOT)/flow/common/set_rc.tcl
+LANE_RESULTS := $(LANE_BUILD)/orfs/results/asap7/$(LANE)/base
+LANE_OLD     := -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
+
+# Outline from the synthesized area
+LANE_OUTLINE := $(LANE_BUILD)/floorplan/outline.mk
+$(LANE_OUTLINE): $(LANE_NETLIST) $(LANE_ROOT)/flow/floorplan/lane_outline.py
+	mkdir -p $(dir $@)
+	$(PYTHON) $(LANE_ROOT)/flow/floorplan/lane_outline.py --cells $(LANE_SYNTH_DIR)/cells.txt \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --lef-dir $(PLATFORM_DIR)/lef --out $@
+
+# Stage database to DEF and a copy of the database
+define lane_stage_def
+	ODB=$(LANE_RESULTS)/$(1).odb DEF=$(LANE_BUILD)/$(2).def $(PNR_SCRIPT) $(LANE_ROOT)/flow/common/write_stage_def.tcl > $(LANE_BUILD)/$(2).def.log 2>&1
+	cp $(LANE_RESULTS)/$(1).odb $(LANE_BUILD)/$(2).odb
+endef
+
+lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views: THREADS = $(LANE_THREADS)
+
+# Hand the netlist to the flow once, then keep it as is
+$(LANE_RESULTS)/1_synth.odb: $(LANE_NETLIST) $(LANE_SDC) $(LANE_OUTLINE)
+	mkdir -p $(LANE_BUILD)/orfs
+	rm -f $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc
+	$(LANE_ORFS) LANE_OUTLINE=$(LANE_OUTLINE) synth
+
+lane-floorplan: $(LANE_RESULTS)/1_synth.odb $(LANE_OUTLINE)
+	$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) floorplan
+	$(call lane_stage_def,2_floorplan,floorplan)
+
+lane-place: lane-floorplan
+	$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) place
+	$(call lane_stage_def,3_place,place)
+
+lane-cts: lane-place
+	$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) cts
+	$(call lane_stage_def,4_cts,cts)
+
+lane-grt: lane-cts
+	$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) grt
+	$(call lane_stage_def,5_1_grt,grt)
+
+lane-route: lane-grt
+	$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) route
+	$(call lane_stage_def,5_route,route)
+
+lane-final: lane-route
+	$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) finish
+	$(call lane_stage_def,6_final,final)
+
+# Timing of a saved stage at the slow corner: make lane-timing LANE_STAGE=3_place
+LANE_STAGE ?= 3_place
+lane-timing: THREADS = $(LANE_THREADS)
+lane-timing:
+	ODB=$(LANE_RESULTS)/$(LANE_STAGE).odb TIMING_SDC=$(LANE_SDC) SET_RC_TCL=$(LANE_ROOT)/flow/common/set_rc.tcl \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TIMING_LIBS="$(ASAP7_SS_LIBS) $(LANE_MACRO_LIBS)" \
+	  CLOCK_TREE_BUILT=$(if $(filter 4_% 5_% 6_%,$(LANE_STAGE)),1,0) \
+	  TIMING_PARASITICS=$(if $(filter 5_% 6_%,$(LANE_STAGE)),global_routing,placement) \
+	  $(PNR_SCRIPT) $(LANE_ROOT)/flow/common/report_timing.tcl > $(LANE_BUILD)/timing_$(LANE_STAGE).txt 2>&1
+	grep -A2 "worst slack\|^tns" $(LANE_BUILD)/timing_$(LANE_STAGE).txt | head -12
+
+# Floorplan and scan check of a saved DEF: make lane-check LANE_CHECK_DEF=build/resolver_lane/place.def
+LANE_CHECK_DEF ?= $(LANE_BUILD)/place.def
+lane-check:
+	$(PYTHON) $(LANE_ROOT)/flow/common/check_floorplan.py $(LANE_CHECK_DEF) \
+	  $(foreach lef,$(ASAP7_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef,--lef $(lef)) \
+	  --macro 'fakeram*:N' --halo 6 2 --chains 2 --top-layer M6 --supply-layer M6 \
+	  --pins 'req_*:E' --pins 'winner_*:E' --pins 'core_clk:E' --pins 'core_rst_n:E' \
+	  --pins 'update_*:S' --pins 'readback_*:S' --pins 'slot_window*:S' --pins 'forced_slot:S' \
+	  --pins 'scan_*:E' --pins 'test_mode:E'

@@ -1,0 +1,21 @@
+# Lane power grid, M1 to M6
+
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# Rails, M5 straps across the core and the memories, M6 straps as the block's supply pins
+define_pdn_grid -name {lane} -voltage_domains {CORE} -pins {M6}
+add_pdn_stripe -grid {lane} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {lane} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {lane} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {lane} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_connect -grid {lane} -layers {M1 M2}
+add_pdn_connect -grid {lane} -layers {M2 M5}
+add_pdn_connect -grid {lane} -layers {M5 M6}
+
+# Memories: their M4 supply bars meet the M5 straps that cross them
+define_pdn_grid -name {memories} -voltage_domains {CORE} -macro -cells {fakeram7_256x32 fakeram_256x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid {memories} -layers {M4 M5}
