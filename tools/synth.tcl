@@ -45,7 +45,10 @@ set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 puts "clock gates instantiated: [llength $gates]"
 if { [llength $gates] } { set_dont_touch $gates }
 
-read_sdc [need SYNTH_SDC]
+# The constraints may source helpers from other folders
+set sdc_args {}
+foreach dir [var SYNTH_SDC_DIRS] { lappend sdc_args -read_dir $dir }
+read_sdc {*}$sdc_args [need SYNTH_SDC]
 
 synthesize -effort [var SYNTH_EFFORT medium]
 
