@@ -53,35 +53,59 @@ module member_select (
     end
   end
 
-  // S9: prefix sums of the weights in three adder levels
+  // S9: prefix sums. The total goes through a carry-save tree, and the other
+  // sums stay as two addends until S10 to keep this stage at two adder levels.
   logic [8:0]  pair_01;
   logic [8:0]  pair_23;
   logic [8:0]  pair_45;
-  logic [8:0]  pair_67;
   logic [9:0]  pair_45_6;
   logic [9:0]  quad_03;
-  logic [9:0]  quad_47;
+  logic [10:0] total_sum;
+  logic [10:0] total_carry;
 
   assign pair_01   = stage8_weight[0] + stage8_weight[1];
   assign pair_23   = stage8_weight[2] + stage8_weight[3];
   assign pair_45   = stage8_weight[4] + stage8_weight[5];
-  assign pair_67   = stage8_weight[6] + stage8_weight[7];
   assign pair_45_6 = 10'(pair_45) + 10'(stage8_weight[6]);
   assign quad_03   = pair_01 + pair_23;
-  assign quad_47   = pair_45 + pair_67;
+
+  carry_save_tree u_total (
+    .weight (stage8_weight),
+    .sum    (total_sum),
+    .carry  (total_carry)
+  );
+
+  logic [10:0] stage9_first;
+  logic [10:0] stage9_pair;
+  logic [10:0] stage9_quad;
+  logic [10:0] stage9_total;
+  logic [7:0]  stage9_weight_2;
+  logic [7:0]  stage9_weight_4;
+  logic [8:0]  stage9_pair_45;
+  logic [9:0]  stage9_pair_45_6;
 
   always_ff @(posedge stage9_clk) begin
-    stage9_running[0] <= 11'(stage8_weight[0]);
-    stage9_running[1] <= 11'(pair_01);
-    stage9_running[2] <= 11'(pair_01) + 11'(stage8_weight[2]);
-    stage9_running[3] <= 11'(quad_03);
-    stage9_running[4] <= 11'(quad_03) + 11'(stage8_weight[4]);
-    stage9_running[5] <= 11'(quad_03) + 11'(pair_45);
-    stage9_running[6] <= 11'(quad_03) + 11'(pair_45_6);
-    stage9_running[7] <= 11'(quad_03) + 11'(quad_47);
-    stage9_adjacency  <= stage8_adjacency;
-    stage9_neighbor   <= stage8_neighbor;
+    stage9_first     <= 11'(stage8_weight[0]);
+    stage9_pair      <= 11'(pair_01);
+    stage9_quad      <= 11'(quad_03);
+    stage9_total     <= total_sum + total_carry;
+    stage9_weight_2  <= stage8_weight[2];
+    stage9_weight_4  <= stage8_weight[4];
+    stage9_pair_45   <= pair_45;
+    stage9_pair_45_6 <= pair_45_6;
+    stage9_adjacency <= stage8_adjacency;
+    stage9_neighbor  <= stage8_neighbor;
   end
+
+  // Finish the running sums beside the multiplier
+  assign stage9_running[0] = stage9_first;
+  assign stage9_running[1] = stage9_pair;
+  assign stage9_running[2] = stage9_pair + 11'(stage9_weight_2);
+  assign stage9_running[3] = stage9_quad;
+  assign stage9_running[4] = stage9_quad + 11'(stage9_weight_4);
+  assign stage9_running[5] = stage9_quad + 11'(stage9_pair_45);
+  assign stage9_running[6] = stage9_quad + 11'(stage9_pair_45_6);
+  assign stage9_running[7] = stage9_total;
 
   // S10: partial products down to two rows
   logic [26:0] row_sum;

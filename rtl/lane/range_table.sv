@@ -7,7 +7,7 @@ module range_table #(
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic                      write_enable,
-  input  logic [7:0]                address,
+  input  logic [ENTRIES-1:0]        entry_select,
   input  logic [56:0]               write_data,
   output logic [56:0]               read_data,
   output logic [ENTRIES-1:0]        entry_valid,
@@ -28,7 +28,7 @@ module range_table #(
     logic [7:0]  group;
 
     // Open the entry's clock for its write and during reset
-    assign selected = write_enable & (address == 8'(e));
+    assign selected = write_enable & entry_select[e];
 
     clock_gate u_gate (
       .clk         (clk),
@@ -63,7 +63,7 @@ module range_table #(
   always_comb begin
     read_data = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      read_data = read_data | ({57{address == 8'(e)}} & {entry_valid[e], entry_group[e], entry_preference[e], entry_end[e], entry_start[e]});
+      read_data = read_data | ({57{entry_select[e]}} & {entry_valid[e], entry_group[e], entry_preference[e], entry_end[e], entry_start[e]});
     end
   end
 

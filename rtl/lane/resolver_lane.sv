@@ -66,6 +66,7 @@ module resolver_lane
   // Table operations
   logic [3:0][63:0] staging;
   logic [7:0]       op_addr;
+  logic [RANGE_ENTRIES-1:0] entry_select;
   logic             range_write;
   logic             local_write;
   logic             slot_take;
@@ -119,6 +120,7 @@ module resolver_lane
     .forced_slot        (forced_slot),
     .staging            (staging),
     .op_addr            (op_addr),
+    .entry_select       (entry_select),
     .range_write        (range_write),
     .local_write        (local_write),
     .slot_take          (slot_take),
@@ -298,7 +300,7 @@ module resolver_lane
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .write_enable     (range_write),
-    .address          (op_addr),
+    .entry_select     (entry_select),
     .write_data       (staging[0][56:0]),
     .read_data        (range_read_data),
     .entry_valid      (entry_valid),

@@ -31,6 +31,7 @@ module table_ops
   output logic              forced_slot,
   output logic [3:0][63:0]  staging,
   output logic [7:0]        op_addr,
+  output logic [ENTRIES-1:0] entry_select,
   output logic              range_write,
   output logic              local_write,
   output logic              slot_take,
@@ -58,6 +59,13 @@ module table_ops
   logic drain_end;
   logic read_arrive;
 
+  // Decode the range entry at the start, off the read-back path
+  logic [ENTRIES-1:0] entry_decode;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_decode
+    assign entry_decode[e] = (update_addr == 8'(e));
+  end
+
   // Header and member operations need a slot
   logic update_slot;
 
@@ -69,7 +77,7 @@ module table_ops
   assign op_local    = (op_code == OP_LOCAL_WRITE) | (op_code == OP_LOCAL_READ);
   assign slot_header = (op_code == OP_HEADER_WRITE) | (op_code == OP_HEADER_READ);
   assign slot_write  = op_write;
-  assign entry_ok    = (op_addr < 8'(ENTRIES));
+  assign entry_ok    = |entry_select;
 
   // Range and local SRGB operations act at the edge after the start
   assign range_write  = apply_pending & op_range & op_write & entry_ok;
@@ -94,6 +102,7 @@ module table_ops
       op_code       <= '0;
       op_addr       <= '0;
       op_seq        <= 1'b0;
+      entry_select  <= '0;
       apply_pending <= 1'b0;
       slot_pending  <= 1'b0;
       slot_waited   <= '0;
@@ -118,6 +127,7 @@ module table_ops
         op_code       <= update_op;
         op_addr       <= update_addr;
         op_seq        <= update_seq;
+        entry_select  <= entry_decode;
         apply_pending <= ~update_slot;
         slot_pending  <= update_slot;
         slot_waited   <= '0;

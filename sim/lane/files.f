@@ -6,6 +6,7 @@ models/fakeram_256x64.sv
 rtl/common/header_ram.sv
 rtl/common/member_bank.sv
 rtl/lane/carry_save_adder.sv
+rtl/lane/carry_save_tree.sv
 rtl/lane/pick_multiplier.sv
 rtl/lane/resolve_tree.sv
 rtl/lane/range_table.sv
