@@ -1,0 +1,180 @@
+Verification plan
+=================
+
+The block is verified at its ports by one self-checking testbench, ``anycast_resolver_tb``
+(tb/anycast_resolver_tb.sv), and by a reference model in Python (model/). Both are written
+from the interface specification alone. The testbench carries its own scoreboard, so it
+needs no Python at run time, and it also reads directed cases that the Python model
+generates. The two models therefore check each other on every directed case.
+
+Testbench
+---------
+
+The design is instantiated once as ``dut`` with its default parameters. ``core_clk`` runs at
+``+period_ns`` (0.667 ns unless given), ``reg_clk`` toggles on every rising edge of
+``core_clk``, so its period is exactly twice as long and its rising edges coincide, and
+``sensor_ref_clk`` runs at 20 ns with a phase of 3.71 ns to keep it asynchronous. Inputs
+change and outputs are sampled on the falling edge of ``core_clk``, so no check races a
+clock edge.
+
+Every falling edge, the testbench does the following in this order:
+
+1. It steps its own model of each reset synchronizer (two synchronizer stages and the two
+   further flip-flops), which tells at which edge each domain enters and leaves reset.
+2. After a ``reg_clk`` edge, it checks the register port: ready outputs against the
+   handshakes in progress and the register reset, response hold, and unknown values.
+3. It checks every result port of every pipeline against the request taken 16 edges
+   earlier, or against 0 where no result is due.
+4. Before a ``reg_clk`` edge, it records the AXI handshakes of that edge and predicts their
+   responses and read data from its register model.
+5. It drives the requests of the next edge.
+
+The scoreboard keeps eight copies of the lane tables, because lanes can differ during a
+table operation and after a cancelled one, and one SRGB table. A table operation opens a
+window at the edge at which the ``OP_CMD`` write's address and data are both accepted.
+Inside the window a result can match the old or the new contents, and once a pipeline has
+shown the new contents every later result must too. Requests taken before the acceptance
+edge must use the old contents, and results launched at or after the response edge must use
+the new ones. A SRGB write has the same kind of window, from its acceptance to 16 cycles
+after its response. A header or member write may cost each lane one lookup: a drop that
+neither old nor new contents explain is taken as the forced slot if it lies between
+WINDOW - 1 and WINDOW + 12 edges after acceptance, is the first in that lane, and no free
+slot came from 13 edges after acceptance onwards. It is counted for FORCED, and the lane
+counts as updated from there on.
+
+Where a reset leaves a lane's entry undetermined (a core reset during a header or member
+write, for example), the entry is marked unknown, and lookups that read it are counted but
+not compared until software rewrites it.
+
+The watchdog ends a run after 400,000 core cycles. The last line of a run is ``BENCH PASS``
+only if every check passed, and ``BENCH FAIL`` otherwise.
+
+Running
+-------
+
+``sim/bench/run.sh verilator`` builds the testbench with Verilator in build/bench/verilator
+and runs every two-state run below with ``+period_ns=0.667``, printing each run's phases,
+figures, errors and time. Give plusargs to run one run only, for example
+``sim/bench/run.sh verilator +test=resets``.
+
+``sim/bench/run.sh four-state +test=xcheck`` runs the same testbench in the four-state
+simulator, starting from unknown values. The simulator's command line is kept in the tools
+folder as an executable hook (``tools/four_state_sim.sh FILELIST TOP SEED PLUSARGS``); set
+``FOUR_STATE_HOOK`` to use another. Every other run can be given to it in the same way.
+
+``python3 model/test_resolver_model.py`` runs the model's unit tests (pytest collects the
+same functions). ``--bad-input`` corrupts one expected value, after which the script must
+fail.
+
+``python3 model/make_cases.py`` writes tests/cases/directed.hex, which the testbench reads
+with ``$readmemh``, and a readable listing in tests/cases/directed.txt. Both files are
+generated, and they must be regenerated after a change of the model or of the cases.
+
+Runs
+----
+
+=========================== ================================================================ ==================
+Plusargs                    What the run checks                                              Findings covered
+=========================== ================================================================ ==================
+``+test=workload``          Random tables, then every pipeline busy for 3,000 cycles. Prints DR-2, DR-7
+                            ``FIGURE lookups_per_cycle`` (results per core cycle over the
+                            window, all pipelines) and ``FIGURE latency_cycles`` (edge that
+                            takes a lone request to the edge that launches its result), and
+                            ``FIGURE workload_start_ns`` and ``workload_end_ns`` for the
+                            activity window.
+``+test=table_writes``      Header, member, range, local SRGB and SRGB writes with every     DR-2, DR-9, DR-11
+                            pipeline busy, at WINDOW 64, 8 and 200. Each header or member
+                            write must cost each lane exactly one lookup (FORCED before and
+                            after), and the response must come within WINDOW + 48 cycles.
+                            An in-place group change with unused members at weight 0.
+                            STATUS[1] during a write.
+``+test=directed``          The directed cases below, checked against the Python model and   DR-1, DR-7, DR-8,
+                            the scoreboard.                                                  DR-9, DR-10, DR-11
+``+test=resets``            Core reset alone in mid-traffic at 16 cycles, register reset     DR-3, DR-4
+                            alone at 160 ns, both together, each followed by an access at
+                            once. Core reset during a header write under full load and
+                            during a member write that half the lanes applied: SLVERR, no
+                            hang. Register reset during a header write that lanes 0 to 5
+                            applied and lanes 6 and 7 could not: the next write's response
+                            must wait for a slot in every lane, and a third write must not
+                            lose the second. Range fields, SRGB bases and memories kept.
+``+test=random_start``      Random traffic and a random mix of table writes, read-backs,     DR-3, DR-4
+``+seed=7``                 SRGB writes, WINDOW changes and resets of either domain.
+``+test=readback``          Header and member read-back on a fully loaded pipeline: SLVERR,  DR-8
+                            OP_DATA unchanged, no lookup dropped. Read-back of every table
+                            kind from every lane at 90% load. Range read beyond the table.
+``+test=sensor``            Conversions within 1 us of enable, TEMP and VOLTAGE codes,       none
+                            the alarm against THRESHOLD and temperature within two
+                            ``reg_clk`` cycles, conversions stop when disabled, register
+                            reset clears the sensor state, and a register reset at 36
+                            offsets 3.3 ns apart across a sensor transfer.
+``+test=register_map``      Reset value of every register, every writable field, partial     DR-3
+                            strobes, unmapped addresses, writes of read-only registers,
+                            held B and R responses, a read beside a write, and core
+                            registers and OP_CMD during a core reset.
+``+test=xcheck``            Four-state run from unknown values: no control output            DR-4
+                            (``res_valid``, ``res_drop``, the ready and valid outputs,
+                            ``reg_bresp``, ``reg_rresp``, ``overtemp_alarm``) is unknown
+                            once reset has acted, and result data is 0 while not valid.
+=========================== ================================================================ ==================
+
+Every run checks every result port in every cycle, the latency of every result, every AXI
+response and every register read that the register model can predict.
+
+Directed cases
+--------------
+
+==== ================================================================================
+Case Content
+==== ================================================================================
+1    Group 5 moves from row 3 to row 4, then 48 cycles of unmatched lookups on every
+     pipeline, then group 5 again, and read-back of rows 3, 4 and 7 and header 5 from
+     lanes 0 and 7 (DR-1).
+2    One lookup on each pipeline of an idle block (DR-7).
+3    A header write on lane 2, busy except every 24th cycle, then read-back of another
+     header from lane 2 at once (DR-8).
+4    A member row rewrite under traffic on every pipeline, then at once a rewrite of the
+     SRGB entry of the old members' neighbour; every result must be the old row with the
+     old SRGB entry or the new row (DR-9).
+5    SRGB base 0xFF000, size 0x2000 and index 0x1500, with the labels around the carry
+     and the size limit (DR-10).
+6    Equal ranges resolved by preference, then start, then entry number.
+7    The weighted pick at its edges: total 2040 at hash 0, 0x1FFF, 0x2000, 0xDFFF,
+     0xE000 and 0xFFFF, a count of 15, exclusions by neighbour, loop-free flag and
+     weight, a disabled group and a count of 0.
+8    In-place group change with the unused members at weight 0 (DR-11).
+9    Range operation beyond the table, OP_CMD error bit, read-back of range and local
+     SRGB, SRGB base staging and an 8-bit WINDOW write.
+==== ================================================================================
+
+Rules taken where the specification leaves a choice
+---------------------------------------------------
+
+- A SRGB_BASE write stays staged until a SRGB_SIZE write for the same entry, even if a
+  SRGB_SIZE write for another entry comes in between.
+- A write to a read-only register in the map is answered with OKAY and has no effect.
+- OP_CMD reads, like writes, are answered with SLVERR while the core domain is in reset.
+  The read data of a core register answered with SLVERR is not checked.
+- Register accesses within 10 core cycles of a core reset edge may be answered either way,
+  and the testbench then requires only that the effect follows the response.
+- OP_CMD[2:0] takes the code of every OP_CMD write that is answered, including one that
+  ends with SLVERR. A write rejected for its strobes changes nothing.
+- A lane is taken to receive an operation within 12 cycles of its acceptance, so a free
+  slot from then on must be used, and a forced slot is taken no earlier than WINDOW - 1
+  edges after acceptance.
+- The testbench does not program WINDOW = 0, whose meaning is not given.
+- The staging register of SRGB_BASE is not reset by either reset in the model, and the
+  testbench never relies on it across a reset.
+
+Not checked
+-----------
+
+- Scan shift and ``scan_out``, which have their own simulation.
+- TEMP and VOLTAGE values are checked only against the sensor model's codes, and the
+  conversion period is not measured.
+- STATUS[2] is checked only in the sensor run, STATUS[1] only during a long write.
+- The order of the boundary inside an operation window is checked for monotonicity only,
+  as the specification leaves it free.
+- Lookups that read a table entry left undetermined by a reset are not compared until the
+  entry is rewritten.
+- A register reset during a SRGB write is not exercised.

@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+"""Reference model unit tests
+
+Runs under pytest or as a plain script. With --bad-input one expected value is
+corrupted, and the script must then fail.
+"""
+
+import sys
+
+from resolver_model import (
+    ResolverModel, Result, header_word, member_word, OKAY, SLVERR, ID, CONFIG, STATUS,
+    CONTROL, WINDOW, THRESHOLD, TEMP, OP_ADDR, OP_CMD, OP_DATA, FORCED, SRGB_BASE, SRGB_SIZE,
+    ID_VALUE, HEADER_READ, MEMBER_READ, RANGE_READ, LOCAL_SRGB_READ,
+)
+
+BAD_INPUT = False
+
+
+def expect(seen, wanted, what):
+    if BAD_INPUT and what == "pick at the top edge":
+        wanted = Result(True, reason="corrupted")
+    assert seen == wanted, f"{what}: seen {seen}, expected {wanted}"
+
+
+def basic_model(srgb_local=(0x10000, 0x1000)):
+    model = ResolverModel()
+    model.program(ResolverModel.local_srgb_sequence(*srgb_local))
+    model.program(ResolverModel.range_write_sequence(0, 0x000, 0x0FF, 10, 5))
+    model.program(ResolverModel.header_sequence(5, header_word(row=3, count=2, enable=True)))
+    words = [member_word(0x1111, 1, 7, True), member_word(0x2222, 3, 9, True)] + [0] * 6
+    model.program(ResolverModel.member_sequence(3, words))
+    model.program(ResolverModel.srgb_sequence(7, 0x20000, 0x800))
+    model.program(ResolverModel.srgb_sequence(9, 0x30000, 0x800))
+    return model
+
+
+# lookup steps
+def test_local_srgb_bounds():
+    model = basic_model()
+    expect(model.lookup(0, 0x0FFFF, 0, 0).drop, True, "label below base")
+    expect(model.lookup(0, 0x11000, 0, 0).drop, True, "label at base plus size")
+    expect(model.lookup(0, 0x10000, 0, 0).drop, False, "label at base")
+
+
+def test_pick_edges():
+    model = basic_model()
+
+    # total 4: hash 0 picks member 0, 0x3FFF gives pick 0, 0x4000 gives pick 1
+    expect(model.lookup(0, 0x10005, 0x0000, 0), Result(False, 0x20005, 0x1111), "pick zero")
+    expect(model.lookup(0, 0x10005, 0x3FFF, 0), Result(False, 0x20005, 0x1111), "pick below one")
+    expect(model.lookup(0, 0x10005, 0x4000, 0), Result(False, 0x30005, 0x2222), "pick one")
+    expect(model.lookup(0, 0x10005, 0xFFFF, 0), Result(False, 0x30005, 0x2222), "pick at the top edge")
+
+    # the ingress neighbour removes member 1
+    expect(model.lookup(0, 0x10005, 0xFFFF, 9), Result(False, 0x20005, 0x1111), "neighbour excluded")
+    expect(model.lookup(0, 0x10005, 0xFFFF, 7), Result(False, 0x30005, 0x2222), "other excluded")
+
+
+def test_full_weights():
+    model = basic_model()
+    words = [member_word(0x100 + number, 255, number + 1, True) for number in range(8)]
+    model.program(ResolverModel.member_sequence(3, words))
+    model.program(ResolverModel.header_sequence(5, header_word(3, 15, True)))
+    for number in range(8):
+        model.program(ResolverModel.srgb_sequence(number + 1, 0x1000 * number, 0x1000))
+
+    # total 2040: pick = hash * 2040 >> 16, member = pick // 255
+    for flow_hash in (0, 1, 0x2000, 0x7FFF, 0x8000, 0xFFFF):
+        pick = (flow_hash * 2040) >> 16
+        chosen = pick // 255
+        wanted = Result(False, 0x1000 * chosen + 5, 0x100 + chosen)
+        expect(model.lookup(1, 0x10005, flow_hash, 0), wanted, f"count 15 acts as 8, hash 0x{flow_hash:04x}")
+
+
+def test_member_rules():
+    model = basic_model()
+
+    # member beyond count, not loop-free, weight 0
+    words = [member_word(0x1, 0, 7, True), member_word(0x2, 5, 7, False),
+             member_word(0x3, 5, 7, True), member_word(0x4, 5, 7, True)] + [0] * 4
+    model.program(ResolverModel.member_sequence(3, words))
+    model.program(ResolverModel.header_sequence(5, header_word(3, 3, True)))
+    expect(model.lookup(0, 0x10005, 0xFFFF, 0), Result(False, 0x20005, 0x3), "only member 2 eligible")
+    model.program(ResolverModel.header_sequence(5, header_word(3, 2, True)))
+    expect(model.lookup(0, 0x10005, 0, 0).drop, True, "no eligible member")
+    model.program(ResolverModel.header_sequence(5, header_word(3, 3, False)))
+    expect(model.lookup(0, 0x10005, 0, 0).drop, True, "group disabled")
+    model.program(ResolverModel.header_sequence(5, header_word(3, 0, True)))
+    expect(model.lookup(0, 0x10005, 0, 0).drop, True, "count zero")
+
+
+def test_equal_ranges():
+    model = basic_model()
+
+    # preference, then lowest start, then lowest entry number
+    model.program(ResolverModel.header_sequence(6, header_word(3, 2, True)))
+    model.program(ResolverModel.header_sequence(7, header_word(3, 1, True)))
+    model.program(ResolverModel.range_write_sequence(3, 0x000, 0x0FF, 10, 6))
+    expect(model.lookup(0, 0x10005, 0xFFFF, 0), Result(False, 0x30005, 0x2222), "equal range, lower entry")
+    model.program(ResolverModel.range_write_sequence(2, 0x000, 0x0FF, 10, 7))
+    model.program(ResolverModel.range_write_sequence(0, 0x000, 0x0FF, 10, 5, valid=False))
+    expect(model.lookup(0, 0x10005, 0xFFFF, 0), Result(False, 0x20005, 0x1111), "equal range, entry 2 wins")
+    model.program(ResolverModel.range_write_sequence(4, 0x004, 0x0FF, 11, 5))
+    expect(model.lookup(0, 0x10005, 0xFFFF, 0), Result(False, 0x30005, 0x2222), "higher preference")
+    model.program(ResolverModel.range_write_sequence(5, 0x003, 0x005, 11, 7))
+    expect(model.lookup(0, 0x10005, 0xFFFF, 0), Result(False, 0x20005, 0x1111), "lower start wins")
+    expect(model.lookup(0, 0x10006, 0xFFFF, 0), Result(False, 0x30006, 0x2222), "end is inclusive")
+
+
+def test_srgb_carry():
+    model = basic_model(srgb_local=(0x00000, 0x2000))
+    model.program(ResolverModel.range_write_sequence(0, 0x0000, 0x1FFF, 10, 5))
+    model.program(ResolverModel.srgb_sequence(7, 0xFF000, 0x2000))
+    model.program(ResolverModel.srgb_sequence(9, 0xFF000, 0x2000))
+    expect(model.lookup(0, 0x1500, 0, 0), Result(True, reason="srgb carry"), "carry out of base plus index")
+    expect(model.lookup(0, 0x0FFF, 0, 0), Result(False, 0xFFFFF, 0x1111), "largest label")
+    model.program(ResolverModel.srgb_sequence(7, 0x10, 0x0FFF))
+    expect(model.lookup(0, 0x0FFF, 0, 0).drop, True, "index at size")
+
+
+def test_register_map():
+    model = ResolverModel()
+    expect(model.reg_read(ID), (ID_VALUE, OKAY), "id")
+    expect(model.reg_read(ID + 3), (ID_VALUE, OKAY), "low address bits ignored")
+    expect(model.reg_read(CONFIG), (0x40_08_40, OKAY), "config")
+    expect(model.reg_read(WINDOW), (64, OKAY), "window reset")
+    expect(model.reg_read(THRESHOLD), (0x3FF, OKAY), "threshold reset")
+    expect(model.reg_read(0x0028), (0, SLVERR), "unmapped")
+    expect(model.reg_read(0x1200), (0, SLVERR), "beyond srgb")
+    expect(model.reg_write(CONTROL, 1, strobe=0x7), SLVERR, "partial strobe")
+    expect(model.reg_read(CONTROL), (0, OKAY), "partial strobe has no effect")
+    expect(model.reg_write(OP_ADDR, 0xFFFF_FFFF), OKAY, "op address")
+    expect(model.reg_read(OP_ADDR), (0x0007_00FF, OKAY), "op address fields")
+    expect(model.reg_write(OP_CMD, 0), SLVERR, "range entry 127")
+    expect(model.reg_read(OP_CMD), (0x100, OKAY), "last operation failed")
+
+
+def test_srgb_staging():
+    model = ResolverModel()
+    model.program([(SRGB_BASE + 8 * 4, 0x1234)])
+    expect(model.reg_read(SRGB_BASE + 8 * 4), (0, OKAY), "staged base not visible")
+    model.program([(SRGB_SIZE + 8 * 4, 0x55)])
+    expect(model.reg_read(SRGB_BASE + 8 * 4), (0x1234, OKAY), "base written with size")
+    model.program([(SRGB_BASE + 8 * 5, 0x777), (SRGB_SIZE + 8 * 4, 0x66)])
+    expect(model.reg_read(SRGB_BASE + 8 * 4), (0x1234, OKAY), "size alone keeps base")
+    model.program([(SRGB_SIZE + 8 * 5, 0x10)])
+    expect(model.reg_read(SRGB_BASE + 8 * 5), (0x777, OKAY), "staging kept over another entry's size")
+
+
+def test_resets():
+    model = basic_model()
+    model.program([(WINDOW, 9), (CONTROL, 1), (THRESHOLD, 5)])
+    model.capture_temperature(6)
+    expect(model.reg_read(STATUS), (4, OKAY), "alarm in status")
+
+    # core reset alone
+    model.core_in_reset = True
+    expect(model.reg_read(WINDOW)[1], SLVERR, "core register during core reset")
+    expect(model.reg_write(OP_CMD, 6), SLVERR, "operation during core reset")
+    expect(model.reg_read(STATUS), (5, OKAY), "status during core reset")
+    model.reset_core_domain()
+    model.core_in_reset = False
+    expect(model.reg_read(WINDOW), (64, OKAY), "window after core reset")
+    expect(model.reg_read(SRGB_SIZE + 8 * 7), (0, OKAY), "srgb size cleared")
+    expect(model.reg_read(SRGB_BASE + 8 * 7), (0x20000, OKAY), "srgb base kept")
+    model.program([(OP_ADDR, 0), (OP_CMD, RANGE_READ)])
+    expect(model.op_data[:3], [0, 0xFF, 10 | (5 << 8)], "range fields kept, valid cleared")
+    model.program([(OP_CMD, LOCAL_SRGB_READ)])
+    expect(model.op_data[:2], [0, 0], "local srgb cleared")
+    model.program([(OP_ADDR, 5), (OP_CMD, HEADER_READ)])
+    expect(model.op_data[0], header_word(3, 2, True), "header kept")
+
+    # register reset alone
+    model.reset_register_domain()
+    expect(model.reg_read(CONTROL), (0, OKAY), "control cleared")
+    expect(model.reg_read(TEMP), (0, OKAY), "temperature cleared")
+    expect(model.reg_read(OP_DATA), (0, OKAY), "op data cleared")
+
+
+def test_readback_abandoned():
+    model = basic_model()
+    model.program([(OP_DATA, 0xDEAD), (OP_ADDR, 3 | (2 << 16))])
+    expect(model.reg_write(OP_CMD, MEMBER_READ, free_slot=False), SLVERR, "no free slot")
+    expect(model.op_data[0], 0xDEAD, "op data unchanged")
+    expect(model.reg_write(OP_CMD, MEMBER_READ), OKAY, "free slot")
+    expect(model.op_data[1], member_word(0x2222, 3, 9, True), "member read")
+
+
+def test_forced_counter():
+    model = ResolverModel()
+    for _ in range(0x10005):
+        model.record_forced_slot(3)
+    expect(model.reg_read(FORCED + 12), (0xFFFF, OKAY), "forced saturates")
+
+
+TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+
+
+def main():
+    global BAD_INPUT
+    BAD_INPUT = "--bad-input" in sys.argv
+    failures = 0
+    for test in TESTS:
+        try:
+            test()
+            print(f"pass {test.__name__}")
+        except AssertionError as error:
+            failures += 1
+            print(f"FAIL {test.__name__}: {error}")
+    print(f"{len(TESTS) - failures} of {len(TESTS)} model tests passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
