@@ -1,0 +1,187 @@
+Top floorplan
+=============
+
+The top, ``anycast_resolver``, is an L. The parser of the same pipeline group owns the
+north-east quarter of the bounding box, and its request buses arrive on the two edges of
+that notch. Eight ``resolver_lane`` partitions fill eight slots, and a ninth, the shared
+slot, holds the top's own logic and the thermal sensor. Every size below follows from the
+lane outline, so the whole floorplan is regenerated when the lane changes::
+
+    make -f flow/anycast_resolver/top.mk top-floorplan-plan
+
+This runs ``flow/floorplan/top_floorplan.py``, which reads the lane abstract, the member
+bank positions of a placed lane DEF when one exists, the sensor abstract and the lane's
+port list, and writes the Tcl that the layout scripts read
+(``build/anycast_resolver/floorplan/top_floorplan.tcl``), a summary (``top_floorplan.txt``
+beside it) and the bump feed points for sign-off. The figures in this document are those
+of the planned lane outline of 144 x 88 um. Until the lane's own abstract exists, the
+trials use a stand-in abstract of that outline (``flow/floorplan/top_lane_standin.py``),
+so every figure here is an estimate.
+
+Outline
+-------
+
+Three widths set the outline. A lane slot is the lane outline rounded up to the placement
+grid (W = 144.018 um by H = 88.020 um). The strip beside and under the notch, and the
+centre channel, are s = 11.88 um, the widest multiple of the site width and row height that
+stays under the 12 um limit for a channel between instances. The channels between stacked
+slots are c = 6.75 um (25 rows).
+
+The west half holds the column of lanes and the strip, so the notch lies at x = W + s. The
+south-east quarter stacks three lanes, two channels and the request band under the notch,
+so the notch lies at y = 3H + 2c + s. The notch is a quarter of the bounding box, which is
+therefore
+
+- width 2 (W + s) = 311.796 um,
+- height 2 (3H + 2c + s) = 578.880 um.
+
+The bounding box is 180,492 um2, and the L, without the notch, is 135,369 um2. Because the
+notch is exactly a quarter, the south-east quarter keeps an 11.88 um margin along its east
+edge, where the top's rows hold only taps and fill.
+
+Slots
+-----
+
+=============== ====================== ============ =================================
+Slot            Origin (um)            Orientation  Pins and banks
+=============== ====================== ============ =================================
+``u_lane0``     (0, 490.860)           R0           pins east, banks south
+``u_lane1``     (0, 396.090)           R0           pins east, banks south
+``u_lane2``     (0, 301.320)           R0           pins east, banks south
+shared slot     x 0 to 144.018,                     top logic and ``u_sensor``
+                y 182.790 to 301.320
+``u_lane3``     (0, 94.770)            MX           pins east, banks north
+``u_lane4``     (0, 0)                 MX           pins east, banks north
+``u_lane5``     (155.898, 189.540)     R180         pins west, banks north
+``u_lane6``     (155.898, 94.770)      R180         pins west, banks north
+``u_lane7``     (155.898, 0)           R180         pins west, banks north
+=============== ====================== ============ =================================
+
+The lane's own view has its signal pins on its east edge and its member banks along its
+south edge. The generator picks each orientation so that the pins face the centre channel
+or the notch and the banks face the shared slot. Lanes 5 to 7 are the mirror images of
+lanes 3 and 4 about the y axis (R180 is MX mirrored once more). The placer moves each lane
+onto the routing tracks, by at most 38 nm, so the channels as placed are 6.75 to 6.80 um
+between stacked lanes and 11.898 um across the centre channel.
+
+The shared slot is 144.018 x 118.530 um. It spans from the top of lane 3 to the bottom of
+lane 2, so it includes the band level with the notch's south edge. Its regions are not
+fenced, and the placer follows the connections:
+
+- the result stage in a 12 um column along the west edge, next to the result pins,
+- the SRGB table and its read ports between the result column and the sensor,
+- the register port logic along the slot's south edge, where the register port arrives
+  on M7 over lanes 4 and 3,
+- the update broadcast between the sensor and the centre channel, where the lanes'
+  broadcast and read-back wires enter.
+
+Request registers of lanes 0 to 2 sit in the strip beside the notch (x 144.018 to
+155.898). Those of lanes 3 to 7 sit in the band under the notch (y 277.560 to 289.440).
+
+Sensor
+------
+
+The sensor (39.96 x 39.96 um) is placed as near the centroid of the 32 member banks as the
+shared slot and its 5 um keep-out allow. With the banks assumed in one row along the
+lane's south edge, the centroid lies at (130.5, 245.2). The sensor's centre is at
+(119.0, 245.2), 11.4 um away, against the limit of 60 um. The slot ends at x = 144.018,
+so the sensor's east edge stops 5 um short of it. The generator fails when the distance
+exceeds 60 um, and it takes the bank positions from a placed lane DEF as soon as one
+exists. The sensor blocks M1 to M4 only, so top wires pass over it on M5 to M7.
+
+Centre channel
+--------------
+
+Top signals cross a lane only on M7, so the centre channel carries every signal that runs
+north and south beside the lanes. Its busiest section lies beside lanes 3 and 6, and it
+holds these signals:
+
+========================================================= =======
+Signals                                                   Count
+========================================================= =======
+requests of lanes 3, 4, 6 and 7                           172
+winners of lanes 6 and 7                                  88
+broadcast (shared 86, per lane 6), one read-back bus (64)  150
+scan, four lanes                                          40
+clock, reset, scan enable, test mode                      4
+total                                                     454
+========================================================= =======
+
+The winners of lanes 3 and 4 go north over lane 3 on M7, into the shared slot. The vertical
+tracks in 11.88 um are these:
+
+======= ======== ======== ===================== ========
+Layer   Pitch    Tracks   Taken by supply       Usable
+======= ======== ======== ===================== ========
+M3      36 nm    330                            330
+M5      48 nm    247      4 straps, 14 tracks   233
+M7      64 nm    185      1 strap, 10 tracks    175
+total            762                            738
+======= ======== ======== ===================== ========
+
+The channel is 62% full. The lane RTL gives every lane its own 64-bit ``readback_data``
+output. If the top reads them with one eight-way multiplexer in the shared slot, the
+section carries 646 signals, 88% of the tracks, which global routing would not clear.
+The read-back bus must therefore be shared in the channel (each lane's output joins the bus
+as it passes), as the architecture intends. Global routing with its congestion map checks
+this section.
+
+Pins
+----
+
+Pins on the die edge and at the notch are placed by ``flow/anycast_resolver/footprint.tcl``
+on routing tracks, from the port names, one group at a time. Pins at the notch lie inside
+the bounding box against the notch edges. Every pin is 0.6 um long.
+
+=========================== ================ ================================= ==========
+Ports                       Edge             Span (um)                         Layers
+=========================== ================ ================================= ==========
+requests of lane p = 0..2   notch west       the lane's height, 4 um in        M4, M6
+requests of lanes 3..7      notch south      one fifth each, lane 3 westmost   M5, M7
+results, lane 0 north       west             shared slot, 3 um in              M4, M6
+register port, alarm        south            x 4 to 140, under lane 4          M7
+clocks and resets           south            centre channel                    M5
+scan and test               south            x 160 to 296, under lane 7        M7
+=========================== ================ ================================= ==========
+
+Pins on M7 keep 0.47 um from the M7 supply straps. A request pin carries bits in the order
+``req_valid``, ``req_label``, ``req_hash`` and ``req_neighbor`` of its lane.
+
+Notch
+-----
+
+The notch (x 155.898 to 311.796, y 289.440 to 578.880) holds no rows, a hard placement
+blockage and a routing blockage on every metal layer, M1 to M9. The routing blockage starts
+40 nm inside the notch, less than one wire and its spacing, so that pins keep their spacing
+and no wire fits between them and the blockage. The power grid generator honours the
+blockage, and no supply shape enters the notch.
+
+Power grid
+----------
+
+The top's rows have rails on M1 and M2 and straps on M5 and M6 as in the lane. The top
+joins the lanes' M6 supply pins from M7 and carries its mesh on M8 and M9:
+
+======= ========== ========== ====================================================
+Layer   Width      Pitch      Position
+======= ========== ========== ====================================================
+M7      0.544 um   21.6 um    VDD at x = 2.272 + 21.6 k, VSS half a pitch on
+M8      1.6 um     10 um      VDD under the bump rows, VSS 5 um above them
+M9      1.6 um     10 um      VDD under the bump columns, VSS 5 um beside them
+======= ========== ========== ====================================================
+
+Vias between M6 and M7 and between M7 and M8 use a cut pitch of 78 nm, and those between
+M8 and M9 one of 114 nm, to keep the cut spacing of the design rules. The lanes get a macro
+grid that only adds the M6 to M7 vias. The sensor's supply pins are M4 stripes, so its
+macro grid adds M5 straps at 1.08 um over its outline and vias from M4 to M6.
+
+The grid is fed by flip-chip bumps of 16 um on a 40 um grid, VDD and VSS alternating in
+both directions. The grid of 8 columns and 15 rows is centred on the bounding box (first
+bump at 15.898, 9.440), and the bumps whose pad would reach into the notch are left out,
+which leaves 88 bumps, 44 for each rail. Sign-off feeds each rail on the M9 straps of its
+net under each pad, three points along each strap, so that a bump acts as the pad it is
+rather than as one point. These feed points are generated into
+``flow/anycast_resolver/power_sources.toml``, which the sign-off configuration includes.
+
+The drop limit is 2% of the supply on each rail at the top and 1.5% at the sensor's
+supply pins. No drop analysis has run yet.

@@ -1,0 +1,45 @@
+# Top layout settings
+
+export DESIGN_NAME     = anycast_resolver
+export DESIGN_NICKNAME = anycast_resolver
+export PLATFORM        = asap7
+
+TOP_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT   := $(abspath $(TOP_DIR)/../..)
+TOP_BUILD  ?= $(TOP_ROOT)/build/anycast_resolver
+
+# Netlist and constraints
+export VERILOG_FILES = $(TOP_BUILD)/synth/anycast_resolver.v
+export SDC_FILE      ?= $(TOP_DIR)/trial.sdc
+
+# Lane and sensor views
+LANE_VIEWS   ?= $(TOP_BUILD)/standin
+SENSOR_VIEWS ?= $(TOP_ROOT)/views/thermal_sensor
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/resolver_lane.lef $(SENSOR_VIEWS)/thermal_sensor.lef
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/resolver_lane.lib $(SENSOR_VIEWS)/thermal_sensor_SS.lib
+
+# Slow corner, three thresholds
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# Floorplan from the generator
+export TOP_FLOORPLAN_TCL = $(TOP_BUILD)/floorplan/top_floorplan.tcl
+include $(TOP_BUILD)/floorplan/top_floorplan.mk
+export FOOTPRINT_TCL       = $(TOP_DIR)/footprint.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macro_place.tcl
+export TAPCELL_TCL         = $(TOP_DIR)/tapcell.tcl
+export PDN_TCL             = $(TOP_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# Routing layers: signals up to M7, M8 and M9 for power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY     = 0.55
+export SKIP_PIN_SWAP     = 1
+export SKIP_REPORT_METRICS = 1
+
+# Final report needs M8 and M9 resistance
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl

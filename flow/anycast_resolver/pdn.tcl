@@ -1,0 +1,45 @@
+# Top power grid
+
+# Read the floorplan into the global scope, since the flow sources hooks inside a proc
+namespace eval :: { source $::env(TOP_FLOORPLAN_TCL) }
+foreach name [info globals fp_*] { global $name }
+
+# Connect every supply pin
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps of the top's own rows
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Join the lanes on M7, mesh on M8 and M9 under the bumps
+# The M8 and M9 straps of VDD lie under the VDD bump columns and rows, VSS half a pitch on.
+add_pdn_stripe -grid top -layer M7 -width [dict get $fp_strap_width M7] -pitch $fp_m7_pitch \
+  -offset $fp_m7_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width [dict get $fp_strap_width M8] -pitch $fp_m8_pitch \
+  -offset $fp_m8_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width [dict get $fp_strap_width M9] -pitch $fp_m9_pitch \
+  -offset $fp_m9_offset -starts_with POWER
+
+# Space the cuts of V6 to V8 to the deck's rules
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Lanes: their M6 supply pins meet the top's M7 straps
+define_pdn_grid -name lanes -macro -instances {^u_lane[0-7]$} -halo 0 -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+# Sensor: its M4 supply pins meet dense M5 straps over it
+define_pdn_grid -name sensor -macro -instances {^u_sensor$} -halo 0 -voltage_domains CORE
+add_pdn_stripe -grid sensor -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid sensor -layers {M4 M5}
+add_pdn_connect -grid sensor -layers {M5 M6}

@@ -1,0 +1,40 @@
+# Timing of a saved top stage
+
+foreach lib $::env(TOP_LIBS) { read_liberty $lib }
+read_db $::env(STAGE_ODB)
+read_sdc $::env(STAGE_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+# Summarize by clock
+puts "stage: $::env(STAGE_ODB)"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+foreach clock {core_clk reg_clk sensor_ref_clk} {
+  set paths [find_timing_paths -group_path_count 1 -path_group $clock -sort_by_slack]
+  if { [llength $paths] } {
+    puts [format "worst slack %-15s %8.1f ps" $clock [get_property [lindex $paths 0] slack]]
+  }
+}
+
+# List the worst endpoints with start, stages and length
+puts "\nslack(ps) stages   start -> end"
+set paths [find_timing_paths -group_path_count 400 -endpoint_path_count 1 -sort_by_slack]
+set seen [dict create]
+foreach path $paths {
+  set slack [get_property $path slack]
+  if { $slack > 0 } { break }
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  regsub {\[\d+\]} $start {[*]} start_group
+  regsub {\[\d+\]} $end {[*]} end_group
+  set key "$start_group $end_group"
+  if { [dict exists $seen $key] } { dict incr seen $key ; continue }
+  dict set seen $key 1
+  set stages [expr { [llength [get_property $path points]] / 2 }]
+  puts [format "%8.1f %5d   %s -> %s" $slack $stages $start $end]
+}
+puts "\nendpoint groups: [dict size $seen]"
+
+# Show the three worst paths in full
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
