@@ -45,11 +45,14 @@ module range_table #(
       end
     end
 
+    // Keep the fields through a reset, which opens the gate for the valid bit only
     always_ff @(posedge entry_clk[e]) begin
-      start      <= write_data[19:0];
-      last       <= write_data[39:20];
-      preference <= write_data[47:40];
-      group      <= write_data[55:48];
+      if (rst_n) begin
+        start      <= write_data[19:0];
+        last       <= write_data[39:20];
+        preference <= write_data[47:40];
+        group      <= write_data[55:48];
+      end
     end
 
     assign entry_valid[e]      = valid;

@@ -42,8 +42,12 @@ module resolver_lane
   logic clk;
   logic rst_n;
 
-  assign clk   = core_clk;
-  assign rst_n = core_rst_n;
+  assign clk = core_clk;
+
+  // Retime the reset at the lane's edge, so its fanout inside the lane has a full cycle
+  always_ff @(posedge clk) begin
+    rst_n <= core_rst_n;
+  end
 
   // Scan chains are stitched after synthesis
   assign scan_out = 2'b00;
