@@ -306,7 +306,7 @@ range valid bits, the local SRGB (base and size 0, so every lookup drops), the S
 every neighbour drops until written), the slot window (64), the FORCED counters and the table
 operation in progress. SRGB bases, range entry fields and the memories keep their contents.
 During it requests are ignored and ``res_valid`` is 0. The register domain keeps running:
-STATUS[0] reads 1, *core* registers and ``OP_CMD`` answer SLVERR, and an ``OP_CMD`` write still
+STATUS[0] reads 1, *core* registers and ``OP_CMD`` writes answer SLVERR, and an ``OP_CMD`` write still
 waiting for its response when the reset comes is answered with SLVERR.
 
 ``reg_rst_n`` alone clears the register port (``reg_awready``, ``reg_wready``, ``reg_arready``,

@@ -888,7 +888,7 @@ module anycast_resolver_tb;
     core_state = core_state_at(cycle);
 
     // core registers during core reset
-    if (is_core_register(word_address) || word_address == ADDRESS_OP_CMD) begin
+    if (is_core_register(word_address)) begin
       if (core_state < 0) begin
         read_response_free = 1'b1;
         read_check_mask = '0;
