@@ -1,0 +1,138 @@
+Port budgets
+============
+
+Both levels are timed against the same clocks: ``core_clk`` at 667 ps, ``reg_clk`` at 1334 ps
+with its rising edges on every second ``core_clk`` edge, and ``sensor_ref_clk`` at 20 ns,
+asynchronous to both. At the top the port budgets are the specification's. Inside, every port
+of ``resolver_lane`` faces a register of the top, so the lane's budgets follow from the wires
+that the top's floorplan gives those paths. This document derives them and lists the
+constraints that carry them.
+
+Every budget counts from the mean clock arrival at the registers of its clock
+(``at_mean_arrival`` in the constraints), so a port delay does not move when the clock tree
+grows. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF,
+at both levels.
+
+Top budgets
+-----------
+
+In ``func``:
+
+===================================================== ========== ======== ======== ========
+Ports                                                 Clock      Input    Output   Minimum
+===================================================== ========== ======== ======== ========
+``req_*``                                             core_clk   235 ps            0
+``res_*``                                             core_clk            330 ps   0
+AXI4-Lite ports ``reg_*``, ``overtemp_alarm``         reg_clk    600 ps   600 ps   0
+``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` core_clk   333.5 ps 333.5 ps 0
+===================================================== ========== ======== ======== ========
+
+In ``shift`` every clock port runs at 10 ns from the tester and every other port has 4 ns
+each way, on ``core_clk`` or, for the register port, ``reg_rst_n`` and the alarm, on
+``reg_clk``.
+
+``core_rst_n`` and ``reg_rst_n`` have no input delay in ``func``. They clear the first two flops
+of their reset synchronizers asynchronously, and the path is bounded instead (see
+*Asynchronous paths*).
+
+Lane budgets
+------------
+
+A lane input is launched by a scan flop of the top, runs through the top's buffered wire and
+enters the lane. A lane output leaves from the lane's S12 register and runs to a scan flop of
+the top. The top's share of each path is the lane's port delay:
+
+- input delay = 1.05 x (clock-to-QN of the top's flop + wire),
+- output delay = 1.05 x (wire + setup of the top's flop).
+
+The factor 1.05 is the late derate. The figures at SS (0.63 V, 100 C) are these:
+
+=============================================== ============ ==========================================
+Item                                            Value        Source
+=============================================== ============ ==========================================
+clock-to-QN of a scan flop (SDFHx1)             105 ps       *Lane pipeline* of the specification
+setup of a scan flop                            35 ps        *Lane pipeline* of the specification
+buffered wire                                   45 ps/100 um assumption, not yet measured on this kit
+setup uncertainty                               20 ps        limits
+=============================================== ============ ==========================================
+
+The wire lengths are Manhattan distances in the top floorplan (*Top floorplan*), with the
+lane pins placed as the lane's pin script places them:
+
+=================== ================================================== ========
+Path                Worst case, from and to (um)                       Length
+=================== ================================================== ========
+request             lane 7, band register (296, 283) to pins (156, 4)  420 um
+winner              lane 0, pins (144, 538) to SRGB arrival (55, 245)  380 um
+update, read-back   lane 0, broadcast (140, 245) to pins (115, 491)    275 um
+reset, window, scan lane 0, shared slot to pins                        340 um
+=================== ================================================== ========
+
+Every input of the lane is therefore covered by the request path and every output by the
+winner path:
+
+=============================== ================================ ========== ===========
+Budget                          Top's share                      Derived    Set
+=============================== ================================ ========== ===========
+input delay, every input        1.05 x (105 + 0.45 x 420)        309 ps     320 ps
+output delay, every output      1.05 x (0.45 x 380 + 35)         216 ps     240 ps
+=============================== ================================ ========== ===========
+
+This leaves the lane 667 - 20 - 320 = 327 ps from an input pin to the S0 register, including
+its setup, and 667 - 20 - 240 = 407 ps from the S12 register's clock to an output pin. Both
+registers stand at the pins, so these paths need about 90 ps and 140 ps, and the lane's slack
+on them can cover a top that misses its share. If the wire proves to be 50 ps/100 um, the
+top's share of the request path becomes 331 ps, 11 ps over the budget. The request register
+of lane 7 then has to stand about 25 um further west in the band, which shortens its path to
+the lane by as much.
+
+The minimum delay is 0 at every lane port, so the lane must meet hold with no help from the
+top's wires. The top adds its own hold buffers where its flops need more hold time than the
+wire gives.
+
+The load of 5 fF at a lane output stands for the first segment of the top's wire, which
+requires a repeater of the top within about 20 um of every lane pin. In ``shift`` the lane has
+10 ns and 4 ns each way, as the top.
+
+The lane's budgets count from the mean arrival of ``core_clk`` at its own registers. The top's
+clock tree must bring that arrival level with the top's own registers, using the insertion
+delay that the lane's timing views give. A difference between them adds to the budgets above,
+so only flat timing across both levels shows whether the split holds.
+
+Asynchronous paths
+------------------
+
+Paths that cross between asynchronous clocks, and the asynchronous reset inputs, are bounded by
+a maximum delay that ignores clock latency, and they have no hold check:
+
+============================================== ========== ===================================
+Path                                           Bound      Reason
+============================================== ========== ===================================
+``core_rst_n`` to its synchronizer             667 ps     both flops clear in one core_clk
+                                                          cycle
+``reg_rst_n`` to its two synchronizers         1334 ps    both flops clear in one reg_clk
+                                                          cycle
+``sensor_ref_clk`` to ``reg_clk``              1334 ps    the held code settles one reg_clk
+                                                          cycle before the synchronized
+                                                          request lets it be taken
+``reg_clk`` to ``sensor_ref_clk``              1334 ps    short routes for the enable and the
+                                                          acknowledge into their
+                                                          synchronizers
+============================================== ========== ===================================
+
+In ``shift`` all three clocks come from the tester at 10 ns and are timed together, and
+``test_mode`` bypasses the reset synchronizers, so the resets are ordinary inputs there.
+
+Constraint files
+----------------
+
+``constraints/anycast_resolver.sdc`` and ``constraints/resolver_lane.sdc`` serve both modes.
+You choose the mode with the Tcl or environment variable ``SDC_MODE`` (``func``, the default,
+or ``shift``). The files are sourced again after clock-tree synthesis with
+``clock_tree_built`` set to 1, which propagates the clocks and makes every port delay count
+from the register nearest the mean arrival. Set ``timing_views`` to 1 when you write a block's
+timing views, so that the driving cell is left out of the arcs.
+
+The SRAM views are typical only, so their delays and their setup and hold checks take a 10%
+derate in place of the 5% that every other cell and net takes. The sensor's views give the
+data sheet's figures at every corner, so the sensor takes the same 10% at the top.

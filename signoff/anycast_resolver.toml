@@ -1,0 +1,73 @@
+# anycast_resolver: sign-off of the top with eight hardened lanes and the thermal sensor
+include = ["signoff/anycast_resolver.limits.toml", "flow/anycast_resolver/power_sources.toml"]
+design = "designs/anycast_resolver.json"
+
+[files]
+synth = "build/anycast_resolver/synth/anycast_resolver.v"
+def = "build/anycast_resolver/final/anycast_resolver.def"
+gds = "build/anycast_resolver/final/anycast_resolver.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/anycast_resolver.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/anycast_resolver.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# the lane, hardened and placed eight times
+[[macro]]
+name = "resolver_lane"
+lef = "build/resolver_lane/views/resolver_lane.lef"
+gds = "build/resolver_lane/views/resolver_lane.gds"
+lib = { slow = "build/resolver_lane/views/resolver_lane_SS.lib", typical = "build/resolver_lane/views/resolver_lane_TT.lib", fast = "build/resolver_lane/views/resolver_lane_FF.lib" }
+
+# memories inside the lanes, simulated by the project's own models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# the analog team's sensor, a black box
+[[macro]]
+name = "thermal_sensor"
+lef = "views/thermal_sensor/thermal_sensor.lef"
+lib = { slow = "views/thermal_sensor/thermal_sensor_SS.lib", typical = "views/thermal_sensor/thermal_sensor_TT.lib", fast = "views/thermal_sensor/thermal_sensor_FF.lib" }
+model = ["views/thermal_sensor/thermal_sensor_stimulus.sv", "views/thermal_sensor/thermal_sensor.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the scan outputs"
+
+# resets: asynchronous assertion, released through each domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each into the reset synchronizers of its domains"
+
+# in scan shift test_mode bypasses the synchronizers, and the tester drives the resets on its clock
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers; the tester drives the resets synchronously at 10 ns"
+
+# sensor handshake: toggles and the enable through two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_interface.capture_request*", "u_sensor_interface.capture_ack*", "u_register_port.sensor_enable*"]
+reason = "request and acknowledge toggles of the code handshake, and the sensor enable, each into bit_sync"
+
+# the code and its select, held from the request toggle until the acknowledge returns
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_interface.result_code*", "u_sensor_interface.result_select*"]
+reason = "held data of the toggle handshake, taken on reg_clk when the synchronized request differs from the acknowledge"
