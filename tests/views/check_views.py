@@ -224,12 +224,14 @@ def simulate(top, files, plusargs=(), expect_error=None):
         if code == 0:
             code, text = run([str(folder / top), *plusargs], f"{top}.two_state.log")
         results.append(("two-state", code, text))
-    command = os.environ.get("FOUR_STATE_SIM")
-    if not command:
-        check(False, f"{top}{' ' + ' '.join(plusargs) if plusargs else ''}: four-state run needs FOUR_STATE_SIM")
+    hook = Path(os.environ.get("FOUR_STATE_HOOK", ROOT / "tools" / "four_state_sim.sh"))
+    if not hook.is_file():
+        check(False, f"{top}: the four-state hook {hook} is missing")
     else:
         tag = "_".join([top, *[word.strip("+") for word in plusargs]])
-        code, text = run([*shlex.split(command), "--top", top, *sources, *plusargs], f"{tag}.four_state.log")
+        listing = OUT / f"{tag}.f"
+        listing.write_text("".join(f"{source}\n" for source in sources))
+        code, text = run([str(hook), str(listing), top, "1", *plusargs], f"{tag}.four_state.log")
         results.append(("four-state", code, text))
     for kind, code, text in results:
         lines = [line for line in text.splitlines() if line.strip()]
