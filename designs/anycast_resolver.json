@@ -8,6 +8,7 @@
     "rtl/common/bit_sync.sv",
     "rtl/common/reset_sync.sv",
     "rtl/lane/carry_save_adder.sv",
+    "rtl/lane/carry_save_tree.sv",
     "rtl/lane/lane_index.sv",
     "rtl/lane/member_select.sv",
     "rtl/lane/pick_multiplier.sv",

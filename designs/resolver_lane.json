@@ -6,6 +6,7 @@
     "rtl/common/header_ram.sv",
     "rtl/common/member_bank.sv",
     "rtl/lane/carry_save_adder.sv",
+    "rtl/lane/carry_save_tree.sv",
     "rtl/lane/lane_index.sv",
     "rtl/lane/member_select.sv",
     "rtl/lane/pick_multiplier.sv",

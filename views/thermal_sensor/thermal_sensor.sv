@@ -13,8 +13,8 @@ module thermal_sensor (
 
   localparam int CONVERSION_CYCLES = 4;
 
-  // Outputs change 3 ns after the launching edge, as the Liberty views say.
-  localparam realtime LAUNCH_DELAY = 3ns;
+  // Outputs change 3 ns (time unit 1 ns) after the launching edge, as the Liberty views say.
+  localparam realtime LAUNCH_DELAY = 3.0;
 
   logic       busy = 1'b0;
   logic       selected = 1'b0;
