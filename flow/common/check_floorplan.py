@@ -207,7 +207,7 @@ def main():
             pin_net[(inst, pin)] = net
     buffers = {n for n, (m, _) in layout.components.items() if m.startswith(("BUF", "INV", "HB"))}
 
-    def reach(net, depth=8):
+    def reach(net, depth=64):
         """Scan inputs and ports behind a net, through buffers and inverters that repair added."""
         inputs, ports, frontier = [], [], [net]
         for _ in range(depth):
@@ -241,6 +241,8 @@ def main():
             net = pin_net.get((inputs[0], "QN"))
         chained += length
         (passed if ends and length else fail)(f"chain {chain}: {length} flops, {'ends' if ends else 'does not end'} at scan_out[{chain}]")
+    unclocked = [f for f in scan_flops if (f, "CLK") not in pin_net]
+    (fail if unclocked else passed)(f"{len(unclocked)} scan flops without a clock net")
     (passed if chained == len(scan_flops) and scan_flops else fail)(
         f"{chained} of {len(scan_flops)} scan flops on the chains")
 

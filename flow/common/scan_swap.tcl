@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL" } {
+    if { $net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
       dict set nets [[$iterm getMTerm] getName] $net
     }
   }
