@@ -1,8 +1,8 @@
 lane-place-02: placed timing with clocked scan flops
 ====================================================
 
-The lane (31,489 cells from synthesis, 64 range entries) was placed in a 143.6 x 91.8 um outline
-(148.6 x 91.8 um die after the RTL grew) at 63%, with all 7,456 flops swapped to scan flops and
+The lane (31,489 cells from synthesis, 64 range entries) was placed in a 148.6 x 91.8 um die
+at 63%, with all 7,456 flops swapped to scan flops and
 stitched into two chains of 3,728. After placement it had 33,851 cells, 11.9% of them SLVT, and
 the check script passed (utilization 64.0%, no cell in a macro halo, pins on their edges,
 supply pins on M6, both chains from ``scan_in`` to ``scan_out``).

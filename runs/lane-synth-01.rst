@@ -3,8 +3,8 @@ lane-synth-01: cells per range table size
 
 The lane was synthesized at SS with the lane's constraints, every RTL register kept, and
 RVT, LVT and SLVT cells, for three sizes of the range table (``SYNTH_PARAMETERS`` through
-``make lane-synth LANE_RANGE_ENTRIES=N``). The RTL was the working copy of 20:05, which is
-still changing, so the counts move by some percent from one edit to the next.
+``make lane-synth LANE_RANGE_ENTRIES=N``). The RTL was still changing during these runs,
+so the counts move by some percent from one edit to the next.
 
 =============== ======== ========= =========== ======= ======= =======
 RANGE_ENTRIES   Cells    Registers Area (um2)  SLVT    LVT     RVT
