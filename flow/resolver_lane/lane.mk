@@ -21,7 +21,7 @@ LANE_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/
 LANE_SYNTH_DIR := $(LANE_BUILD)/synth$(if $(LANE_RANGE_ENTRIES),_$(LANE_RANGE_ENTRIES))
 LANE_NETLIST   := $(LANE_SYNTH_DIR)/$(LANE).v
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views lane-check lane-early
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-check lane-timing
 
 lane-synth: $(LANE_NETLIST)
 
@@ -56,7 +56,7 @@ define lane_stage_def
 	cp $(LANE_RESULTS)/$(1).odb $(LANE_BUILD)/$(2).odb
 endef
 
-lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views: THREADS = $(LANE_THREADS)
+lane-floorplan lane-place lane-cts lane-grt lane-route lane-final: THREADS = $(LANE_THREADS)
 
 # Hand the netlist to the flow once, then keep it as is
 $(LANE_RESULTS)/1_synth.odb: $(LANE_NETLIST) $(LANE_SDC) $(LANE_OUTLINE)
@@ -87,6 +87,9 @@ lane-route: lane-grt
 lane-final: lane-route
 	$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) finish
 	$(call lane_stage_def,6_final,final)
+	mkdir -p $(LANE_BUILD)/final
+	cp $(LANE_BUILD)/final.def $(LANE_BUILD)/final/$(LANE).def
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final/$(LANE).gds
 
 # Timing of a saved stage at the slow corner: make lane-timing LANE_STAGE=3_place
 LANE_STAGE ?= 3_place
