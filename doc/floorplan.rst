@@ -115,16 +115,20 @@ Layer   Pitch    Tracks   Taken by supply       Usable
 ======= ======== ======== ===================== ========
 M3      36 nm    330                            330
 M5      48 nm    247      4 straps, 14 tracks   233
-M7      64 nm    185      1 strap, 10 tracks    175
-total            762                            738
+M7      64 nm    185      2 straps, 19 tracks   166
+total            762                            729
 ======= ======== ======== ===================== ========
 
 The channel is 62% full. The lane RTL gives every lane its own 64-bit ``readback_data``
 output. If the top reads them with one eight-way multiplexer in the shared slot, the
-section carries 646 signals, 88% of the tracks, which global routing would not clear.
-The read-back bus must therefore be shared in the channel (each lane's output joins the bus
-as it passes), as the architecture intends. Global routing with its congestion map checks
-this section.
+section carries 646 signals, 89% of the tracks, which is more than global routing can
+clear. The read-back bus must therefore be shared in the channel (each lane's output joins
+the bus as it passes), as the architecture intends.
+
+Global routing of the first placement trial, with the eight separate read-back outputs,
+left 11 gcell edges over capacity by one track each, all in the channel's mouth under the
+shared slot (x 138 to 150, y 158 to 183). Everywhere else the channel stayed within its
+tracks. The run records in ``runs/`` show the map.
 
 Pins
 ----
@@ -165,7 +169,7 @@ joins the lanes' M6 supply pins from M7 and carries its mesh on M8 and M9:
 ======= ========== ========== ====================================================
 Layer   Width      Pitch      Position
 ======= ========== ========== ====================================================
-M7      0.544 um   21.6 um    VDD at x = 2.272 + 21.6 k, VSS half a pitch on
+M7      0.544 um   10.8 um    VDD at x = 2.272 + 10.8 k, VSS half a pitch on
 M8      1.6 um     10 um      VDD under the bump rows, VSS 5 um above them
 M9      1.6 um     10 um      VDD under the bump columns, VSS 5 um beside them
 ======= ========== ========== ====================================================
@@ -184,4 +188,18 @@ rather than as one point. These feed points are generated into
 ``flow/anycast_resolver/power_sources.toml``, which the sign-off configuration includes.
 
 The drop limit is 2% of the supply on each rail at the top and 1.5% at the sensor's
-supply pins. No drop analysis has run yet.
+supply pins. ``flow/anycast_resolver/ir_drop.tcl`` analyses the placed design from the bump
+sources at 0.63 V, with each lane taken at 40 mW and the sensor at 0.5 mW. On the stand-in
+lane views it gives these estimates:
+
+======================== ========= =========
+Point                    VDD       VSS
+======================== ========= =========
+worst top cell           1.37%     0.94%
+sensor supply pins       0.34%     0.19%
+worst lane (its centre)  1.58%     2.30%
+======================== ========= =========
+
+An M7 pitch of 21.6 um gave 2.82% and 3.37% at the lanes, so the pitch was halved. The
+figure at a lane includes the stand-in's own M6 straps up to its centre, which belong to
+the lane's 1% share. It must be read again on the lane's own abstract and power.

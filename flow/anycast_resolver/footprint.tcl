@@ -29,6 +29,14 @@ foreach row [$block getRows] {
 }
 puts "footprint: cut $cut rows at the notch"
 
+# Remove the rows on the south and north edges
+# Their rails would lie half outside the die, so the first and last rows stay empty.
+set die [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] == [$die yMin] || [$box yMax] == [$die yMax] } { odb::dbRow_destroy $row }
+}
+
 # Block the notch on every layer
 # The blockage starts 40 nm past the edge, less than a wire and its spacing, so that the
 # notch pins keep their spacing to it and no wire enters the notch.

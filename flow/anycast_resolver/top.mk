@@ -12,8 +12,8 @@ TOP_OLD     = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Lane views: the lane's own once written, else the stand-in at the planned outline
 LANE_VIEWS ?= $(TOP_BUILD)/standin
-# Constraints: the project's once written, else the placement trial's
-TOP_SDC    ?= $(firstword $(wildcard $(PROJECT_ROOT)/constraints/anycast_resolver.sdc) $(TOP_MK_DIR)/trial.sdc)
+# Constraints of the placement trials; TOP_SDC=constraints/anycast_resolver.sdc once synthesis reads it
+TOP_SDC    ?= $(TOP_MK_DIR)/trial.sdc
 export LANE_VIEWS
 
 .PHONY: top-views top-floorplan-plan top-synth top-floorplan top-place top-place-repair top-cts top-grt top-images

@@ -148,6 +148,7 @@ def main():
     parser.add_argument("--sensor-halo", type=float, default=5.0)
     parser.add_argument("--bump-pitch", type=float, default=40.0)
     parser.add_argument("--bump-size", type=float, default=16.0)
+    parser.add_argument("--m7-pitch", type=float, default=10.8, help="pitch of the M7 straps of one net (um)")
     parser.add_argument("--out", default=None, help="output folder (default build/anycast_resolver/floorplan)")
     parser.add_argument("--sources-toml", default=None,
                         help="power sources for sign-off (default flow/anycast_resolver/power_sources.toml)")
@@ -281,7 +282,7 @@ def main():
     # Power grid straps, offsets to the strap centre as the grid script takes them
     m9_pitch = 10.0
     m8_pitch = 10.0
-    m7_pitch = 21.6
+    m7_pitch = args.m7_pitch
     strap_width = {"M7": 0.544, "M8": 1.6, "M9": 1.6}
 
     # Bumps on a 40 um grid, centred on the die, VDD and VSS alternating
