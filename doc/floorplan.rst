@@ -89,6 +89,18 @@ so the sensor's east edge stops 5 um short of it. The generator fails when the d
 exceeds 60 um, and it takes the bank positions from a placed lane DEF as soon as one
 exists. The sensor blocks M1 to M4 only, so top wires pass over it on M5 to M7.
 
+The lane's first placement (148.608 x 91.800 um, banks in one row along its south edge,
+request and winner pins on its east edge) gives, through the same generator, a bounding
+box of 320.976 x 601.560 um, the bank centroid at (130.1, 255.3) and the sensor's centre
+6.5 um from it::
+
+    python3 flow/floorplan/top_floorplan.py --lane-def build/resolver_lane/place.def
+
+That lane has its broadcast and read-back pins on its south edge, the bank side, which
+faces the shared slot in every orientation above. Lanes 0 to 4 can then reach the shared
+slot on M7 over the lanes between, and only lanes 5 to 7 send these signals through the
+channels.
+
 Centre channel
 --------------
 

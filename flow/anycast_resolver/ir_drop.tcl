@@ -26,7 +26,7 @@ foreach net {VDD VSS} {
   set file [open $::env(OUT_DIR)/$net.voltage.csv]
   while { [gets $file line] >= 0 } {
     set fields [split $line ,]
-    if { [llength $fields] < 4 || ![string match "u_sensor*" [lindex $fields 0]] } { continue }
+    if { [llength $fields] < 6 || [lindex $fields 0] ne "u_sensor" } { continue }
     set volts [lindex $fields end]
     set drop [expr { $net eq "VDD" ? $vdd - $volts : $volts }]
     if { $drop > $worst } { set worst $drop }

@@ -43,12 +43,12 @@ def read_lef_size(path, macro):
 
 
 def read_lef_pin_side(path, macro, width, height):
-    """Edge on which most signal pins of a macro lie (E, W, N or S)."""
+    """Edge on which the request pins of a macro lie (E, W, N or S)."""
     text = open(path).read()
     body = re.search(r"MACRO\s+%s\b(.*?)END\s+%s\b" % (macro, macro), text, re.S).group(1)
     counts = {"E": 0, "W": 0, "N": 0, "S": 0}
     for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
-        if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+        if not pin.group(1).startswith("req_"):
             continue
         rect = re.search(r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", pin.group(2))
         if not rect:
@@ -88,6 +88,20 @@ def read_lane_ports(path):
         width = int(match.group(2)) - int(match.group(3)) + 1 if match.group(2) else 1
         ports[match.group(4)] = width
     return ports
+
+
+def read_def_pin_side(path):
+    """Edge of the lane's request pins, from a DEF of the lane."""
+    text = open(path).read()
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    x1, y1, x2, y2 = map(int, die.groups())
+    counts = {"E": 0, "W": 0, "N": 0, "S": 0}
+    pins = re.search(r"^PINS.*?^END PINS", text, re.S | re.M)
+    for match in re.finditer(r"-\s+(req_\S+).*?PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", pins.group(0), re.S):
+        x, y = int(match.group(2)), int(match.group(3))
+        distances = {"W": x - x1, "E": x2 - x, "S": y - y1, "N": y2 - y}
+        counts[min(distances, key=distances.get)] += 1
+    return max(counts, key=counts.get) if sum(counts.values()) else None
 
 
 def newest(patterns):
@@ -172,6 +186,11 @@ def main():
     else:
         lane_w, lane_h = 144.0, 88.0
         notes.append("lane outline is the planning estimate (no lane abstract yet)")
+        if args.lane_def:
+            _, outline = read_def_banks(args.lane_def)
+            lane_w, lane_h = outline[2] - outline[0], outline[3] - outline[1]
+            pin_side = read_def_pin_side(args.lane_def) or "E"
+            notes[-1] = "lane outline and pin side from %s" % os.path.relpath(args.lane_def, root)
     print("lane outline %.3f x %.3f um, pins on the %s edge" % (lane_w, lane_h, pin_side))
 
     # Read the member banks inside the lane
