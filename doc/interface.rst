@@ -350,13 +350,20 @@ Port                    Dir   Width  Meaning
 ``update_done``         out   1      sequence bit of the last ended operation
 ``update_error``        out   1      the last ended operation was abandoned or cancelled
 ``slot_window``         in    8      WINDOW
-``readback_data``       out   64     staging word selected by ``update_word`` one cycle earlier
+``readback_select``     in    4      16-bit slice of the staging register for read-back
+``readback_data``       out   16     the slice selected by ``readback_select`` two cycles
+                                     earlier
 ``forced_slot``         out   1      one-cycle pulse for each forced slot
 ``scan_en``             in    1
 ``test_mode``           in    1      holds the memories' chip enables low
 ``scan_in``             in    2
 ``scan_out``            out   2
 ======================= ===== ====== =====================================================
+
+The lane registers every input but ``core_clk`` and the request at its pins before using it, so
+an input driven by the top at one edge acts at the lane one edge later. Read-back returns the
+staging register in sixteen 16-bit slices over one shared 16-bit bus, slice ``k`` holding bits
+``[16k +: 16]``. The top selects a slice at one edge and captures it three edges later.
 
 The staging register holds four 64-bit words. Range entry: word 0 [19:0] start, [39:20] end,
 [47:40] preference, [55:48] group, [56] valid. Local SRGB: word 0 [19:0] base, [39:20] size.
