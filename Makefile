@@ -1,0 +1,63 @@
+# Stockerau-ILM build
+
+SHELL := /bin/bash
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Each level's layout targets (they include the tools' make fragment)
+include flow/resolver_lane/lane.mk
+include flow/anycast_resolver/top.mk
+-include tools/eqcheck/eqcheck.mk
+
+SIGNOFF_JOBS ?= 6
+
+.PHONY: help test ci model-test views-test bench xcheck lint signoff signoff-lane signoff-top handoff
+
+help:
+	@echo "make test        model, views, testbench and four-state runs"
+	@echo "make ci          what CI runs (see the README)"
+	@echo "make signoff     every level from a clean build to sign-off"
+	@echo "make handoff     the hand-off views of both levels under build/handoff"
+
+# Quick checks
+test: model-test views-test bench xcheck
+
+model-test:
+	python3 model/test_resolver_model.py
+
+views-test:
+	python3 tests/views/check_views.py
+
+bench:
+	bash sim/bench/run.sh verilator
+
+xcheck:
+	bash sim/bench/run.sh four-state
+
+lint:
+	bash sim/lane/lint.sh
+	bash sim/top/lint.sh
+
+# Continuous integration
+ci:
+	bash tests/ci.sh
+
+# Sign-off of each level, the lane first because the top reads its views
+signoff-lane: lane-final lane-views
+	signoff run signoff/resolver_lane.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-lane top-grt
+	signoff run signoff/anycast_resolver.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-top
+
+# Hand-off views
+HANDOFF := build/handoff
+
+handoff: lane-final lane-views
+	mkdir -p $(HANDOFF)/resolver_lane $(HANDOFF)/anycast_resolver $(HANDOFF)/thermal_sensor
+	cp build/resolver_lane/views/resolver_lane.lef build/resolver_lane/views/resolver_lane.gds $(HANDOFF)/resolver_lane/
+	cp build/resolver_lane/views/resolver_lane_*.lib $(HANDOFF)/resolver_lane/
+	cp build/resolver_lane/final/resolver_lane.def $(HANDOFF)/resolver_lane/
+	cp constraints/resolver_lane.sdc constraints/anycast_resolver.sdc $(HANDOFF)/
+	cp views/thermal_sensor/thermal_sensor.lef views/thermal_sensor/thermal_sensor_*.lib views/thermal_sensor/thermal_sensor.sv $(HANDOFF)/thermal_sensor/
+	@echo "hand-off views in $(HANDOFF)"

@@ -1,0 +1,104 @@
+#!/bin/bash
+# Continuous integration checks
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+log_dir=build/ci
+
+# Last layout stage that each level reaches in CI
+lane_last_target=${LANE_CI_TARGET:-lane-cts}
+lane_last_stage=${LANE_CI_STAGE:-4_cts}
+lane_last_def=${LANE_CI_DEF:-build/resolver_lane/cts.def}
+top_last_target=${TOP_CI_TARGET:-top-place}
+top_last_def=${TOP_CI_DEF:-build/anycast_resolver/place.def}
+
+passed=0
+failed=0
+failures=()
+
+# Run one check and count it
+step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  echo "=== $name: started $(date +%H:%M:%S)"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($(( $(date +%s) - start )) s), last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# A project check must reject its bad input
+expect_failure() {
+  if "$@"; then
+    echo "the check passed a bad input"
+    return 1
+  fi
+  echo "the check rejected its bad input, as it must"
+}
+
+# Sign-off run of some checks, judged by its verdict
+signoff_only() {
+  local config=$1
+  local checks=$2
+  local out=$3
+  shift 3
+  signoff run "$config" --only "$checks" --out "$out" "$@"
+}
+
+# Project's own checks
+step lock signoff lock
+step model python3 model/test_resolver_model.py
+step model-bad-input expect_failure python3 model/test_resolver_model.py --bad-input
+step views python3 tests/views/check_views.py
+step four-state bash sim/bench/run.sh four-state
+step slack-check-bad-input expect_failure python3 tests/flow/check_slack.py tests/flow/cases/negative_setup.txt --key check_case --pending /dev/null
+
+# Bench and design at both levels
+step signoff-top-bench signoff_only signoff/anycast_resolver.toml lock,design,bench build/signoff/ci-top-bench
+step signoff-lane-bench signoff_only signoff/resolver_lane.toml lock,design,bench build/signoff/ci-lane-bench
+
+# Mutants in the background while the layout runs
+echo "=== mutants: started in the background $(date +%H:%M:%S)"
+signoff_only signoff/anycast_resolver.toml mutants build/signoff/ci-top-mutants -j 4 > "$log_dir/mutants-top.log" 2>&1 &
+top_mutants=$!
+signoff_only signoff/resolver_lane.toml mutants build/signoff/ci-lane-mutants -j 3 > "$log_dir/mutants-lane.log" 2>&1 &
+lane_mutants=$!
+
+# Lane layout as far as it goes, then its checks
+step lane-flow make "$lane_last_target"
+step lane-timing make lane-timing LANE_STAGE="$lane_last_stage"
+step lane-slack python3 tests/flow/check_slack.py "build/resolver_lane/timing_$lane_last_stage.txt" --key "resolver_lane_$lane_last_stage"
+step lane-early signoff run signoff/resolver_lane.toml --early "$lane_last_def" --out build/signoff/ci-lane-early
+step lane-floorplan make lane-check LANE_CHECK_DEF="$lane_last_def"
+step lane-eqcheck make lane-eqcheck
+
+# Top layout as far as it goes, then its checks
+step top-flow make "$top_last_target"
+step top-early signoff run signoff/anycast_resolver.toml --early "$top_last_def" --out build/signoff/ci-top-early
+
+# Collect the mutant runs
+wait_for() {
+  local pid=$1
+  local log=$2
+  wait "$pid"
+  local status=$?
+  cat "$log"
+  return $status
+}
+step mutants-top wait_for "$top_mutants" "$log_dir/mutants-top.log"
+step mutants-lane wait_for "$lane_mutants" "$log_dir/mutants-lane.log"
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
