@@ -18,7 +18,7 @@ module lane_index #(
 );
 
   logic        config_clk;
-  logic [20:0] difference;
+  logic [20:0] limit;
 
   // Local SRGB, cleared by reset so that every lookup drops
   clock_gate u_config_gate (
@@ -30,18 +30,20 @@ module lane_index #(
 
   always_ff @(posedge config_clk) begin
     if (!rst_n) begin
-      base <= '0;
-      size <= '0;
+      base  <= '0;
+      size  <= '0;
+      limit <= '0;
     end else begin
-      base <= write_data[19:0];
-      size <= write_data[39:20];
+      base  <= write_data[19:0];
+      size  <= write_data[39:20];
+      limit <= 21'(write_data[19:0]) + 21'(write_data[39:20]);
     end
   end
 
-  // Subtract the base and check the size
-  assign difference = {1'b0, label} - {1'b0, base};
-  assign index      = difference[19:0];
-  assign in_srgb    = ~difference[20] & (difference[19:0] < size);
+  // Check both ends of the SRGB in parallel. The end (base plus size) is
+  // summed when the SRGB is written, so the check waits on no subtraction.
+  assign index   = label - base;
+  assign in_srgb = (label >= base) & (21'(label) < limit);
 
   // Replicate the index for the comparator groups
   for (genvar c = 0; c < COPIES; c++) begin : g_copy

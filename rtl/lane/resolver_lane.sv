@@ -27,7 +27,8 @@ module resolver_lane
   output logic        update_done,
   output logic        update_error,
   input  logic [7:0]  slot_window,
-  output logic [63:0] readback_data,
+  input  logic [3:0]  readback_select,
+  output logic [15:0] readback_data,
   output logic        forced_slot,
   input  logic        scan_en,
   input  logic        test_mode,
@@ -51,6 +52,46 @@ module resolver_lane
 
   // Scan chains are stitched after synthesis
   assign scan_out = 2'b00;
+
+  // Register the table-operation inputs at the pins
+  logic        load;
+  logic [1:0]  load_word;
+  logic [63:0] load_data;
+  logic        start;
+  logic [2:0]  start_op;
+  logic [7:0]  start_addr;
+  logic        start_seq;
+  logic        cancel;
+  logic [7:0]  window;
+  logic [3:0]  select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load       <= 1'b0;
+      load_word  <= '0;
+      start      <= 1'b0;
+      start_op   <= '0;
+      start_addr <= '0;
+      start_seq  <= 1'b0;
+      cancel     <= 1'b0;
+      window     <= '0;
+      select     <= '0;
+    end else begin
+      load       <= update_load;
+      load_word  <= update_word;
+      start      <= update_start;
+      start_op   <= update_op;
+      start_addr <= update_addr;
+      start_seq  <= update_seq;
+      cancel     <= update_cancel;
+      window     <= slot_window;
+      select     <= readback_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_data <= update_data;
+  end
 
   // Pipeline control, reset on the free-running clock
   logic [11:0] valid_pipe;
@@ -101,15 +142,16 @@ module resolver_lane
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .update_load        (update_load),
-    .update_word        (update_word),
-    .update_data        (update_data),
-    .update_start       (update_start),
-    .update_op          (update_op),
-    .update_addr        (update_addr),
-    .update_seq         (update_seq),
-    .update_cancel      (update_cancel),
-    .slot_window        (slot_window),
+    .update_load        (load),
+    .update_word        (load_word),
+    .update_data        (load_data),
+    .update_start       (start),
+    .update_op          (start_op),
+    .update_addr        (start_addr),
+    .update_seq         (start_seq),
+    .update_cancel      (cancel),
+    .slot_window        (window),
+    .readback_select    (select),
     .req_valid          (req_valid),
     .range_read_data    (range_read_data),
     .local_base         (local_base),
@@ -196,7 +238,7 @@ module resolver_lane
         if (!rst_n) begin
           op_header_pipe[k] <= 1'b0;
         end else begin
-          op_header_pipe[k] <= op_header_pipe[k-1] & (op_write_pipe[k-1] | ~update_cancel);
+          op_header_pipe[k] <= op_header_pipe[k-1] & (op_write_pipe[k-1] | ~cancel);
         end
       end
     end
@@ -207,7 +249,7 @@ module resolver_lane
           op_member_pipe[k] <= 1'b0;
           op_write_pipe[k]  <= 1'b0;
         end else begin
-          op_member_pipe[k] <= op_member_pipe[k-1] & (op_write_pipe[k-1] | ~update_cancel);
+          op_member_pipe[k] <= op_member_pipe[k-1] & (op_write_pipe[k-1] | ~cancel);
           op_write_pipe[k]  <= op_write_pipe[k-1];
         end
       end
@@ -407,7 +449,7 @@ module resolver_lane
     end
   end
 
-  assign header_read_arrive = op_header_pipe[6] & ~op_write_pipe[6] & ~update_cancel;
+  assign header_read_arrive = op_header_pipe[6] & ~op_write_pipe[6] & ~cancel;
 
   // Header read data addresses the banks directly, masked to 0 unless it
   // belongs to a matched lookup, so that a stale word never reaches the pins
@@ -432,7 +474,7 @@ module resolver_lane
     group_enable <= live_pipe[6] & header_data[16];
   end
 
-  assign member_read_arrive = op_member_pipe[7] & ~op_write_pipe[7] & ~update_cancel;
+  assign member_read_arrive = op_member_pipe[7] & ~op_write_pipe[7] & ~cancel;
 
   // S8 to S12: member choice
   member_select u_member_select (
@@ -460,8 +502,8 @@ module resolver_lane
   // The staging register feeds a write until its slot has passed the memories
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(update_load && (|(op_write_pipe[6:0] & (op_header_pipe[6:0] | op_member_pipe[6:0])))));
-      assert (!(update_start && update_cancel));
+      assert (!(load && (|(op_write_pipe[6:0] & (op_header_pipe[6:0] | op_member_pipe[6:0])))));
+      assert (!(start && cancel));
     end
   end
 

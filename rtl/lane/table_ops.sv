@@ -17,6 +17,7 @@ module table_ops
   input  logic              update_seq,
   input  logic              update_cancel,
   input  logic [7:0]        slot_window,
+  input  logic [3:0]        readback_select,
   input  logic              req_valid,
   input  logic [56:0]       range_read_data,
   input  logic [19:0]       local_base,
@@ -27,7 +28,7 @@ module table_ops
   input  logic [255:0]      member_read_data,
   output logic              update_done,
   output logic              update_error,
-  output logic [63:0]       readback_data,
+  output logic [15:0]       readback_data,
   output logic              forced_slot,
   output logic [3:0][63:0]  staging,
   output logic [7:0]        op_addr,
@@ -222,12 +223,16 @@ module table_ops
     assign staging[w] = word;
   end
 
-  // Read-back of one staging word
+  // Read back one 16-bit slice
+  logic [255:0] staging_bits;
+
+  assign staging_bits = staging;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       readback_data <= '0;
     end else begin
-      readback_data <= staging[update_word];
+      readback_data <= staging_bits[16*readback_select +: 16];
     end
   end
 

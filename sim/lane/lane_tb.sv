@@ -29,7 +29,8 @@ module lane_tb;
   logic        update_done;
   logic        update_error;
   logic [7:0]  slot_window = 8'd64;
-  logic [63:0] readback_data;
+  logic [3:0]  readback_select = '0;
+  logic [15:0] readback_data;
   logic        forced_slot;
   logic [1:0]  scan_out;
 
@@ -56,6 +57,7 @@ module lane_tb;
     .update_done      (update_done),
     .update_error     (update_error),
     .slot_window      (slot_window),
+    .readback_select  (readback_select),
     .readback_data    (readback_data),
     .forced_slot      (forced_slot),
     .scan_en          (1'b0),
@@ -162,7 +164,8 @@ module lane_tb;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
-  // Drive one request, or none, in the next cycle, with an operation start if one is due
+  // Drive one request, or none, in the next cycle, with an operation start if one is due.
+  // The start reaches the lane's logic one cycle after its request.
   task automatic request(input logic valid);
     logic force_drop;
     @(negedge core_clk);
@@ -171,7 +174,7 @@ module lane_tb;
       update_op   = start_op;
       update_addr = start_addr;
       update_seq  = ~update_seq;
-      if (!start_op[2] && start_op[1]) forced_cycle = cycle + int'(slot_window) + 1;
+      if (!start_op[2] && start_op[1]) forced_cycle = cycle + int'(slot_window) + 2;
       start_now = 1'b0;
     end
     force_drop   = valid && cycle == forced_cycle;
@@ -256,19 +259,39 @@ module lane_tb;
     operate(3'd3, 8'(row), words);
   endtask
 
+  // Step the slice select every cycle and check each slice two cycles after its select
+  task automatic check_slices(input string name, input logic [63:0] expected [4], input int count);
+    logic [255:0] bits;
+    int           slice;
+    bits = {expected[3], expected[2], expected[1], expected[0]};
+    for (int k = 0; k < 4 * count + 2; k++) begin
+      @(negedge core_clk);
+      slice = k - 2;
+      if (slice >= 0 && readback_data !== bits[16*slice +: 16]) begin
+        $error("%s slice %0d: %h, expected %h", name, slice, readback_data, bits[16*slice +: 16]);
+        errors++;
+      end
+      readback_select = 4'(k);
+    end
+  endtask
+
   task automatic check_read(input logic [2:0] op, input logic [7:0] addr, input logic [63:0] expected [4], input int count);
     logic [63:0] words [4];
     for (int w = 0; w < 4; w++) words[w] = '1;
     operate(op, addr, words);
-    for (int w = 0; w < count; w++) begin
+    check_slices($sformatf("read op %0d addr %0d", op, addr), expected, count);
+  endtask
+
+  // Load all four staging words
+  task automatic load_staging(input logic [63:0] words [4]);
+    for (int w = 0; w < 4; w++) begin
       @(negedge core_clk);
+      update_load = 1'b1;
       update_word = 2'(w);
-      @(negedge core_clk);
-      if (readback_data !== expected[w]) begin
-        $error("read op %0d addr %0d word %0d: %h, expected %h", op, addr, w, readback_data, expected[w]);
-        errors++;
-      end
+      update_data = words[w];
     end
+    @(negedge core_clk);
+    update_load = 1'b0;
   endtask
 
   initial begin
@@ -316,14 +339,7 @@ module lane_tb;
     slot_window = 8'd5;
     forced_expected = forced_seen + 1;
     words[0] = {32'd0, header[3]};
-    for (int w = 0; w < 4; w++) begin
-      @(negedge core_clk);
-      update_load = 1'b1;
-      update_word = 2'(w);
-      update_data = words[w];
-    end
-    @(negedge core_clk);
-    update_load = 1'b0;
+    load_staging(words);
     start_now   = 1'b1;
     start_op    = 3'd2;
     start_addr  = 8'd3;
@@ -349,6 +365,27 @@ module lane_tb;
     end
     idle(16);
 
+    $display("lane_tb: window change under full load acts one cycle after it is driven");
+    slot_window = 8'd64;
+    forced_expected = forced_seen + 1;
+    load_staging(words);
+    start_now  = 1'b1;
+    start_op   = 3'd2;
+    start_addr = 8'd3;
+    for (int i = 0; i < 10; i++) request(1'b1);
+    slot_window  = 8'd0;
+    forced_cycle = cycle + 1;
+    for (int i = 0; i < 20; i++) request(1'b1);
+    if (update_done !== update_seq || update_error !== 1'b0) begin
+      $error("header write after window change did not end");
+      errors++;
+    end
+    idle(16);
+    if (forced_seen != forced_expected) begin
+      $error("forced slots %0d, expected %0d", forced_seen, forced_expected);
+      errors++;
+    end
+
     $display("lane_tb: cancel of a pending member write");
     slot_window = 8'd64;
     start_now  = 1'b1;
@@ -360,12 +397,33 @@ module lane_tb;
     request(1'b1);
     update_cancel = 1'b0;
     request(1'b1);
+    request(1'b1);
     if (update_done !== update_seq || update_error !== 1'b1) begin
       $error("cancel: done %b error %b", update_done, update_error);
       errors++;
     end
     for (int i = 0; i < 200; i++) request(1'b1);
     idle(16);
+
+    $display("lane_tb: cancel of a member read at the cycle it takes its slot");
+    for (int w = 0; w < 4; w++) words[w] = {32'hc0ffee00, 32'(w)};
+    load_staging(words);
+    update_start = 1'b1;
+    update_op    = 3'd7;
+    update_addr  = 8'd103;
+    update_seq   = ~update_seq;
+    @(negedge core_clk);
+    update_start = 1'b0;
+    @(negedge core_clk);
+    update_cancel = 1'b1;
+    @(negedge core_clk);
+    update_cancel = 1'b0;
+    repeat (16) @(negedge core_clk);
+    if (update_done !== update_seq || update_error !== 1'b1) begin
+      $error("read cancel: done %b error %b", update_done, update_error);
+      errors++;
+    end
+    check_slices("cancelled read", words, 4);
 
     $display("lane_tb: reset in mid-traffic");
     for (int i = 0; i < 5; i++) request(1'b1);
