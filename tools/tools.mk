@@ -21,6 +21,7 @@ asap7_corner_libs = $(foreach vt,$(ASAP7_VTS),\
   $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib))
 ASAP7_SS_LIBS := $(call asap7_corner_libs,SS)
+ASAP7_TT_LIBS := $(call asap7_corner_libs,TT)
 ASAP7_FF_LIBS := $(call asap7_corner_libs,FF)
 ASAP7_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call asap7_tag,$(vt))_1x_220121a.lef)
