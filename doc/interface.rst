@@ -340,7 +340,7 @@ Port                    Dir   Width  Meaning
 ``winner_neighbor``     out   6      0 when dropped
 ``winner_index``        out   20     SID index, 0 when dropped
 ``update_load``         in    1      write ``update_data`` into staging word ``update_word``
-``update_word``         in    2      staging word for loads and read-back
+``update_word``         in    2      staging word for loads
 ``update_data``         in    64
 ``update_start``        in    1      start ``update_op`` on this lane (one cycle)
 ``update_op``           in    3      operation code as in ``OP_CMD``
