@@ -4,7 +4,8 @@ module reset_sync (
   input  logic clk,
   input  logic reset_n_in,
   input  logic test_mode,
-  output logic reset_n_out
+  output logic reset_n_out,
+  output logic reset_n_next
 );
 
   logic [1:0] release_stage;
@@ -27,5 +28,9 @@ module reset_sync (
 
   // Bypass in test mode
   assign reset_n_out = test_mode ? reset_n_in : hold_stage[1];
+
+  // Give the value of the output after the next edge, for registered outputs
+  // that must leave reset together with the domain
+  assign reset_n_next = test_mode ? reset_n_in : hold_stage[0];
 
 endmodule

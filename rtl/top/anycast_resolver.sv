@@ -40,6 +40,7 @@ module anycast_resolver (
 
   logic             core_rst_n_sync;
   logic             reg_rst_n_sync;
+  logic             reg_rst_n_next;
   logic             sensor_rst_n_sync;
   logic             core_reset;
   logic             reg_reset;
@@ -65,7 +66,7 @@ module anycast_resolver (
   logic [19:0]       srgb_write_size;
 
   logic [7:0]       read_valid;
-  logic [7:0]       read_drop;
+  logic [7:0][3:0]  read_pass;
   logic [7:0][15:0] read_adjacency;
   logic [7:0][19:0] read_index;
   logic [7:0][19:0] read_base;
@@ -81,7 +82,8 @@ module anycast_resolver (
   logic [7:0]       update_cancel;
   logic [7:0]       update_done;
   logic [7:0]       update_error;
-  logic [7:0][63:0] readback_data;
+  logic [3:0]       readback_select;
+  logic [7:0][15:0] readback_data;
   logic [7:0]       forced_slot;
   logic [7:0]       slot_window;
 
@@ -115,24 +117,27 @@ module anycast_resolver (
 
   // Reset synchronizers, one per domain
   reset_sync u_core_reset_sync (
-    .clk         (core_clk),
-    .reset_n_in  (core_rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (core_rst_n_sync)
+    .clk          (core_clk),
+    .reset_n_in   (core_rst_n),
+    .test_mode    (test_mode),
+    .reset_n_out  (core_rst_n_sync),
+    .reset_n_next ()
   );
 
   reset_sync u_reg_reset_sync (
-    .clk         (reg_clk),
-    .reset_n_in  (reg_rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (reg_rst_n_sync)
+    .clk          (reg_clk),
+    .reset_n_in   (reg_rst_n),
+    .test_mode    (test_mode),
+    .reset_n_out  (reg_rst_n_sync),
+    .reset_n_next (reg_rst_n_next)
   );
 
   reset_sync u_sensor_reset_sync (
-    .clk         (sensor_ref_clk),
-    .reset_n_in  (reg_rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (sensor_rst_n_sync)
+    .clk          (sensor_ref_clk),
+    .reset_n_in   (reg_rst_n),
+    .test_mode    (test_mode),
+    .reset_n_out  (sensor_rst_n_sync),
+    .reset_n_next ()
   );
 
   assign core_reset = ~core_rst_n_sync;
@@ -177,10 +182,11 @@ module anycast_resolver (
     .update_done      (update_done[0]),
     .update_error     (update_error[0]),
     .slot_window      (slot_window),
+    .readback_select  (readback_select),
     .readback_data    (readback_data[0]),
     .forced_slot      (forced_slot[0]),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
+    .test_mode    (test_mode),
     .scan_in          (scan_in[1:0]),
     .scan_out         (scan_out[1:0])
   );
@@ -208,10 +214,11 @@ module anycast_resolver (
     .update_done      (update_done[1]),
     .update_error     (update_error[1]),
     .slot_window      (slot_window),
+    .readback_select  (readback_select),
     .readback_data    (readback_data[1]),
     .forced_slot      (forced_slot[1]),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
+    .test_mode    (test_mode),
     .scan_in          (scan_in[3:2]),
     .scan_out         (scan_out[3:2])
   );
@@ -239,10 +246,11 @@ module anycast_resolver (
     .update_done      (update_done[2]),
     .update_error     (update_error[2]),
     .slot_window      (slot_window),
+    .readback_select  (readback_select),
     .readback_data    (readback_data[2]),
     .forced_slot      (forced_slot[2]),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
+    .test_mode    (test_mode),
     .scan_in          (scan_in[5:4]),
     .scan_out         (scan_out[5:4])
   );
@@ -270,10 +278,11 @@ module anycast_resolver (
     .update_done      (update_done[3]),
     .update_error     (update_error[3]),
     .slot_window      (slot_window),
+    .readback_select  (readback_select),
     .readback_data    (readback_data[3]),
     .forced_slot      (forced_slot[3]),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
+    .test_mode    (test_mode),
     .scan_in          (scan_in[7:6]),
     .scan_out         (scan_out[7:6])
   );
@@ -301,10 +310,11 @@ module anycast_resolver (
     .update_done      (update_done[4]),
     .update_error     (update_error[4]),
     .slot_window      (slot_window),
+    .readback_select  (readback_select),
     .readback_data    (readback_data[4]),
     .forced_slot      (forced_slot[4]),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
+    .test_mode    (test_mode),
     .scan_in          (scan_in[9:8]),
     .scan_out         (scan_out[9:8])
   );
@@ -332,10 +342,11 @@ module anycast_resolver (
     .update_done      (update_done[5]),
     .update_error     (update_error[5]),
     .slot_window      (slot_window),
+    .readback_select  (readback_select),
     .readback_data    (readback_data[5]),
     .forced_slot      (forced_slot[5]),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
+    .test_mode    (test_mode),
     .scan_in          (scan_in[11:10]),
     .scan_out         (scan_out[11:10])
   );
@@ -363,10 +374,11 @@ module anycast_resolver (
     .update_done      (update_done[6]),
     .update_error     (update_error[6]),
     .slot_window      (slot_window),
+    .readback_select  (readback_select),
     .readback_data    (readback_data[6]),
     .forced_slot      (forced_slot[6]),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
+    .test_mode    (test_mode),
     .scan_in          (scan_in[13:12]),
     .scan_out         (scan_out[13:12])
   );
@@ -394,10 +406,11 @@ module anycast_resolver (
     .update_done      (update_done[7]),
     .update_error     (update_error[7]),
     .slot_window      (slot_window),
+    .readback_select  (readback_select),
     .readback_data    (readback_data[7]),
     .forced_slot      (forced_slot[7]),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
+    .test_mode    (test_mode),
     .scan_in          (scan_in[15:14]),
     .scan_out         (scan_out[15:14])
   );
@@ -428,7 +441,7 @@ module anycast_resolver (
     .entry_base       (entry_base),
     .entry_size       (entry_size),
     .read_valid       (read_valid),
-    .read_drop        (read_drop),
+    .read_pass        (read_pass),
     .read_adjacency   (read_adjacency),
     .read_index       (read_index),
     .read_base        (read_base),
@@ -440,7 +453,7 @@ module anycast_resolver (
     .core_clk       (core_clk),
     .core_reset     (core_reset),
     .read_valid     (read_valid),
-    .read_drop      (read_drop),
+    .read_pass      (read_pass),
     .read_adjacency (read_adjacency),
     .read_index     (read_index),
     .read_base      (read_base),
@@ -498,6 +511,7 @@ module anycast_resolver (
     .update_cancel     (update_cancel),
     .update_done       (update_done),
     .update_error      (update_error),
+    .readback_select   (readback_select),
     .readback_data     (readback_data)
   );
 
@@ -505,6 +519,7 @@ module anycast_resolver (
   register_port u_register_port (
     .reg_clk                (reg_clk),
     .reg_reset              (reg_reset),
+    .reg_active_next        (reg_rst_n_next),
     .scan_en                (scan_en),
     .reg_awaddr             (reg_awaddr[15:2]),
     .reg_awvalid            (reg_awvalid),

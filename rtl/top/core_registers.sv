@@ -35,7 +35,12 @@ module core_registers (
   logic        window_enable;
   logic        window_clk;
   logic [7:0][15:0] forced_count;
-  logic [31:0] read_value;
+  logic        read_take;
+  logic        read_stage;
+  logic        read_srgb;
+  logic [2:0]  read_group;
+  logic [7:0][19:0] group_value;
+  logic [15:0] local_value;
 
   // Take a write from the register domain
   always_ff @(posedge core_clk) begin
@@ -119,36 +124,56 @@ module core_registers (
     end
   end
 
-  // Select the register that the register domain reads
-  always_comb begin
-    read_value = '0;
-    if (read_address[7]) begin
-      if (read_address[0]) begin
-        read_value[19:0] = entry_size[read_address[6:1]];
-      end else begin
-        read_value[19:0] = entry_base[read_address[6:1]];
-      end
-    end else if (read_address[4:3] == 2'b11) begin
-      read_value[15:0] = forced_count[read_address[2:0]];
-    end else begin
-      read_value[7:0] = slot_window;
-    end
-  end
+  // Take a read from the register domain, in two stages
+  assign read_take = read_request & ~read_ack & ~read_stage;
 
-  // Answer a read, holding the data until the request falls
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
+      read_stage <= 1'b0;
       read_ack <= 1'b0;
-    end else if (read_request && !read_ack) begin
-      read_ack <= 1'b1;
-    end else if (!read_request) begin
-      read_ack <= 1'b0;
+    end else begin
+      read_stage <= read_take;
+      if (!read_request) begin
+        read_ack <= 1'b0;
+      end else if (read_stage) begin
+        read_ack <= 1'b1;
+      end
+    end
+  end
+
+  // Select one SRGB entry in each group of eight, and the core register beside them
+  for (genvar g = 0; g < 8; g++) begin : gen_read_group
+    logic [5:0] entry;
+
+    assign entry = {3'(g), read_address[3:1]};
+
+    always_ff @(posedge core_clk) begin
+      if (read_take) begin
+        group_value[g] <= read_address[0] ? entry_size[entry] : entry_base[entry];
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (read_request && !read_ack) begin
-      read_data <= read_value;
+    if (read_take) begin
+      read_srgb <= read_address[7];
+      read_group <= read_address[6:4];
+      if (read_address[4:3] == 2'b11) begin
+        local_value <= forced_count[read_address[2:0]];
+      end else begin
+        local_value <= {8'd0, slot_window};
+      end
+    end
+  end
+
+  // Pick the group and answer, holding the data until the request falls
+  always_ff @(posedge core_clk) begin
+    if (read_stage) begin
+      if (read_srgb) begin
+        read_data <= {12'd0, group_value[read_group]};
+      end else begin
+        read_data <= {16'd0, local_value};
+      end
     end
   end
 

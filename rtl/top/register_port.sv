@@ -3,6 +3,7 @@
 module register_port (
   input  logic             reg_clk,
   input  logic             reg_reset,
+  input  logic             reg_active_next,
   input  logic             scan_en,
   input  logic [15:2]      reg_awaddr,
   input  logic             reg_awvalid,
@@ -107,6 +108,9 @@ module register_port (
   read_state_t  read_state;
   logic         address_taken;
   logic         data_taken;
+  logic         address_taken_next;
+  logic         data_taken_next;
+  logic         read_idle_next;
   logic [15:2]  write_address;
   logic [31:0]  write_data;
   logic         write_strobe_full;
@@ -134,24 +138,35 @@ module register_port (
   logic         operation_address_clk;
 
   // Write channel handshakes
-  assign reg_awready = ~reg_reset & ~address_taken;
-  assign reg_wready = ~reg_reset & ~data_taken;
-
-  always_ff @(posedge reg_clk) begin
+  always_comb begin
+    address_taken_next = address_taken;
+    data_taken_next = data_taken;
     if (reg_reset) begin
-      address_taken <= 1'b0;
-      data_taken <= 1'b0;
+      address_taken_next = 1'b0;
+      data_taken_next = 1'b0;
     end else if (reg_bvalid && reg_bready) begin
-      address_taken <= 1'b0;
-      data_taken <= 1'b0;
+      address_taken_next = 1'b0;
+      data_taken_next = 1'b0;
     end else begin
       if (reg_awvalid && reg_awready) begin
-        address_taken <= 1'b1;
+        address_taken_next = 1'b1;
       end
       if (reg_wvalid && reg_wready) begin
-        data_taken <= 1'b1;
+        data_taken_next = 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    address_taken <= address_taken_next;
+    data_taken <= data_taken_next;
+  end
+
+  // Register the ready outputs from next-state values. The domain reset of the next edge is
+  // used, so that they still rise at the edge where the domain leaves reset.
+  always_ff @(posedge reg_clk) begin
+    reg_awready <= reg_active_next & ~address_taken_next;
+    reg_wready <= reg_active_next & ~data_taken_next;
   end
 
   always_ff @(posedge reg_clk) begin
@@ -390,8 +405,13 @@ module register_port (
     end
   end
 
-  // Read channel
-  assign reg_arready = ~reg_reset & (read_state == READ_IDLE);
+  // Read channel, ready registered as for the write channel
+  assign read_idle_next = reg_reset | ((read_state == READ_IDLE) & ~reg_arvalid) | ((read_state == READ_RESPOND) & reg_rready);
+
+  always_ff @(posedge reg_clk) begin
+    reg_arready <= reg_active_next & read_idle_next;
+  end
+
   assign read_hit = decode_address(read_address);
   assign register_read_address = {read_hit.srgb, read_address[8:2]};
 

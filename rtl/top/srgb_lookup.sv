@@ -11,7 +11,7 @@ module srgb_lookup (
   input  logic [63:0][19:0] entry_base,
   input  logic [63:0][19:0] entry_size,
   output logic [7:0]        read_valid,
-  output logic [7:0]        read_drop,
+  output logic [7:0][3:0]   read_pass,
   output logic [7:0][15:0]  read_adjacency,
   output logic [7:0][19:0]  read_index,
   output logic [7:0][19:0]  read_base,
@@ -49,9 +49,19 @@ module srgb_lookup (
     end
   end
 
+  // Keep one copy of valid and not dropped for each field group of the result
+  for (genvar p = 0; p < 8; p++) begin : gen_pass
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        read_pass[p] <= '0;
+      end else begin
+        read_pass[p] <= {4{arrival_valid[p] & ~arrival_drop[p]}};
+      end
+    end
+  end
+
   for (genvar p = 0; p < 8; p++) begin : gen_port
     always_ff @(posedge core_clk) begin
-      read_drop[p] <= arrival_drop[p];
       read_adjacency[p] <= arrival_adjacency[p];
       read_index[p] <= arrival_index[p];
       read_base[p] <= entry_base[arrival_neighbor[p]];

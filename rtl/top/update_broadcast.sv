@@ -22,7 +22,8 @@ module update_broadcast (
   output logic [7:0]       update_cancel,
   input  logic [7:0]       update_done,
   input  logic [7:0]       update_error,
-  input  logic [7:0][63:0] readback_data
+  output logic [3:0]       readback_select,
+  input  logic [7:0][15:0] readback_data
 );
 
   typedef enum logic [2:0] {
@@ -38,15 +39,17 @@ module update_broadcast (
   logic [7:0]  sequence_bits;
   logic [7:0]  concerned;
   logic [2:0]  readback_lane;
-  logic [2:0]  word_count;
+  logic [1:0]  word_count;
   logic [1:0]  last_word;
+  logic [4:0]  slice_count;
+  logic [4:0]  last_capture;
   logic        all_echoed;
   logic        operation_is_read;
   logic [7:0]  lane_mask;
   logic [7:0]  address_field;
   logic [63:0] staging_word;
-  logic [63:0] readback_selected;
-  logic [3:0]  capture_enable;
+  logic [15:0] readback_selected;
+  logic [15:0] capture_enable;
 
   // Decode the operation held by the register domain
   assign operation_is_read = operation_code[2];
@@ -67,6 +70,9 @@ module update_broadcast (
   // Only a member row fills more than word 0
   assign last_word = (update_op[1:0] == 2'd3) ? 2'd3 : 2'd0;
 
+  // Capture slice k when the count reaches k + 3, and end with slice 15 or slice 3
+  assign last_capture = (update_op[1:0] == 2'd3) ? 5'd18 : 5'd6;
+
   // Sequence the operation
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -75,6 +81,8 @@ module update_broadcast (
       concerned <= '0;
       readback_lane <= '0;
       word_count <= '0;
+      slice_count <= '0;
+      readback_select <= '0;
       update_load <= 1'b0;
       update_word <= '0;
       update_start <= '0;
@@ -107,9 +115,9 @@ module update_broadcast (
             state <= IDLE;
           end else begin
             update_load <= 1'b1;
-            update_word <= word_count[1:0];
-            word_count <= word_count + 3'd1;
-            if (word_count[1:0] == last_word) begin
+            update_word <= word_count;
+            word_count <= word_count + 2'd1;
+            if (word_count == last_word) begin
               state <= START;
             end
           end
@@ -133,8 +141,8 @@ module update_broadcast (
               operation_ack <= 1'b1;
               state <= IDLE;
             end else if (update_op[2]) begin
-              update_word <= 2'd0;
-              word_count <= 3'd1;
+              readback_select <= 4'd0;
+              slice_count <= 5'd1;
               state <= READBACK;
             end else begin
               operation_error <= 1'b0;
@@ -152,9 +160,9 @@ module update_broadcast (
           if (!operation_request) begin
             state <= IDLE;
           end else begin
-            update_word <= word_count[1:0];
-            word_count <= word_count + 3'd1;
-            if (word_count == 3'd5) begin
+            readback_select <= slice_count[3:0];
+            slice_count <= slice_count + 5'd1;
+            if (slice_count == last_capture) begin
               operation_error <= 1'b0;
               operation_ack <= 1'b1;
               state <= IDLE;
@@ -174,7 +182,7 @@ module update_broadcast (
       2'd0: staging_word = {7'd0, operation_data[2][31], operation_data[2][15:8], operation_data[2][7:0], operation_data[1][19:0], operation_data[0][19:0]};
       2'd1: staging_word = {24'd0, operation_data[1][19:0], operation_data[0][19:0]};
       2'd2: staging_word = {32'd0, operation_data[0]};
-      default: staging_word = {operation_data[{word_count[1:0], 1'b1}], operation_data[{word_count[1:0], 1'b0}]};
+      default: staging_word = {operation_data[{word_count, 1'b1}], operation_data[{word_count, 1'b0}]};
     endcase
   end
 
@@ -184,15 +192,15 @@ module update_broadcast (
     end
   end
 
-  // Capture the selected lane's words, which arrive two cycles after their select
+  // Capture the selected lane's slices, which arrive three edges after their select
   assign readback_selected = readback_data[readback_lane];
 
-  for (genvar w = 0; w < 4; w++) begin : gen_capture
-    assign capture_enable[w] = (state == READBACK) & (word_count == 3'(w + 2));
+  for (genvar k = 0; k < 16; k++) begin : gen_capture
+    assign capture_enable[k] = (state == READBACK) & (slice_count == 5'(k + 3));
 
     always_ff @(posedge core_clk) begin
-      if (capture_enable[w]) begin
-        readback_words[w] <= readback_selected;
+      if (capture_enable[k]) begin
+        readback_words[k / 4][16 * (k % 4) +: 16] <= readback_selected;
       end
     end
   end
