@@ -113,30 +113,27 @@ if { [info exists ::macro_clocks] } {
   detailed_placement
 }
 
-# Clock arrival and slew at every memory against the flops
-proc report_macro_clocks { } {
-  set flop_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "name==CLK"]
-  set lowest inf
-  set highest -inf
-  foreach pin $flop_pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if { $arrival eq "" || $arrival eq "INF" } { continue }
-    set lowest [expr { min($lowest, $arrival) }]
-    set highest [expr { max($highest, $arrival) }]
-  }
-  puts [format "macro clocks: flops %.1f to %.1f ps" $lowest $highest]
-  foreach pin [get_pins -hierarchical */clk -filter "is_clock==1"] {
-    if { ![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]] } { continue }
-    puts [format "macro clocks: %s arrival %.1f ps, slew %.1f ps" [get_full_name $pin] \
-      [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
-  }
-}
+source [file join [file dirname [info script]] macro_clock_report.tcl]
 
 estimate_parasitics -placement
 report_macro_clocks
 
-# Repair setup and hold against the built tree, then legalise
+# Repair setup and hold against the built tree
 repair_timing_helper
+
+# Repair hold in scan shift as well, whose paths from each flop into the next scan input
+# the functional mode leaves untimed
+set ::SDC_MODE shift
+read_sdc $::env(LANE_SDC_FILE)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+puts "shift mode:"
+report_worst_slack -min
+unset ::SDC_MODE
+read_sdc $::env(LANE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Legalise
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -21,7 +21,7 @@ LANE_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/
 LANE_SYNTH_DIR := $(LANE_BUILD)/synth$(if $(LANE_RANGE_ENTRIES),_$(LANE_RANGE_ENTRIES))
 LANE_NETLIST   := $(LANE_SYNTH_DIR)/$(LANE).v
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-check lane-timing
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views lane-check lane-timing
 
 lane-synth: $(LANE_NETLIST)
 
@@ -91,16 +91,45 @@ lane-final: lane-route
 	cp $(LANE_BUILD)/final.def $(LANE_BUILD)/final/$(LANE).def
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final/$(LANE).gds
 
-# Timing of a saved stage at the slow corner: make lane-timing LANE_STAGE=3_place
-LANE_STAGE ?= 3_place
+# Abstract views for the top: LEF, GDS and Liberty of each corner, each corner in a session of its own
+LANE_VIEWS_DIR := $(LANE_BUILD)/views
+LANE_CORNERS   := SS TT FF
+LANE_VIEW_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS_DIR)/$(LANE)_$(corner).lib)
+
+lane-views: $(LANE_VIEW_LIBS) $(LANE_VIEWS_DIR)/$(LANE).lef $(LANE_VIEWS_DIR)/$(LANE).gds
+
+$(LANE_VIEWS_DIR)/$(LANE)_%.lib: THREADS = $(LANE_THREADS)
+$(LANE_VIEWS_DIR)/$(LANE)_%.lib: $(LANE_RESULTS)/6_final.odb $(LANE_SDC) $(LANE_FLOW_DIR)/views.tcl
+	mkdir -p $(LANE_VIEWS_DIR)
+	ODB=$(LANE_RESULTS)/6_final.odb FLOW_COMMON=$(LANE_ROOT)/flow/common PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  VIEW_LIBS="$(ASAP7_$*_LIBS) $(LANE_MACRO_LIBS)" VIEW_SDC=$(LANE_SDC) SDC_MODE=func \
+	  DESIGN_NAME=$(LANE) VIEW_NAME=$(LANE)_$* VIEW_LIB=$@ VIEW_SPEF=$(LANE_VIEWS_DIR)/$(LANE)_$*.spef \
+	  VIEW_LEF=$(if $(filter SS,$*),$(LANE_VIEWS_DIR)/$(LANE).lef) \
+	  $(PNR_SCRIPT) $(LANE_FLOW_DIR)/views.tcl > $(LANE_VIEWS_DIR)/$(LANE)_$*.log 2>&1
+	grep "worst slack\|views:" $(LANE_VIEWS_DIR)/$(LANE)_$*.log
+
+# The LEF is written in the slow corner's session
+$(LANE_VIEWS_DIR)/$(LANE).lef: $(LANE_VIEWS_DIR)/$(LANE)_SS.lib
+	test -s $@
+
+$(LANE_VIEWS_DIR)/$(LANE).gds: $(LANE_RESULTS)/6_final.gds
+	mkdir -p $(LANE_VIEWS_DIR)
+	cp $< $@
+
+# Timing of a saved stage at one corner and mode: make lane-timing LANE_STAGE=3_place LANE_MODE=shift
+LANE_STAGE  ?= 3_place
+LANE_MODE   ?= func
+LANE_CORNER ?= SS
+LANE_TIMING_REPORT = $(LANE_BUILD)/timing_$(LANE_STAGE)$(if $(filter-out func,$(LANE_MODE)),_$(LANE_MODE))$(if $(filter-out SS,$(LANE_CORNER)),_$(LANE_CORNER)).txt
 lane-timing: THREADS = $(LANE_THREADS)
 lane-timing:
-	ODB=$(LANE_RESULTS)/$(LANE_STAGE).odb TIMING_SDC=$(LANE_SDC) SET_RC_TCL=$(LANE_ROOT)/flow/common/set_rc.tcl \
-	  PLATFORM_DIR=$(PLATFORM_DIR) TIMING_LIBS="$(ASAP7_SS_LIBS) $(LANE_MACRO_LIBS)" \
+	ODB=$(LANE_RESULTS)/$(LANE_STAGE).odb TIMING_SDC=$(LANE_SDC) SDC_MODE=$(LANE_MODE) \
+	  SET_RC_TCL=$(LANE_ROOT)/flow/common/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TIMING_LIBS="$(ASAP7_$(LANE_CORNER)_LIBS) $(LANE_MACRO_LIBS)" \
 	  CLOCK_TREE_BUILT=$(if $(filter 4_% 5_% 6_%,$(LANE_STAGE)),1,0) \
 	  TIMING_PARASITICS=$(if $(filter 5_% 6_%,$(LANE_STAGE)),global_routing,placement) \
-	  $(PNR_SCRIPT) $(LANE_ROOT)/flow/common/report_timing.tcl > $(LANE_BUILD)/timing_$(LANE_STAGE).txt 2>&1
-	grep -A2 "worst slack\|^tns" $(LANE_BUILD)/timing_$(LANE_STAGE).txt | head -12
+	  $(PNR_SCRIPT) $(LANE_ROOT)/flow/common/report_timing.tcl > $(LANE_TIMING_REPORT) 2>&1
+	grep -A2 "worst slack\|^tns" $(LANE_TIMING_REPORT) | head -12
 
 # Floorplan and scan check of a saved DEF: make lane-check LANE_CHECK_DEF=build/resolver_lane/place.def
 LANE_CHECK_DEF ?= $(LANE_BUILD)/place.def
