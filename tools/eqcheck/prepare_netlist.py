@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+"""Netlist copy for the check"""
+
+import argparse
+import re
+import sys
+
+
+def remove_output(text, port):
+    header, separator, body = text.partition(");")
+    if not separator:
+        sys.exit("prepare: no module header found")
+    header, count = re.subn(r",?\s*\b%s\b" % re.escape(port), "", header, count=1)
+    if count == 0:
+        sys.exit("prepare: port %s is not in the module header" % port)
+    body, count = re.subn(r"^(\s*)output(\s+\[[^\]]+\])?\s+%s\s*;" % re.escape(port),
+                          r"\1wire\2 %s;" % port, body, count=1, flags=re.M)
+    if count == 0:
+        sys.exit("prepare: no output declaration of %s" % port)
+    print("prepare: output %s taken off the netlist, its driver kept" % port)
+    return header + separator + body
+
+
+def read_case(path):
+    case = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        if words[0] == "cell" and len(words) == 2:
+            case["cell"] = words[1]
+        elif words[0] == "swap" and len(words) == 3:
+            case["swap"] = words[1:]
+        else:
+            sys.exit("prepare: %s:%d: unknown line: %s" % (path, number, line))
+    if "cell" not in case or "swap" not in case:
+        sys.exit("prepare: %s needs a cell line and a swap line" % path)
+    return case
+
+
+def swap_pins(text, case):
+    cell = case["cell"]
+    first, second = case["swap"]
+    instance = re.compile(r"^(\s*%s\s+)(\\\S+ |\S+)(\s*\()(.*?)(\);)" % re.escape(cell),
+                          re.M | re.S)
+    pin = re.compile(r"\.(\w+)\(([^()]*)\)")
+    for match in instance.finditer(text):
+        nets = dict(pin.findall(match.group(4)))
+        if first not in nets or second not in nets or nets[first].strip() == nets[second].strip():
+            continue
+        swapped = {first: nets[second], second: nets[first]}
+        connections = pin.sub(lambda found: ".%s(%s)" % (found.group(1), swapped.get(found.group(1), found.group(2))),
+                              match.group(4))
+        print("prepare: case: %s %s has %s on %s and %s on %s" % (
+            cell, match.group(2).strip(), nets[second].strip(), first, nets[first].strip(), second))
+        return text[:match.start(4)] + connections + text[match.end(4):]
+    sys.exit("prepare: no %s with distinct nets on %s and %s" % (cell, first, second))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--remove-output", action="append", default=[])
+    parser.add_argument("--case")
+    args = parser.parse_args()
+
+    text = open(args.source).read()
+    for port in args.remove_output:
+        text = remove_output(text, port)
+    if args.case:
+        text = swap_pins(text, read_case(args.case))
+    open(args.target, "w").write(text)
+
+
+if __name__ == "__main__":
+    main()
