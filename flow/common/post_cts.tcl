@@ -29,6 +29,21 @@ proc pin_arrival { inst pin } {
 }
 
 # Median clock arrival at the flops
+proc on_ungated_tree { buffer } {
+  # Walk up through buffers and inverters; a clock gate on the way means a gated branch
+  set net [[$buffer findITerm A] getNet]
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    if { $net eq "NULL" } { return 0 }
+    if { [llength [$net getBTerms]] } { return 1 }
+    set driver [net_driver $net]
+    if { $driver eq "" } { return 0 }
+    set cell [[[$driver getInst] getMaster] getName]
+    if { ![string match BUF* $cell] && ![string match INV* $cell] && ![string match HB* $cell] } { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 proc flop_clock_median { } {
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "name==CLK"] {
@@ -59,6 +74,8 @@ if { [info exists ::macro_clocks] } {
     if { ![string match BUF* [[$buffer getMaster] getName]] } { continue }
     set input [$buffer findITerm A]
     if { $input eq "NULL" || [$input getNet] eq "NULL" } { continue }
+    # Take leaves of the free-running tree only, since the memories run on core_clk itself
+    if { ![on_ungated_tree $buffer] } { continue }
     lappend leaves [list $buffer [pin_arrival $buffer Y]]
   }
   if { ![llength $leaves] } { error "macro clocks: no leaf buffer found" }
