@@ -8,5 +8,7 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::fit
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+set resolution 0.1
+if { [info exists ::env(PICTURE_RESOLUTION)] } { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution $::env(PICTURE_PNG)
 puts "wrote $::env(PICTURE_PNG)"

@@ -47,6 +47,7 @@ export SCAN_CHAINS = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_COMMON)/macro_clock_detach.tcl
 export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_COMMON)/post_grt.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_REPORT_METRICS    = 1
