@@ -160,7 +160,9 @@ clocks and resets           south            centre channel                    M
 scan and test               south            x 160 to 296, under lane 7        M7
 =========================== ================ ================================= ==========
 
-Pins on M7 keep 0.47 um from the M7 supply straps. A request pin carries bits in the order
+The scan ports sit at the foot of the centre channel, beside the first and last flop of each
+top chain, so that the scan paths to the ports stay a few microns long. Pins on M7 keep 0.47 um
+from the M7 supply straps. A request pin carries bits in the order
 ``req_valid``, ``req_label``, ``req_hash`` and ``req_neighbor`` of its lane.
 
 Notch

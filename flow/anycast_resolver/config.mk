@@ -10,13 +10,14 @@ TOP_BUILD  ?= $(TOP_ROOT)/build/anycast_resolver
 
 # Netlist and constraints
 export VERILOG_FILES = $(TOP_BUILD)/synth/anycast_resolver.v
-export SDC_FILE      ?= $(TOP_DIR)/trial.sdc
+export SDC_FILE      ?= $(TOP_ROOT)/constraints/anycast_resolver.sdc
 
 # Lane and sensor views
-LANE_VIEWS   ?= $(TOP_BUILD)/standin
+LANE_LEF     ?= $(TOP_BUILD)/standin/resolver_lane.lef
+LANE_LIB     ?= $(TOP_BUILD)/standin/resolver_lane.lib
 SENSOR_VIEWS ?= $(TOP_ROOT)/views/thermal_sensor
-export ADDITIONAL_LEFS = $(LANE_VIEWS)/resolver_lane.lef $(SENSOR_VIEWS)/thermal_sensor.lef
-export ADDITIONAL_LIBS = $(LANE_VIEWS)/resolver_lane.lib $(SENSOR_VIEWS)/thermal_sensor_SS.lib
+export ADDITIONAL_LEFS = $(LANE_LEF) $(SENSOR_VIEWS)/thermal_sensor.lef
+export ADDITIONAL_LIBS = $(LANE_LIB) $(SENSOR_VIEWS)/thermal_sensor_SS.lib
 
 # Slow corner, three thresholds
 export CORNER       = WC
@@ -31,6 +32,7 @@ export TAPCELL_TCL         = $(TOP_DIR)/tapcell.tcl
 export PDN_TCL             = $(TOP_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
+export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
 
 # Routing layers: signals up to M7, M8 and M9 for power
 export MIN_ROUTING_LAYER = M2
@@ -40,6 +42,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.55
 export SKIP_PIN_SWAP     = 1
 export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/top_scan_stitch.tcl
+
+# Clock tree, then repair against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_COMMON)/top_post_cts.tcl
 
 # Final report needs M8 and M9 resistance
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl

@@ -1,14 +1,21 @@
 # Timing of a saved top stage
 
-foreach lib $::env(TOP_LIBS) { read_liberty $lib }
-read_db $::env(STAGE_ODB)
-read_sdc $::env(STAGE_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+foreach lib $::env(TIMING_LIBS) { read_liberty $lib }
+read_db $::env(ODB)
+if { [info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT) } { set ::clock_tree_built 1 }
+read_sdc $::env(TIMING_SDC)
+if { [info exists ::clock_tree_built] } { set_propagated_clock [all_clocks] }
+source $::env(SET_RC_TCL)
+if { [info exists ::env(TIMING_PARASITICS)] && $::env(TIMING_PARASITICS) eq "global_routing" } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # Summarize by clock
-puts "stage: $::env(STAGE_ODB)"
+puts "stage: $::env(ODB)"
 report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
 foreach clock {core_clk reg_clk sensor_ref_clk} {
   set paths [find_timing_paths -group_path_count 1 -path_group $clock -sort_by_slack]
@@ -17,7 +24,7 @@ foreach clock {core_clk reg_clk sensor_ref_clk} {
   }
 }
 
-# List the worst endpoints with start, stages and length
+# List the worst endpoints with start and stages, one line for each group of bus bits
 puts "\nslack(ps) stages   start -> end"
 set paths [find_timing_paths -group_path_count 400 -endpoint_path_count 1 -sort_by_slack]
 set seen [dict create]
@@ -26,8 +33,8 @@ foreach path $paths {
   if { $slack > 0 } { break }
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  regsub {\[\d+\]} $start {[*]} start_group
-  regsub {\[\d+\]} $end {[*]} end_group
+  regsub -all {\[\d+\]} $start {[*]} start_group
+  regsub -all {\[\d+\]} $end {[*]} end_group
   set key "$start_group $end_group"
   if { [dict exists $seen $key] } { dict incr seen $key ; continue }
   dict set seen $key 1
@@ -36,5 +43,7 @@ foreach path $paths {
 }
 puts "\nendpoint groups: [dict size $seen]"
 
-# Show the three worst paths in full
+# Show the three worst setup paths and the worst hold path in full
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -6,58 +6,113 @@ include $(TOP_MK_DIR)/../../tools/tools.mk
 THREADS   ?= 4
 SYNTH_DONT_USE_DEFAULT := $(SYNTH_DONT_USE)
 TOP_BUILD ?= $(PROJECT_ROOT)/build/anycast_resolver
-TOP_FLOW   = $(ORFS) DESIGN_CONFIG=$(TOP_MK_DIR)/config.mk WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD)
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/anycast_resolver/base
 TOP_OLD     = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
+# RTL folder, the checkout unless a run names a snapshot
+TOP_RTL_ROOT ?= $(PROJECT_ROOT)
+
 # Lane views: the lane's own once written, else the stand-in at the planned outline
-LANE_VIEWS ?= $(TOP_BUILD)/standin
-# Constraints of the placement trials; TOP_SDC=constraints/anycast_resolver.sdc once synthesis reads it
-TOP_SDC    ?= $(TOP_MK_DIR)/trial.sdc
-export LANE_VIEWS
+LANE_OWN_VIEWS := $(PROJECT_ROOT)/build/resolver_lane/views
+LANE_VIEWS ?= $(if $(and $(wildcard $(LANE_OWN_VIEWS)/resolver_lane.lef),$(wildcard $(LANE_OWN_VIEWS)/resolver_lane_SS.lib)),$(LANE_OWN_VIEWS),$(TOP_BUILD)/standin)
+LANE_LEF = $(LANE_VIEWS)/resolver_lane.lef
+LANE_LIB = $(firstword $(wildcard $(LANE_VIEWS)/resolver_lane_SS.lib) $(LANE_VIEWS)/resolver_lane.lib)
+export LANE_LEF LANE_LIB
 
-.PHONY: top-views top-floorplan-plan top-synth top-floorplan top-place top-place-repair top-cts top-grt top-images
+# Constraints in the functional mode, with the sign-off helper for port budgets
+TOP_SDC       ?= $(PROJECT_ROOT)/constraints/anycast_resolver.sdc
+TOP_SDC_DIRS  ?= /opt/signoff
+export SDC_MODE = func
+export TOP_SDC_FILE = $(TOP_SDC)
 
-top-views:
-	@test -f $(LANE_VIEWS)/resolver_lane.lef || \
-	  $(PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_lane_standin.py --out $(LANE_VIEWS)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_MK_DIR)/config.mk WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) \
+  FLOW_COMMON=$(PROJECT_ROOT)/flow/common SDC_FILE=$(TOP_SDC) \
+  DONT_USE_CELLS="$(SYNTH_DONT_USE_DEFAULT)" SET_RC_TCL=$(PROJECT_ROOT)/flow/common/set_rc.tcl
 
-top-floorplan-plan: top-views
-	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_floorplan.py --lane-lef $(LANE_VIEWS)/resolver_lane.lef
+TOP_RTL = $(TOP_RTL_ROOT)/rtl/common/resolver_pkg.sv \
+  $(filter-out %/resolver_pkg.sv,$(wildcard $(TOP_RTL_ROOT)/rtl/common/*.sv)) \
+  $(wildcard $(TOP_RTL_ROOT)/rtl/top/*.sv)
+TOP_NETLIST = $(TOP_BUILD)/synth/anycast_resolver.v
+TOP_FLOORPLAN = $(TOP_BUILD)/floorplan/top_floorplan.tcl
+
+.PHONY: top-views top-floorplan-plan top-synth top-floorplan top-place top-place-repair top-cts top-grt \
+  top-route top-images top-timing
+
+# Stand-in lane views from the lane's port list
+STANDIN = $(TOP_BUILD)/standin/resolver_lane.lef
+$(STANDIN): $(TOP_RTL_ROOT)/rtl/lane/resolver_lane.sv $(PROJECT_ROOT)/flow/floorplan/top_lane_standin.py
+	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_lane_standin.py --rtl $< --out $(TOP_BUILD)/standin
+
+top-views: $(if $(filter $(TOP_BUILD)/standin,$(LANE_VIEWS)),$(STANDIN))
+	@echo "lane views: $(LANE_LEF) $(LANE_LIB)"
+
+# Floorplan plan from the lane abstract
+$(TOP_FLOORPLAN): top-views $(PROJECT_ROOT)/flow/floorplan/top_floorplan.py
+	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_floorplan.py --lane-lef $(LANE_LEF) \
+	  --lane-rtl $(TOP_RTL_ROOT)/rtl/lane/resolver_lane.sv
+
+top-floorplan-plan: $(TOP_FLOORPLAN)
 
 # Synthesis of the top, lanes and sensor by their Liberty views
-top-synth: top-views
+top-synth: $(TOP_NETLIST)
+
+$(TOP_NETLIST): SYNTH_FILES = $(TOP_RTL)
+$(TOP_NETLIST): SYNTH_SDC = $(TOP_SDC)
+$(TOP_NETLIST): SYNTH_SDC_DIRS = $(TOP_SDC_DIRS)
+# The reset synchronizers need the flop with asynchronous clear
+$(TOP_NETLIST): SYNTH_DONT_USE = $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE_DEFAULT))
+$(TOP_NETLIST): SYNTH_MACRO_LIBS = $(LANE_LIB) $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_SS.lib
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl | top-views
 	$(call run_synthesis,anycast_resolver,$(TOP_BUILD)/synth)
 
-top-synth: SYNTH_FILES = $(PROJECT_ROOT)/rtl/common/resolver_pkg.sv \
-  $(filter-out %/resolver_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
-  $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
-top-synth: SYNTH_SDC = $(TOP_SDC)
-# The reset synchronizers need the flop with asynchronous clear
-top-synth: SYNTH_DONT_USE = $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE_DEFAULT))
-top-synth: SYNTH_MACRO_LIBS = $(LANE_VIEWS)/resolver_lane.lib $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_SS.lib
-
-# Layout stages; the netlist comes from top-synth
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/anycast_resolver.v
+# Hand the netlist and constraints to the flow once
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
 	mkdir -p $(TOP_RESULTS)
 	cp $< $@
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
-top-floorplan: top-floorplan-plan $(TOP_RESULTS)/1_2_yosys.v
+# Stage database to DEF
+define top_stage_def
+	STAGE_ODB=$(TOP_RESULTS)/$(1).odb STAGE_DEF=$(TOP_BUILD)/$(2).def $(PNR_SCRIPT) $(TOP_MK_DIR)/write_def.tcl > $(TOP_BUILD)/$(2).def.log 2>&1
+endef
+
+# Floorplan, macros, taps, grid and the scan swap
+top-floorplan: $(TOP_FLOORPLAN) $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) $(TOP_OLD) floorplan
 
+# Placement with the scan chains stitched after the first global placement, then repair.
+# The clock tree starts from the repaired placement, so it takes the place of 3_place.odb.
 top-place: top-floorplan
 	$(TOP_FLOW) $(TOP_OLD) place
-
-# Timing repair on the placed design, to read placement slack after repair
-top-place-repair: top-place
 	$(TOP_FLOW) $(TOP_OLD) $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(call top_stage_def,3_place,place)
+
+top-place-repair: top-place
 
 top-cts: top-place
 	$(TOP_FLOW) $(TOP_OLD) cts
+	$(call top_stage_def,4_cts,cts)
 
 top-grt: top-cts
 	$(TOP_FLOW) $(TOP_OLD) grt
+	$(call top_stage_def,5_1_grt,grt)
+	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_congestion_map.py --congestion $(TOP_BUILD)/reports/asap7/anycast_resolver/base/congestion.rpt \
+	  --floorplan $(TOP_FLOORPLAN) --out $(TOP_BUILD)/congestion.png
+
+top-route: top-grt
+	$(TOP_FLOW) $(TOP_OLD) route
+	$(call top_stage_def,5_route,route)
+
+# Timing of a saved stage: make top-timing TOP_STAGE=4_cts
+TOP_STAGE ?= 3_place
+top-timing:
+	ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb TIMING_SDC=$(TOP_SDC) SET_RC_TCL=$(PROJECT_ROOT)/flow/common/set_rc.tcl \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TIMING_LIBS="$(ASAP7_SS_LIBS) $(LANE_LIB) $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_SS.lib" \
+	  CLOCK_TREE_BUILT=$(if $(filter 4_% 5_% 6_%,$(TOP_STAGE)),1,0) \
+	  TIMING_PARASITICS=$(if $(filter 5_% 6_%,$(TOP_STAGE)),global_routing,placement) \
+	  $(PNR_SCRIPT) $(TOP_MK_DIR)/report_timing.tcl > $(TOP_BUILD)/timing_$(TOP_STAGE).txt 2>&1
+	grep -A1 "^worst slack\|^tns\|^hold" $(TOP_BUILD)/timing_$(TOP_STAGE).txt | head -12
 
 # Pictures of the saved stages
 top-images:

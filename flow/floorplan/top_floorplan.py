@@ -155,6 +155,7 @@ def main():
     parser.add_argument("--lane-def", help="placed lane DEF for the member bank positions")
     parser.add_argument("--lane-size", nargs=2, type=float, metavar=("W", "H"),
                         help="lane outline when no abstract exists yet")
+    parser.add_argument("--lane-rtl", help="lane RTL for the port widths (default rtl/lane/resolver_lane.sv)")
     parser.add_argument("--sensor-lef", help="thermal_sensor abstract (default views/thermal_sensor)")
     parser.add_argument("--channel", type=float, default=7.0, help="channel between stacked slots (um)")
     parser.add_argument("--strip", type=float, default=11.88,
@@ -345,9 +346,10 @@ def main():
     usable = sum(tracks.values()) - m7_lost - m5_lost
 
     # Count signals through the centre channel beside lanes 3 and 6
-    ports = read_lane_ports(os.path.join(root, "rtl/lane/resolver_lane.sv"))
+    lane_rtl = args.lane_rtl or os.path.join(root, "rtl/lane/resolver_lane.sv")
+    ports = read_lane_ports(lane_rtl)
     if ports:
-        notes.append("lane port widths from rtl/lane/resolver_lane.sv")
+        notes.append("lane port widths from %s" % os.path.relpath(lane_rtl, root))
     else:
         ports = {"req_valid": 1, "req_label": 20, "req_hash": 16, "req_neighbor": 6,
                  "winner_valid": 1, "winner_drop": 1, "winner_adjacency": 16,
@@ -416,8 +418,9 @@ def main():
                      % (4.0, lane_w_snap - 4.0))
         handle.write("dict set fp_pin_groups clock {south 0.000 %.3f %.3f {M5}}\n"
                      % (lane_w_snap + 1.0, notch_x - 1.0))
+        # Scan and test pins on M7 at the centre channel's foot, beside the chains' end flops
         handle.write("dict set fp_pin_groups test {south 0.000 %.3f %.3f {M7}}\n"
-                     % (notch_x + 4.0, notch_x + lane_w_snap - 4.0))
+                     % (lane_w_snap + 1.0, notch_x - 1.0))
         put("fp_m7_straps", " ".join("%.3f" % x for x in m7_straps))
         put("fp_strap_width", " ".join("%s %.3f" % item for item in strap_width.items()))
         put("fp_m7_pitch", "%.3f" % m7_pitch)

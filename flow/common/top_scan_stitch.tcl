@@ -1,0 +1,386 @@
+# Top scan chains through the lanes
+
+# Chain k = 2i + c runs from scan_in[k] on the south edge through the top's flops to lane i,
+# through the lane's chain c, and back through the top's flops to scan_out[k]. It begins and
+# ends on a core_clk flop moved beside the scan ports, and enters and leaves the lane through
+# core_clk flops moved beside the lane's scan pins. Flops of reg_clk and sensor_ref_clk sit in
+# segments of their own near the chain's end, with a lockup latch after every change of clock.
+# The end flops are taken from those wired to a lane pin, so that a move along that wire
+# shifts delay between two stages rather than lengthening a path.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lanes 8
+set lane_chains 2
+set chains [expr { $lanes * $lane_chains }]
+set band [expr { 10.0 * $dbu }]
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+if { $lockup_master eq "NULL" } { error "top scan stitch: no lockup latch cell" }
+
+# Trace a clock net back through gates and buffers to its port
+proc clock_root { net } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    if { $net eq "NULL" } { return "" }
+    set bterms [$net getBTerms]
+    if { [llength $bterms] } { return [[lindex $bterms 0] getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver $iterm }
+    }
+    if { $driver eq "" } { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc centre { box } {
+  list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+}
+
+proc port_place { block name } {
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" } { error "top scan stitch: no port $name" }
+  return [centre [$bterm getBBox]]
+}
+
+proc pin_of { block inst_name pin_name } {
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } { error "top scan stitch: no instance $inst_name" }
+  set iterm [$inst findITerm $pin_name]
+  if { $iterm eq "NULL" } { error "top scan stitch: no pin $inst_name/$pin_name" }
+  return $iterm
+}
+
+proc distance { a b } {
+  expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }
+}
+
+# Position along the way from a to b (0 at a, 1 at b) and distance from that way
+proc along { point a b } {
+  lassign $point x y
+  lassign $a ax ay
+  lassign $b bx by
+  set dx [expr { $bx - $ax }]
+  set dy [expr { $by - $ay }]
+  set length2 [expr { max(1.0, $dx * $dx + $dy * $dy) }]
+  set t [expr { (($x - $ax) * $dx + ($y - $ay) * $dy) / $length2 }]
+  set t [expr { min(1.0, max(0.0, $t)) }]
+  set off [expr { hypot($x - ($ax + $t * $dx), $y - ($ay + $t * $dy)) }]
+  list $t $off
+}
+
+# Collect the top's scan flops by clock
+set flops [dict create]
+set first_stages {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } { continue }
+  set clock [clock_root [[$inst findITerm CLK] getNet]]
+  if { $clock eq "" } { error "top scan stitch: no clock port behind [$inst getName]" }
+  dict lappend flops $clock $inst
+  if { [string match *first_stage* [$inst getName]] } { lappend first_stages $inst }
+}
+dict for { clock members } $flops {
+  puts "top scan stitch: [llength $members] flops on $clock"
+}
+if { ![dict exists $flops core_clk] } { error "top scan stitch: no flop on core_clk" }
+
+# Lane each flop is wired to: its output drives a lane input, or its input comes from a lane
+# output directly or through one gate
+proc lane_of_pin { iterm } {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] getName] ne "resolver_lane" } { return "" }
+  if { [string match scan_* [[$iterm getMTerm] getName]] } { return "" }
+  return [$inst getName]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { return $iterm }
+  }
+  return ""
+}
+
+proc flop_lane { inst } {
+  set net [[$inst findITerm QN] getNet]
+  if { $net ne "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [set lane [lane_of_pin $iterm]] ne "" } { return $lane }
+    }
+  }
+  set net [[$inst findITerm D] getNet]
+  if { $net eq "NULL" } { return "" }
+  set driver [driver_of $net]
+  if { $driver eq "" } { return "" }
+  if { [set lane [lane_of_pin $driver]] ne "" } { return $lane }
+  foreach iterm [[$driver getInst] getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } { continue }
+    set source [driver_of [$iterm getNet]]
+    if { $source ne "" && [set lane [lane_of_pin $source]] ne "" } { return $lane }
+  }
+  return ""
+}
+
+set tied [dict create]
+foreach inst [dict get $flops core_clk] {
+  if { $inst in $first_stages } { continue }
+  set lane [flop_lane $inst]
+  if { $lane ne "" } { dict lappend tied $lane $inst }
+}
+dict for { lane members } $tied { puts "top scan stitch: [llength $members] core_clk flops wired to $lane" }
+
+# Ends of each chain: ports and lane pins
+set ends {}
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set lane [expr { $chain / $lane_chains }]
+  set index [expr { $chain % $lane_chains }]
+  set scan_input [pin_of $block u_lane$lane "scan_in\[$index\]"]
+  set scan_output [pin_of $block u_lane$lane "scan_out\[$index\]"]
+  lappend ends [list [port_place $block "scan_in\[$chain\]"] [port_place $block "scan_out\[$chain\]"] \
+    [centre [$scan_input getBBox]] [centre [$scan_output getBBox]] $scan_input $scan_output]
+}
+
+# Share the flops of each clock among the chains, each to the nearest way with room
+proc share { members ends chains } {
+  set capacity [expr { int(ceil([llength $members] / double($chains))) }]
+  set scored {}
+  foreach inst $members {
+    set point [centre [$inst getBBox]]
+    set costs {}
+    for { set chain 0 } { $chain < $chains } { incr chain } {
+      lassign [lindex $ends $chain] port_in port_out lane_in lane_out
+      lassign [along $point $port_in $lane_in] t off
+      lappend costs [list $chain $off $t]
+    }
+    set costs [lsort -real -index 1 $costs]
+    lappend scored [list [lindex $costs 0 1] $inst $costs]
+  }
+  set load [lrepeat $chains 0]
+  set shares [lrepeat $chains {}]
+  foreach item [lsort -real -index 0 $scored] {
+    lassign $item best inst costs
+    foreach cost $costs {
+      lassign $cost chain off t
+      if { [lindex $load $chain] < $capacity } {
+        lset load $chain [expr { [lindex $load $chain] + 1 }]
+        lset shares $chain [concat [lindex $shares $chain] [list [list $inst $t $off]]]
+        break
+      }
+    }
+  }
+  return $shares
+}
+
+set core_shares [share [dict get $flops core_clk] $ends $chains]
+set other_shares {}
+foreach clock [lsort [dict keys $flops]] {
+  if { $clock eq "core_clk" } { continue }
+  lappend other_shares $clock [share [dict get $flops $clock] $ends $chains]
+}
+
+# Order flops along a way in bands across it, as a snake
+proc snake { items band_t descending } {
+  set keyed {}
+  foreach item $items {
+    lassign $item inst t off
+    set row [expr { int($t / $band_t) }]
+    lassign [centre [$inst getBBox]] x y
+    lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $inst]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set keyed [lsort -integer -index 0 {*}[expr { $descending ? "-decreasing" : "-increasing" }] $keyed]
+  return [lmap item $keyed { lindex $item 2 }]
+}
+
+proc output_net { block inst } {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_QN"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc drive_input { iterm net } {
+  if { [$iterm getNet] ne "NULL" } { $iterm disconnect }
+  $iterm connect $net
+}
+
+# A point 3 um off the edge of the frame that a target lies on, into the free side
+proc beside { target frames step } {
+  lassign $target x y
+  foreach frame $frames {
+    lassign $frame x1 y1 x2 y2 outside
+    if { $x < $x1 - 1 || $x > $x2 + 1 || $y < $y1 - 1 || $y > $y2 + 1 } { continue }
+    set sides [list [list [expr { $x - $x1 }] -1 0] [list [expr { $x2 - $x }] 1 0] \
+      [list [expr { $y - $y1 }] 0 -1] [list [expr { $y2 - $y }] 0 1]]
+    lassign [lindex [lsort -real -index 0 $sides] 0] gap sx sy
+    if { !$outside } { set sx [expr { -$sx }] ; set sy [expr { -$sy }] }
+    return [list [expr { $x + $sx * $step }] [expr { $y + $sy * $step }]]
+  }
+  return $target
+}
+
+# Frames: each lane, whose pins are left outward, and the die, whose ports are left inward
+set frames {}
+for { set lane 0 } { $lane < $lanes } { incr lane } {
+  set box [[$block findInst u_lane$lane] getBBox]
+  lappend frames [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1]
+}
+set die [$block getDieArea]
+lappend frames [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] 0]
+
+# Lanes nearest the scan ports, whose flops can move beside the ports
+set port_centre [port_place $block "scan_in\[0\]"]
+set ranked {}
+dict for { lane members } $tied {
+  set pin [centre [[pin_of $block $lane "scan_in\[0\]"] getBBox]]
+  lappend ranked [list [distance $pin $port_centre] $lane]
+}
+set port_lanes [lmap item [lrange [lsort -real -index 0 $ranked] 0 1] { lindex $item 1 }]
+dict set tied ports [concat {*}[lmap lane $port_lanes { dict get $tied $lane }]]
+puts "top scan stitch: ends beside the ports come from $port_lanes"
+
+# Stitch each chain
+set used [dict create]
+set free [lmap inst [dict get $flops core_clk] { expr { $inst in $first_stages ? [continue] : $inst } }]
+set lockups 0
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  lassign [lindex $ends $chain] port_in port_out lane_in lane_out scan_input scan_output
+  set length [expr { max(1.0, [distance $port_in $lane_in]) }]
+  set band_t [expr { $band / $length }]
+  set lane [expr { $chain / $lane_chains }]
+
+  # Pick the ends, by preference among the flops wired to a lane: the lane's own beside its
+  # scan pins, and those of the lanes nearest the ports beside the ports
+  set picked {}
+  foreach target [list $lane_in $lane_out $port_in $port_out] own [list u_lane$lane u_lane$lane ports ports] {
+    set best ""
+    set best_distance inf
+    # Fall back to the nearest core_clk flop when the lane's own are used up
+    foreach pool [list [expr { [dict exists $tied $own] ? [dict get $tied $own] : {} }] $free] {
+      foreach inst $pool {
+        if { [dict exists $used $inst] } { continue }
+        set d [distance [centre [$inst getBBox]] $target]
+        if { $d < $best_distance } { set best $inst ; set best_distance $d }
+      }
+      if { $best ne "" } { break }
+    }
+    if { $best eq "" } { error "top scan stitch: no flop left for chain $chain" }
+    lappend picked $best
+    dict set used $best 1
+  }
+  lassign $picked entry exit head tail
+
+  # Move the ends beside their targets; detailed placement makes them legal
+  foreach inst $picked target [list $lane_in $lane_out $port_in $port_out] {
+    lassign [beside $target $frames [expr { 3.0 * $dbu }]] x y
+    $inst setLocation [expr { round($x) }] [expr { round($y) }]
+  }
+
+  # Remove the ends from the shares they were in
+  foreach inst $picked {
+    for { set other 0 } { $other < $chains } { incr other } {
+      set members [lindex $core_shares $other]
+      set at [lsearch -index 0 $members $inst]
+      if { $at >= 0 } { lset core_shares $other [lreplace $members $at $at] }
+    }
+  }
+  set share [lindex $core_shares $chain]
+
+  # Split the rest into the way out and the way back
+  set outward {}
+  set homeward {}
+  set count 0
+  foreach item [lsort -real -index 1 $share] {
+    if { [lindex $item 0] in $picked } { continue }
+    if { $count % 2 } { lappend homeward $item } else { lappend outward $item }
+    incr count
+  }
+  set order [concat [list $head] [snake $outward $band_t 0] [list $entry]]
+  set back [concat [list $exit] [snake $homeward $band_t 1]]
+
+  # Other clocks go in segments at the end of the way back, each behind a lockup latch
+  # The sensor's flops sit between two halves of the reg_clk segment, so that the chain only
+  # crosses between core_clk and reg_clk, which are synchronous, and between reg_clk and
+  # sensor_ref_clk, whose paths the constraints bound.
+  set segments [list core_clk $back]
+  set register [snake [lindex [dict get $other_shares reg_clk] $chain] $band_t 1]
+  set sensor [snake [lindex [dict get $other_shares sensor_ref_clk] $chain] $band_t 1]
+  if { [llength $sensor] && [llength $register] < 2 } { error "top scan stitch: chain $chain has sensor flops but too few reg_clk flops around them" }
+  set half [expr { [llength $register] / 2 }]
+  if { [llength $sensor] } {
+    lappend segments reg_clk [lrange $register 0 [expr { $half - 1 }]] sensor_ref_clk $sensor \
+      reg_clk [lrange $register $half end]
+  } elseif { [llength $register] } {
+    lappend segments reg_clk $register
+  }
+  lappend segments core_clk [list $tail]
+
+  # Scan input port to the head, on to the lane
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $order {
+    drive_input [$inst findITerm SI] $previous
+    set previous [output_net $block $inst]
+  }
+  drive_input $scan_input $previous
+
+  # Lane's chain out, through the segments, to the scan output port
+  set previous [$scan_output getNet]
+  if { $previous eq "NULL" || [llength [$previous getBTerms]] } {
+    if { $previous ne "NULL" } { $scan_output disconnect }
+    set previous [odb::dbNet_create $block "u_lane[expr { $chain / $lane_chains }]_scan_out_$chain"]
+    $scan_output connect $previous
+  }
+  set previous_clock core_clk
+  set previous_inst $exit
+  set flop_count [expr { [llength $order] }]
+  foreach { clock members } $segments {
+    if { $clock ne $previous_clock } {
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+      lassign [$previous_inst getLocation] lx ly
+      $latch setLocation $lx $ly
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_Q"]
+      [$latch findITerm Q] connect $previous
+      incr lockups
+      set previous_clock $clock
+    }
+    foreach inst $members {
+      drive_input [$inst findITerm SI] $previous
+      set previous [output_net $block $inst]
+      set previous_inst $inst
+      incr flop_count
+    }
+  }
+
+  # Move scan_out[k] from the lane pin or its tie cell to the last flop
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set old [$bterm getNet]
+  if { $old ne "NULL" } {
+    $bterm disconnect
+    foreach iterm [$old getITerms] {
+      set driver [$iterm getInst]
+      if { [string match TIE* [[$driver getMaster] getName]] } { odb::dbInst_destroy $driver }
+    }
+    if { [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0 } { odb::dbNet_destroy $old }
+  }
+  $bterm connect $previous
+
+  puts [format "top scan stitch: chain %2d, %4d top flops, head %.0f um from scan_in, tail %.0f um from scan_out, entry %.0f um and exit %.0f um from the lane" \
+    $chain $flop_count \
+    [expr { [distance [centre [$head getBBox]] $port_in] / $dbu }] \
+    [expr { [distance [centre [$tail getBBox]] $port_out] / $dbu }] \
+    [expr { [distance [centre [$entry getBBox]] $lane_in] / $dbu }] \
+    [expr { [distance [centre [$exit getBBox]] $lane_out] / $dbu }]]
+}
+puts "top scan stitch: $chains chains, $lockups lockup latches"
