@@ -22,10 +22,9 @@ export LANE_LEF LANE_LIB
 # Constraints in the functional mode, with the sign-off helper for port budgets
 TOP_SDC       ?= $(PROJECT_ROOT)/constraints/anycast_resolver.sdc
 TOP_SDC_DIRS  ?= /opt/signoff
-export SDC_MODE = func
 export TOP_SDC_FILE = $(TOP_SDC)
 
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_MK_DIR)/config.mk WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) \
+TOP_FLOW = SDC_MODE=func $(ORFS) DESIGN_CONFIG=$(TOP_MK_DIR)/config.mk WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) \
   FLOW_COMMON=$(PROJECT_ROOT)/flow/common SDC_FILE=$(TOP_SDC) \
   DONT_USE_CELLS="$(SYNTH_DONT_USE_DEFAULT)" SET_RC_TCL=$(PROJECT_ROOT)/flow/common/set_rc.tcl
 
@@ -56,6 +55,7 @@ top-floorplan-plan: $(TOP_FLOORPLAN)
 # Synthesis of the top, lanes and sensor by their Liberty views
 top-synth: $(TOP_NETLIST)
 
+$(TOP_NETLIST): export SDC_MODE = func
 $(TOP_NETLIST): SYNTH_FILES = $(TOP_RTL)
 $(TOP_NETLIST): SYNTH_SDC = $(TOP_SDC)
 $(TOP_NETLIST): SYNTH_SDC_DIRS = $(TOP_SDC_DIRS)
@@ -107,7 +107,7 @@ top-route: top-grt
 # Timing of a saved stage: make top-timing TOP_STAGE=4_cts
 TOP_STAGE ?= 3_place
 top-timing:
-	ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb TIMING_SDC=$(TOP_SDC) SET_RC_TCL=$(PROJECT_ROOT)/flow/common/set_rc.tcl \
+	SDC_MODE=func ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb TIMING_SDC=$(TOP_SDC) SET_RC_TCL=$(PROJECT_ROOT)/flow/common/set_rc.tcl \
 	  PLATFORM_DIR=$(PLATFORM_DIR) TIMING_LIBS="$(ASAP7_SS_LIBS) $(LANE_LIB) $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_SS.lib" \
 	  CLOCK_TREE_BUILT=$(if $(filter 4_% 5_% 6_%,$(TOP_STAGE)),1,0) \
 	  TIMING_PARASITICS=$(if $(filter 5_% 6_%,$(TOP_STAGE)),global_routing,placement) \
