@@ -11,7 +11,14 @@ Run            Stage reached WNS      TNS       Hold   Overflow  DRC   Area    R
 lane-place-01  placement     (+68)    (0)       (+75)  --        --    7762    lane-place-01.rst
 lane-place-02  placement     -57.5    -1057     +21.6  --        --    8233    lane-place-02.rst
 lane-place-02  CTS           -90.5    -24684    +1.8   --        --    8784    lane-place-02.rst
+lane-route-01  placement     -60.0    -2345     +20.6  --        --    8418    lane-route-01.rst
+lane-route-01  CTS           +5.2     0         +16.3  --        --    8705    lane-route-01.rst
+lane-route-01  global route  +3.6     0         +20.0  3         --    8835    lane-route-01.rst
+lane-route-01  final         +6.0     0         +14.5  3         0     8816    lane-route-01.rst
 ============== ============= ======== ========= ====== ========= ===== ======= ===========
 
 The figures of lane-place-01 are not valid: the scan swap had left every flop without its
-clock. Cell counts of synthesis for each ``RANGE_ENTRIES`` are in ``lane-synth-01.rst``.
+clock. From lane-route-01 on, the RTL registers its table-operation inputs at the pins, and
+the final row is timed on extracted wires. Its overflow counts gcell edges one track over the
+adjusted capacity, with none short of real tracks, and DRC is the router's count. Cell counts
+of synthesis for each ``RANGE_ENTRIES`` are in ``lane-synth-01.rst``.
