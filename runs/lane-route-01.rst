@@ -142,8 +142,9 @@ tree, but the timing repair after the tree differed: worst setup +18.9 ps after 
 over the adjusted capacity (three above), and no router violation. Its final slack from the
 views' sessions was +6.5 ps setup at SS, and hold +2.9 ps at SS and +0.5 ps at TT and FF. The
 worst hold there runs from ``req_label[4]`` into ``label_stage0[4]``, which the views' sessions
-time without the ports' driving cell. The repair is not repeatable at 8 threads, so the figures
-in this record can move by some ps from run to run.
+time without the ports' driving cell. Two repeats of the clone's tree stage agreed exactly, so
+the repair differs between checkouts for a reason not yet found, and the figures in this
+record can move by some ps from one checkout to another.
 
 .. image:: lane-route-01.png
 
