@@ -121,7 +121,7 @@ The functional mode holds ``scan_en`` at 0, so the flops' scan inputs are timed 
 only. The script after the tree now repairs hold with the shift-mode constraints too, before
 the functional constraints are read back. Shift-mode hold on the final database, from
 ``make lane-timing LANE_STAGE=6_final LANE_MODE=shift`` (global-route estimates), is +20.0 ps at
-SS and +10.1 ps at FF. Sign-off's shift mode (the configuration copy below) found the worst
+SS and +10.1 ps at FF. Sign-off's shift mode (the configuration copy above) found the worst
 hold on scan paths from a flop's output into the next scan input: +15.6 ps at SS, +12.8 ps at
 TT and +7.7 ps at FF (``index_stage1[9]`` into ``g_entry[19].last[8]``). Global-route repair
 runs in the functional mode alone, so shift hold is not repaired again after the tree.
