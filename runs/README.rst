@@ -15,6 +15,11 @@ lane-route-01  placement     -60.0    -2345     +20.6  --        --    8418    l
 lane-route-01  CTS           +5.2     0         +16.3  --        --    8705    lane-route-01.rst
 lane-route-01  global route  +3.6     0         +20.0  3         --    8835    lane-route-01.rst
 lane-route-01  final         +6.0     0         +14.5  3         0     8816    lane-route-01.rst
+top-2a         placement     -28.8    -374      +0.9   --        --    --      top_place_2.rst
+top-2a         global route  -218.5   -9434     +1.7   13        --    --      top_place_2.rst
+top-2b         placement     -0.9     -5        +1.9   --        --    --      top_place_2.rst
+top-2b         CTS           -115.5   -21964    +1.2   --        --    116718  top_place_2.rst
+top-2b         global route  -236.6   -28609    +6.1   15        --    --      top_place_2.rst
 ============== ============= ======== ========= ====== ========= ===== ======= ===========
 
 The figures of lane-place-01 are not valid: the scan swap had left every flop without its
@@ -22,3 +27,7 @@ clock. From lane-route-01 on, the RTL registers its table-operation inputs at th
 the final row is timed on extracted wires. Its overflow counts gcell edges one track over the
 adjusted capacity, with none short of real tracks, and DRC is the router's count. Cell counts
 of synthesis for each ``RANGE_ENTRIES`` are in ``lane-synth-01.rst``.
+
+Rows named top- are runs of ``anycast_resolver`` on the lane's views, timed at SS with the
+top's constraints in the functional mode, with the lanes' area counted as macros. Their
+overflow counts gcell edges over capacity.

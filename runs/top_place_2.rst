@@ -1,0 +1,113 @@
+Top placement trial 2
+=====================
+
+The top was taken from synthesis to global routing at 667 ps with the project's constraints
+in the functional mode (``constraints/anycast_resolver.sdc``, 5% derates, port budgets from
+the mean clock arrival), with scan flops stitched into the sixteen chains and with the lane's
+own routed abstract and SS Liberty in place of the stand-in::
+
+    make top-synth top-floorplan top-place top-cts top-grt \
+      TOP_RTL_ROOT=<RTL snapshot> LANE_VIEWS=<copy of build/resolver_lane/views>
+
+Both runs used a copy of the lane's views taken when they were written, because the lane
+was being rerouted at the same time. The lane abstract is 148.82 x 91.80 um, and its Liberty
+gives a clock insertion of 205 to 324 ps at SS. The member bank positions came from the
+lane's routed DEF, which put the sensor 6.4 um from the bank centroid.
+
+=========== ======================================= =========================================
+Run         RTL                                     Lane views
+=========== ======================================= =========================================
+top-2a      lane with 16-bit read-back, top before  routed lane, first views
+            its read-back change (16 of 64 bits
+            wired, ``readback_select`` open)
+top-2b      both levels with 16-bit read-back,      routed lane, second views
+            registered ready outputs, two-stage
+            register read
+=========== ======================================= =========================================
+
+Scan
+----
+
+``scan_swap.tcl`` swaps every plain flop for its scan twin after the floorplan (5,448 in
+top-2b; the six reset synchronizer flops keep their asynchronous clear).
+``top_scan_stitch.tcl`` runs after the final global placement. It shares the flops of each
+clock among the chains by their distance to the way from the chain's ports to its lane,
+moves the chain's first and last flop beside its ports and the lane entry and exit flops
+beside the lane's scan pins, and lets detailed placement make them legal. reg_clk (422
+flops) and sensor_ref_clk (23) sit at the end of each chain, the sensor's between two
+halves of reg_clk so that the chain only crosses between synchronous clocks or along the
+bounded sensor handshake. Every change of clock has a lockup latch (56 in all). No chain
+starts or ends on a synchronizer's first stage. The scan ports moved to the foot of the
+centre channel, beside the end flops.
+
+The scan port paths, at -460.7 ps in trial 1, were met at placement in both runs. After the
+tree, top-2a still had -48.0 ps from ``u_srgb_lookup.arrival_index[65]`` to ``scan_out[0]``.
+
+Timing
+------
+
+Slack at SS in ps, functional mode:
+
+======================== ========== =========== =========== ============ ============
+Figure                   Trial 1    2a placed   2b placed   2b CTS       2b global
+                         repaired   repaired    repaired    repaired     route
+======================== ========== =========== =========== ============ ============
+WNS                      -460.7     -28.8       -0.9        -115.5       -236.6
+TNS                      -4,435     -374.3      -5.2        -21,964      -28,609
+Hold WNS                 --         +0.9        +1.9        +1.2         +6.1
+Scan port paths          -460.7     met         met         met          met
+======================== ========== =========== =========== ============ ============
+
+Placement is near closure: the two endpoints left at top-2b run from
+``u_lane0/update_error`` into the broadcast's control, 0.9 ps short. The clock tree then
+costs about 100 ps::
+
+    CTS-0901 core_clk        Latency 282.7 - 546.7 ps, skew 264.0 ps
+    CTS-0901 reg_clk         Latency 322.2 - 326.8 ps, skew 4.6 ps
+    CTS-0901 sensor_ref_clk  Latency 228.6 - 230.7 ps, skew 2.1 ps
+
+The core tree is balanced against the lanes' insertion, which puts the top's own core_clk
+flops about 200 ps later than those of reg_clk. reg_clk is divided from core_clk and timed as
+synchronous, so every path between the two loses that difference. At global route the
+worst paths are all such crossings::
+
+    slack(ps) stages   start -> end
+      -236.6     9   u_update_broadcast.readback_words[254]$_DFFE_PP_/QN -> u_register_port.gen_operation_data[7].word[30]$_DFFE_PP_/D
+      -172.0    16   u_core_reset_sync.hold_stage[1]$_DFF_P_/QN -> u_register_port.reg_bvalid$_DFFE_PP_/D
+      -163.3    16   u_register_port.reg_rdata[8]$_DFFE_PP_/QN -> reg_rdata[8]
+      -104.5    15   u_lane0/update_done -> u_update_broadcast.state[2]$_DFFE_PP_/D
+
+The scan paths between clocks add to the list. In the functional mode ``scan_en`` is held at
+0, but the scan input check of the flop is still timed, so a lockup latch on reg_clk into a
+core_clk flop shows up to -218 ps in top-2a. These paths carry no functional data.
+
+Congestion
+----------
+
+Global routing used 17.7% of M2 to M7 in top-2b and left 15 gcell edges over capacity (GRT-
+1288), with an overflow of 3,759 tracks, all but 6 of the 1,222 overflowing gcells in the
+centre channel between y 90 and y 191. The tightest area is the channel's mouth under the
+shared slot, at 118% of what detailed routing can fill. Trial 1 had 11 edges there. The
+read-back bus is now 16 bits, so the floorplan counts 406 signals for the 729 usable tracks
+of the channel (56%), yet the router still overflows at the mouth, where every signal for
+lanes 3, 4, 6 and 7 and the scan chains turns out of the shared slot. The review's
+condition for the centre channel, no overflow, is not met.
+
+.. image:: top_grt_congestion_2.png
+
+Early sign-off
+--------------
+
+``signoff run signoff/anycast_resolver.toml --early build/anycast_resolver/place.def`` on
+top-2a passed lock, placement (taps), sdc and exceptions and failed constrained: the 32
+``readback_select`` pins of the lanes were unconstrained because that RTL left them open.
+The run on top-2b is recorded in the table of ``README.rst``.
+
+Not done
+--------
+
+No detailed routing, no fast corner, no drop analysis and no flat timing were run. A
+checker that measures the chain ends on the placed DEF was written but does not yet trace
+every chain, so the distances above come from the stitch script's placement targets and
+are not verified after legalization. Figures resting on the SRAM models inside the lane are
+estimates.
