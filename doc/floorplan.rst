@@ -217,3 +217,27 @@ worst lane (its centre)  1.58%     2.30%
 An M7 pitch of 21.6 um gave 2.82% and 3.37% at the lanes, so the pitch was halved. The
 figure at a lane includes the stand-in's own M6 straps up to its centre, which belong to
 the lane's 1% share. It must be read again on the lane's own abstract and power.
+
+Scan chains
+-----------
+
+Every top flop but the six of the reset synchronizers is swapped for its scan twin after the
+floorplan, and the chains are stitched after the final global placement by
+``flow/common/top_scan_stitch.tcl``. Chain k (k = 2i + c) starts at ``scan_in[k]``, runs
+through a share of the top's core_clk flops to lane i, through the lane's chain c, back
+through more core_clk flops, then through its share of the reg_clk and sensor_ref_clk flops,
+and ends at ``scan_out[k]``. The script moves the first and last flop of each chain beside its
+ports at the centre channel's foot, and the flops before and after the lane beside the lane's
+scan pins, so no scan wire to a port or a lane is longer than a few microns. A lockup latch
+(``DLLx1``, on the clock of the flop before it) follows every change of clock. The sensor's
+flops lie between two halves of the reg_clk part, so a chain never passes straight between
+core_clk and sensor_ref_clk. No chain starts or ends on a synchronizer's first stage.
+
+You can run the whole top from a clean checkout in this order, each target making the ones
+before it::
+
+    make top-synth top-floorplan top-place top-cts top-grt
+
+The lane's views in ``build/resolver_lane/views`` are used once they hold both the abstract
+and the SS Liberty, and the stand-in otherwise. ``top-place`` leaves the placed and repaired
+DEF in ``build/anycast_resolver/place.def``.
