@@ -228,7 +228,7 @@ through a share of the top's core_clk flops to lane i, through the lane's chain 
 through more core_clk flops, then through its share of the reg_clk and sensor_ref_clk flops,
 and ends at ``scan_out[k]``. The script moves the first and last flop of each chain beside its
 ports at the centre channel's foot, and the flops before and after the lane beside the lane's
-scan pins, so no scan wire to a port or a lane is longer than a few microns. A lockup latch
+scan pins, so that the scan wires to the ports and lanes stay short. A lockup latch
 (``DLLx1``, on the clock of the flop before it) follows every change of clock. The sensor's
 flops lie between two halves of the reg_clk part, so a chain never passes straight between
 core_clk and sensor_ref_clk. No chain starts or ends on a synchronizer's first stage.
