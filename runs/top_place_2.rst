@@ -101,7 +101,14 @@ Early sign-off
 ``signoff run signoff/anycast_resolver.toml --early build/anycast_resolver/place.def`` on
 top-2a passed lock, placement (taps), sdc and exceptions and failed constrained: the 32
 ``readback_select`` pins of the lanes were unconstrained because that RTL left them open.
-The run on top-2b is recorded in the table of ``README.rst``.
+On top-2b every check of the early run passed::
+
+    PASS  lock         2 of 2 items passed
+    PASS  placement    2 of 2 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          22 of 22 items passed
+    SIGNOFF PARTIAL anycast_resolver (not signed off): 5 passed
 
 Not done
 --------
