@@ -74,7 +74,8 @@
       "+test=random_start +seed=7",
       "+test=readback",
       "+test=sensor",
-      "+test=register_map"
+      "+test=register_map",
+      "+test=range_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -105,13 +105,20 @@ Plusargs                    What the run checks                                 
                             kind from every lane at 90% load. Range read beyond the table.
 ``+test=sensor``            Conversions within 1 us of enable, TEMP and VOLTAGE codes,       none
                             the alarm against THRESHOLD and temperature within two
-                            ``reg_clk`` cycles, conversions stop when disabled, register
-                            reset clears the sensor state, and a register reset at 36
-                            offsets 3.3 ns apart across a sensor transfer.
+                            ``reg_clk`` cycles, and 40 changes of both codes, each of which
+                            must show in TEMP and VOLTAGE with no third value on the way,
+                            with the threshold moved to and around the new temperature.
+                            Codes that change every 70 ns and then settle. Conversions stop
+                            when disabled, register reset clears the sensor state, and a
+                            register reset at 36 offsets 3.3 ns apart across a sensor
+                            transfer. Prints ``FIGURE sensor_follow_cycles``.
 ``+test=register_map``      Reset value of every register, every writable field, partial     DR-3
                             strobes, unmapped addresses, writes of read-only registers,
                             held B and R responses, a read beside a write, and core
                             registers and OP_CMD during a core reset.
+``+test=range_order``       Every range entry in use, in ten staircases (see below), each    none
+                            looked up at every rank by every pipeline. Then a core reset
+                            and a range read-back of every entry from every lane.
 ``+test=xcheck``            Four-state run from unknown values: no control output            DR-4
                             (``res_valid``, ``res_drop``, the ready and valid outputs,
                             ``reg_bresp``, ``reg_rresp``, ``overtemp_alarm``) is unknown
@@ -147,6 +154,24 @@ Case Content
      SRGB, SRGB base staging and an 8-bit WINDOW write.
 ==== ================================================================================
 
+Range order
+-----------
+
+The run ``+test=range_order`` gives every group its own header and member, so the adjacency
+of a result names the entry that won. Each staircase programs all ``RANGE_ENTRIES`` entries
+(read from CONFIG) in a random order of entry numbers. Rank ``r`` ends at index 0xFFF00 + ``r``
+and starts below 0xFFF00, and ranks fall in preference, then rise in start, then in entry
+number. The lookup of index 0xFFF00 + ``r`` therefore matches rank ``r`` and every later rank,
+and rank ``r`` must win against rank ``r + 1``.
+
+Six ranks in ten keep the preference of the rank before. Of these, one in six also keeps its
+start, so the entry number decides. The others set one start bit that is 0 in the rank
+before, either alone or with the bits below it cleared, so the two starts differ in that bit
+and possibly in lower bits only. The bit cycles through all 20 with the rank and the table.
+The other ranks lower the preference by clearing one of its bits or by a small step. Each
+pipeline looks up all 64 ranks and one index past the last end in 138 cycles at full load.
+The plusarg ``+tables`` sets the number of staircases (10 unless given).
+
 Rules taken where the specification leaves a choice
 ---------------------------------------------------
 
@@ -163,6 +188,9 @@ Rules taken where the specification leaves a choice
   slot from then on must be used, and a forced slot is taken no earlier than WINDOW - 1
   edges after acceptance.
 - The testbench does not program WINDOW = 0, whose meaning is not given.
+- Because conversions run continuously and alternate, a change of both sensor codes must
+  show in TEMP and VOLTAGE within 1 us, the bound that the specification sets for the first
+  conversion. The longest seen is about 600 ``core_clk`` cycles (400 ns).
 - The staging register of SRGB_BASE is not reset by either reset in the model, and the
   testbench never relies on it across a reset.
 
@@ -171,7 +199,8 @@ Not checked
 
 - Scan shift and ``scan_out``, which have their own simulation.
 - TEMP and VOLTAGE values are checked only against the sensor model's codes, and the
-  conversion period is not measured.
+  conversion period is not measured. Codes that change faster than the conversions are
+  checked only once they settle.
 - STATUS[2] is checked only in the sensor run, STATUS[1] only during a long write.
 - The order of the boundary inside an operation window is checked for monotonicity only,
   as the specification leaves it free.

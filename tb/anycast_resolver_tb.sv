@@ -13,6 +13,7 @@ module anycast_resolver_tb;
   localparam int HISTORY = 64;
   localparam int EDGE_HISTORY = 1024;
   localparam int RECEIVE_BOUND = 12;
+  localparam int SENSOR_CHANGES = 40;
   localparam int OKAY = 0;
   localparam int SLVERR = 2;
 
@@ -46,6 +47,7 @@ module anycast_resolver_tb;
   localparam int TRAFFIC_FULL = 1;
   localparam int TRAFFIC_LOAD = 2;
   localparam int TRAFFIC_DIRECTED = 3;
+  localparam int TRAFFIC_LIST = 4;
 
   typedef struct packed {
     bit unknown;
@@ -1354,6 +1356,7 @@ module anycast_resolver_tb;
       case (traffic_mode)
         TRAFFIC_FULL: valid = 1'b1;
         TRAFFIC_LOAD: valid = ($urandom_range(0, 99) < load_percent);
+        TRAFFIC_LIST: valid = (pool_size > 0);
         TRAFFIC_DIRECTED: begin
           valid = directed_mask[pipeline] && (directed_period == 0 || (at_edge % directed_period) != 0);
         end
@@ -1370,6 +1373,8 @@ module anycast_resolver_tb;
         flow_hash = directed_hash;
         neighbor = directed_neighbor;
         tag = directed_tag;
+      end else if (traffic_mode == TRAFFIC_LIST && pool_size > 0) begin
+        label = label_pool[(at_edge + 5 * pipeline) % pool_size];
       end else if (pool_size > 0 && $urandom_range(0, 9) != 0) begin
         label = label_pool[$urandom_range(0, pool_size - 1)];
       end
@@ -2310,6 +2315,168 @@ module anycast_resolver_tb;
     drain();
   endtask
 
+  // run 9: range resolve order over the whole table
+  localparam bit [19:0] STAIR_TOP = 20'hFFF00;
+  localparam int STAIR_NEIGHBOR = 40;
+
+  bit [7:0] stair_preference [MAX_RANGES];
+  bit [19:0] stair_start [MAX_RANGES];
+  int stair_entry [MAX_RANGES];
+
+  // a higher start that differs from the last in the given bit and in no higher bit
+  function automatic bit next_start(bit [19:0] last, int bit_number, bit carry, output bit [19:0] start);
+    bit [19:0] low_mask;
+    low_mask = 20'((1 << bit_number) - 1);
+    start = last;
+    if (last[bit_number]) begin
+      return 1'b0;
+    end
+    if (carry) begin
+      if ((last & low_mask) == 0) begin
+        return 1'b0;
+      end
+      start = (last & ~low_mask) | (20'd1 << bit_number);
+    end else begin
+      start = last | (20'd1 << bit_number);
+    end
+    return start < STAIR_TOP;
+  endfunction
+
+  // ranks by falling preference, then rising start, then rising entry
+  function automatic void build_staircase(int table_number);
+    int kind;
+    int bit_number;
+    int step;
+    int swap;
+    int held;
+    int tie_start;
+    bit [19:0] start;
+    bit found;
+
+    stair_preference[0] = 8'(255 - $urandom_range(0, 7));
+    stair_start[0] = 20'($urandom_range(0, STAIR_TOP - 1));
+    for (int rank = 1; rank < range_entries; rank++) begin
+      kind = $urandom_range(0, 9);
+      found = 1'b0;
+      if (kind < 6) begin
+        stair_preference[rank] = stair_preference[rank - 1];
+        if (kind == 0) begin
+          start = stair_start[rank - 1];
+          found = 1'b1;
+        end
+        for (int attempt = 0; attempt < 8 && !found; attempt++) begin
+          bit_number = (attempt == 0) ? (rank + table_number) % 20 : $urandom_range(0, 19);
+          found = next_start(stair_start[rank - 1], bit_number, kind >= 3, start);
+        end
+        if (!found) begin
+          start = stair_start[rank - 1];
+        end
+        stair_start[rank] = start;
+      end else begin
+        step = (kind == 9) ? (1 << $urandom_range(0, 7)) : $urandom_range(1, 4);
+        if (stair_preference[rank - 1] & 8'(step)) begin
+          stair_preference[rank] = stair_preference[rank - 1] & ~8'(step);
+        end else if (int'(stair_preference[rank - 1]) >= step) begin
+          stair_preference[rank] = stair_preference[rank - 1] - 8'(step);
+        end else begin
+          stair_preference[rank] = stair_preference[rank - 1];
+        end
+        stair_start[rank] = (stair_preference[rank] == stair_preference[rank - 1])
+                            ? stair_start[rank - 1] : 20'($urandom_range(0, STAIR_TOP - 1));
+      end
+    end
+
+    // entries in random order, sorted within a tie of preference and start
+    for (int rank = 0; rank < range_entries; rank++) begin
+      stair_entry[rank] = rank;
+    end
+    for (int rank = range_entries - 1; rank > 0; rank--) begin
+      swap = $urandom_range(0, rank);
+      held = stair_entry[rank];
+      stair_entry[rank] = stair_entry[swap];
+      stair_entry[swap] = held;
+    end
+    tie_start = 0;
+    for (int rank = 1; rank <= range_entries; rank++) begin
+      if (rank == range_entries || stair_preference[rank] != stair_preference[tie_start]
+          || stair_start[rank] != stair_start[tie_start]) begin
+        for (int first = tie_start; first < rank; first++) begin
+          for (int second = first + 1; second < rank; second++) begin
+            if (stair_entry[second] < stair_entry[first]) begin
+              held = stair_entry[first];
+              stair_entry[first] = stair_entry[second];
+              stair_entry[second] = held;
+            end
+          end
+        end
+        tie_start = rank;
+      end
+    end
+  endfunction
+
+  task automatic test_range_order();
+    bit [1:0] response;
+    int tables;
+    int ties;
+
+    $display("phase: one group per range entry, one member each");
+    write_local_srgb(20'd0, 20'hFFFFF);
+    write_srgb(STAIR_NEIGHBOR, 20'd0, 20'hFFFFF);
+    for (int number = 1; number < 8; number++) begin
+      write_register(ADDRESS_OP_DATA + 16'(4 * number), 0);
+    end
+    for (int group = 0; group < range_entries; group++) begin
+      write_register(ADDRESS_OP_DATA, member_word(16'hA000 + group, 1, STAIR_NEIGHBOR, 1'b1));
+      operation(MEMBER_WRITE, 32'(group), response);
+    end
+    for (int group = 0; group < range_entries; group++) begin
+      write_register(ADDRESS_OP_DATA, header_word(group, 1, 1'b1));
+      operation(HEADER_WRITE, 32'(group), response);
+    end
+
+    // Rank r ends at STAIR_TOP + r, so the lookup of that index sees ranks r and up and rank r
+    // must win. Ties in preference step the start by one bit, or carry into one bit.
+    if (!$value$plusargs("tables=%d", tables)) begin
+      tables = 10;
+    end
+    for (int table_number = 0; table_number < tables; table_number++) begin
+      build_staircase(table_number);
+      ties = 0;
+      for (int rank = 1; rank < range_entries; rank++) begin
+        if (stair_preference[rank] == stair_preference[rank - 1]) ties++;
+      end
+      $display("phase: staircase %0d, %0d ranks tied in preference", table_number, ties);
+      for (int rank = 0; rank < range_entries; rank++) begin
+        write_range(stair_entry[rank], stair_start[rank], STAIR_TOP + 20'(rank), stair_preference[rank],
+                    8'(stair_entry[rank]), 1'b1);
+      end
+
+      // every pipeline looks up every rank's index
+      pool_size = range_entries + 1;
+      for (int rank = 0; rank <= range_entries; rank++) begin
+        label_pool[rank] = STAIR_TOP + 20'(rank);
+      end
+      set_traffic(TRAFFIC_LIST);
+      wait_core_cycles(2 * pool_size + 8);
+      drain();
+    end
+    pool_size = 0;
+
+    // fields survive a core reset, valid bits do not
+    $display("phase: core reset, then range read-back of every entry in every lane");
+    core_reset_pulse(20);
+    wait_out_of_reset();
+    wait_core_cycles(12);
+    for (int lane = 0; lane < PIPELINES; lane++) begin
+      for (int entry = 0; entry < range_entries; entry++) begin
+        operation(RANGE_READ, 32'(entry | (lane << 16)), response);
+        for (int number = 0; number < 3; number++) begin
+          expect_read(ADDRESS_OP_DATA + 16'(4 * number), 0, 0, "range read-back after a core reset");
+        end
+      end
+    end
+  endtask
+
   // run 7: sensor and alarm
   task automatic poll_temperature(bit [9:0] code, bit [15:0] address, output int read_edge);
     bit [31:0] data;
@@ -2326,6 +2493,26 @@ module anycast_resolver_tb;
     fail($sformatf("register 0x%04h never showed code %0d, last 0x%08h", address, code, data));
   endtask
 
+  // wait for a new code, and accept no value but the old and the new one on the way
+  task automatic follow_code(bit [15:0] address, bit [9:0] old_code, bit [9:0] new_code, output int delay_cycles);
+    bit [31:0] data;
+    int start;
+    start = cycle;
+    delay_cycles = -1;
+    while (cycle - start < 6000) begin
+      read_register(address, data);
+      if (!data[16] || (data[9:0] != old_code && data[9:0] != new_code)) begin
+        fail($sformatf("register 0x%04h gave 0x%08h between codes %0d and %0d", address, data, old_code, new_code));
+        return;
+      end
+      if (data[9:0] == new_code) begin
+        delay_cycles = cycle - start;
+        return;
+      end
+    end
+    fail($sformatf("register 0x%04h never showed code %0d, last 0x%08h", address, new_code, data));
+  endtask
+
   task automatic expect_alarm(bit level, string what);
     wait_core_cycles(4);
     if (overtemp_alarm !== level) begin
@@ -2337,6 +2524,13 @@ module anycast_resolver_tb;
     int seen_edge;
     int enable_edge;
     bit [31:0] data;
+    bit [9:0] old_temperature;
+    bit [9:0] new_temperature;
+    bit [9:0] old_voltage;
+    bit [9:0] new_voltage;
+    bit [9:0] threshold;
+    int change_edge;
+    int slowest;
     $display("phase: sensor off after reset");
     expect_read(ADDRESS_TEMP, 0, 32'hFFFF_FFFF, "temperature after reset");
     expect_read(ADDRESS_VOLTAGE, 0, 32'hFFFF_FFFF, "voltage after reset");
@@ -2370,6 +2564,60 @@ module anycast_resolver_tb;
     expect_alarm(1'b0, "code 12");
     voltage_code = 10'd1023;
     poll_temperature(10'd1023, ADDRESS_VOLTAGE, seen_edge);
+
+    $display("phase: a series of %0d code changes", SENSOR_CHANGES);
+    old_temperature = 10'd12;
+    old_voltage = 10'd1023;
+    threshold = 10'd400;
+    slowest = 0;
+    for (int change = 0; change < SENSOR_CHANGES; change++) begin
+      new_temperature = 10'($urandom);
+      new_voltage = 10'($urandom);
+      if (change % 8 == 7) new_temperature = old_temperature ^ 10'(1 << (change / 8));
+      if (new_temperature == old_temperature) new_temperature = ~old_temperature;
+      if (new_voltage == old_voltage) new_voltage = ~old_voltage;
+      if (change % 3 == 0) begin
+        threshold = 10'($urandom);
+        if (change % 2 == 0) threshold = new_temperature - 10'(change % 4 == 0);
+        write_register(ADDRESS_THRESHOLD, 32'(threshold));
+        expect_alarm(old_temperature > threshold, "alarm after a threshold change");
+      end
+      temperature_code = new_temperature;
+      voltage_code = new_voltage;
+      change_edge = cycle;
+      follow_code(ADDRESS_TEMP, old_temperature, new_temperature, seen_edge);
+      expect_alarm(new_temperature > threshold, $sformatf("alarm for code %0d, threshold %0d", new_temperature, threshold));
+      follow_code(ADDRESS_VOLTAGE, old_voltage, new_voltage, seen_edge);
+      if (cycle - change_edge > slowest) slowest = cycle - change_edge;
+      if (real'(cycle - change_edge) * period_ns > 1000.0) begin
+        fail($sformatf("codes %0d and %0d took %0d cycles to show", new_temperature, new_voltage, cycle - change_edge));
+      end
+      expect_read(ADDRESS_TEMP, 32'h1_0000 | 32'(new_temperature), 32'h1_03FF, "temperature held");
+      old_temperature = new_temperature;
+      old_voltage = new_voltage;
+    end
+    $display("FIGURE sensor_follow_cycles %0d", slowest);
+
+    // codes that change faster than the conversions, then settle
+    $display("phase: codes changing every 70 ns, then held");
+    for (int change = 0; change < 40; change++) begin
+      temperature_code = 10'($urandom);
+      voltage_code = 10'($urandom);
+      #(70.0);
+    end
+    new_temperature = 10'($urandom);
+    new_voltage = ~new_temperature;
+    temperature_code = new_temperature;
+    voltage_code = new_voltage;
+    poll_temperature(new_temperature, ADDRESS_TEMP, seen_edge);
+    poll_temperature(new_voltage, ADDRESS_VOLTAGE, seen_edge);
+    old_temperature = new_temperature;
+    write_register(ADDRESS_THRESHOLD, 400);
+    threshold = 10'd400;
+    expect_alarm(old_temperature > threshold, "alarm after the fast changes");
+    temperature_code = 10'd12;
+    poll_temperature(10'd12, ADDRESS_TEMP, seen_edge);
+
 
     $display("phase: conversions stop when disabled");
     write_register(ADDRESS_CONTROL, 0);
@@ -2531,6 +2779,7 @@ module anycast_resolver_tb;
       "sensor": test_sensor();
       "register_map": test_register_map();
       "xcheck": test_xcheck();
+      "range_order": test_range_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
