@@ -85,8 +85,9 @@ top-floorplan: $(TOP_FLOORPLAN) $(TOP_RESULTS)/1_2_yosys.v
 top-place: top-floorplan
 	$(TOP_FLOW) $(TOP_OLD) place
 	$(TOP_FLOW) $(TOP_OLD) $(TOP_RESULTS)/3_6_place_repair_timing.odb
-	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
-	$(call top_stage_def,3_place,place)
+	if [ $(TOP_RESULTS)/3_6_place_repair_timing.odb -nt $(TOP_BUILD)/place.def ]; then \
+	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb && \
+	  $(call top_stage_def,3_place,place); fi
 
 top-place-repair: top-place
 
