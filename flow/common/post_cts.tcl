@@ -54,12 +54,25 @@ proc flop_clock_median { } {
   return [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
 }
 
-# Give each memory a clock buffer of its own, fed from the net above a nearby leaf.
-# A leaf buffer drives its flops from that net in one stage, so a buffer of the same cell
-# that drives only the memory's clock pin lands the memory close to the flops. Of the leaves
-# within reach, the one whose flops see the median arrival is taken, since the tree's depth
-# varies by up to two levels. Hanging the memories on a leaf instead loads that leaf with
-# long wires and clocks them late.
+# Give each memory a clock buffer of its own, fed from the net above the nearest leaf of the
+# free-running tree that is at least 40 ps before the median flop (the memories run on
+# core_clk itself, not behind a clock gate). Most free-running leaves drive clock gates, which add
+# their own delay, so further buffers are added in series until the memory is within 20 ps
+# of the median. Hanging the memories on a leaf instead loads that leaf with long wires and
+# clocks them late, and tapping a trunk far away slows the trunk.
+proc insert_clock_buffer { block master feed pin name x y } {
+  set buffer [odb::dbInst_create $block $master "clkbuf_$name"]
+  set net [odb::dbNet_create $block "clknet_$name"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  return $net
+}
+
 if { [info exists ::macro_clocks] } {
   estimate_parasitics -placement
   set target [flop_clock_median]
@@ -74,60 +87,62 @@ if { [info exists ::macro_clocks] } {
     if { ![string match BUF* [[$buffer getMaster] getName]] } { continue }
     set input [$buffer findITerm A]
     if { $input eq "NULL" || [$input getNet] eq "NULL" } { continue }
-    # Take leaves of the free-running tree only, since the memories run on core_clk itself
     if { ![on_ungated_tree $buffer] } { continue }
     lappend leaves [list $buffer [pin_arrival $buffer Y]]
   }
   if { ![llength $leaves] } { error "macro clocks: no leaf buffer found" }
 
-  set reach [expr { 30 * $dbu }]
+  # One strong cell for every memory clock buffer, so that each stage adds the same delay
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+
   set index 0
+  set inserted {}
   foreach pair $::macro_clocks {
     lassign $pair name source
     set macro [$block findInst $name]
     set pin [$macro findITerm clk]
     lassign [$pin getAvgXY] found px py
 
-    # Leaves by distance, then the one within reach closest to the median arrival
-    set ranked {}
+    # Nearest leaf at least 40 ps before the median, else the nearest one
+    set best {}
+    set best_cost inf
     foreach leaf $leaves {
       lassign $leaf buffer arrival
       lassign [$buffer getLocation] lx ly
-      lappend ranked [list $buffer $arrival [expr { abs($lx - $px) + abs($ly - $py) }]]
-    }
-    set ranked [lsort -real -index 2 $ranked]
-    set limit [expr { max($reach, [lindex $ranked 0 2]) }]
-    set best {}
-    set best_error inf
-    foreach candidate $ranked {
-      lassign $candidate buffer arrival distance
-      if { $distance > $limit } { break }
-      set error [expr { abs($arrival - $target) }]
-      if { $error < $best_error } {
-        set best_error $error
+      set distance [expr { abs($lx - $px) + abs($ly - $py) }]
+      set cost [expr { $distance + ($arrival > $target - 40 ? 1e12 : 0) }]
+      if { $cost < $best_cost } {
         set best $buffer
+        set best_cost $cost
         set best_distance $distance
+        set best_arrival $arrival
       }
     }
-    set feed [[$best findITerm A] getNet]
 
     # Buffer just above the memory's clock pin (top left corner), legalised below
-    set master [$best getMaster]
-    set buffer [odb::dbInst_create $block $master "clkbuf_macro_$index"]
-    set net [odb::dbNet_create $block "clknet_macro_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    set macro_box [$macro getBBox]
-    $buffer setLocation [expr { int($px) }] [expr { [$macro_box yMax] + 2 * $dbu }]
-    $buffer setPlacementStatus PLACED
-    $buffer setSourceType TIMING
-    puts [format "macro clocks: %s on clknet_macro_%d, fed from %s beside %s (%.1f um, %.1f ps)" \
-      $name $index [$feed getName] [$best getName] [expr { $best_distance / double($dbu) }] [pin_arrival $best Y]]
+    set feed [[$best findITerm A] getNet]
+    set x [expr { int($px) }]
+    set y [expr { [[$macro getBBox] yMax] + 2 * $dbu }]
+    insert_clock_buffer $block $master $feed $pin "macro_$index" $x $y
+    lappend inserted [list $name $pin $index $x $y]
+    puts [format "macro clocks: %s fed from %s beside %s (%.1f um, leaf at %.1f ps)" \
+      $name [$feed getName] [$best getName] [expr { $best_distance / double($dbu) }] $best_arrival]
     incr index
   }
   detailed_placement
+
+  # Add buffers in series where a memory is still more than 20 ps early
+  foreach entry $inserted {
+    lassign $entry name pin index x y
+    for { set stage 1 } { $stage <= 6 } { incr stage } {
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins "$name/clk"] arrival_max_rise]
+      if { $arrival >= $target - 20 } { break }
+      insert_clock_buffer $block $master [$pin getNet] $pin "macro_${index}_$stage" $x $y
+      detailed_placement
+      puts [format "macro clocks: %s at %.1f ps, buffer %d added in series" $name $arrival $stage]
+    }
+  }
 }
 
 source [file join [file dirname [info script]] macro_clock_report.tcl]
