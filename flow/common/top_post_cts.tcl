@@ -1,7 +1,49 @@
 # Top after the clock tree
 
-# Read the constraints again with the tree built, so that port budgets count from the mean arrival
+set block [ord::get_db_block]
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+
+# Delay reg_clk at its root to the mean arrival of core_clk
+# reg_clk is divided from core_clk and timed as synchronous with it, but the core tree is
+# balanced against the lanes' insertion and ends about 200 ps later, which every path
+# between the two clocks would lose. Buffers go in batches until the gap is under 15 ps.
+proc clock_gap {} {
+  expr { [mean_clock_arrival core_clk] - [mean_clock_arrival reg_clk] }
+}
+
+set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set root [$block findNet reg_clk]
+set loads [lmap iterm [$root getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+lassign [[lindex $loads 0] getAvgXY] found x y
+set tail $root
+set added 0
+set gap [clock_gap]
+puts [format "reg_clk delay: core_clk arrives %.1f ps after reg_clk" $gap]
+while { $gap > 15.0 && $added < 40 } {
+  set batch [expr { max(1, int($gap / 40.0)) }]
+  for { set k 0 } { $k < $batch } { incr k } {
+    set inst [odb::dbInst_create $block $buffer "reg_clk_delay_$added"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $tail
+    set tail [odb::dbNet_create $block "reg_clk_delay_$added"]
+    $tail setSigType CLOCK
+    [$inst findITerm Y] connect $tail
+    incr added
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tail
+  }
+  estimate_parasitics -placement
+  set gap [clock_gap]
+  puts [format "reg_clk delay: %d buffers, gap %.1f ps" $added $gap]
+}
+
+# Read the constraints again with the tree built, so that port budgets count from the mean arrival
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
