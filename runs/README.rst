@@ -20,6 +20,8 @@ top-2a         global route  -218.5   -9434     +1.7   13        --    --      t
 top-2b         placement     -0.9     -5        +1.9   --        --    --      top_place_2.rst
 top-2b         CTS           -115.5   -21964    +1.2   --        --    116718  top_place_2.rst
 top-2b         global route  -236.6   -28609    +6.1   15        --    --      top_place_2.rst
+top-2c         CTS           -97.6    -8727     +3.0   --        --    --      top_place_2.rst
+top-2c         global route  -119.0   -30851    +3.8   16        --    --      top_place_2.rst
 ============== ============= ======== ========= ====== ========= ===== ======= ===========
 
 The figures of lane-place-01 are not valid: the scan swap had left every flop without its

@@ -23,6 +23,8 @@ top-2a      lane with 16-bit read-back, top before  routed lane, first views
 top-2b      both levels with 16-bit read-back,      routed lane, second views
             registered ready outputs, two-stage
             register read
+top-2c      as top-2b                               as top-2b, with reg_clk delayed at its
+                                                    root after the tree
 =========== ======================================= =========================================
 
 Scan
@@ -48,15 +50,16 @@ Timing
 
 Slack at SS in ps, functional mode:
 
-======================== ========== =========== =========== ============ ============
-Figure                   Trial 1    2a placed   2b placed   2b CTS       2b global
-                         repaired   repaired    repaired    repaired     route
-======================== ========== =========== =========== ============ ============
-WNS                      -460.7     -28.8       -0.9        -115.5       -236.6
-TNS                      -4,435     -374.3      -5.2        -21,964      -28,609
-Hold WNS                 --         +0.9        +1.9        +1.2         +6.1
-Scan port paths          -460.7     met         met         met          met
-======================== ========== =========== =========== ============ ============
+======================== ========== =========== =========== ========== ========== ========== ==========
+Figure                   Trial 1    2a placed   2b placed   2b CTS     2b global  2c CTS     2c global
+                         repaired   repaired    repaired    repaired   route      repaired   route
+======================== ========== =========== =========== ========== ========== ========== ==========
+WNS                      -460.7     -28.8       -0.9        -115.5     -236.6     -97.6      -119.0
+TNS                      -4,435     -374.3      -5.2        -21,964    -28,609    -8,727     -30,851
+Hold WNS                 --         +0.9        +1.9        +1.2       +6.1       +3.0       +3.8
+reg_clk WNS              --         +135.7      +113.5      -115.5     -236.6     +68.0      -71.6
+Scan port paths          -460.7     met         met         met        met        met        -37.5
+======================== ========== =========== =========== ========== ========== ========== ==========
 
 Placement is near closure: the two endpoints left at top-2b run from
 ``u_lane0/update_error`` into the broadcast's control, 0.9 ps short. The clock tree then
@@ -81,12 +84,36 @@ The scan paths between clocks add to the list. In the functional mode ``scan_en`
 0, but the scan input check of the flop is still timed, so a lockup latch on reg_clk into a
 core_clk flop shows up to -218 ps in top-2a. These paths carry no functional data.
 
+For top-2c, ``top_post_cts.tcl`` measures the mean arrival of both clocks after the tree and
+puts buffers at the reg_clk root until the gap is under 15 ps::
+
+    reg_clk delay: core_clk arrives 200.7 ps after reg_clk
+    reg_clk delay: 5 buffers, gap 43.5 ps
+    reg_clk delay: 6 buffers, gap 12.0 ps
+
+After the tree reg_clk then meets with 68 ps to spare, the total falls from -21,964 ps to
+-8,727 ps, and no scan path through a lockup latch fails. What is left at global route is
+the lanes' completions into the broadcast's control, the core reset to the lanes and
+read-back capture::
+
+    slack(ps) stages   start -> end
+      -119.0    16   u_lane7/update_error -> u_update_broadcast.slice_count[0]$_DFFE_PP_/D
+      -100.7    18   u_core_reset_sync.hold_stage[1]$_DFF_P_/QN -> u_lane0/core_rst_n
+       -94.4    16   u_lane0/update_done -> u_update_broadcast.state[2]$_DFFE_PP_/D
+       -86.9    16   u_lane4/readback_data[13] -> u_update_broadcast.readback_words[45]$_DFFE_PP_/D
+       -37.5     7   u_request_stage.lane_hash[76]$_DFF_P_/QN -> scan_out[11]
+
+The completions need a register at their arrival before they reach the control, and the
+core reset to the lanes needs a register near each lane. The scan output path of chain 11
+comes from a tail flop whose other loads hold it away from the port.
+
 Congestion
 ----------
 
 Global routing used 17.7% of M2 to M7 in top-2b and left 15 gcell edges over capacity (GRT-
 1288), with an overflow of 3,759 tracks, all but 6 of the 1,222 overflowing gcells in the
-centre channel between y 90 and y 191. The tightest area is the channel's mouth under the
+centre channel between y 90 and y 191. top-2c left 16 edges, 2,629 tracks and 893 of its 895
+overflowing gcells in the channel. The map below is that of top-2c. The tightest area is the channel's mouth under the
 shared slot, at 118% of what detailed routing can fill. Trial 1 had 11 edges there. The
 read-back bus is now 16 bits, so the floorplan counts 406 signals for the 729 usable tracks
 of the channel (56%), yet the router still overflows at the mouth, where every signal for
