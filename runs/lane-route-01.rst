@@ -12,67 +12,82 @@ Memory clocks
 After the tree of lane-place-02 the member banks' read data launched about 280 ps late. The
 memories had been hung on one leaf of the register tree after the tree was built, and four of
 the five shared ``clknet_leaf_20_core_clk``, whose long wire gave their clock pins a 425 ps
-slew. Each memory now gets a buffer of its own, of the leaf cell, fed from the net above a
-leaf within 30 um whose flops see the median arrival, and placed beside the memory's clock
-pin. The memories are then clocked like one more leaf.
+slew. Each memory now gets a ``BUFx12f`` of its own beside its clock pin. It is fed from the
+net above the nearest leaf of the free-running tree (no clock gate between it and
+``core_clk``) whose output is at least 40 ps before the median flop, and further buffers are
+added in series until the memory is within 20 ps of that median. Most free-running leaves
+drive the RTL's clock gates and are early by the gates' delay, which the series buffers make
+up. In all, 25 buffers clock the five memories.
 
-On the first-pass placement, before the RTL change, this alone gave:
+A first version chose the leaf by distance and arrival alone and fed memories from below
+clock gates, which the equivalence check after the tree reported. A second one, limited to
+free-running leaves but without series buffers, left two banks 85 ps early and three up to
+45 ps late with 77 ps of slew. Neither is in the figures below.
 
-===================================== ================ ==================
-Figure at SS after the tree           lane-place-02    memory buffers
-===================================== ================ ==================
-Memory clock arrival                  274 to 454 ps    221 to 230 ps
-Memory clock slew                     142 to 425 ps    27 to 32 ps
-Flop clock arrival                    168 to 204 ps    199 to 229 ps
-Worst setup slack                     -90.5 ps         -10.2 ps
-Setup TNS                             -24,684 ps       -48 ps
-Hold buffers                          3,149            1,417
-===================================== ================ ==================
+=================================== ================ ================
+Figure at SS after the tree         lane-place-02    lane-route-01
+=================================== ================ ================
+Memory clock arrival                274 to 454 ps    276 to 288 ps
+Memory clock slew                   142 to 425 ps    32 to 34 ps
+Flop clock arrival                  168 to 204 ps    283 to 308 ps
+Worst setup slack                   -90.5 ps         +5.8 ps
+Setup TNS                           -24,684 ps       0
+Hold buffers after the tree         3,149            1,850
+=================================== ================ ================
 
-The remaining -10 ps were the ``slot_window`` input paths, which the RTL change removes.
+The lane-route-01 column also has the registered inputs, which removed the ``slot_window``
+paths of lane-place-02.
 
 Stages
 ------
 
 Every figure is from ``make lane-synth lane-final lane-views`` on 8 threads, which took about
-two minutes in all. Slack is at SS
-with 5% OCV and the lane's constraints, in ps.
+two minutes in all. Slack is at SS with 5% OCV and the lane's constraints, in ps.
 
 ========== ======== ======== ======== ======== =========================================
 Stage      Cells    Util.    WNS      TNS      Hold
 ========== ======== ======== ======== ======== =========================================
 Synthesis  31,348   --       (+4)     --       --
 Placement  33,509   63.9%    -60.0    -2,345   +20.6
-CTS        36,226   66.1%    +5.2     0        +16.3 (SS), +10.0 (flow, both corners)
-Global     37,787   67.1%    +3.6     0        +20.0
-Final      37,787   67.1%    +6.0     0        +14.5 SS, +12.0 TT, +5.6 FF
+CTS        36,502   66.3%    +5.8     0        +16.2 (SS), +10.0 (flow, both corners)
+Global     37,499   66.9%    +7.3     0        +18.2
+Final      37,499   66.9%    +4.3     0        +7.9 SS, +5.4 TT, +2.9 FF
 ========== ======== ======== ======== ======== =========================================
 
-Cells exclude 1,171 taps, 30,970 fill cells and the five memories. Synthesis slack is its own
+Cells exclude 1,171 taps, 31,152 fill cells and the five memories. Synthesis slack is its own
 layout estimate. Placement is timed with ideal clocks and before any timing repair. Its worst
 path runs from ``g_bank[0]`` read data through an ``INVx1`` driving a long wire (292 ps slew)
 into the staging word, and the repair after the tree closes it. CTS and global-route slack are
 from ``make lane-timing`` on placement and global-route estimates, and the final slack is from
-the views' sessions on the extracted routed wires.
+the views' sessions on the extracted routed wires, which time the ports without their driving
+cell.
 
 From the logs::
 
     Clock net "core_clk" has 7522 sinks; created 496 clock buffers
     Latency 269.4 - 283.8 ps, skew 14.4 ps, largest slew at a register 37.7 ps
-    macro clocks: flops 282.7 to 307.4 ps
-    macro clocks: g_bank[2].u_bank.u_ram/clk arrival 312.3 ps, slew 45.3 ps
-    Inserted 536 buffers; inserted 2012 hold buffers
-    shift mode: worst slack min 10.02
-    [global route] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
-    [detailed route] Number of violations = 3459, 624, 161, 42, 16, 0
+    macro clocks: flops 282.7 to 308.1 ps
+    macro clocks: g_bank[0].u_bank.u_ram/clk arrival 287.9 ps, slew 32.4 ps
+    macro clocks: u_header.u_ram/clk arrival 276.2 ps, slew 33.6 ps
+    Inserted 783 buffers; inserted 1796 and 54 hold buffers
+    shift mode: worst slack min 10.04
+    [global route] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
+    [detailed route] Number of violations = 0
 
-After routing, with extracted wires, the memories' clock pins sit 3 to 11 ps after the latest
-flop at SS (flops 232 to 263 ps, memories 266 to 274 ps, slew 38 to 46 ps), and likewise at TT
-(flops 162 to 187 ps, memories 188 to 193 ps) and FF (flops 122 to 144 ps, memories 142 to
-148 ps). The worst hold into a memory pin is +98.8 ps at SS, +46.8 ps at TT and +16.6 ps at FF,
-after its own hold requirement.
+After routing, with extracted wires, the memories' clock pins sit inside the flops' range at
+every corner:
 
-The global route ends with three gcell edges one track over the capacity that the 25% layer
+====== =================== =================== ============ ===================
+Corner Flops (ps)          Memories (ps)       Slew (ps)    Worst memory hold
+====== =================== =================== ============ ===================
+SS     233 to 267          236 to 245          32 to 33     +111.0 ps
+TT     163 to 189          171 to 177          22 to 24     +51.3 ps
+FF     123 to 147          133 to 140          17 to 19     +17.2 ps
+====== =================== =================== ============ ===================
+
+The memory hold slack is after each memory's own hold requirement.
+
+The global route ends with six gcell edges one track over the capacity that the 25% layer
 adjustment leaves, with none short of real tracks. The router stops its congestion rounds
 there, also when given 100 rounds, and the detailed router finished with no violation.
 
@@ -86,7 +101,7 @@ The first routed run failed the sign-off slew check on one net of the scan-enabl
 
 Case analysis makes ``scan_en`` and ``test_mode`` constants, so the flow's repairs never saw
 their nets. A script after global route now lifts the case analysis for one ``repair_design``
-with 20% slew and load margins, which resized 7 cells and added 4 buffers, and then reads the
+with 20% slew and load margins, which resized 5 cells and added 1 buffer, and then reads the
 functional constraints back. The figures above are from the run with that script.
 
 Sign-off
@@ -104,11 +119,11 @@ The configuration lists the sensor for the top's bench with its model only, and 
 want a LEF for every macro. The same run on a copy of the configuration under ``build/`` that
 adds the sensor's LEF and Liberty views gave::
 
-    FAIL  electrical   13 of 14 items passed, 92 s
+    FAIL  electrical   13 of 14 items passed, 109 s
             fail pending/*: nothing fails under the pending row resolver_lane:electrical: remove the row
-    FAIL  slack        36 of 37 items passed, 92 s
+    FAIL  slack        36 of 37 items passed, 109 s
             fail pending/*: nothing fails under the pending row resolver_lane:slack: remove the row
-    figures: period_ns=0.667 setup_slack_ns=0.01516 hold_slack_ns=0.00766
+    figures: period_ns=0.667 setup_slack_ns=0.012117 hold_slack_ns=0.007534
 
 Every timing and electrical item passed there, and only the open-item rows for the two checks
 are now stale. The early run on the placement (``--early build/resolver_lane/place.def``)
@@ -120,11 +135,12 @@ Scan shift
 The functional mode holds ``scan_en`` at 0, so the flops' scan inputs are timed in shift mode
 only. The script after the tree now repairs hold with the shift-mode constraints too, before
 the functional constraints are read back. Shift-mode hold on the final database, from
-``make lane-timing LANE_STAGE=6_final LANE_MODE=shift`` (global-route estimates), is +20.0 ps at
-SS and +10.1 ps at FF. Sign-off's shift mode (the configuration copy above) found the worst
-hold on scan paths from a flop's output into the next scan input: +15.6 ps at SS, +12.8 ps at
-TT and +7.7 ps at FF (``index_stage1[9]`` into ``g_entry[19].last[8]``). Global-route repair
-runs in the functional mode alone, so shift hold is not repaired again after the tree.
+``make lane-timing LANE_STAGE=6_final LANE_MODE=shift`` (global-route estimates), is +18.2 ps at
+SS and +11.1 ps at FF. Sign-off's shift mode (the configuration copy above) found the worst
+hold at +11.9 ps at SS and +10.1 ps at TT, on a scan path from a flop's output into the next
+scan input (``pair_key[237]`` into ``g_entry[17].start[6]``), and +7.5 ps at FF on an input
+(``update_data[55]`` into ``load_data[55]``). Global-route repair runs in the functional mode
+alone, so shift hold is not repaired again after the tree.
 
 Views
 -----
@@ -134,23 +150,17 @@ Views
 corner is written in a session of its own from the extracted wires, with the constraints'
 ``timing_views`` switch, so that no port carries the driving cell into the arcs.
 
-Repeatability
--------------
+Clean checkout
+--------------
 
-The same targets run again from a clean clone of the repository (``make lane-synth``, 3 s,
-``make lane-final``, 95 s, ``make lane-views``, 10 s) gave the same netlist and the same clock
-tree, but the timing repair after the tree differed: worst setup +18.9 ps after the tree
-(+5.2 ps above), 1,930 and 790 hold buffers (2,012 and 849 above), eight gcell edges one track
-over the adjusted capacity (three above), and no router violation. Its final slack from the
-views' sessions was +6.5 ps setup at SS, and hold +2.9 ps at SS and +0.5 ps at TT and FF. The
-worst hold there runs from ``req_label[4]`` into ``label_stage0[4]``, which the views' sessions
-time without the ports' driving cell. Two repeats of the clone's tree stage agreed exactly, so
-the repair differs between checkouts for a reason not yet found, and the figures in this
-record can move by some ps from one checkout to another.
+The same targets from a clean clone of the repository took 3 s (``make lane-synth``), 95 s
+(``make lane-final``) and 10 s (``make lane-views``) on an earlier version of the memory clock
+script, and gave the same netlist, placement and tree. Two repeats of the tree stage in one
+checkout agreed exactly.
 
 .. image:: lane-route-01.png
 
 Not checked here: DRC and LVS of the GDS, equivalence of the routed netlist, the views against
 the layout (only their own sessions' slack was read), and IR drop. The memory timing rests on
-the abstract SRAM models, so every slack figure here is an estimate. Hold repair took 2,861
+the abstract SRAM models, so every slack figure here is an estimate. Hold repair took 2,688
 buffers in all for 7,522 flops, which has not been broken down by path kind.
