@@ -153,10 +153,9 @@ corner is written in a session of its own from the extracted wires, with the con
 Clean checkout
 --------------
 
-The same targets from a clean clone of the repository took 3 s (``make lane-synth``), 95 s
-(``make lane-final``) and 10 s (``make lane-views``) on an earlier version of the memory clock
-script, and gave the same netlist, placement and tree. Two repeats of the tree stage in one
-checkout agreed exactly.
+The same targets from a clean clone of the repository took 3 s (``make lane-synth``), 92 s
+(``make lane-final``) and 8 s (``make lane-views``), and gave the same final placement and the
+same slack at every corner as the run recorded here.
 
 .. image:: lane-route-01.png
 
