@@ -49,6 +49,8 @@ model = ["models/fakeram_256x64.sv"]
 # the top's bench that tests the lane in place also holds the sensor
 [[macro]]
 name = "thermal_sensor"
+lef = "views/thermal_sensor/thermal_sensor.lef"
+lib = { slow = "views/thermal_sensor/thermal_sensor_SS.lib", typical = "views/thermal_sensor/thermal_sensor_TT.lib", fast = "views/thermal_sensor/thermal_sensor_FF.lib" }
 model = ["views/thermal_sensor/thermal_sensor_stimulus.sv", "views/thermal_sensor/thermal_sensor.sv"]
 
 [[inserted]]
