@@ -25,6 +25,8 @@ top-2b      both levels with 16-bit read-back,      routed lane, second views
             register read
 top-2c      as top-2b                               as top-2b, with reg_clk delayed at its
                                                     root after the tree
+top-2d      as top-2c, scan and test pins under     as top-2b
+            lane 4 (``TOP_TEST_PINS=lane4``)
 =========== ======================================= =========================================
 
 Scan
@@ -121,6 +123,16 @@ lanes 3, 4, 6 and 7 and the scan chains turns out of the shared slot. The review
 condition for the centre channel, no overflow, is not met.
 
 .. image:: top_grt_congestion_2.png
+
+The scan chains add about 40 wires to the channel, two for each chain between its end flops
+at the foot and the shared slot, and those of the lanes beside it. top-2d put the scan and
+test pins on the south edge under lane 4, beside the register port, so that their wires
+rise over lanes 4 and 3 on M7. The overflow fell from 2,629 to 1,477 tracks (727 gcells, 15
+edges, all in the channel), but the chain ends then lie about 190 um from their ports, and
+the scan port paths failed by up to -323.6 ps at global route (``scan_out[1]``), with hold at
+-30.9 ps. The default stays at the channel's foot, and the channel needs a fix of its own:
+the winners of lanes 3 and 4 are planned over lane 3 on M7 but take the channel, and the
+lanes' pins along the channel add their escapes to the through traffic of lanes 4 and 7.
 
 Early sign-off
 --------------

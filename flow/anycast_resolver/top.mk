@@ -33,6 +33,7 @@ TOP_RTL = $(TOP_RTL_ROOT)/rtl/common/resolver_pkg.sv \
   $(wildcard $(TOP_RTL_ROOT)/rtl/top/*.sv)
 TOP_NETLIST = $(TOP_BUILD)/synth/anycast_resolver.v
 TOP_FLOORPLAN = $(TOP_BUILD)/floorplan/top_floorplan.tcl
+TOP_TEST_PINS ?= channel
 
 .PHONY: top-views top-floorplan-plan top-synth top-floorplan top-place top-place-repair top-cts top-grt \
   top-route top-images top-timing
@@ -48,7 +49,8 @@ top-views: $(if $(filter $(TOP_BUILD)/standin,$(LANE_VIEWS)),$(STANDIN))
 # Floorplan plan from the lane abstract
 $(TOP_FLOORPLAN): top-views $(PROJECT_ROOT)/flow/floorplan/top_floorplan.py
 	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_floorplan.py --lane-lef $(LANE_LEF) \
-	  --lane-rtl $(TOP_RTL_ROOT)/rtl/lane/resolver_lane.sv
+	  --lane-rtl $(TOP_RTL_ROOT)/rtl/lane/resolver_lane.sv --test-pins $(TOP_TEST_PINS) \
+	  --out $(TOP_BUILD)/floorplan
 
 top-floorplan-plan: $(TOP_FLOORPLAN)
 

@@ -223,9 +223,25 @@ proc beside { target frames step } {
       [list [expr { $y - $y1 }] 0 -1] [list [expr { $y2 - $y }] 0 1]]
     lassign [lindex [lsort -real -index 0 $sides] 0] gap sx sy
     if { !$outside } { set sx [expr { -$sx }] ; set sy [expr { -$sy }] }
-    return [list [expr { $x + $sx * $step }] [expr { $y + $sy * $step }]]
+    set point [list [expr { $x + $sx * $step }] [expr { $y + $sy * $step }]]
+    break
   }
-  return $target
+  if { ![info exists point] } { return $target }
+
+  # A point under a lane goes north past the lane column
+  for { set round 0 } { $round < 8 } { incr round } {
+    lassign $point px py
+    set moved 0
+    foreach frame $frames {
+      lassign $frame x1 y1 x2 y2 outside
+      if { $outside && $px > $x1 && $px < $x2 && $py > $y1 && $py < $y2 } {
+        set point [list $px [expr { $y2 + $step }]]
+        set moved 1
+      }
+    }
+    if { !$moved } { break }
+  }
+  return $point
 }
 
 # Frames: each lane, whose pins are left outward, and the die, whose ports are left inward

@@ -163,6 +163,8 @@ def main():
     parser.add_argument("--sensor-halo", type=float, default=5.0)
     parser.add_argument("--bump-pitch", type=float, default=40.0)
     parser.add_argument("--bump-size", type=float, default=16.0)
+    parser.add_argument("--test-pins", choices=("channel", "lane4"), default="channel",
+                        help="scan and test pins at the centre channel's foot or under lane 4 beside the register port")
     parser.add_argument("--m7-pitch", type=float, default=10.8, help="pitch of the M7 straps of one net (um)")
     parser.add_argument("--out", default=None, help="output folder (default build/anycast_resolver/floorplan)")
     parser.add_argument("--sources-toml", default=None,
@@ -414,13 +416,19 @@ def main():
                          % (lane, notch_y, start + 1.5, start + span - 1.5))
         handle.write("dict set fp_pin_groups result {west 0.000 %.3f %.3f {M4 M6}}\n"
                      % (shared[1] + 3.0, shared[3] - 3.0))
+        if args.test_pins == "channel":
+            register_end = lane_w_snap - 4.0
+            test_span = (lane_w_snap + 1.0, notch_x - 1.0)
+        else:
+            # Scan and test pins share the south edge under lane 4 with the register port, so
+            # their wires rise over lanes 4 and 3 on M7 and stay out of the centre channel
+            register_end = lane_w_snap / 2
+            test_span = (lane_w_snap / 2 + 2.0, lane_w_snap - 4.0)
         handle.write("dict set fp_pin_groups register {south 0.000 %.3f %.3f {M7}}\n"
-                     % (4.0, lane_w_snap - 4.0))
+                     % (4.0, register_end))
         handle.write("dict set fp_pin_groups clock {south 0.000 %.3f %.3f {M5}}\n"
                      % (lane_w_snap + 1.0, notch_x - 1.0))
-        # Scan and test pins on M7 at the centre channel's foot, beside the chains' end flops
-        handle.write("dict set fp_pin_groups test {south 0.000 %.3f %.3f {M7}}\n"
-                     % (lane_w_snap + 1.0, notch_x - 1.0))
+        handle.write("dict set fp_pin_groups test {south 0.000 %.3f %.3f {M7}}\n" % test_span)
         put("fp_m7_straps", " ".join("%.3f" % x for x in m7_straps))
         put("fp_strap_width", " ".join("%s %.3f" % item for item in strap_width.items()))
         put("fp_m7_pitch", "%.3f" % m7_pitch)
