@@ -7,11 +7,9 @@ mkdir -p build/ci
 log_dir=build/ci
 
 # Last layout stage that each level reaches in CI
-lane_last_target=${LANE_CI_TARGET:-lane-cts}
-lane_last_stage=${LANE_CI_STAGE:-4_cts}
-lane_last_def=${LANE_CI_DEF:-build/resolver_lane/cts.def}
-top_last_target=${TOP_CI_TARGET:-top-place}
-top_last_def=${TOP_CI_DEF:-build/anycast_resolver/place.def}
+top_last_target=${TOP_CI_TARGET:-top-grt}
+top_last_def=${TOP_CI_DEF:-build/anycast_resolver/grt.def}
+lane_metrics=build/resolver_lane/orfs/logs/asap7/resolver_lane/base
 
 passed=0
 failed=0
@@ -72,13 +70,19 @@ top_mutants=$!
 signoff_only signoff/resolver_lane.toml mutants build/signoff/ci-lane-mutants -j 3 > "$log_dir/mutants-lane.log" 2>&1 &
 lane_mutants=$!
 
-# Lane layout as far as it goes, then its checks
-step lane-flow make "$lane_last_target"
-step lane-timing make lane-timing LANE_STAGE="$lane_last_stage"
-step lane-slack python3 tests/flow/check_slack.py "build/resolver_lane/timing_$lane_last_stage.txt" --key "resolver_lane_$lane_last_stage"
-step lane-early signoff run signoff/resolver_lane.toml --early "$lane_last_def" --out build/signoff/ci-lane-early
-step lane-floorplan make lane-check LANE_CHECK_DEF="$lane_last_def"
+# Lane layout to the final database and its views, then its checks
+step lane-flow make lane-final lane-views
+step lane-route python3 tests/flow/check_route.py "$lane_metrics/5_2_route.json" --key resolver_lane_route
+step lane-timing-ss make lane-timing LANE_STAGE=6_final LANE_CORNER=SS
+step lane-slack-ss python3 tests/flow/check_slack.py build/resolver_lane/timing_6_final.txt --key resolver_lane_final_ss
+step lane-timing-ff make lane-timing LANE_STAGE=6_final LANE_CORNER=FF
+step lane-slack-ff python3 tests/flow/check_slack.py build/resolver_lane/timing_6_final_FF.txt --key resolver_lane_final_ff
+step lane-timing-shift make lane-timing LANE_STAGE=6_final LANE_MODE=shift LANE_CORNER=FF
+step lane-slack-shift python3 tests/flow/check_slack.py build/resolver_lane/timing_6_final_shift_FF.txt --key resolver_lane_final_shift_ff
+step lane-early signoff run signoff/resolver_lane.toml --early build/resolver_lane/place.def --out build/signoff/ci-lane-early
+step lane-floorplan make lane-check LANE_CHECK_DEF=build/resolver_lane/final/resolver_lane.def
 step lane-eqcheck make lane-eqcheck
+step route-check-bad-input expect_failure python3 tests/flow/check_route.py tests/flow/cases/route_violations.json --key check_case --pending /dev/null
 
 # Top layout as far as it goes, then its checks
 step top-flow make "$top_last_target"
