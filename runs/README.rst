@@ -15,6 +15,15 @@ lane-route-01  placement     -60.0    -2345     +20.6  --        --    8418    l
 lane-route-01  CTS           +5.8     0         +16.2  --        --    8736    lane-route-01.rst
 lane-route-01  global route  +7.3     0         +18.2  6         --    8815    lane-route-01.rst
 lane-route-01  final         +4.3     0         +7.9   6         0     8795    lane-route-01.rst
+top-2a         placement     -28.8    -374      +0.9   --        --    --      top_place_2.rst
+top-2a         global route  -218.5   -9434     +1.7   13        --    --      top_place_2.rst
+top-2b         placement     -0.9     -5        +1.9   --        --    --      top_place_2.rst
+top-2b         CTS           -115.5   -21964    +1.2   --        --    116718  top_place_2.rst
+top-2b         global route  -236.6   -28609    +6.1   15        --    --      top_place_2.rst
+top-2c         CTS           -97.6    -8727     +3.0   --        --    --      top_place_2.rst
+top-2c         global route  -119.0   -30851    +3.8   16        --    --      top_place_2.rst
+top-2d         placement     -4.8     -35       +17.6  --        --    --      top_place_2.rst
+top-2d         global route  -323.6   -24357    -30.9  15        --    --      top_place_2.rst
 ============== ============= ======== ========= ====== ========= ===== ======= ===========
 
 The figures of lane-place-01 are not valid: the scan swap had left every flop without its
