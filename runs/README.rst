@@ -24,6 +24,9 @@ top-2c         CTS           -97.6    -8727     +3.0   --        --    --      t
 top-2c         global route  -119.0   -30851    +3.8   16        --    --      top_place_2.rst
 top-2d         placement     -4.8     -35       +17.6  --        --    --      top_place_2.rst
 top-2d         global route  -323.6   -24357    -30.9  15        --    --      top_place_2.rst
+top-2e         placement     -6.2     -25       +0.8   --        --    --      top_place_2.rst
+top-2e         CTS           -108.1   -7961     +1.1   --        --    --      top_place_2.rst
+top-2e         global route  -185.4   -37564    +11.6  945 (g)   --    --      top_place_2.rst
 ============== ============= ======== ========= ====== ========= ===== ======= ===========
 
 The figures of lane-place-01 are not valid: the scan swap had left every flop without its
@@ -34,4 +37,4 @@ of synthesis for each ``RANGE_ENTRIES`` are in ``lane-synth-01.rst``.
 
 Rows named top- are runs of ``anycast_resolver`` on the lane's views, timed at SS with the
 top's constraints in the functional mode, with the lanes' area counted as macros. Their
-overflow counts gcell edges over capacity.
+overflow counts gcell edges over capacity, or gcells over capacity where marked (g).

@@ -27,6 +27,8 @@ top-2c      as top-2b                               as top-2b, with reg_clk dela
                                                     root after the tree
 top-2d      as top-2c, scan and test pins under     as top-2b
             lane 4 (``TOP_TEST_PINS=lane4``)
+top-2e      as top-2c, with the hanging scan        as top-2b
+            buffers removed
 =========== ======================================= =========================================
 
 Scan
@@ -115,7 +117,7 @@ Congestion
 Global routing used 17.7% of M2 to M7 in top-2b and left 15 gcell edges over capacity (GRT-
 1288), with an overflow of 3,759 tracks, all but 6 of the 1,222 overflowing gcells in the
 centre channel between y 90 and y 191. top-2c left 16 edges, 2,629 tracks and 893 of its 895
-overflowing gcells in the channel. The map below is that of top-2c. The tightest area is the channel's mouth under the
+overflowing gcells in the channel. The map below is that of top-2e. The tightest area is the channel's mouth under the
 shared slot, at 118% of what detailed routing can fill. Trial 1 had 11 edges there. The
 read-back bus is now 16 bits, so the floorplan counts 406 signals for the 729 usable tracks
 of the channel (56%), yet the router still overflows at the mouth, where every signal for
@@ -133,6 +135,38 @@ the scan port paths failed by up to -323.6 ps at global route (``scan_out[1]``),
 -30.9 ps. The default stays at the channel's foot, and the channel needs a fix of its own:
 the winners of lanes 3 and 4 are planned over lane 3 on M7 but take the channel, and the
 lanes' pins along the channel add their escapes to the through traffic of lanes 4 and 7.
+
+Hanging buffers
+---------------
+
+Timing-driven global placement buffers the long nets from the scan ports to the lanes before
+the chains are stitched. In top-2a to top-2d the stitch left those buffers behind, with no
+load on the scan input side and no driver on the scan output side. From top-2e on, the
+stitch removes them (134 cells). top-2e reached:
+
+======================== ========== ========== ==========
+Figure                   Placed     CTS        Global
+                         repaired   repaired   route
+======================== ========== ========== ==========
+WNS                      -6.2       -108.1     -185.4
+TNS                      -24.9      -7,961     -37,564
+Hold WNS                 +0.8       +1.1       +11.6
+======================== ========== ========== ==========
+
+Its global route overflowed by 2,531 tracks in 945 gcells, all in the centre channel. A first
+try of the same run stopped on the router's capacity check, which gives the size of the
+problem::
+
+    GRT-1285 1072 nets must cross the edge of the area from (148.2, 98.6) to (160.7, 189.8) um,
+    but at these settings the router counts 1036 tracks across it
+
+That is more than twice the 406 signals that the floorplan counts for the channel, so the
+count itself must be redone with the placed netlist before the channel is resized or the
+pins are moved. Global routing now keeps going past congestion
+(``GLOBAL_ROUTE_ARGS`` with ``-allow_congestion``), so that each trial leaves its map. At
+global route the worst paths of top-2e are the completions of lane 7 into the broadcast
+(-181.1 ps), a register write from ``reg_wdata[16]`` (-185.4 ps, 23 stages, detoured round
+the channel) and ``scan_out[1]`` (-51.1 ps).
 
 Early sign-off
 --------------

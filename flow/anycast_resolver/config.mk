@@ -50,3 +50,6 @@ export POST_CTS_TCL           = $(FLOW_COMMON)/top_post_cts.tcl
 
 # Final report needs M8 and M9 resistance
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
+
+# Global routing keeps going past congestion, so that every trial leaves its congestion map
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -400,3 +400,41 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     [expr { [distance [centre [$exit getBBox]] $lane_out] / $dbu }]]
 }
 puts "top scan stitch: $chains chains, $lockups lockup latches"
+
+# Remove the buffers left hanging where the scan ports met the lanes
+# Timing-driven global placement buffers the long port-to-lane scan nets, and the new chains
+# leave those buffers without loads or without a driver.
+proc pins_of { net direction } {
+  if { $net eq "NULL" } { return 0 }
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { $direction eq "loads" ? [$iterm isInputSignal] : [$iterm isOutputSignal] } { incr count }
+  }
+  return $count
+}
+
+set removed 0
+for { set round 0 } { $round < 100 } { incr round } {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } { continue }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if { $input eq "NULL" || $output eq "NULL" } { continue }
+    if { [pins_of [$output getNet] loads] == 0 || [pins_of [$input getNet] drivers] == 0 } {
+      lappend dead $inst
+    }
+  }
+  if { ![llength $dead] } { break }
+  foreach inst $dead {
+    set nets [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if { $net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr removed
+  }
+}
+puts "top scan stitch: removed $removed hanging buffers"
