@@ -46,6 +46,12 @@ bounded sensor handshake. Every change of clock has a lockup latch (56 in all). 
 starts or ends on a synchronizer's first stage. The scan ports moved to the foot of the
 centre channel, beside the end flops.
 
+``make top-scan-check`` (``flow/floorplan/top_scan_check.py``) follows each chain through
+buffers on the placed DEF of top-2e. After legalization the first flops lie 13 to 33 um
+(Manhattan) from their ``scan_in`` pins, the last 10 to 33 um from their ``scan_out`` pins,
+and the flops before and after a lane 3 to 29 um from its outline. It fails above 40 um, and
+was seen to fail with a limit of 10 um (chain 15, head 32.6 um away).
+
 The scan port paths, at -460.7 ps in trial 1, were met at placement in both runs. After the
 tree, top-2a still had -48.0 ps from ``u_srgb_lookup.arrival_index[65]`` to ``scan_out[0]``.
 
@@ -186,8 +192,6 @@ On top-2b every check of the early run passed::
 Not done
 --------
 
-No detailed routing, no fast corner, no drop analysis and no flat timing were run. A
-checker that measures the chain ends on the placed DEF was written but does not yet trace
-every chain, so the distances above come from the stitch script's placement targets and
-are not verified after legalization. Figures resting on the SRAM models inside the lane are
+No detailed routing, no fast corner, no drop analysis and no flat timing were run. Nothing was
+checked in the shift mode. Figures resting on the SRAM models inside the lane are
 estimates.

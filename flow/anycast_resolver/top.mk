@@ -36,7 +36,7 @@ TOP_FLOORPLAN = $(TOP_BUILD)/floorplan/top_floorplan.tcl
 TOP_TEST_PINS ?= channel
 
 .PHONY: top-views top-floorplan-plan top-synth top-floorplan top-place top-place-repair top-cts top-grt \
-  top-route top-images top-timing
+  top-route top-images top-timing top-scan-check
 
 # Stand-in lane views from the lane's port list
 STANDIN = $(TOP_BUILD)/standin/resolver_lane.lef
@@ -92,6 +92,10 @@ top-place: top-floorplan
 	  $(call top_stage_def,3_place,place); fi
 
 top-place-repair: top-place
+
+# Where each scan chain begins, ends and meets its lane, on the placed DEF
+top-scan-check:
+	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_scan_check.py $(TOP_BUILD)/place.def --lane-lef $(LANE_LEF)
 
 top-cts: top-place
 	$(TOP_FLOW) $(TOP_OLD) cts
