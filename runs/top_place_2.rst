@@ -180,7 +180,7 @@ Early sign-off
 ``signoff run signoff/anycast_resolver.toml --early build/anycast_resolver/place.def`` on
 top-2a passed lock, placement (taps), sdc and exceptions and failed constrained: the 32
 ``readback_select`` pins of the lanes were unconstrained because that RTL left them open.
-On top-2b every check of the early run passed::
+On top-2b, and again on the placed DEF of top-2e, every check of the early run passed::
 
     PASS  lock         2 of 2 items passed
     PASS  placement    2 of 2 items passed
