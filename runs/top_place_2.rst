@@ -9,7 +9,7 @@ own routed abstract and SS Liberty in place of the stand-in::
     make top-synth top-floorplan top-place top-cts top-grt \
       TOP_RTL_ROOT=<RTL snapshot> LANE_VIEWS=<copy of build/resolver_lane/views>
 
-Both runs used a copy of the lane's views taken when they were written, because the lane
+Every run used a copy of the lane's views taken when they were written, because the lane
 was being rerouted at the same time. The lane abstract is 148.82 x 91.80 um, and its Liberty
 gives a clock insertion of 205 to 324 ps at SS. The member bank positions came from the
 lane's routed DEF, which put the sensor 6.4 um from the bank centroid.
@@ -52,7 +52,7 @@ buffers on the placed DEF of top-2e. After legalization the first flops lie 13 t
 and the flops before and after a lane 3 to 29 um from its outline. It fails above 40 um, and
 was seen to fail with a limit of 10 um (chain 15, head 32.6 um away).
 
-The scan port paths, at -460.7 ps in trial 1, were met at placement in both runs. After the
+The scan port paths, at -460.7 ps in trial 1, were met at placement in every run. After the
 tree, top-2a still had -48.0 ps from ``u_srgb_lookup.arrival_index[65]`` to ``scan_out[0]``.
 
 Timing
