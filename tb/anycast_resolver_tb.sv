@@ -182,6 +182,8 @@ module anycast_resolver_tb;
   bit [31:0] member_table [PIPELINES][256][8];
   bit member_unknown [PIPELINES][256];
   bit [19:0] srgb_base_table [SRGB_ENTRIES];
+  // bases are not reset, so one never written since power-up reads back as anything
+  bit        srgb_base_unknown [SRGB_ENTRIES];
   bit [19:0] srgb_size_table [SRGB_ENTRIES];
 
   // register model
@@ -944,6 +946,9 @@ module anycast_resolver_tb;
         read_expected_data = 32'(srgb_size_table[(word_address - ADDRESS_SRGB) >> 3]);
       end else begin
         read_expected_data = 32'(srgb_base_table[(word_address - ADDRESS_SRGB) >> 3]);
+        if (srgb_base_unknown[(word_address - ADDRESS_SRGB) >> 3]) begin
+          read_check_mask = '0;
+        end
       end
       if (srgb_open) begin
         read_check_mask = '0;
@@ -1062,6 +1067,7 @@ module anycast_resolver_tb;
         srgb_new_base = (staged_entry == entry) ? staged_base : srgb_base_table[entry];
         srgb_new_size = write_data[19:0];
         if (staged_entry == entry) begin
+          srgb_base_unknown[entry] = 1'b0;
           staged_entry = -1;
         end
         for (int pipeline = 0; pipeline < PIPELINES; pipeline++) begin
@@ -1815,6 +1821,7 @@ module anycast_resolver_tb;
     end
     for (int entry = 0; entry < SRGB_ENTRIES; entry++) begin
       srgb_base_table[entry] = '0;
+      srgb_base_unknown[entry] = 1'b1;
     end
     apply_core_reset();
     apply_reg_reset();
