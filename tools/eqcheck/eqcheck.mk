@@ -56,7 +56,7 @@ eqcheck-settings-anycast_resolver:
 	@echo "EQ_SDC='$(patsubst $(PROJECT_ROOT)/%,%,$(TOP_SDC))'"
 	@echo "EQ_SDC_DIRS='/opt/signoff'"
 	@echo "EQ_LIBS='$(strip $(ASAP7_SS_LIBS))'"
-	@echo "EQ_MACRO_LIBS='$(LANE_VIEWS)/resolver_lane.lib $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_SS.lib'"
+	@echo "EQ_MACRO_LIBS='$(LANE_LIB) $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_SS.lib'"
 	@echo "EQ_LEFS='$(strip $(ASAP7_LEFS))'"
 	@echo "EQ_DONT_USE='$(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))'"
 	@echo "EQ_CLOCKS='core_clk reg_clk sensor_ref_clk'"

@@ -21,6 +21,24 @@ def remove_output(text, port):
     return header + separator + body
 
 
+def rejoin_scan_in(text):
+    # Give each lane's scan inputs their RTL nets again, the top's ports scan_in[2N+1:2N]
+    lane = re.compile(r"(resolver_lane\s+u_lane(\d)\s*\((?:(?!\);).)*?\.scan_in\()(\{[^}]*\}|[^()]*)(\))", re.S)
+    count = 0
+
+    def replace(match):
+        nonlocal count
+        count += 1
+        number = int(match.group(2))
+        return "%s{scan_in[%d], scan_in[%d]}%s" % (match.group(1), 2 * number + 1, 2 * number, match.group(4))
+
+    text = lane.sub(replace, text)
+    if count != 8:
+        sys.exit("prepare: found the scan inputs of %d lanes, not 8" % count)
+    print("prepare: scan inputs of the 8 lanes joined to the top's scan_in ports, as in the RTL")
+    return text
+
+
 def read_case(path):
     case = {}
     for number, line in enumerate(open(path), 1):
@@ -63,12 +81,15 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--remove-output", action="append", default=[])
+    parser.add_argument("--rejoin-scan-in", action="store_true")
     parser.add_argument("--case")
     args = parser.parse_args()
 
     text = open(args.source).read()
     for port in args.remove_output:
         text = remove_output(text, port)
+    if args.rejoin_scan_in:
+        text = rejoin_scan_in(text)
     if args.case:
         text = swap_pins(text, read_case(args.case))
     open(args.target, "w").write(text)

@@ -100,6 +100,8 @@ fi
 # Copy the netlist without the scan outputs, and make the fault of a case
 prepare_args=()
 for port in $EQ_SCAN_OUTPUTS; do prepare_args+=(--remove-output "$port"); done
+# Scan stitching rewires the lanes' scan inputs at the top, which only shift mode uses
+[ "$level" != anycast_resolver ] || prepare_args+=(--rejoin-scan-in)
 [ -z "$case_file" ] || prepare_args+=(--case "$case_file")
 python3 "$here/prepare_netlist.py" netlist.v in/net.v "${prepare_args[@]}"
 step "netlist copied to in/net.v"
