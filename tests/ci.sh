@@ -8,7 +8,7 @@ log_dir=build/ci
 
 # Last layout stage that each level reaches in CI
 top_last_target=${TOP_CI_TARGET:-top-grt}
-top_last_def=${TOP_CI_DEF:-build/anycast_resolver/grt.def}
+top_last_def=${TOP_CI_DEF:-build/anycast_resolver/place.def}
 lane_metrics=build/resolver_lane/orfs/logs/asap7/resolver_lane/base
 
 passed=0
@@ -86,7 +86,11 @@ step route-check-bad-input expect_failure python3 tests/flow/check_route.py test
 
 # Top layout as far as it goes, then its checks
 step top-flow make "$top_last_target"
+step top-timing make top-timing TOP_STAGE=5_1_grt
+step top-slack python3 tests/flow/check_slack.py build/anycast_resolver/timing_5_1_grt.txt --key anycast_resolver_grt
+step top-scan make top-scan-check
 step top-early signoff run signoff/anycast_resolver.toml --early "$top_last_def" --out build/signoff/ci-top-early
+step top-eqcheck make top-eqcheck
 
 # Collect the mutant runs
 wait_for() {
