@@ -5,29 +5,30 @@ Each row is one layout run of ``resolver_lane`` at ``RANGE_ENTRIES = 64``, timed
 (0.63 V, 100 C) with 5% OCV and the lane's constraints. Slack is in ps, area in um2 (cells and
 memories). A dash marks a stage that the run did not reach.
 
-============== ============= ======== ========= ====== ========= ===== ======= ===========
-Run            Stage reached WNS      TNS       Hold   Overflow  DRC   Area    Record
-============== ============= ======== ========= ====== ========= ===== ======= ===========
-lane-place-01  placement     (+68)    (0)       (+75)  --        --    7762    lane-place-01.rst
-lane-place-02  placement     -57.5    -1057     +21.6  --        --    8233    lane-place-02.rst
-lane-place-02  CTS           -90.5    -24684    +1.8   --        --    8784    lane-place-02.rst
-lane-route-01  placement     -60.0    -2345     +20.6  --        --    8418    lane-route-01.rst
-lane-route-01  CTS           +5.8     0         +16.2  --        --    8736    lane-route-01.rst
-lane-route-01  global route  +7.3     0         +18.2  6         --    8815    lane-route-01.rst
-lane-route-01  final         +4.3     0         +7.9   6         0     8795    lane-route-01.rst
-top-2a         placement     -28.8    -374      +0.9   --        --    --      top_place_2.rst
-top-2a         global route  -218.5   -9434     +1.7   13        --    --      top_place_2.rst
-top-2b         placement     -0.9     -5        +1.9   --        --    --      top_place_2.rst
-top-2b         CTS           -115.5   -21964    +1.2   --        --    116718  top_place_2.rst
-top-2b         global route  -236.6   -28609    +6.1   15        --    --      top_place_2.rst
-top-2c         CTS           -97.6    -8727     +3.0   --        --    --      top_place_2.rst
-top-2c         global route  -119.0   -30851    +3.8   16        --    --      top_place_2.rst
-top-2d         placement     -4.8     -35       +17.6  --        --    --      top_place_2.rst
-top-2d         global route  -323.6   -24357    -30.9  15        --    --      top_place_2.rst
-top-2e         placement     -6.2     -25       +0.8   --        --    --      top_place_2.rst
-top-2e         CTS           -108.1   -7961     +1.1   --        --    --      top_place_2.rst
-top-2e         global route  -185.4   -37564    +11.6  945 (g)   --    --      top_place_2.rst
-============== ============= ======== ========= ====== ========= ===== ======= ===========
+=============== ============= ======== ========= ====== ========= ===== ======= ===========
+Run             Stage reached WNS      TNS       Hold   Overflow  DRC   Area    Record
+=============== ============= ======== ========= ====== ========= ===== ======= ===========
+lane-place-01   placement     (+68)    (0)       (+75)  --        --    7762    lane-place-01.rst
+lane-place-02   placement     -57.5    -1057     +21.6  --        --    8233    lane-place-02.rst
+lane-place-02   CTS           -90.5    -24684    +1.8   --        --    8784    lane-place-02.rst
+lane-route-01   placement     -60.0    -2345     +20.6  --        --    8418    lane-route-01.rst
+lane-route-01   CTS           +5.8     0         +16.2  --        --    8736    lane-route-01.rst
+lane-route-01   global route  +7.3     0         +18.2  6         --    8815    lane-route-01.rst
+lane-route-01   final         +4.3     0         +7.9   6         0     8795    lane-route-01.rst
+lane-signoff-01 sign-off      +12.1    0         +7.5   --        0     8795    lane-signoff-01.rst
+top-2a          placement     -28.8    -374      +0.9   --        --    --      top_place_2.rst
+top-2a          global route  -218.5   -9434     +1.7   13        --    --      top_place_2.rst
+top-2b          placement     -0.9     -5        +1.9   --        --    --      top_place_2.rst
+top-2b          CTS           -115.5   -21964    +1.2   --        --    116718  top_place_2.rst
+top-2b          global route  -236.6   -28609    +6.1   15        --    --      top_place_2.rst
+top-2c          CTS           -97.6    -8727     +3.0   --        --    --      top_place_2.rst
+top-2c          global route  -119.0   -30851    +3.8   16        --    --      top_place_2.rst
+top-2d          placement     -4.8     -35       +17.6  --        --    --      top_place_2.rst
+top-2d          global route  -323.6   -24357    -30.9  15        --    --      top_place_2.rst
+top-2e          placement     -6.2     -25       +0.8   --        --    --      top_place_2.rst
+top-2e          CTS           -108.1   -7961     +1.1   --        --    --      top_place_2.rst
+top-2e          global route  -185.4   -37564    +11.6  945 (g)   --    --      top_place_2.rst
+=============== ============= ======== ========= ====== ========= ===== ======= ===========
 
 The figures of lane-place-01 are not valid: the scan swap had left every flop without its
 clock. From lane-route-01 on, the RTL registers its table-operation inputs at the pins, and
