@@ -25,7 +25,7 @@ and were checked the same way. Bench runs are named by their plusarg (``+test=NA
      - The project's own models of both memories, with the LEF's pins and a plain overwrite, named
        at sign-off. ``ce_in`` is high only for a matched lookup or a slot, and addresses are never
        unknown.
-     - ``+test=table_writes`` (a group moved to another row, then unmatched lookups),
+     - ``+test=directed`` (a group moved to another row, then unmatched lookups),
        ``+test=xcheck``, and the testbench on the netlists at sign-off
    * - DR-2
      - With a request in every cycle, a header or member write waits for ``req_valid`` low, which
@@ -110,8 +110,10 @@ and were checked the same way. Bench runs are named by their plusarg (``+test=NA
        broadcast, a read-back bus per lane and scan made about 526 signals in the 12 um centre
        channel, against about 770 vertical tracks, of which about 577 were taken as usable.
      - moderate
-     - The register port runs over lanes 3 and 4 on M7, and one read-back bus is shared.
-     - the top's global route with no overflow, and its congestion map
+     - The register port runs over lanes 3 and 4 on M7, and each lane's read-back output is
+       narrowed to 16 bits.
+     - the top's global route with no overflow, and its congestion map. Not met yet: run top-2e
+       overflows by 2,531 tracks in the centre channel, which stays open
    * - DR-13
      - Resets assert asynchronously into synchronous-reset logic and into the other domain. An
        OP_CMD write awaits its response when ``core_rst_n`` alone falls near a ``reg_clk`` edge.
