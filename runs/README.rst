@@ -28,6 +28,8 @@ top-2d          global route  -323.6   -24357    -30.9  15        --    --      
 top-2e          placement     -6.2     -25       +0.8   --        --    --      top_place_2.rst
 top-2e          CTS           -108.1   -7961     +1.1   --        --    --      top_place_2.rst
 top-2e          global route  -185.4   -37564    +11.6  945 (g)   --    --      top_place_2.rst
+top-ci-01       placement     -16.1    -200      +1.0   --        --    --      see below
+top-ci-01       CTS           -95.1    -15285    +11.9  --        --    --      see below
 top-ci-01       global route  -382.4   -65203    -11.5  (c)       --    --      see below
 =============== ============= ======== ========= ====== ========= ===== ======= ===========
 
@@ -41,7 +43,7 @@ Rows named top- are runs of ``anycast_resolver`` on the lane's views, timed at S
 top's constraints in the functional mode, with the lanes' area counted as macros. Their
 overflow counts gcell edges over capacity, or gcells over capacity where marked (g).
 
-Row top-ci-01 is ``make top-grt`` from a clean clone at commit 17d7c50, on the lane's views of
+Rows top-ci-01 are ``make top-grt`` from a clean clone at commit 17d7c50, on the lane's views of
 lane-route-01, as CI runs it. Its global route is marked (c): the first pass left 2,040 tracks
 over capacity on 1,962 gcell edges, the incremental route after repair reported an overflow of
 9,556 before its last reroute, and the router ended with congestion. Its worst setup paths are
