@@ -30,6 +30,7 @@ Figures rest on the abstract SRAM models, so every timing and power figure here 
 | Lane utilization | 63% | 63.9% placed, 66.9% routed (open) | run lane-route-01 |
 | Lane power, workload activity | none given | 46.1 mW | lane-signoff-01 |
 | Lane static drop | 1% per rail | 0.68% | lane-signoff-01 |
+| Top setup slack after placement | within 5% of the period (-33 ps) | -16.1 ps | run top-ci-01 |
 | Top setup slack at global route | 0 ps or better | -382.4 ps, hold -11.5 ps (open) | run top-ci-01 |
 | Centre channel at global route | no overflow | congested, 2,040 tracks over after the first pass (open) | run top-ci-01 |
 | Sensor centre to member-bank centroid | 60 um or less | 6.4 um | run top-2e |
@@ -49,7 +50,8 @@ The test command, which CI runs, is:
 It checks the lock, the reference model, the sensor and memory views, the four-state run, the
 bench and design at both levels, the mutants, each level's layout as far as it goes (the lane to
 its final database and views, the top through global route) with early sign-off, floorplan,
-slack, router and equivalence checks, and it ends with a line `N passed, N failed`. `make test`
+slack, router and equivalence checks, and it ends with a line `N passed, N failed`. It took
+17 minutes from a clean clone on this machine's 15 cores. `make test`
 runs the quick checks, `make signoff` rebuilds every level and runs the sign-off command, and
 `make handoff` collects the hand-off views under `build/handoff/`.
 
