@@ -82,6 +82,8 @@ step lane-slack-shift python3 tests/flow/check_slack.py build/resolver_lane/timi
 step lane-early signoff run signoff/resolver_lane.toml --early build/resolver_lane/place.def --out build/signoff/ci-lane-early
 step lane-floorplan make lane-check LANE_CHECK_DEF=build/resolver_lane/final/resolver_lane.def
 step lane-eqcheck make lane-eqcheck
+step lane-slvt python3 tests/flow/check_slvt.py build/resolver_lane/final/resolver_lane.def
+step slvt-check-bad-input expect_failure python3 tests/flow/check_slvt.py tests/flow/cases/slvt_heavy.def
 step route-check-bad-input expect_failure python3 tests/flow/check_route.py tests/flow/cases/route_violations.json --key check_case --pending /dev/null
 
 # Top layout as far as it goes, then its checks
@@ -89,6 +91,7 @@ step top-flow make "$top_last_target"
 step top-timing make top-timing TOP_STAGE=5_1_grt
 step top-slack python3 tests/flow/check_slack.py build/anycast_resolver/timing_5_1_grt.txt --key anycast_resolver_grt
 step top-scan make top-scan-check
+step top-slvt python3 tests/flow/check_slvt.py build/anycast_resolver/grt.def
 step top-early signoff run signoff/anycast_resolver.toml --early "$top_last_def" --out build/signoff/ci-top-early
 step top-eqcheck make top-eqcheck
 

@@ -28,6 +28,7 @@ Figures rest on the abstract SRAM models, so every timing and power figure here 
 | Lane router violations | 0 | 0 | run lane-route-01 |
 | Lane cells as placed | about 34,000 | 37,499 after routing (33,509 placed) | run lane-route-01 |
 | Lane utilization | 63% | 63.9% placed, 66.9% routed (open) | run lane-route-01 |
+| SLVT share of cells | 35% or less | lane 15.7% (routed), top 22.6% (global route) | runs lane-route-01, top-ci-01 |
 | Lane power, workload activity | none given | 46.1 mW | lane-signoff-01 |
 | Lane static drop | 1% per rail | 0.68% | lane-signoff-01 |
 | Top setup slack after placement | within 5% of the period (-33 ps) | -16.1 ps | run top-ci-01 |
