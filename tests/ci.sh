@@ -92,6 +92,8 @@ step top-timing make top-timing TOP_STAGE=5_1_grt
 step top-slack python3 tests/flow/check_slack.py build/anycast_resolver/timing_5_1_grt.txt --key anycast_resolver_grt
 step top-scan make top-scan-check
 step top-slvt python3 tests/flow/check_slvt.py build/anycast_resolver/grt.def
+step top-channels python3 tests/flow/check_channels.py build/anycast_resolver/place.def --lef build/resolver_lane/views/resolver_lane.lef
+step channel-check-bad-input expect_failure python3 tests/flow/check_channels.py tests/flow/cases/wide_channel.def --lef tests/flow/cases/lane_box.lef
 step top-early signoff run signoff/anycast_resolver.toml --early "$top_last_def" --out build/signoff/ci-top-early
 step top-eqcheck make top-eqcheck
 

@@ -34,6 +34,7 @@ Figures rest on the abstract SRAM models, so every timing and power figure here 
 | Top setup slack after placement | within 5% of the period (-33 ps) | -16.1 ps | run top-ci-01 |
 | Top setup slack at global route | 0 ps or better | -382.4 ps, hold -11.5 ps (open) | run top-ci-01 |
 | Centre channel at global route | no overflow | congested, 2,040 tracks over after the first pass (open) | run top-ci-01 |
+| Channels between instances | 12 um or less | 6.74 to 11.88 um | run top-ci-01 |
 | Sensor centre to member-bank centroid | 60 um or less | 6.4 um | run top-2e |
 | Sensor supply drop | 1.5% or less | 0.34% VDD, 0.19% VSS on a trial grid (open) | run top_grid_1 |
 | Mutants caught, top bench | 26 of 30, and 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` |
