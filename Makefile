@@ -53,11 +53,15 @@ signoff: signoff-top
 # Hand-off views
 HANDOFF := build/handoff
 
+# The top has no routed layout yet, so only its constraints are handed off
 handoff: lane-final lane-views
 	mkdir -p $(HANDOFF)/resolver_lane $(HANDOFF)/anycast_resolver $(HANDOFF)/thermal_sensor
 	cp build/resolver_lane/views/resolver_lane.lef build/resolver_lane/views/resolver_lane.gds $(HANDOFF)/resolver_lane/
 	cp build/resolver_lane/views/resolver_lane_*.lib $(HANDOFF)/resolver_lane/
 	cp build/resolver_lane/final/resolver_lane.def $(HANDOFF)/resolver_lane/
+	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/resolver_lane/resolver_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/resolver_lane/resolver_lane.spef
+	cp build/resolver_lane/views/resolver_lane_*.spef $(HANDOFF)/resolver_lane/
 	cp constraints/resolver_lane.sdc constraints/anycast_resolver.sdc $(HANDOFF)/
 	cp views/thermal_sensor/thermal_sensor.lef views/thermal_sensor/thermal_sensor_*.lib views/thermal_sensor/thermal_sensor.sv $(HANDOFF)/thermal_sensor/
 	@echo "hand-off views in $(HANDOFF)"
