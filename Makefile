@@ -55,7 +55,7 @@ HANDOFF := build/handoff
 
 # The top has no routed layout yet, so only its constraints are handed off
 handoff: lane-final lane-views
-	mkdir -p $(HANDOFF)/resolver_lane $(HANDOFF)/anycast_resolver $(HANDOFF)/thermal_sensor
+	mkdir -p $(HANDOFF)/resolver_lane $(HANDOFF)/thermal_sensor
 	cp build/resolver_lane/views/resolver_lane.lef build/resolver_lane/views/resolver_lane.gds $(HANDOFF)/resolver_lane/
 	cp build/resolver_lane/views/resolver_lane_*.lib $(HANDOFF)/resolver_lane/
 	cp build/resolver_lane/final/resolver_lane.def $(HANDOFF)/resolver_lane/
