@@ -12,28 +12,31 @@ positions.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout and collects them under
-``build/handoff/``, one folder for each level. The sensor's views are kept in the repository
-under ``views/thermal_sensor/``, because they are written by hand and not built.
+``make handoff`` builds the views from a clean checkout and collects them under
+``build/handoff/``, one folder for each level. The top has no routed layout yet, so only its
+constraints are handed off for now. The sensor's views are kept in the repository under
+``views/thermal_sensor/``, because they are written by hand and not built.
 
 ================= ============================ =============================================
 View              Levels                       Notes
 ================= ============================ =============================================
-GDS               top and lane                 the top's GDS contains the lanes' layout
-LEF               top and lane                 abstract with pins, and obstructions on M1 to
-                                               M7 (top) or M1 to M6 (lane)
-Liberty           top and lane                 slow (SS, 0.63 V, 100 C) and fast (FF)
-Verilog netlist   top and lane                 routed, with the scan chains stitched
-SPEF              top and lane                 slow (max RC) and fast (min RC)
-SDC               top and lane                 one file for each mode (``func``, ``shift``)
+GDS               lane                         memories as empty cells of their names
+LEF               lane                         abstract with pins, and obstructions on M1 to
+                                               M6
+Liberty           lane                         SS (0.63 V, 100 C), TT and FF
+Verilog netlist   lane                         routed, with the scan chains stitched
+SPEF              lane                         of the routed layout, and one file for each
+                                               corner of the Liberty views
+SDC               top and lane                 one file for each level; ``SDC_MODE`` selects
+                                               ``func`` or ``shift``
 sensor views      ``thermal_sensor``           LEF, Liberty (SS, TT, FF) and a behavioural
-                                               stub
+                                               model
 ================= ============================ =============================================
 
 The Liberty views are written one corner at a time from an SDC without the driving-cell lines,
-so that a clock port's driver is not counted into every arc. The flat timing across both levels
-is run from the routed netlists and the SPEF of both levels (the lane's read with its instance
-path). Its results, with the other sign-off figures, are recorded with the runs.
+so that a clock port's driver is not counted into every arc. Flat timing across both levels is
+to be run from the routed netlists and the SPEF of both levels (the lane's read with its instance
+path) once the top is routed. It has not been run yet.
 
 The ASAP7 SRAMs exist only as abstracts: a LEF and a typical-only Liberty view, without layout.
 The GDS therefore holds ``fakeram7_256x32`` and ``fakeram_256x64`` as empty cells of those names,
