@@ -363,7 +363,8 @@ Port                    Dir   Width  Meaning
 The lane registers every input but ``core_clk`` and the request at its pins before using it, so
 an input driven by the top at one edge acts at the lane one edge later. Read-back returns the
 staging register in sixteen 16-bit slices over one shared 16-bit bus, slice ``k`` holding bits
-``[16k +: 16]``. The top selects a slice at one edge and captures it three edges later.
+``[16k +: 16]``. The top selects a slice at one edge, registers the lane's bus beside the lane
+at the third edge and takes the slice from that register at the fourth.
 
 The staging register holds four 64-bit words. Range entry: word 0 [19:0] start, [39:20] end,
 [47:40] preference, [55:48] group, [56] valid. Local SRGB: word 0 [19:0] base, [39:20] size.

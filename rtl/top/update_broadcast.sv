@@ -50,6 +50,7 @@ module update_broadcast (
   logic [63:0] staging_word;
   logic [15:0] readback_selected;
   logic [15:0] capture_enable;
+  logic [7:0][15:0] lane_readback;
 
   // Decode the operation held by the register domain
   assign operation_is_read = operation_code[2];
@@ -63,6 +64,11 @@ module update_broadcast (
     endcase
   end
 
+  // Register the lanes' read-back slices at the top's edge of the die
+  always_ff @(posedge core_clk) begin
+    lane_readback <= readback_data;
+  end
+
   // Every lane has echoed its sequence bit
   assign all_echoed = &(update_done ~^ sequence_bits);
   assign update_seq = sequence_bits;
@@ -70,8 +76,8 @@ module update_broadcast (
   // Only a member row fills more than word 0
   assign last_word = (update_op[1:0] == 2'd3) ? 2'd3 : 2'd0;
 
-  // Capture slice k when the count reaches k + 3, and end with slice 15 or slice 3
-  assign last_capture = (update_op[1:0] == 2'd3) ? 5'd18 : 5'd6;
+  // Capture slice k when the count reaches k + 4, and end with slice 15 or slice 3
+  assign last_capture = (update_op[1:0] == 2'd3) ? 5'd19 : 5'd7;
 
   // Sequence the operation
   always_ff @(posedge core_clk) begin
@@ -101,13 +107,18 @@ module update_broadcast (
         IDLE: begin
           if (!operation_request) begin
             operation_ack <= 1'b0;
-          end else if (!operation_ack && all_echoed) begin
+          end else if (!operation_ack) begin
+            // Take the operation's fields while the lanes still echo, so that the
+            // echo from the far lanes decides the state alone. The lanes read them only
+            // with update_start.
             update_op <= operation_code;
             update_addr <= address_field;
             concerned <= lane_mask;
             readback_lane <= operation_lane;
             word_count <= '0;
-            state <= operation_is_read ? START : LOAD;
+            if (all_echoed) begin
+              state <= operation_is_read ? START : LOAD;
+            end
           end
         end
         LOAD: begin
@@ -135,14 +146,16 @@ module update_broadcast (
           if (!operation_request) begin
             update_cancel <= concerned;
             state <= DRAIN;
-          end else if (all_echoed) begin
+          end else begin
+            readback_select <= 4'd0;
+            slice_count <= 5'd1;
+          end
+          if (operation_request && all_echoed) begin
             if ((update_error & concerned) != '0) begin
               operation_error <= 1'b1;
               operation_ack <= 1'b1;
               state <= IDLE;
             end else if (update_op[2]) begin
-              readback_select <= 4'd0;
-              slice_count <= 5'd1;
               state <= READBACK;
             end else begin
               operation_error <= 1'b0;
@@ -192,11 +205,11 @@ module update_broadcast (
     end
   end
 
-  // Capture the selected lane's slices, which arrive three edges after their select
-  assign readback_selected = readback_data[readback_lane];
+  // Capture the selected lane's slices, which arrive four edges after their select
+  assign readback_selected = lane_readback[readback_lane];
 
   for (genvar k = 0; k < 16; k++) begin : gen_capture
-    assign capture_enable[k] = (state == READBACK) & (slice_count == 5'(k + 3));
+    assign capture_enable[k] = (state == READBACK) & (slice_count == 5'(k + 4));
 
     always_ff @(posedge core_clk) begin
       if (capture_enable[k]) begin
