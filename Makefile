@@ -7,6 +7,7 @@ PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include flow/resolver_lane/lane.mk
 include flow/anycast_resolver/top.mk
 -include tools/eqcheck/eqcheck.mk
+-include tests/flow/scan_shift.mk
 
 SIGNOFF_JOBS ?= 6
 
