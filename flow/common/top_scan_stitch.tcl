@@ -264,8 +264,9 @@ set port_lanes [lmap item [lrange [lsort -real -index 0 $ranked] 0 1] { lindex $
 dict set tied ports [concat {*}[lmap lane $port_lanes { dict get $tied $lane }]]
 puts "top scan stitch: ends beside the ports come from $port_lanes"
 
-# Stitch each chain
+# Pick the ends of each chain
 set used [dict create]
+set chain_ends [dict create]
 set free [lmap inst [dict get $flops core_clk] { expr { $inst in $first_stages ? [continue] : $inst } }]
 set lockups 0
 for { set chain 0 } { $chain < $chains } { incr chain } {
@@ -309,6 +310,18 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
       if { $at >= 0 } { lset core_shares $other [lreplace $members $at $at] }
     }
   }
+  dict set chain_ends $chain $picked
+}
+
+# Stitch each chain, once every chain's ends have left the shares
+# An end picked for a later chain may lie in an earlier chain's share, so no chain is wired
+# before all ends are known.
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  lassign [lindex $ends $chain] port_in port_out lane_in lane_out scan_input scan_output
+  set length [expr { max(1.0, [distance $port_in $lane_in]) }]
+  set band_t [expr { $band / $length }]
+  set picked [dict get $chain_ends $chain]
+  lassign $picked entry exit head tail
   set share [lindex $core_shares $chain]
 
   # Split the rest into the way out and the way back
