@@ -52,17 +52,24 @@ shared slot     x 0 to 144.018,                     top logic and ``u_sensor``
                 y 182.790 to 301.320
 ``u_lane3``     (0, 94.770)            MX           pins east, banks north
 ``u_lane4``     (0, 0)                 MX           pins east, banks north
-``u_lane5``     (155.898, 189.540)     R180         pins west, banks north
-``u_lane6``     (155.898, 94.770)      R180         pins west, banks north
-``u_lane7``     (155.898, 0)           R180         pins west, banks north
+``u_lane5``     (155.898, 189.540)     MX           pins east, banks north
+``u_lane6``     (155.898, 94.770)      MX           pins east, banks north
+``u_lane7``     (155.898, 0)           MX           pins east, banks north
 =============== ====================== ============ =================================
 
 The lane's own view has its signal pins on its east edge and its member banks along its
-south edge. The generator picks each orientation so that the pins face the centre channel
-or the notch and the banks face the shared slot. Lanes 5 to 7 are the mirror images of
-lanes 3 and 4 about the y axis (R180 is MX mirrored once more). The placer moves each lane
-onto the routing tracks, by at most 38 nm, so the channels as placed are 6.75 to 6.80 um
-between stacked lanes and 11.898 um across the centre channel.
+south edge. The generator picks each orientation so that the pins of lanes 0 to 4 face the
+centre channel or the notch, the pins of lanes 5 to 7 face the margin along the die's east
+edge, and every lane's banks face the shared slot or the band under the notch. The placer
+moves each lane onto the routing tracks, by at most 38 nm, so the channels as placed are
+6.75 to 6.80 um between stacked lanes and 11.898 um across the centre channel.
+
+The east column first had its pins facing west (R180), into the centre channel. Global route
+then needed 1,072 signals beside lanes 3 and 6, where the channel holds 729 usable vertical
+tracks, because a top wire can turn only over a channel and so every pin of lanes 3, 4, 6
+and 7 ran up the same 11.88 um. With the east column facing east, the requests and winners
+of lanes 5 to 7 use the east margin and the band under the notch, and the channel beside
+lane 3 keeps those of lanes 3 and 4 and the broadcast.
 
 The shared slot is 144.018 x 118.530 um. It spans from the top of lane 3 to the bottom of
 lane 2, so it includes the band level with the notch's south edge. Its regions are not
@@ -104,23 +111,23 @@ channels.
 Centre channel
 --------------
 
-Top signals cross a lane only on M7, so the centre channel carries every signal that runs
-north and south beside the lanes. Its busiest section lies beside lanes 3 and 6, and it
-holds these signals:
+Top signals cross a lane only on M7, and a top wire can turn only over a channel, since
+the lanes use every layer up to M6. Every pin wire of a lane therefore runs along the
+channel that the pins face. The busiest section of the centre channel lies beside lanes 3
+and 6, and it holds these signals (counted by the generator from the lane's ports):
 
 ========================================================= =======
 Signals                                                   Count
 ========================================================= =======
-requests of lanes 3, 4, 6 and 7                           172
-winners of lanes 6 and 7                                  88
-broadcast (shared 86, per lane 6), one read-back bus (64)  150
-scan, four lanes                                          40
+requests of lanes 3 and 4                                 86
+winners of lanes 3 and 4                                  88
+broadcast (shared 86), per lane 10 with scan and           164
+read-back 16 (lanes 4, 6 and 7)
 clock, reset, scan enable, test mode                      4
-total                                                     454
+total                                                     342
 ========================================================= =======
 
-The winners of lanes 3 and 4 go north over lane 3 on M7, into the shared slot. The vertical
-tracks in 11.88 um are these:
+The vertical tracks in 11.88 um are these:
 
 ======= ======== ======== ===================== ========
 Layer   Pitch    Tracks   Taken by supply       Usable
@@ -131,16 +138,7 @@ M7      64 nm    185      2 straps, 19 tracks   166
 total            762                            729
 ======= ======== ======== ===================== ========
 
-The channel is 62% full. The lane RTL gives every lane its own 64-bit ``readback_data``
-output. If the top reads them with one eight-way multiplexer in the shared slot, the
-section carries 646 signals, 89% of the tracks, which is more than global routing can
-clear. The read-back bus must therefore be shared in the channel (each lane's output joins
-the bus as it passes), as the architecture intends.
-
-Global routing of the first placement trial, with the eight separate read-back outputs,
-left 11 gcell edges over capacity by one track each, all in the channel's mouth under the
-shared slot (x 138 to 150, y 158 to 183). Everywhere else the channel stayed within its
-tracks. The run records in ``runs/`` show the map.
+The channel is 47% full. The generator fails when the count exceeds the usable tracks.
 
 Pins
 ----
@@ -170,8 +168,9 @@ Notch
 
 The notch (x 155.898 to 311.796, y 289.440 to 578.880) holds no rows, a hard placement
 blockage and a routing blockage on every metal layer, M1 to M9. The routing blockage starts
-40 nm inside the notch, less than one wire and its spacing, so that pins keep their spacing
-and no wire fits between them and the blockage. The power grid generator honours the
+80 nm inside the notch. The router treats the blockage as wide metal, which keeps 72 nm
+from any wire on M4 to M7, so pins keep their spacing to it, and no wire with its spacing on
+both sides fits into the gap. The power grid generator honours the
 blockage, and no supply shape enters the notch.
 
 Power grid
