@@ -9,7 +9,7 @@ TOP_ROOT   := $(abspath $(TOP_DIR)/../..)
 TOP_BUILD  ?= $(TOP_ROOT)/build/anycast_resolver
 
 # Netlist and constraints
-export VERILOG_FILES = $(TOP_BUILD)/synth/anycast_resolver.v
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/anycast_resolver.v
 export SDC_FILE      ?= $(TOP_ROOT)/constraints/anycast_resolver.sdc
 
 # Lane and sensor views
@@ -18,6 +18,10 @@ LANE_LIB     ?= $(TOP_BUILD)/standin/resolver_lane.lib
 SENSOR_VIEWS ?= $(TOP_ROOT)/views/thermal_sensor
 export ADDITIONAL_LEFS = $(LANE_LEF) $(SENSOR_VIEWS)/thermal_sensor.lef
 export ADDITIONAL_LIBS = $(LANE_LIB) $(SENSOR_VIEWS)/thermal_sensor_SS.lib
+export ADDITIONAL_GDS  = $(dir $(LANE_LEF))resolver_lane.gds
+
+# The sensor is a black box, and the memories inside the lanes are abstracts, all without layout
+export GDS_ALLOW_EMPTY = thermal_sensor|fakeram.*
 
 # Slow corner, three thresholds
 export CORNER       = WC

@@ -38,9 +38,10 @@ foreach row [$block getRows] {
 }
 
 # Block the notch on every layer
-# The blockage starts 40 nm past the edge, less than a wire and its spacing, so that the
-# notch pins keep their spacing to it and no wire enters the notch.
-set gap 0.04
+# The blockage starts 80 nm past the edge. A blockage counts as wide metal, whose spacing on
+# M4 to M7 is 72 nm, so the notch pins keep their spacing to it, and no wire with its spacing
+# on both sides fits into the gap.
+set gap 0.08
 create_blockage -region [list $notch_x1 $notch_y1 $notch_x2 $notch_y2]
 foreach layer [$tech getLayers] {
   if { [$layer getType] ne "ROUTING" } { continue }

@@ -36,7 +36,7 @@ TOP_FLOORPLAN = $(TOP_BUILD)/floorplan/top_floorplan.tcl
 TOP_TEST_PINS ?= channel
 
 .PHONY: top-views top-floorplan-plan top-synth top-floorplan top-place top-place-repair top-cts top-grt \
-  top-route top-images top-timing top-scan-check
+  top-route top-final top-images top-timing top-scan-check
 
 # Stand-in lane views from the lane's port list
 STANDIN = $(TOP_BUILD)/standin/resolver_lane.lef
@@ -47,6 +47,8 @@ top-views: $(if $(filter $(TOP_BUILD)/standin,$(LANE_VIEWS)),$(STANDIN))
 	@echo "lane views: $(LANE_LEF) $(LANE_LIB)"
 
 # Floorplan plan from the lane abstract
+# The generator rewrites a file only when its text changes, so the layout is redone only for
+# a new plan.
 $(TOP_FLOORPLAN): top-views $(PROJECT_ROOT)/flow/floorplan/top_floorplan.py
 	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_floorplan.py --lane-lef $(LANE_LEF) \
 	  --lane-rtl $(TOP_RTL_ROOT)/rtl/lane/resolver_lane.sv --test-pins $(TOP_TEST_PINS) \
@@ -67,11 +69,15 @@ $(TOP_NETLIST): SYNTH_MACRO_LIBS = $(LANE_LIB) $(PROJECT_ROOT)/views/thermal_sen
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl | top-views
 	$(call run_synthesis,anycast_resolver,$(TOP_BUILD)/synth)
 
-# Hand the netlist and constraints to the flow once
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST)
+# Hand the netlist and constraints to the flow, and start the layout again from them
+# The later stages take the stage before as their input, so a new netlist, plan or hook
+# must clear them.
+TOP_LAYOUT_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN) $(LANE_LEF) $(LANE_LIB) \
+  $(TOP_MK_DIR)/config.mk $(wildcard $(TOP_MK_DIR)/*.tcl) $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_LAYOUT_INPUTS)
+	rm -rf $(TOP_RESULTS) $(TOP_BUILD)/logs/asap7/anycast_resolver/base $(TOP_BUILD)/reports/asap7/anycast_resolver/base
 	mkdir -p $(TOP_RESULTS)
-	cp $< $@
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) synth
 
 # Stage database to DEF
 define top_stage_def
@@ -79,7 +85,7 @@ define top_stage_def
 endef
 
 # Floorplan, macros, taps, grid and the scan swap
-top-floorplan: $(TOP_FLOORPLAN) $(TOP_RESULTS)/1_2_yosys.v
+top-floorplan: $(TOP_RESULTS)/1_synth.odb
 	$(TOP_FLOW) $(TOP_OLD) floorplan
 
 # Placement with the scan chains stitched after the first global placement, then repair.
@@ -110,6 +116,14 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_FLOW) $(TOP_OLD) route
 	$(call top_stage_def,5_route,route)
+
+# Finish: fill, final report, GDS, and the files that sign-off reads
+top-final: top-route
+	$(TOP_FLOW) $(TOP_OLD) finish
+	$(call top_stage_def,6_final,final)
+	mkdir -p $(TOP_BUILD)/final
+	cp $(TOP_BUILD)/final.def $(TOP_BUILD)/final/anycast_resolver.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/anycast_resolver.gds
 
 # Timing of a saved stage: make top-timing TOP_STAGE=4_cts
 TOP_STAGE ?= 3_place
