@@ -14,6 +14,10 @@ ROW = 0.27
 SITE = 0.054
 MARGIN = 1.08
 TAP_SHARE = 0.015
+# Cells that the layout adds after synthesis: timing repair, the clock tree and hold buffers.
+# In run lane-route-01 they came to 10.3% of the scan-swapped cell area (8,277 um2 estimated
+# here, 8,795 um2 after routing).
+LAYOUT_GROWTH = 0.11
 
 
 def read_text(path):
@@ -81,7 +85,8 @@ def main():
     sizes = macro_sizes(args.lef_dir, macros)
     macro_area = sum(count * sizes[name][0] * sizes[name][1] for name, count in macros.items())
     placed_area = (cell_area + scan_extra) * (1 + TAP_SHARE) + macro_area
-    core_area = placed_area / UTILIZATION
+    routed_area = placed_area + (cell_area + scan_extra) * LAYOUT_GROWTH
+    core_area = routed_area / UTILIZATION
 
     height = snap_up(math.sqrt(core_area / ASPECT), 4 * ROW)
     width = snap_up(core_area / height, 4 * SITE)
@@ -89,7 +94,8 @@ def main():
     die_height = height + 2 * MARGIN
 
     print(f"cells {cell_area:.1f} um2, scan swap +{scan_extra:.1f} um2, macros {macro_area:.1f} um2")
-    print(f"core {width:.3f} x {height:.3f} um at {100 * placed_area / (width * height):.1f}%")
+    print(f"core {width:.3f} x {height:.3f} um at {100 * placed_area / (width * height):.1f}% placed, "
+          f"{100 * routed_area / (width * height):.1f}% expected after routing")
     print(f"die {die_width:.3f} x {die_height:.3f} um")
 
     args.out.write_text(

@@ -5,7 +5,7 @@ LANE_ROOT     := $(abspath $(LANE_FLOW_DIR)/../..)
 include $(LANE_ROOT)/tools/tools.mk
 
 LANE          := resolver_lane
-LANE_BUILD    := $(LANE_ROOT)/build/$(LANE)
+LANE_BUILD    ?= $(LANE_ROOT)/build/$(LANE)
 LANE_THREADS  ?= 8
 
 # Constraints: the project's file once it exists, else a scratch copy under build/
