@@ -79,8 +79,8 @@ Lookup
 
 A request of pipeline ``p`` is taken at every ``core_clk`` rising edge at which ``req_valid[p]``
 is 1, while the core domain is out of reset. There is no back-pressure. The result of a request
-taken at edge ``t`` is driven on the result ports of the same pipeline from edge ``t + 16`` until
-edge ``t + 17``, so egress samples it at edge ``t + 17``. The latency is therefore 16 cycles,
+taken at edge ``t`` is driven on the result ports of the same pipeline from edge ``t + 17`` until
+edge ``t + 18``, so egress samples it at edge ``t + 18``. The latency is therefore 17 cycles,
 counted from the edge that takes the request to the edge that launches its result. Every request
 gives exactly one result, with ``res_valid`` set, and results leave in request order.
 

@@ -8,7 +8,7 @@ One hardened partition, ``resolver_lane``, serves one pipeline and is placed eig
 anycast group's header and member row from its own SRAMs, and picks one member by the flow hash.
 The top turns the winner into an outgoing label through the shared SRGB table, and it holds the
 AXI4-Lite register port, the table-update broadcast and the thermal sensor with its alarm. At
-1.5 GHz the eight lanes sustain 12 G lookups/s, and every result leaves exactly 16 cycles after
+1.5 GHz the eight lanes sustain 12 G lookups/s, and every result leaves exactly 17 cycles after
 its request.
 
 Everything that is seen at the ports and registers, including the result of a lookup, the
@@ -95,13 +95,16 @@ S10            11     partial products of flow hash x total, reduced to two rows
 S11            12     final add, pick = (hash x total) >> 16
 S12            13     first member whose running weight exceeds pick, registered at the lane's
                       output pins (``winner_*``)
-SRGB arrival   14     top, winner registered beside the SRGB table
-SRGB read      15     top, table read, label = base + index, size and carry checks
-result stage   16     top, result registers at the west edge
+SRGB transit   14     top, winner registered on its way to the SRGB table
+SRGB arrival   15     top, winner registered beside the SRGB table
+SRGB read      16     top, table read, label = base + index, size and carry checks
+result stage   17     top, result registers at the west edge
 ============== ====== ==========================================================================
 
-The latency is therefore exactly 16, four edges under the limit of 20. Those four edges are kept
-for transit registers that placement may call for. A transit register must be added to all eight
+The latency is therefore exactly 17, three edges under the limit of 20. The SRGB transit stage
+is the first transit register that placement called for: at global route the winners of lanes
+0 and 5 to 7 missed the arrival registers by up to 160 ps (run top_exp2). The other edges are
+kept for transit registers that placement may call for. A transit register must be added to all eight
 paths alike, and the *Interface specification* must then state the new latency. A drop found
 at any stage is carried as a flag to S12, and the lane drives ``winner_adjacency``,
 ``winner_neighbor`` and ``winner_index`` to 0 for a dropped lookup.
@@ -348,7 +351,8 @@ can be placed within about 11 um of the centroid, against the limit of 60 um. Th
 
 Latency and budgets. The longest top paths are the winners of lanes 4 and 7 to the SRGB table and
 the requests of lanes 4 and 7 from the band under the notch, up to about 350 um. At roughly 50 ps
-per 100 um of buffered wire they take about 175 ps, well inside one stage. The SRGB arrival
-register gives the winners a cycle of their own, and the four spare latency edges allow a transit
-register where one does not suffice.
+per 100 um of buffered wire they take about 175 ps, well inside one stage. Once the east column
+faced the east margin, the winners of lanes 5 to 7 ran about 300 um round the notch band, and
+those of lane 0 as far down the west column, so the winners take a transit register and then
+the SRGB arrival register, one cycle each.
 The *Port budgets* derive the lane's budgets from these distances.

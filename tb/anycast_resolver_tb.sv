@@ -7,7 +7,7 @@ module anycast_resolver_tb;
   import thermal_sensor_stimulus::*;
 
   localparam int PIPELINES = 8;
-  localparam int LATENCY = 16;
+  localparam int LATENCY = 17;
   localparam int SRGB_ENTRIES = 64;
   localparam int MAX_RANGES = 128;
   localparam int HISTORY = 64;

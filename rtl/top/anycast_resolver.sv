@@ -429,7 +429,7 @@ module anycast_resolver (
     .entry_size        (entry_size)
   );
 
-  // SRGB arrival at edge 14 and read at edge 15
+  // SRGB transit at edge 14, arrival at edge 15 and read at edge 16
   srgb_lookup u_srgb_lookup (
     .core_clk         (core_clk),
     .core_reset       (core_reset),
@@ -448,7 +448,7 @@ module anycast_resolver (
     .read_size        (read_size)
   );
 
-  // Result stage, edge 16
+  // Result stage, edge 17
   result_stage u_result_stage (
     .core_clk       (core_clk),
     .core_reset     (core_reset),

@@ -1,4 +1,4 @@
-// SRGB arrival and read stages
+// SRGB transit, arrival and read stages
 
 module srgb_lookup (
   input  logic              core_clk,
@@ -18,26 +18,49 @@ module srgb_lookup (
   output logic [7:0][19:0]  read_size
 );
 
+  logic [7:0]       transit_valid;
+  logic [7:0]       transit_drop;
+  logic [7:0][15:0] transit_adjacency;
+  logic [7:0][5:0]  transit_neighbor;
+  logic [7:0][19:0] transit_index;
   logic [7:0]       arrival_valid;
   logic [7:0]       arrival_drop;
   logic [7:0][15:0] arrival_adjacency;
   logic [7:0][5:0]  arrival_neighbor;
   logic [7:0][19:0] arrival_index;
 
+  // Register the winners on their way from the lanes
+  // Lanes 0 and 5 to 7 lie up to 300 um of wire from the table, more than one cycle after
+  // the lane's output budget, so every winner takes a transit register between the two.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      transit_valid <= '0;
+    end else begin
+      transit_valid <= winner_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    transit_drop <= winner_drop;
+    transit_adjacency <= winner_adjacency;
+    transit_neighbor <= winner_neighbor;
+    transit_index <= winner_index;
+  end
+
   // Register the winners beside the table
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       arrival_valid <= '0;
     end else begin
-      arrival_valid <= winner_valid;
+      arrival_valid <= transit_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    arrival_drop <= winner_drop;
-    arrival_adjacency <= winner_adjacency;
-    arrival_neighbor <= winner_neighbor;
-    arrival_index <= winner_index;
+    arrival_drop <= transit_drop;
+    arrival_adjacency <= transit_adjacency;
+    arrival_neighbor <= transit_neighbor;
+    arrival_index <= transit_index;
   end
 
   // Read the neighbour's entry, one port per pipeline
