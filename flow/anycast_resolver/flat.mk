@@ -1,0 +1,82 @@
+# Flat timing of both levels
+
+FLAT_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(FLAT_MK_DIR)/../../tools/tools.mk
+
+FLAT_THREADS ?= 4
+FLAT_TIMEOUT ?= 1800
+FLAT_BUILD   ?= $(PROJECT_ROOT)/build/flat_timing
+FLAT_SDC     ?= $(PROJECT_ROOT)/constraints/anycast_resolver.sdc
+FLAT_LANES   ?= u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7
+
+# Routed netlists and parasitics of each level
+FLAT_TOP_NETLIST  ?= $(PROJECT_ROOT)/build/anycast_resolver/results/asap7/anycast_resolver/base/6_final.v
+FLAT_TOP_SPEF     ?= $(PROJECT_ROOT)/build/anycast_resolver/results/asap7/anycast_resolver/base/6_final.spef
+FLAT_LANE_NETLIST ?= $(PROJECT_ROOT)/build/resolver_lane/orfs/results/asap7/resolver_lane/base/6_final.v
+FLAT_LANE_SPEF    ?= $(PROJECT_ROOT)/build/resolver_lane/orfs/results/asap7/resolver_lane/base/6_final.spef
+
+# The memories have typical views only, so every corner reads the same ones
+FLAT_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+FLAT_SENSOR_LIB = $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_$(1).lib
+
+FLAT_SNAPSHOT = $(FLAT_BUILD)/snapshot
+FLAT_RUNS     = func_SS_setup func_SS_hold func_FF_hold shift_SS_setup shift_SS_hold shift_FF_hold
+FLAT_REPORTS  = $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).rpt)
+FLAT_CHECK    = $(PYTHON) $(PROJECT_ROOT)/tests/flow/check_flat_timing.py
+
+.PHONY: flat-snapshot flat-timing flat-timing-case
+
+# Copy the inputs first, because another run of the flow may rewrite them meanwhile.
+# A copy that differs from its source was taken while the source was being written.
+define flat_copy
+	cp -p $(1) $(2)
+	cmp -s $(1) $(2) || (echo "flat timing: $(1) changed while it was copied"; exit 1)
+
+endef
+
+flat-snapshot:
+	mkdir -p $(FLAT_SNAPSHOT)
+	$(call flat_copy,$(FLAT_TOP_NETLIST),$(FLAT_SNAPSHOT)/anycast_resolver.v)
+	$(call flat_copy,$(FLAT_TOP_SPEF),$(FLAT_SNAPSHOT)/anycast_resolver.spef)
+	$(call flat_copy,$(FLAT_LANE_NETLIST),$(FLAT_SNAPSHOT)/resolver_lane.v)
+	$(call flat_copy,$(FLAT_LANE_SPEF),$(FLAT_SNAPSHOT)/resolver_lane.spef)
+	ls -l --time-style=+%Y-%m-%dT%H:%M $(FLAT_SNAPSHOT)
+
+# One session for each mode, corner and check, which keeps clock latencies of corners apart.
+# A session that fails or times out leaves its exit code for the check to report.
+define flat_run
+	@echo "flat timing: $(1) $(2) $(3), started $$(date +%H:%M:%S)"
+	@rm -f $(FLAT_BUILD)/$(1)_$(2)_$(3).rpt
+	@SDC_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECK=$(3) FLAT_LANES="$(FLAT_LANES)" \
+	  FLAT_LIBS="$(ASAP7_$(2)_LIBS) $(FLAT_MACRO_LIBS) $(call FLAT_SENSOR_LIB,$(2))" \
+	  FLAT_TOP_NETLIST=$(FLAT_SNAPSHOT)/anycast_resolver.v FLAT_TOP_SPEF=$(FLAT_SNAPSHOT)/anycast_resolver.spef \
+	  FLAT_LANE_NETLIST=$(FLAT_SNAPSHOT)/resolver_lane.v FLAT_LANE_SPEF=$(FLAT_SNAPSHOT)/resolver_lane.spef \
+	  FLAT_SDC=$(FLAT_SDC) FLAT_REPORT=$(FLAT_BUILD)/$(1)_$(2)_$(3).rpt \
+	  timeout $(FLAT_TIMEOUT) $(PNR_SCRIPT) $(PROJECT_ROOT)/flow/common/flat_timing.tcl \
+	  > $(FLAT_BUILD)/$(1)_$(2)_$(3).log 2>&1; echo $$? > $(FLAT_BUILD)/$(1)_$(2)_$(3).exit
+	@echo "flat timing: $(1) $(2) $(3), exit $$(cat $(FLAT_BUILD)/$(1)_$(2)_$(3).exit), $$(date +%H:%M:%S)"
+
+endef
+
+flat-timing: THREADS = $(FLAT_THREADS)
+flat-timing: flat-timing-case flat-snapshot
+	$(call flat_run,func,SS,setup)
+	$(call flat_run,func,SS,hold)
+	$(call flat_run,func,FF,hold)
+	$(call flat_run,shift,SS,setup)
+	$(call flat_run,shift,SS,hold)
+	$(call flat_run,shift,FF,hold)
+	$(FLAT_CHECK) --paths $(FLAT_REPORTS)
+
+# The check must reject a report that was cut short, and say where it ends
+FLAT_CASE = $(PROJECT_ROOT)/tests/flow/cases/flat_timing_truncated.rpt
+
+flat-timing-case:
+	@mkdir -p $(FLAT_BUILD)
+	@status=0; $(FLAT_CHECK) $(FLAT_CASE) > $(FLAT_BUILD)/case.log 2>&1 || status=$$?; \
+	grep -E 'FAIL|ends inside' $(FLAT_BUILD)/case.log; \
+	if [ $$status -eq 1 ] && grep -q 'the report ends inside section paths' $(FLAT_BUILD)/case.log; then \
+	  echo "flat timing case: rejected as it must be"; \
+	else \
+	  echo "flat timing case: FAIL the check did not reject the cut report as expected (exit $$status)"; exit 1; \
+	fi

@@ -1,0 +1,127 @@
+# Flat timing of the top and its lanes
+
+set mode $::env(SDC_MODE)
+set corner $::env(FLAT_CORNER)
+set check $::env(FLAT_CHECK)
+set lanes $::env(FLAT_LANES)
+set side [dict get {setup max hold min} $check]
+set report [open $::env(FLAT_REPORT) w]
+puts "flat timing: $mode $corner $check"
+puts $report "flat timing report"
+puts $report "run $mode $corner $check"
+
+# Record the inputs and their dates
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_LANE_NETLIST FLAT_LANE_SPEF FLAT_SDC} {
+  set path $::env($name)
+  set date [clock format [file mtime $path] -format {%Y-%m-%dT%H:%M:%SZ} -gmt 1]
+  puts $report "input [string tolower [string range $name 5 end]] $date $path"
+}
+
+# Read the libraries and both netlists
+foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design anycast_resolver
+
+# Stop on any cell that no library gave, since the linker keeps it as an empty box
+set unbound [get_cells -hierarchical -quiet -filter "liberty_cell == NULL && is_hierarchical == 0" *]
+if { [llength $unbound] } {
+  set masters [lsort -unique [lmap cell $unbound { get_property $cell ref_name }]]
+  error "[llength $unbound] cells have no library cell: [lrange $masters 0 9]"
+}
+
+# Stop if a lane was bound to a Liberty abstract in place of its netlist
+foreach lane $lanes {
+  set instance [get_cells $lane]
+  if { [get_property $instance ref_name] ne "resolver_lane" || ![get_property $instance is_hierarchical] } {
+    error "$lane is not the resolver_lane netlist"
+  }
+  set count [llength [get_cells $lane/*]]
+  puts $report "lane $lane cells $count"
+}
+
+# Read the parasitics of the top and of every lane
+read_spef $::env(FLAT_TOP_SPEF)
+foreach lane $lanes { read_spef -path $lane $::env(FLAT_LANE_SPEF) }
+
+# Read the constraints with the clock tree in place
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+puts "flat timing: design read"
+
+# Sort each driver without parasitics by its level and its loads
+proc scope {name} {
+  set head [lindex [split $name /] 0]
+  if { $head in $::lanes } { return $head }
+  return top
+}
+
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts $annotation
+puts $report "section annotation"
+set kind unannotated
+foreach line [split $annotation \n] {
+  if { [regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count found] } {
+    set kind [expr { $found eq "unannotated" ? "unannotated" : "partial" }]
+    puts $report "$kind drivers $count"
+  } elseif { [regexp {^\s+(\S+)$} $line -> name] } {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    set loads 0
+    if { $net ne "" } {
+      with_output_to_variable net_report { report_net [get_full_name $net] }
+      if { ![regexp -line {^\s*Number of loads: (\d+)} $net_report -> loads] } { set loads unknown }
+    }
+    puts $report "$kind [scope $name] $name loads $loads"
+  }
+}
+puts $report "end annotation"
+
+# Record the worst slack, TNS and failing endpoints
+puts $report "section slack"
+puts $report [format "worst_slack %.1f" [worst_slack -$side]]
+puts $report [format "tns %.1f" [total_negative_slack -$side]]
+
+# Count an endpoint once, however many path groups it is in
+set failing [dict create]
+foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+  set slack [get_property $path slack]
+  if { $slack < 0 } { dict set failing [get_full_name [get_property $path endpoint]] 1 }
+}
+puts $report "failing_endpoints [dict size $failing]"
+puts $report "end slack"
+puts "flat timing: [dict size $failing] failing endpoints"
+
+# List the 20 worst endpoints and the levels their data paths touch
+puts $report "section paths"
+set paths [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+set rank 0
+foreach path [lrange $paths 0 19] {
+  set levels {}
+  foreach point [get_property $path points] {
+    set level [scope [get_full_name [get_property $point pin]]]
+    if { $level ni $levels } { lappend levels $level }
+  }
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set crossing [expr { [llength $levels] > 1 ? "crossing" : "inside" }]
+  puts $report [format "path %d %.1f %s %s %s %s" [incr rank] [get_property $path slack] $crossing [join $levels ,] $start $end]
+}
+puts $report "end paths"
+
+# List the endpoints that no clock or exception constrains
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -verbose }
+puts $unconstrained
+puts $report "section unconstrained"
+set count 0
+regexp {There (?:are|is) (\d+) unconstrained endpoints?} $unconstrained -> count
+puts $report "unconstrained_endpoints $count"
+set endpoints [regexp -all -inline -line {^\s+(\S+)$} $unconstrained]
+foreach {line name} $endpoints { puts $report "endpoint $name" }
+puts $report "end unconstrained"
+
+# Show the worst paths in full in the log
+report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+
+puts $report "end report"
+close $report
+puts "flat timing: report $::env(FLAT_REPORT)"

@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+"""Flat timing reports of both levels"""
+
+import argparse
+import os
+import re
+import sys
+
+SECTIONS = ("annotation", "slack", "paths", "unconstrained")
+NUMBER = r"-?(?:[0-9]+(?:\.[0-9]*)?|INF|Inf|inf)"
+
+PATTERNS = {
+    None: {
+        "run": re.compile(r"^run (func|shift) (SS|TT|FF) (setup|hold)$"),
+        "input": re.compile(r"^input (\S+) (\S+) (\S+)$"),
+        "lane": re.compile(r"^lane (\S+) cells ([0-9]+)$"),
+    },
+    "annotation": {
+        "count": re.compile(r"^(unannotated|partial) drivers ([0-9]+)$"),
+        "driver": re.compile(r"^(unannotated|partial) (\S+) (\S+) loads (-?[0-9]+)$"),
+    },
+    "slack": {
+        "worst": re.compile(rf"^worst_slack ({NUMBER})$"),
+        "tns": re.compile(rf"^tns ({NUMBER})$"),
+        "failing": re.compile(r"^failing_endpoints ([0-9]+)$"),
+    },
+    "paths": {
+        "path": re.compile(rf"^path ([0-9]+) ({NUMBER}) (crossing|inside) (\S+) (\S+) (\S+)$"),
+    },
+    "unconstrained": {
+        "count": re.compile(r"^unconstrained_endpoints ([0-9]+)$"),
+        "endpoint": re.compile(r"^endpoint (\S+)$"),
+    },
+}
+
+
+def number(text):
+    return float(text.lower())
+
+
+def read_status(report_path):
+    status_path = os.path.splitext(report_path)[0] + ".exit"
+    try:
+        with open(status_path) as status:
+            text = status.read().strip()
+    except OSError:
+        return None, f"no exit status ({status_path})"
+    if not text.isdigit():
+        return None, f"exit status unreadable: {text!r}"
+    code = int(text)
+    if code == 124:
+        return code, "the timing session timed out"
+    if code != 0:
+        return code, f"the timing session ended with exit {code}"
+    return code, None
+
+
+def parse(path):
+    """Return the figures of one report and the problems found in it"""
+    result = {
+        "run": None, "inputs": {}, "lanes": {}, "sections": set(), "counts": {}, "drivers": [],
+        "worst": None, "tns": None, "failing": None, "paths": [], "unconstrained": None, "endpoints": [],
+    }
+    problems = []
+    try:
+        with open(path) as report:
+            lines = report.read().splitlines()
+    except OSError as error:
+        return result, [f"cannot read the report: {error}"]
+    if not lines or lines[0] != "flat timing report":
+        return result, ["not a flat timing report"]
+
+    section = None
+    ended = False
+    for number_of_line, line in enumerate(lines[1:], start=2):
+        if ended:
+            problems.append(f"line {number_of_line} after the end of the report")
+            break
+        if section is None and line == "end report":
+            ended = True
+            continue
+        if section is None and line.startswith("section "):
+            section = line.split(" ", 1)[1]
+            if section not in SECTIONS:
+                problems.append(f"line {number_of_line}: unknown section {section}")
+                section = None
+            continue
+        if section is not None and line == f"end {section}":
+            result["sections"].add(section)
+            section = None
+            continue
+
+        kind, match = None, None
+        for name, pattern in PATTERNS[section].items():
+            match = pattern.match(line)
+            if match:
+                kind = name
+                break
+        if not match:
+            problems.append(f"line {number_of_line} not understood: {line[:80]!r}")
+            continue
+
+        # Keep the figures of each kind of line
+        if section is None and kind == "run":
+            result["run"] = " ".join(match.groups())
+        elif kind == "input":
+            result["inputs"][match.group(1)] = (match.group(2), match.group(3))
+        elif kind == "lane":
+            result["lanes"][match.group(1)] = int(match.group(2))
+        elif section == "annotation" and kind == "count":
+            result["counts"][match.group(1)] = int(match.group(2))
+        elif kind == "driver":
+            result["drivers"].append((match.group(1), match.group(2), match.group(3), int(match.group(4))))
+        elif kind == "worst":
+            result["worst"] = number(match.group(1))
+        elif kind == "tns":
+            result["tns"] = number(match.group(1))
+        elif kind == "failing":
+            result["failing"] = int(match.group(1))
+        elif kind == "path":
+            rank, slack, crossing, levels, start, end = match.groups()
+            result["paths"].append((int(rank), number(slack), crossing == "crossing", levels, start, end))
+        elif section == "unconstrained" and kind == "count":
+            result["unconstrained"] = int(match.group(1))
+        elif kind == "endpoint":
+            result["endpoints"].append(match.group(1))
+
+    if section is not None:
+        problems.append(f"the report ends inside section {section}")
+    elif not ended:
+        problems.append("the report has no end line")
+    for name in SECTIONS:
+        if name not in result["sections"]:
+            problems.append(f"no complete section {name}")
+    if result["run"] is None:
+        problems.append("no run line")
+    for name in ("top_netlist", "top_spef", "lane_netlist", "lane_spef", "sdc"):
+        if name not in result["inputs"]:
+            problems.append(f"no input line for {name}")
+    if not result["lanes"]:
+        problems.append("no lane was read as a netlist")
+    for lane, cells in result["lanes"].items():
+        if cells == 0:
+            problems.append(f"{lane} has no cells")
+    return result, problems
+
+
+def judge(result, problems):
+    """Add the failures of the figures to the problems"""
+    if "annotation" in result["sections"]:
+        for kind in ("unannotated", "partial"):
+            listed = sum(1 for driver in result["drivers"] if driver[0] == kind)
+            if kind not in result["counts"]:
+                problems.append(f"no count of {kind} drivers")
+            elif result["counts"][kind] != listed:
+                problems.append(f"{result['counts'][kind]} {kind} drivers counted but {listed} listed")
+        for kind, level, pin, loads in result["drivers"]:
+            if kind == "partial":
+                problems.append(f"partly annotated net at {pin} ({level})")
+            elif loads != 0:
+                problems.append(f"net without parasitics at {pin} ({level}, {loads} loads)")
+
+    if "slack" in result["sections"]:
+        if None in (result["worst"], result["tns"], result["failing"]):
+            problems.append("the slack section lacks a figure")
+        else:
+            if result["worst"] < 0:
+                problems.append(f"negative slack {result['worst']:.1f} ps")
+            if (result["worst"] < 0) != (result["failing"] > 0):
+                problems.append("worst slack and failing endpoint count disagree")
+
+    if "paths" in result["sections"]:
+        ranks = [path[0] for path in result["paths"]]
+        if not ranks:
+            problems.append("no paths listed")
+        elif ranks != list(range(1, len(ranks) + 1)) or len(ranks) > 20:
+            problems.append("the path list is out of order")
+
+    if "unconstrained" in result["sections"]:
+        if result["unconstrained"] is None:
+            problems.append("no count of unconstrained endpoints")
+        elif result["unconstrained"] != len(result["endpoints"]):
+            problems.append(f"{result['unconstrained']} unconstrained endpoints counted but {len(result['endpoints'])} listed")
+    return problems
+
+
+def counted(count, noun):
+    return f"{count} {noun}" if count == 1 else f"{count} {noun}s"
+
+
+def summary(result):
+    words = []
+    if result["worst"] is not None:
+        words.append(f"worst {result['worst']:.1f} ps")
+    if result["tns"] is not None:
+        words.append(f"TNS {result['tns']:.1f} ps")
+    if result["failing"] is not None:
+        words.append(counted(result["failing"], "failing endpoint"))
+    if result["paths"]:
+        crossing = sum(1 for path in result["paths"] if path[2])
+        words.append(f"{crossing} of {len(result['paths'])} worst cross a lane boundary")
+    unloaded = sum(1 for driver in result["drivers"] if driver[0] == "unannotated" and driver[3] == 0)
+    if "annotation" in result["sections"]:
+        words.append(counted(unloaded, "unloaded driver") + " without parasitics")
+    if result["unconstrained"] is not None:
+        words.append(counted(result["unconstrained"], "unconstrained endpoint"))
+    return ", ".join(words)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reports", nargs="+", help="one report for each mode, corner and check")
+    parser.add_argument("--paths", action="store_true", help="also print the worst paths of each run")
+    arguments = parser.parse_args()
+
+    passed = 0
+    failed = 0
+    inputs = {}
+    for path in arguments.reports:
+        print(f"check_flat_timing: reading {path}")
+        code, status_problem = read_status(path)
+        result, problems = parse(path)
+        if status_problem:
+            problems.insert(0, status_problem)
+        problems = judge(result, problems)
+        name = result["run"] or os.path.basename(path)
+        for key, value in result["inputs"].items():
+            inputs.setdefault(key, set()).add(value)
+
+        line = f"{name}: {summary(result)}"
+        if problems:
+            failed += 1
+            print(f"check_flat_timing: FAIL {line}")
+            for problem in problems[:12]:
+                print(f"    {problem}")
+            if len(problems) > 12:
+                print(f"    and {len(problems) - 12} more")
+        else:
+            passed += 1
+            print(f"check_flat_timing: pass {line}")
+        if arguments.paths:
+            for rank, slack, crossing, levels, start, end in result["paths"]:
+                print(f"    {rank:2d} {slack:8.1f} {'crossing' if crossing else 'inside  '} {start} -> {end}")
+            for endpoint in result["endpoints"]:
+                print(f"    unconstrained {endpoint}")
+
+    # Every run must have read the same files
+    mixed = 0
+    for key, values in sorted(inputs.items()):
+        if len(values) > 1:
+            print(f"check_flat_timing: FAIL the runs read different {key} files: {sorted(values)}")
+            mixed += 1
+    for key, values in sorted(inputs.items()):
+        for date, path in sorted(values):
+            print(f"check_flat_timing: input {key} {date} {path}")
+
+    print(f"flat timing: {passed} passed, {failed} failed")
+    return 1 if failed or mixed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
