@@ -59,7 +59,9 @@
       "+test=readback",
       "+test=sensor",
       "+test=register_map",
-      "+test=range_order"
+      "+test=range_order",
+      "+test=range_fields",
+      "+test=range_bounds"
     ]
   },
   "spec": "doc/interface.rst",

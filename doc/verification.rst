@@ -87,7 +87,10 @@ Plusargs                    What the run checks                                 
                             write must cost each lane exactly one lookup (FORCED before and
                             after), and the response must come within WINDOW + 48 cycles.
                             An in-place group change with unused members at weight 0.
-                            STATUS[1] during a write.
+                            STATUS[1] during a write. Then only one pipeline busy at a
+                            time, at WINDOW 8, so that its lane takes the slot last: a
+                            member write of the row in use and a header write, for each
+                            lane in turn.
 ``+test=directed``          The directed cases below, checked against the Python model and   DR-1, DR-7, DR-8,
                             the scoreboard.                                                  DR-9, DR-10, DR-11
 ``+test=resets``            Core reset alone in mid-traffic at 16 cycles, register reset     DR-3, DR-4
@@ -111,14 +114,26 @@ Plusargs                    What the run checks                                 
                             Codes that change every 70 ns and then settle. Conversions stop
                             when disabled, register reset clears the sensor state, and a
                             register reset at 36 offsets 3.3 ns apart across a sensor
-                            transfer. Prints ``FIGURE sensor_follow_cycles``.
+                            transfer, after which TEMP and VOLTAGE may show only 0 or the
+                            new codes. Prints ``FIGURE sensor_follow_cycles``.
 ``+test=register_map``      Reset value of every register, every writable field, partial     DR-3
                             strobes, unmapped addresses, writes of read-only registers,
                             held B and R responses, a read beside a write, and core
-                            registers and OP_CMD during a core reset.
+                            registers and OP_CMD during a core reset. Then every register
+                            read back to back, each read's address offered as the last is
+                            taken, with the SRGB entries written to distinct values and
+                            read in an order that changes their group of eight each time.
 ``+test=range_order``       Every range entry in use, in ten staircases (see below), each    none
                             looked up at every rank by every pipeline. Then a core reset
                             and a range read-back of every entry from every lane.
+``+test=range_fields``      Every field of every range entry set to ones, a range write      none
+                            refused during a core reset, then a range read-back of every
+                            entry from every lane. The same with zeros, with a range write
+                            at once after the reset. The fields must read as written and
+                            the valid bits as 0.
+``+test=range_bounds``      Range entries in pairs that share an end (see below), every      none
+                            header written. Every pipeline looks up both starts of each
+                            pair and the index on either side.
 ``+test=xcheck``            Four-state run from unknown values: no control output            DR-4
                             (``res_valid``, ``res_drop``, the ready and valid outputs,
                             ``reg_bresp``, ``reg_rresp``, ``overtemp_alarm``) is unknown
@@ -172,6 +187,18 @@ The other ranks lower the preference by clearing one of its bits or by a small s
 pipeline looks up all 64 ranks and one index past the last end in 138 cycles at full load.
 The plusarg ``+tables`` sets the number of staircases (10 unless given).
 
+Range bounds
+------------
+
+The run ``+test=range_bounds`` writes every header to a row whose member names no group in
+use, and groups 0x55 and 0xAA to rows of their own, so that a wrong group bit changes the
+adjacency. The two entries of a pair end at the same index. The high entry starts there with
+preference 0xFF, and the low entry starts one index below with preference 0xFE, so a tie in
+preference goes to the low entry. Four settings follow each other: odd or even entries high,
+and the preferences 0xFF and 0xFE or 0x01 and 0x00 with every point and group inverted. Every
+start, end, preference and group bit of every entry is therefore used both ways, and a lost
+preference bit shows in every lane. Points lie at least 8 apart.
+
 Rules taken where the specification leaves a choice
 ---------------------------------------------------
 
@@ -183,7 +210,8 @@ Rules taken where the specification leaves a choice
 - Register accesses within 10 core cycles of a core reset edge may be answered either way,
   and the testbench then requires only that the effect follows the response.
 - OP_CMD[2:0] takes the code of every OP_CMD write that is answered, including one that
-  ends with SLVERR. A write rejected for its strobes changes nothing.
+  ends with SLVERR, and OP_CMD[8] then shows that answer, also for a write refused during a
+  core reset. A write rejected for its strobes changes nothing.
 - A lane is taken to receive an operation within 12 cycles of its acceptance, so a free
   slot from then on must be used, and a forced slot is taken no earlier than WINDOW - 1
   edges after acceptance.

@@ -1025,6 +1025,10 @@ module anycast_resolver_tb;
     if (is_core_register(word_address) || word_address == ADDRESS_OP_CMD) begin
       if (core_state == 0) begin
         write_expected_response = SLVERR;
+        if (word_address == ADDRESS_OP_CMD) begin
+          op_cmd_register = write_data[2:0];
+          op_error_register = 1'b1;
+        end
         return;
       end
       if (core_state < 0) begin
@@ -2021,6 +2025,37 @@ module anycast_resolver_tb;
       end
     end
     $display("phase: %0d header and member writes cost one lookup each per lane", slot_writes);
+
+    // Only one pipeline is busy, so its lane takes the slot last, and the lookups that read the
+    // old row or header in that lane must leave before the response.
+    $display("phase: member and header writes with one pipeline busy at a time, window 8");
+    for (int row = 200; row < 202; row++) begin
+      for (int number = 0; number < 8; number++) begin
+        words[number] = member_word(16'h6000 + 256 * row + number, (number < 2) ? 7 : 0, row - 150, 1'b1);
+      end
+      write_members(row, words);
+    end
+    write_header(200, header_word(201, 2, 1'b1));
+    write_range(range_entries - 1, 20'd0, 20'd0, 8'hFF, 8'd200, 1'b1);
+    write_register(ADDRESS_WINDOW, 8);
+    directed_label = local_base[0];
+    directed_hash = 16'($urandom);
+    directed_neighbor = 6'd0;
+    directed_tag = -1;
+    directed_period = 0;
+    for (int lane = 0; lane < PIPELINES; lane++) begin
+      directed_mask = 8'(1 << lane);
+      set_traffic(TRAFFIC_DIRECTED);
+      wait_core_cycles(LATENCY + 4);
+      for (int number = 0; number < 8; number++) begin
+        words[number] = member_word(16'h7000 + 16 * lane + number, (number < 2) ? 7 : 0, 50 + lane % 2, 1'b1);
+      end
+      write_members((lane % 2 == 0) ? 201 : 200, words);
+      write_header(200, header_word((lane % 2 == 0) ? 200 : 201, 2, 1'b1));
+    end
+    directed_mask = '0;
+    write_register(ADDRESS_WINDOW, 64);
+    drain();
   endtask
 
   // run 3: directed cases from the reference model
@@ -2484,6 +2519,209 @@ module anycast_resolver_tb;
     end
   endtask
 
+  // run 10: range fields held through core resets
+  bit [31:0] field_words [MAX_RANGES][3];
+
+  task automatic fill_ranges(bit [19:0] start, bit [19:0] last, bit [7:0] preference, bit [7:0] group);
+    bit [1:0] response;
+    write_register(ADDRESS_OP_DATA + 0, 32'(start));
+    write_register(ADDRESS_OP_DATA + 4, 32'(last));
+    write_register(ADDRESS_OP_DATA + 8, {1'b1, 15'd0, group, preference});
+    for (int entry = 0; entry < range_entries; entry++) begin
+      operation(RANGE_WRITE, 32'(entry), response);
+      if (response != 2'(OKAY)) begin
+        fail($sformatf("range write of entry %0d answered %0d", entry, response));
+      end
+      field_words[entry][0] = 32'(start);
+      field_words[entry][1] = 32'(last);
+      field_words[entry][2] = {1'b1, 15'd0, group, preference};
+    end
+  endtask
+
+  task automatic read_back_ranges(string what);
+    bit [1:0] response;
+    int total;
+    int lane;
+    int entry;
+    total = PIPELINES * range_entries;
+    write_register(ADDRESS_OP_ADDR, 0);
+    for (int index = 0; index < total; index++) begin
+      lane = index / range_entries;
+      entry = index % range_entries;
+      axi_write(ADDRESS_OP_CMD, RANGE_READ, response);
+      if (response != 2'(OKAY)) begin
+        fail($sformatf("%s: range read of lane %0d entry %0d answered %0d", what, lane, entry, response));
+      end
+
+      // take the words while the next address is written
+      fork
+        for (int number = 0; number < 3; number++) begin
+          expect_read(ADDRESS_OP_DATA + 16'(4 * number), field_words[entry][number], 32'hFFFF_FFFF,
+                      $sformatf("%s, lane %0d entry %0d", what, lane, entry));
+        end
+        if (index + 1 < total) begin
+          write_register(ADDRESS_OP_ADDR, 32'((index + 1) % range_entries) | (32'((index + 1) / range_entries) << 16));
+        end
+      join
+    end
+  endtask
+
+  task automatic test_range_fields();
+    bit [1:0] response;
+    int reset_entry;
+
+    $display("phase: every range field set to ones");
+    fill_ranges(20'hFFFFF, 20'hFFFFF, 8'hFF, 8'hFF);
+
+    $display("phase: range write during a core reset");
+    write_register(ADDRESS_OP_DATA + 0, 0);
+    write_register(ADDRESS_OP_DATA + 4, 0);
+    write_register(ADDRESS_OP_DATA + 8, 32'h8000_0000);
+    write_register(ADDRESS_OP_ADDR, 5);
+    fork
+      core_reset_pulse(40);
+      begin
+        wait_core_cycles(20);
+        expect_write(ADDRESS_OP_CMD, RANGE_WRITE, SLVERR, "range write during a core reset");
+      end
+    join
+    wait_out_of_reset();
+    for (int entry = 0; entry < range_entries; entry++) begin
+      field_words[entry][2][31] = 1'b0;
+    end
+    $display("phase: ones kept through the core reset, read back from every lane");
+    read_back_ranges("ones after a core reset");
+
+    $display("phase: every range field set to zeros");
+    fill_ranges(20'd0, 20'd0, 8'd0, 8'd0);
+    reset_entry = range_entries / 2 + 1;
+    write_register(ADDRESS_OP_DATA + 0, 32'h0005_A5A5);
+    write_register(ADDRESS_OP_DATA + 4, 32'h000A_5A5A);
+    write_register(ADDRESS_OP_DATA + 8, 32'h8000_C33C);
+    write_register(ADDRESS_OP_ADDR, 32'(reset_entry));
+    core_reset_pulse(16);
+    wait_out_of_reset();
+    for (int entry = 0; entry < range_entries; entry++) begin
+      field_words[entry][2][31] = 1'b0;
+    end
+
+    // The first write after the reset may fall inside the edges where either answer is allowed.
+    $display("phase: range write right after the core reset");
+    axi_write(ADDRESS_OP_CMD, RANGE_WRITE, response);
+    if (response == 2'(OKAY)) begin
+      field_words[reset_entry][0] = 32'h0005_A5A5;
+      field_words[reset_entry][1] = 32'h000A_5A5A;
+      field_words[reset_entry][2] = 32'h8000_C33C;
+    end else begin
+      $display("note: the range write right after the core reset was answered %0d", response);
+    end
+    $display("phase: zeros kept through the core reset, read back from every lane");
+    read_back_ranges("zeros after a core reset");
+  endtask
+
+  // run 11: every range field in lookups, each bit both ways
+  localparam int BOUND_NEIGHBOR = 40;
+  localparam int BOUND_SPACING = 8;
+
+  bit [19:0] bound_point [MAX_RANGES / 2];
+
+  // points far enough apart that the lookups around one pair miss every other pair
+  function automatic void pick_bound_points(int pairs);
+    bit close;
+    for (int pair = 0; pair < pairs; pair++) begin
+      do begin
+        bound_point[pair] = 20'($urandom_range(BOUND_SPACING, 20'hFFFFF - BOUND_SPACING));
+        close = 1'b0;
+        for (int earlier = 0; earlier < pair; earlier++) begin
+          if (bound_point[pair] < bound_point[earlier] + BOUND_SPACING
+              && bound_point[earlier] < bound_point[pair] + BOUND_SPACING) begin
+            close = 1'b1;
+          end
+        end
+      end while (close);
+    end
+  endfunction
+
+  // one word of preference and group, then start and end per entry
+  task automatic write_bound_entries(int pairs, bit high_side, bit odd_high, bit complement, bit [7:0] preference,
+                                     bit [7:0] group);
+    bit [1:0] response;
+    bit [19:0] point;
+    int entry;
+    write_register(ADDRESS_OP_DATA + 8, {1'b1, 15'd0, group, preference});
+    for (int pair = 0; pair < pairs; pair++) begin
+      point = complement ? ~bound_point[pair] : bound_point[pair];
+      entry = 2 * pair + ((high_side == odd_high) ? 1 : 0);
+      write_register(ADDRESS_OP_DATA + 0, 32'(high_side ? point : point - 20'd1));
+      write_register(ADDRESS_OP_DATA + 4, 32'(point));
+      operation(RANGE_WRITE, 32'(entry), response);
+    end
+  endtask
+
+  task automatic test_range_bounds();
+    bit [1:0] response;
+    int pairs;
+    bit odd_high;
+    bit complement;
+    bit [7:0] high_preference;
+    bit [7:0] high_group;
+    bit [7:0] low_group;
+    bit [19:0] point;
+
+    $display("phase: three member rows, every header written");
+    write_local_srgb(20'd0, 20'hFFFFF);
+    write_srgb(BOUND_NEIGHBOR, 20'd0, 20'hFFFFF);
+    for (int number = 1; number < 8; number++) begin
+      write_register(ADDRESS_OP_DATA + 16'(4 * number), 0);
+    end
+    for (int row = 0; row < 3; row++) begin
+      write_register(ADDRESS_OP_DATA, member_word(16'hC000 + row, 1, BOUND_NEIGHBOR, 1'b1));
+      operation(MEMBER_WRITE, 32'(row), response);
+    end
+    write_register(ADDRESS_OP_DATA, header_word(0, 1, 1'b1));
+    for (int group = 0; group < 256; group++) begin
+      operation(HEADER_WRITE, 32'(group), response);
+    end
+    write_header(8'h55, header_word(1, 1, 1'b1));
+    write_header(8'hAA, header_word(2, 1, 1'b1));
+
+    // An odd entry count leaves the last entry out of every pair.
+    pairs = range_entries / 2;
+    if (range_entries % 2 != 0) begin
+      write_range(range_entries - 1, 20'd0, 20'd0, 8'd0, 8'd0, 1'b0);
+    end
+
+    // Each pair shares an end. The high entry starts there, the low entry one below, so a
+    // tie in preference goes to the low entry and any lost preference bit of the high one shows.
+    for (int setting = 0; setting < 4; setting++) begin
+      odd_high = (setting < 2);
+      complement = (setting % 2 != 0);
+      if (!complement) begin
+        pick_bound_points(pairs);
+      end
+      high_preference = complement ? 8'h01 : 8'hFF;
+      high_group = complement ? 8'hAA : 8'h55;
+      low_group = ~high_group;
+      $display("phase: %0s entries high, preference 0x%02h and 0x%02h, %0s points", odd_high ? "odd" : "even",
+               high_preference, high_preference - 8'd1, complement ? "inverted" : "new");
+      write_bound_entries(pairs, 1'b1, odd_high, complement, high_preference, high_group);
+      write_bound_entries(pairs, 1'b0, odd_high, complement, high_preference - 8'd1, low_group);
+
+      // every pipeline looks up both ends of each pair and the index on either side
+      pool_size = 4 * pairs;
+      for (int pair = 0; pair < pairs; pair++) begin
+        point = complement ? ~bound_point[pair] : bound_point[pair];
+        for (int offset = 0; offset < 4; offset++) begin
+          label_pool[4 * pair + offset] = point - 20'd2 + 20'(offset);
+        end
+      end
+      set_traffic(TRAFFIC_LIST);
+      wait_core_cycles(2 * pool_size + 8);
+      drain();
+    end
+    pool_size = 0;
+  endtask
+
   // run 7: sensor and alarm
   task automatic poll_temperature(bit [9:0] code, bit [15:0] address, output int read_edge);
     bit [31:0] data;
@@ -2518,6 +2756,37 @@ module anycast_resolver_tb;
       end
     end
     fail($sformatf("register 0x%04h never showed code %0d, last 0x%08h", address, new_code, data));
+  endtask
+
+  // After a register reset only codes of conversions started since then may show, so each
+  // register holds 0 until its new code arrives.
+  task automatic watch_fresh_codes(bit [9:0] temperature, bit [9:0] voltage);
+    bit [31:0] data;
+    bit temperature_seen;
+    bit voltage_seen;
+    int start;
+    start = cycle;
+    temperature_seen = 1'b0;
+    voltage_seen = 1'b0;
+    while (!(temperature_seen && voltage_seen) && cycle - start < 6000) begin
+      read_register(ADDRESS_TEMP, data);
+      if (data == (32'h1_0000 | 32'(temperature))) begin
+        temperature_seen = 1'b1;
+      end else if (data != 0 || temperature_seen) begin
+        fail($sformatf("TEMP gave 0x%08h after a register reset, expected 0 or code %0d", data, temperature));
+        return;
+      end
+      read_register(ADDRESS_VOLTAGE, data);
+      if (data == (32'h1_0000 | 32'(voltage))) begin
+        voltage_seen = 1'b1;
+      end else if (data != 0 || voltage_seen) begin
+        fail($sformatf("VOLTAGE gave 0x%08h after a register reset, expected 0 or code %0d", data, voltage));
+        return;
+      end
+    end
+    if (!(temperature_seen && voltage_seen)) begin
+      fail($sformatf("codes %0d and %0d not both shown after a register reset", temperature, voltage));
+    end
   endtask
 
   task automatic expect_alarm(bit level, string what);
@@ -2654,18 +2923,52 @@ module anycast_resolver_tb;
       expect_read(ADDRESS_TEMP, 0, 32'hFFFF_FFFF, "temperature right after the reset");
       expect_read(ADDRESS_CONTROL, 0, 32'hFFFF_FFFF, "control right after the reset");
       temperature_code = 10'(333 + offset);
+      voltage_code = 10'(444 + offset);
       write_register(ADDRESS_CONTROL, 1);
+      watch_fresh_codes(10'(333 + offset), 10'(444 + offset));
       poll_temperature(10'(333 + offset), ADDRESS_TEMP, seen_edge);
-      poll_temperature(10'd444, ADDRESS_VOLTAGE, seen_edge);
+      poll_temperature(10'(444 + offset), ADDRESS_VOLTAGE, seen_edge);
     end
     write_register(ADDRESS_CONTROL, 0);
   endtask
 
   // run 8: register map
+  bit [15:0] local_order [18] = '{16'h0000, 16'h0004, 16'h0008, 16'h000C, 16'h0014, 16'h0018, 16'h001C, 16'h0020,
+                                  16'h0024, 16'h0040, 16'h0044, 16'h0048, 16'h004C, 16'h0050, 16'h0054, 16'h0058,
+                                  16'h005C, 16'h0FFC};
+  bit [15:0] read_order [512];
+
+  // reads with the next address offered from the edge that takes the last one
+  task automatic read_in_turn(bit [15:0] addresses [512], int count);
+    int offered;
+    int answered;
+    @(reg_tick);
+    reg_araddr = addresses[0];
+    reg_arvalid = 1'b1;
+    offered = 1;
+    answered = 0;
+    while (answered < count) begin
+      @(reg_tick);
+      if (ar_fire) begin
+        if (offered < count) begin
+          reg_araddr = addresses[offered];
+          offered++;
+        end else begin
+          reg_arvalid = 1'b0;
+        end
+      end
+      if (r_fire) begin
+        answered++;
+      end
+    end
+  endtask
+
   task automatic test_register_map();
     bit [31:0] data;
     bit [1:0] response;
     bit [15:0] address;
+    int count;
+    int neighbor;
     $display("phase: reset values of every register");
     for (int offset = 0; offset <= 16'h7C; offset += 4) begin
       axi_read(16'(offset), data, response);
@@ -2760,6 +3063,29 @@ module anycast_resolver_tb;
     expect_read(ADDRESS_WINDOW, 64, 32'hFFFF_FFFF, "window after core reset");
     expect_read(ADDRESS_CONTROL, 1, 32'hFFFF_FFFF, "control kept over a core reset");
     write_register(ADDRESS_CONTROL, 0);
+
+    $display("phase: every register read back to back, SRGB entries of changing groups");
+    write_register(ADDRESS_WINDOW, 32'hA7);
+    write_register(ADDRESS_THRESHOLD, 32'h2C9);
+    write_register(ADDRESS_OP_ADDR, 32'h0005_00C3);
+    for (int number = 0; number < 8; number++) begin
+      write_register(ADDRESS_OP_DATA + 16'(4 * number), (32'h1111_1111 * (number + 1)) ^ 32'h0F0F_F0F0);
+    end
+    for (int neighbor = 0; neighbor < SRGB_ENTRIES; neighbor++) begin
+      write_srgb(neighbor, 20'((neighbor << 12) | (neighbor << 4) | 5), 20'(((63 - neighbor) << 13) | (neighbor << 1) | 1));
+    end
+    wait_core_cycles(LATENCY + 4);
+    count = 0;
+    for (int step = 0; step < SRGB_ENTRIES; step++) begin
+      neighbor = (step * 9) % SRGB_ENTRIES;
+      read_order[count++] = ADDRESS_SRGB + 16'(8 * neighbor);
+      read_order[count++] = local_order[step % 18];
+      read_order[count++] = ADDRESS_SRGB + 16'(8 * ((neighbor + 37) % SRGB_ENTRIES) + 4);
+      read_order[count++] = ADDRESS_WINDOW;
+      read_order[count++] = ADDRESS_FORCED + 16'(4 * (step % 8));
+    end
+    read_in_turn(read_order, count);
+    write_register(ADDRESS_WINDOW, 64);
   endtask
 
   // four-state check after reset
@@ -2787,6 +3113,8 @@ module anycast_resolver_tb;
       "register_map": test_register_map();
       "xcheck": test_xcheck();
       "range_order": test_range_order();
+      "range_fields": test_range_fields();
+      "range_bounds": test_range_bounds();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

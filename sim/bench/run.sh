@@ -9,7 +9,8 @@ shift || true
 out=build/bench/$simulator
 mkdir -p "$out"
 runs=("+test=workload" "+test=table_writes" "+test=directed" "+test=resets" "+test=random_start +seed=7"
-      "+test=readback" "+test=sensor" "+test=register_map" "+test=range_order")
+      "+test=readback" "+test=sensor" "+test=register_map" "+test=range_order" "+test=range_fields"
+      "+test=range_bounds")
 
 # list the sources, packages first
 list=$out/files.f
