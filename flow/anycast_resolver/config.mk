@@ -46,7 +46,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.55
 export SKIP_PIN_SWAP     = 1
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/top_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
+export TOP_LANE_REGISTERS_TCL = $(FLOW_COMMON)/top_lane_registers.tcl
+export TOP_SCAN_STITCH_TCL = $(FLOW_COMMON)/top_scan_stitch.tcl
 
 # Clock tree, then repair against the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -54,6 +56,8 @@ export POST_CTS_TCL           = $(FLOW_COMMON)/top_post_cts.tcl
 
 # Final report needs M8 and M9 resistance
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
+
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 
 # Global routing keeps going past congestion, so that every trial leaves its congestion map
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

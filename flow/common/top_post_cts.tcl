@@ -48,6 +48,13 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Buffer the scan enable and test mode
+# The functional mode holds them constant, and repair passes over a constant net, so their
+# slew at the scan flops is repaired here with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # Repair setup and hold against the built tree, then legalise
 repair_timing_helper
 detailed_placement

@@ -5,7 +5,7 @@
 # ends on a core_clk flop moved beside the scan ports, and enters and leaves the lane through
 # core_clk flops moved beside the lane's scan pins. Flops of reg_clk and sensor_ref_clk sit in
 # segments of their own near the chain's end, with a lockup latch after every change of clock.
-# The end flops are taken from those wired to a lane pin, so that a move along that wire
+# The end flops are taken from those that drive a lane pin, so that a move along that wire
 # shifts delay between two stages rather than lengthening a path.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -107,32 +107,51 @@ proc driver_of { net } {
   return ""
 }
 
-proc flop_lane { inst } {
-  set net [[$inst findITerm QN] getNet]
-  if { $net ne "NULL" } {
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && [set lane [lane_of_pin $iterm]] ne "" } { return $lane }
+# Lane whose input the flop drives, directly or through buffers and inverters
+proc lane_of_loads { net depth } {
+  if { $net eq "NULL" || $depth > 4 } { return "" }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    if { [set lane [lane_of_pin $iterm]] ne "" } { return $lane }
+    set inst [$iterm getInst]
+    if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      set lane [lane_of_loads [[$inst findITerm Y] getNet] [expr { $depth + 1 }]]
+      if { $lane ne "" } { return $lane }
     }
-  }
-  set net [[$inst findITerm D] getNet]
-  if { $net eq "NULL" } { return "" }
-  set driver [driver_of $net]
-  if { $driver eq "" } { return "" }
-  if { [set lane [lane_of_pin $driver]] ne "" } { return $lane }
-  foreach iterm [[$driver getInst] getITerms] {
-    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } { continue }
-    set source [driver_of [$iterm getNet]]
-    if { $source ne "" && [set lane [lane_of_pin $source]] ne "" } { return $lane }
   }
   return ""
 }
 
+proc flop_lane { inst } {
+  lane_of_loads [[$inst findITerm QN] getNet] 0
+}
+
+# Whether the flop takes a lane output, directly or through buffers and inverters
+proc takes_lane_output { inst } {
+  set net [[$inst findITerm D] getNet]
+  for { set depth 0 } { $depth <= 4 } { incr depth } {
+    if { $net eq "NULL" } { return 0 }
+    set driver [driver_of $net]
+    if { $driver eq "" } { return 0 }
+    if { [lane_of_pin $driver] ne "" } { return 1 }
+    set source [$driver getInst]
+    if { ![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]] } { return 0 }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
+# Flops that take a lane output stay beside the lane, where the placement put them, so none
+# of them becomes a chain end
 set tied [dict create]
+set takers [dict create]
 foreach inst [dict get $flops core_clk] {
   if { $inst in $first_stages } { continue }
+  if { [takes_lane_output $inst] } { dict set takers $inst 1 ; continue }
   set lane [flop_lane $inst]
   if { $lane ne "" } { dict lappend tied $lane $inst }
 }
+puts "top scan stitch: [dict size $takers] flops take a lane output and end no chain"
 dict for { lane members } $tied { puts "top scan stitch: [llength $members] core_clk flops wired to $lane" }
 
 # Ends of each chain: ports and lane pins
@@ -267,7 +286,7 @@ puts "top scan stitch: ends beside the ports come from $port_lanes"
 # Pick the ends of each chain
 set used [dict create]
 set chain_ends [dict create]
-set free [lmap inst [dict get $flops core_clk] { expr { $inst in $first_stages ? [continue] : $inst } }]
+set free [lmap inst [dict get $flops core_clk] { expr { $inst in $first_stages || [dict exists $takers $inst] ? [continue] : $inst } }]
 set lockups 0
 for { set chain 0 } { $chain < $chains } { incr chain } {
   lassign [lindex $ends $chain] port_in port_out lane_in lane_out scan_input scan_output
