@@ -110,6 +110,13 @@ if {$mode eq "func"} {
   set_output_delay {*}$core_reference -max [expr {0.5 * $core_period}] $test_outputs
   set_output_delay {*}$core_reference -min 0 $test_outputs
 
+  # Scan ports
+  # With scan_en held at 0 every scan flop takes D, so scan_in reaches no register's data and
+  # scan_out carries no result. eqcheck proves the netlist equal to the RTL with scan_en at 0,
+  # in which neither port is connected. The shift mode times both.
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+
   # Resets
   # core_rst_n only clears the first two flops of the core reset synchronizer, asynchronously,
   # and they release on core_clk. Bound the route to one core_clk cycle so that both clear
@@ -121,6 +128,13 @@ if {$mode eq "func"} {
   # The synchronizers retime the release, so a removal miss can only make the first flop late
   # by one cycle, which the reset sequence allows.
   set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+  # Beyond the synchronizers' clear pins, the reset ports reach register data pins only
+  # through the test-mode bypass of each synchronizer (reset_sync:
+  # test_mode selects the port, else the last plain flop). test_mode is held at 0 here, but
+  # case analysis leaves the multiplexer cell's data arc open, so those paths are declared
+  # false. eqcheck proves the netlist equal to the RTL, in which the port then reaches no
+  # data pin.
+  set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers -data_pins]
 
   # Sensor handshake between sensor_ref_clk and reg_clk
   # The clocks are asynchronous. The request toggle passes through a two-flop synchronizer and
@@ -147,4 +161,13 @@ if {$mode eq "func"} {
   set_output_delay {*}$core_reference -min 0 [concat $result_outputs $test_outputs]
   set_output_delay {*}$reg_reference -max 4000 $register_outputs
   set_output_delay {*}$reg_reference -min 0 $register_outputs
+
+  # Sensor handshake
+  # Every flop takes its scan input, so the data pins of the handshake carry nothing, and
+  # reg_clk and sensor_ref_clk stay asynchronous in the chip even where the tester drives them
+  # in phase. The chains between the two domains pass lockup latches and stay timed.
+  set sensor_side_data [get_pins {u_sensor_interface.u_*_sync.first_stage*/D}]
+  set register_side_data [get_pins {u_sensor_interface.*_code*/D u_sensor_interface.*_captured*/D u_sensor_interface.u_*_sync.first_stage*/D}]
+  set_false_path -hold -from [get_clocks reg_clk] -to $sensor_side_data
+  set_false_path -hold -from [get_clocks sensor_ref_clk] -to $register_side_data
 }
