@@ -39,6 +39,8 @@ module anycast_resolver (
 );
 
   logic             core_rst_n_sync;
+  logic             core_rst_n_next;
+  logic [7:0]       lane_rst_n;
   logic             reg_rst_n_sync;
   logic             reg_rst_n_next;
   logic             sensor_rst_n_sync;
@@ -121,8 +123,15 @@ module anycast_resolver (
     .reset_n_in   (core_rst_n),
     .test_mode    (test_mode),
     .reset_n_out  (core_rst_n_sync),
-    .reset_n_next ()
+    .reset_n_next (core_rst_n_next)
   );
+
+  // Give each lane its own copy of the core reset, taken one edge ahead
+  // One net from the synchronizer to every top register and all eight lanes missed the far
+  // lanes by up to 140 ps. The copies leave reset at the same edge as core_rst_n_sync.
+  always_ff @(posedge core_clk) begin
+    lane_rst_n <= {8{core_rst_n_next}};
+  end
 
   reset_sync u_reg_reset_sync (
     .clk          (reg_clk),
@@ -161,7 +170,7 @@ module anycast_resolver (
   // Lanes, S0 at edge 1 and winner at edge 13
   resolver_lane u_lane0 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n_sync),
+    .core_rst_n       (lane_rst_n[0]),
     .req_valid        (lane_valid[0]),
     .req_label        (lane_label[19:0]),
     .req_hash         (lane_hash[15:0]),
@@ -193,7 +202,7 @@ module anycast_resolver (
 
   resolver_lane u_lane1 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n_sync),
+    .core_rst_n       (lane_rst_n[1]),
     .req_valid        (lane_valid[1]),
     .req_label        (lane_label[39:20]),
     .req_hash         (lane_hash[31:16]),
@@ -225,7 +234,7 @@ module anycast_resolver (
 
   resolver_lane u_lane2 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n_sync),
+    .core_rst_n       (lane_rst_n[2]),
     .req_valid        (lane_valid[2]),
     .req_label        (lane_label[59:40]),
     .req_hash         (lane_hash[47:32]),
@@ -257,7 +266,7 @@ module anycast_resolver (
 
   resolver_lane u_lane3 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n_sync),
+    .core_rst_n       (lane_rst_n[3]),
     .req_valid        (lane_valid[3]),
     .req_label        (lane_label[79:60]),
     .req_hash         (lane_hash[63:48]),
@@ -289,7 +298,7 @@ module anycast_resolver (
 
   resolver_lane u_lane4 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n_sync),
+    .core_rst_n       (lane_rst_n[4]),
     .req_valid        (lane_valid[4]),
     .req_label        (lane_label[99:80]),
     .req_hash         (lane_hash[79:64]),
@@ -321,7 +330,7 @@ module anycast_resolver (
 
   resolver_lane u_lane5 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n_sync),
+    .core_rst_n       (lane_rst_n[5]),
     .req_valid        (lane_valid[5]),
     .req_label        (lane_label[119:100]),
     .req_hash         (lane_hash[95:80]),
@@ -353,7 +362,7 @@ module anycast_resolver (
 
   resolver_lane u_lane6 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n_sync),
+    .core_rst_n       (lane_rst_n[6]),
     .req_valid        (lane_valid[6]),
     .req_label        (lane_label[139:120]),
     .req_hash         (lane_hash[111:96]),
@@ -385,7 +394,7 @@ module anycast_resolver (
 
   resolver_lane u_lane7 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n_sync),
+    .core_rst_n       (lane_rst_n[7]),
     .req_valid        (lane_valid[7]),
     .req_label        (lane_label[159:140]),
     .req_hash         (lane_hash[127:112]),

@@ -35,6 +35,7 @@ module core_registers (
   logic        window_enable;
   logic        window_clk;
   logic [7:0][15:0] forced_count;
+  logic [7:0]       forced_pulse;
   logic        read_take;
   logic        read_stage;
   logic        read_srgb;
@@ -113,12 +114,21 @@ module core_registers (
     end
   end
 
-  // Count forced slots, saturating
+  // Register the forced-slot pulses beside their lanes, then count them, saturating
+  // The far lanes' pulses had no time left for the counter's add in their own cycle.
   for (genvar k = 0; k < 8; k++) begin : gen_forced
     always_ff @(posedge core_clk) begin
       if (core_reset) begin
+        forced_pulse[k] <= 1'b0;
+      end else begin
+        forced_pulse[k] <= forced_slot[k];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
         forced_count[k] <= '0;
-      end else if (forced_slot[k] && forced_count[k] != 16'hFFFF) begin
+      end else if (forced_pulse[k] && forced_count[k] != 16'hFFFF) begin
         forced_count[k] <= forced_count[k] + 16'd1;
       end
     end
