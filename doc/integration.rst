@@ -34,9 +34,18 @@ sensor views      ``thermal_sensor``           LEF, Liberty (SS, TT, FF) and a b
 ================= ============================ =============================================
 
 The Liberty views are written one corner at a time from an SDC without the driving-cell lines,
-so that a clock port's driver is not counted into every arc. Flat timing across both levels is
-to be run from the routed netlists and the SPEF of both levels (the lane's read with its instance
-path) once the top is routed. It has not been run yet.
+so that a clock port's driver is not counted into every arc.
+
+Once both levels are routed, you can time them together with ``make flat-timing``. The top's
+netlist is linked with the lane's, so that every ``u_laneK`` is timed through its own cells, and
+the lane's SPEF is read once per instance. The target takes setup at SS and hold at SS and FF in
+both modes, one session per run, and ``tests/flow/check_flat_timing.py`` fails a run on negative
+slack, on a loaded net without parasitics or on a report that is missing or cut short. Set
+``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_LANE_NETLIST`` and ``FLAT_LANE_SPEF`` to time
+other files. Note that the port budgets count from the mean clock arrival over every register,
+the lanes' included, so port paths differ from those timed against the lane's Liberty view.
+Sign-off times the top through that view and does not judge flat timing, so these figures are
+the project's own.
 
 The ASAP7 SRAMs exist only as abstracts: a LEF and a typical-only Liberty view, without layout.
 The GDS therefore holds ``fakeram7_256x32`` and ``fakeram_256x64`` as empty cells of those names,
@@ -131,8 +140,9 @@ uses M8 and M9 for its own mesh. Signals stay on M1 to M7.
 Partition placement
 -------------------
 
-The eight lanes share one outline and one abstract. Their pins face the centre channel or the
-notch, and their member banks face the shared slot. The *Floorplan* gives the coordinates, which
+The eight lanes share one outline and one abstract. The pins of lanes 0 to 4 face the centre
+channel or the notch, those of lanes 5 to 7 the margin along the east edge, and the member banks
+face the shared slot or the band under the notch. The *Floorplan* gives the coordinates, which
 follow from the lane's outline.
 
 ============ ====================================== =============
@@ -143,9 +153,9 @@ Instance     Slot                                   Orientation
 ``u_lane2``  west column, above the shared slot     R0
 ``u_lane3``  west column, below the shared slot     MX
 ``u_lane4``  west column, south                     MX
-``u_lane5``  east column, under the notch           R180
-``u_lane6``  east column, middle                    R180
-``u_lane7``  east column, south                     R180
+``u_lane5``  east column, under the notch           MX
+``u_lane6``  east column, middle                    MX
+``u_lane7``  east column, south                     MX
 ============ ====================================== =============
 
 Estimates

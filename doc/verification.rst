@@ -222,10 +222,26 @@ Rules taken where the specification leaves a choice
 - The staging register of SRGB_BASE is not reset by either reset in the model, and the
   testbench never relies on it across a reset.
 
+Scan shift
+----------
+
+Sign-off does not trace scan chains, so ``make lane-scan-shift`` and ``make top-scan-shift``
+flush them in simulation. Each traces every chain of the routed netlist from ``scan_in[k]``
+to ``scan_out[k]``, through the scan flops, buffers, inverters, lockup latches and, at the
+top, the lanes' own chains, and gives its length and parity. It then shifts a random pattern,
+longer than twice the longest chain, into every chain with ``scan_en`` and ``test_mode`` high
+and every clock running in phase at 100 MHz. The simulation is four-state and has no delays.
+Every output must equal its input delayed by the traced length, with the traced parity, and
+never be X once the chain has filled, and every scan flop must lie on a traced chain. A chain
+that forks or ends, a missing file or a simulator failure fails the check. Each target first
+runs a three-flop case (``tests/flow/cases/scan_se_tied_low.v``) whose second chain must fail.
+You can set ``LANE_SCAN_NETLIST`` or ``TOP_SCAN_NETLIST`` to check another stage. Capture is
+not simulated.
+
 Not checked
 -----------
 
-- Scan shift and ``scan_out``, which have their own simulation.
+- ``scan_out`` in the bench runs, which the scan shift simulation covers.
 - TEMP and VOLTAGE values are checked only against the sensor model's codes, and the
   conversion period is not measured. Codes that change faster than the conversions are
   checked only once they settle.

@@ -7,9 +7,10 @@ mkdir -p build/ci
 log_dir=build/ci
 
 # Last layout stage that each level reaches in CI
-top_last_target=${TOP_CI_TARGET:-top-grt}
+top_last_target=${TOP_CI_TARGET:-top-final}
 top_last_def=${TOP_CI_DEF:-build/anycast_resolver/place.def}
 lane_metrics=build/resolver_lane/orfs/logs/asap7/resolver_lane/base
+top_metrics=build/anycast_resolver/logs/asap7/anycast_resolver/base
 
 passed=0
 failed=0
@@ -84,14 +85,20 @@ step lane-floorplan make lane-check LANE_CHECK_DEF=build/resolver_lane/final/res
 step lane-eqcheck make lane-eqcheck
 step lane-slvt python3 tests/flow/check_slvt.py build/resolver_lane/final/resolver_lane.def
 step slvt-check-bad-input expect_failure python3 tests/flow/check_slvt.py tests/flow/cases/slvt_heavy.def
+step lane-scan-shift make lane-scan-shift
 step route-check-bad-input expect_failure python3 tests/flow/check_route.py tests/flow/cases/route_violations.json --key check_case --pending /dev/null
 
 # Top layout as far as it goes, then its checks
 step top-flow make "$top_last_target"
+step top-route python3 tests/flow/check_route.py "$top_metrics/5_2_route.json" --key anycast_resolver_route
 step top-timing make top-timing TOP_STAGE=5_1_grt
 step top-slack python3 tests/flow/check_slack.py build/anycast_resolver/timing_5_1_grt.txt --key anycast_resolver_grt
+step top-timing-final make top-timing TOP_STAGE=6_final
+step top-slack-final python3 tests/flow/check_slack.py build/anycast_resolver/timing_6_final.txt --key anycast_resolver_final
 step top-scan make top-scan-check
-step top-slvt python3 tests/flow/check_slvt.py build/anycast_resolver/grt.def
+step top-scan-shift make top-scan-shift
+step flat-timing-bad-input make flat-timing-case
+step top-slvt python3 tests/flow/check_slvt.py build/anycast_resolver/final.def
 step top-channels python3 tests/flow/check_channels.py build/anycast_resolver/place.def --lef build/resolver_lane/views/resolver_lane.lef
 step channel-check-bad-input expect_failure python3 tests/flow/check_channels.py tests/flow/cases/wide_channel.def --lef tests/flow/cases/lane_box.lef
 step top-early signoff run signoff/anycast_resolver.toml --early "$top_last_def" --out build/signoff/ci-top-early
