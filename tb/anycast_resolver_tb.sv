@@ -2230,11 +2230,15 @@ module anycast_resolver_tb;
     write_header(group_one, header_word(11, 8, 1'b1));
     write_header(group_two, header_word(48, 8, 1'b1));
     write_header(group_three, header_word(85, 8, 1'b1));
+
+    // Route the first pool label to the written group through a range at top preference.
+    // Its index 0 is inside every SRGB size, and list traffic sends it every third request.
+    write_range(range_entries - 1, 20'd0, 20'h3F, 8'd255, 8'(group_one), 1'b1);
     pool_size = 3;
-    label_pool[0] = label_of_group(group_one);
+    label_pool[0] = local_base[0];
     label_pool[1] = label_of_group(group_two);
     label_pool[2] = label_of_group(group_three);
-    set_traffic(TRAFFIC_FULL);
+    set_traffic(TRAFFIC_LIST);
     wait_core_cycles(30);
     write_register(ADDRESS_OP_DATA, header_word(122, 8, 1'b1));
     write_register(ADDRESS_OP_ADDR, 32'(group_one));
@@ -2252,7 +2256,7 @@ module anycast_resolver_tb;
         wait_core_cycles(accept + 80 - cycle);
         for (int lane = 0; lane < PIPELINES; lane++) begin
           if (op_phase_new[lane] != (lane < 6)) begin
-            $display("note: lane %0d shows %s contents before the register reset", lane, op_phase_new[lane] ? "new" : "old");
+            fail($sformatf("lane %0d shows %s contents before the register reset", lane, op_phase_new[lane] ? "new" : "old"));
           end
         end
         reg_reset_pulse(160.0);

@@ -44,6 +44,8 @@ module update_broadcast (
   logic [4:0]  slice_count;
   logic [4:0]  last_capture;
   logic        all_echoed;
+  logic [7:0]  lane_done;
+  logic [7:0]  lane_error;
   logic        operation_is_read;
   logic [7:0]  lane_mask;
   logic [7:0]  address_field;
@@ -69,8 +71,21 @@ module update_broadcast (
     lane_readback <= readback_data;
   end
 
+  // Register the lanes' echo before the compare
+  // The far lanes' echo missed the state flops by up to 260 ps through the compare. The
+  // copies are cleared with the sequence bits, so an operation is never seen to end early.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      lane_done <= '0;
+      lane_error <= '0;
+    end else begin
+      lane_done <= update_done;
+      lane_error <= update_error;
+    end
+  end
+
   // Every lane has echoed its sequence bit
-  assign all_echoed = &(update_done ~^ sequence_bits);
+  assign all_echoed = &(lane_done ~^ sequence_bits);
   assign update_seq = sequence_bits;
 
   // Only a member row fills more than word 0
@@ -151,7 +166,7 @@ module update_broadcast (
             slice_count <= 5'd1;
           end
           if (operation_request && all_echoed) begin
-            if ((update_error & concerned) != '0) begin
+            if ((lane_error & concerned) != '0) begin
               operation_error <= 1'b1;
               operation_ack <= 1'b1;
               state <= IDLE;
