@@ -113,9 +113,10 @@ if {$mode eq "func"} {
   # Scan ports
   # With scan_en held at 0 every scan flop takes D, so scan_in reaches no register's data and
   # scan_out carries no result. eqcheck proves the netlist equal to the RTL with scan_en at 0,
-  # in which neither port is connected. The shift mode times both.
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
+  # in which neither port is connected. The shift mode times both. Hold stays checked here,
+  # so that the layout's hold repair, which runs in this mode, also covers the chain ends.
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 
   # Resets
   # core_rst_n only clears the first two flops of the core reset synchronizer, asynchronously,
