@@ -12,7 +12,7 @@ include flow/anycast_resolver/top.mk
 
 SIGNOFF_JOBS ?= 6
 
-.PHONY: help test ci model-test views-test bench xcheck lint signoff signoff-lane signoff-top handoff
+.PHONY: help test ci model-test views-test bench xcheck lint signoff signoff-lane signoff-top signoff-scripts handoff
 
 help:
 	@echo "make test        model, views, testbench and four-state runs"
@@ -47,23 +47,35 @@ ci:
 signoff-lane: lane-final lane-views
 	signoff run signoff/resolver_lane.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: signoff-lane top-grt
+signoff-top: signoff-lane top-final
 	signoff run signoff/anycast_resolver.toml -j $(SIGNOFF_JOBS)
 
-signoff: signoff-top
+# The project's own checks of what the sign-off command does not measure
+signoff-scripts: lane-final lane-views top-final
+	$(MAKE) lane-scan-shift top-scan-shift flat-timing
+	python3 tests/flow/check_slvt.py build/resolver_lane/final/resolver_lane.def
+	python3 tests/flow/check_slvt.py build/anycast_resolver/final.def
+	python3 tests/flow/check_channels.py build/anycast_resolver/place.def --lef build/resolver_lane/views/resolver_lane.lef
+	$(MAKE) lane-check LANE_CHECK_DEF=build/resolver_lane/final/resolver_lane.def
+
+# Every check runs even where one before it fails, and make still fails at the end
+signoff:
+	$(MAKE) -k signoff-top signoff-scripts
 
 # Hand-off views
 HANDOFF := build/handoff
 
-# The top has no routed layout yet, so only its constraints are handed off
-handoff: lane-final lane-views
-	mkdir -p $(HANDOFF)/resolver_lane $(HANDOFF)/thermal_sensor
+handoff: lane-final lane-views top-final top-handoff-views
+	mkdir -p $(HANDOFF)/resolver_lane $(HANDOFF)/anycast_resolver $(HANDOFF)/thermal_sensor
 	cp build/resolver_lane/views/resolver_lane.lef build/resolver_lane/views/resolver_lane.gds $(HANDOFF)/resolver_lane/
 	cp build/resolver_lane/views/resolver_lane_*.lib $(HANDOFF)/resolver_lane/
 	cp build/resolver_lane/final/resolver_lane.def $(HANDOFF)/resolver_lane/
 	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/resolver_lane/resolver_lane.v
 	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/resolver_lane/resolver_lane.spef
-	cp build/resolver_lane/views/resolver_lane_*.spef $(HANDOFF)/resolver_lane/
+	cp build/anycast_resolver/final/anycast_resolver.gds build/anycast_resolver/final/anycast_resolver.def $(HANDOFF)/anycast_resolver/
+	cp build/anycast_resolver/views/anycast_resolver.lef build/anycast_resolver/views/anycast_resolver_*.lib $(HANDOFF)/anycast_resolver/
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/anycast_resolver/anycast_resolver.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/anycast_resolver/anycast_resolver.spef
 	cp constraints/resolver_lane.sdc constraints/anycast_resolver.sdc $(HANDOFF)/
 	cp views/thermal_sensor/thermal_sensor.lef views/thermal_sensor/thermal_sensor_*.lib views/thermal_sensor/thermal_sensor.sv $(HANDOFF)/thermal_sensor/
 	@echo "hand-off views in $(HANDOFF)"

@@ -46,9 +46,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.55
 export SKIP_PIN_SWAP     = 1
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
-export TOP_LANE_REGISTERS_TCL = $(FLOW_COMMON)/top_lane_registers.tcl
-export TOP_SCAN_STITCH_TCL = $(FLOW_COMMON)/top_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/top_scan_stitch.tcl
 
 # Clock tree, then repair against the built tree
 export SKIP_CTS_REPAIR_TIMING = 1

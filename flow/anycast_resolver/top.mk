@@ -36,7 +36,7 @@ TOP_FLOORPLAN = $(TOP_BUILD)/floorplan/top_floorplan.tcl
 TOP_TEST_PINS ?= channel
 
 .PHONY: top-views top-floorplan-plan top-synth top-floorplan top-place top-place-repair top-cts top-grt \
-  top-route top-final top-images top-timing top-scan-check
+  top-route top-final top-handoff-views top-images top-timing top-scan-check
 
 # Stand-in lane views from the lane's port list
 STANDIN = $(TOP_BUILD)/standin/resolver_lane.lef
@@ -124,6 +124,22 @@ top-final: top-route
 	mkdir -p $(TOP_BUILD)/final
 	cp $(TOP_BUILD)/final.def $(TOP_BUILD)/final/anycast_resolver.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/anycast_resolver.gds
+
+# Abstract views of the top for integration, one corner a session, from the final database
+# and its extracted parasitics
+TOP_VIEWS_DIR := $(TOP_BUILD)/views
+TOP_VIEW_LIBS := $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/anycast_resolver_$(corner).lib)
+
+top-handoff-views: $(TOP_VIEW_LIBS)
+
+$(TOP_VIEWS_DIR)/anycast_resolver_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(TOP_MK_DIR)/views.tcl
+	mkdir -p $(TOP_VIEWS_DIR)
+	SDC_MODE=func ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  VIEW_LIBS="$(ASAP7_$*_LIBS) $(dir $(LANE_LIB))resolver_lane_$*.lib $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_$*.lib" \
+	  VIEW_SDC=$(TOP_SDC) DESIGN_NAME=anycast_resolver VIEW_NAME=anycast_resolver_$* VIEW_LIB=$@ \
+	  VIEW_LEF=$(if $(filter SS,$*),$(TOP_VIEWS_DIR)/anycast_resolver.lef) \
+	  $(PNR_SCRIPT) $(TOP_MK_DIR)/views.tcl > $(TOP_VIEWS_DIR)/anycast_resolver_$*.log 2>&1
+	grep "worst slack\|views:" $(TOP_VIEWS_DIR)/anycast_resolver_$*.log
 
 # Timing of a saved stage: make top-timing TOP_STAGE=4_cts
 TOP_STAGE ?= 3_place

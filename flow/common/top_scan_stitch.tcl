@@ -109,7 +109,7 @@ proc driver_of { net } {
 
 # Lane whose input the flop drives, directly or through buffers and inverters
 proc lane_of_loads { net depth } {
-  if { $net eq "NULL" || $depth > 4 } { return "" }
+  if { $net eq "NULL" || $depth > 64 } { return "" }
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } { continue }
     if { [set lane [lane_of_pin $iterm]] ne "" } { return $lane }
@@ -129,7 +129,7 @@ proc flop_lane { inst } {
 # Whether the flop takes a lane output, directly or through buffers and inverters
 proc takes_lane_output { inst } {
   set net [[$inst findITerm D] getNet]
-  for { set depth 0 } { $depth <= 4 } { incr depth } {
+  for { set depth 0 } { $depth <= 64 } { incr depth } {
     if { $net eq "NULL" } { return 0 }
     set driver [driver_of $net]
     if { $driver eq "" } { return 0 }
@@ -470,3 +470,31 @@ for { set round 0 } { $round < 100 } { incr round } {
   }
 }
 puts "top scan stitch: removed $removed hanging buffers"
+
+# Buffer each scan input port
+# The chains join the ports' nets directly, and a port must meet a buffer before any logic.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set buffered 0
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  if { [llength $loads] == 1 } {
+    set master [[[[lindex $loads 0] getInst] getMaster] getName]
+    if { [regexp {^BUF} $master] } { continue }
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  lassign [port_place $block "scan_in\[$chain\]"] x y
+  lassign [beside [list $x $y] $frames [expr { 2.0 * $dbu }]] x y
+  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setPlacementStatus PLACED
+  set buffered_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  incr buffered
+}
+puts "top scan stitch: buffered $buffered scan input ports"
