@@ -1,18 +1,18 @@
 name,figure,value
-resolver_lane,bench_latency_cycles,16
+resolver_lane,bench_latency_cycles,17
 resolver_lane,bench_lookups_per_cycle,8
 resolver_lane,bench_sensor_follow_cycles,596
 resolver_lane,bench_workload_end_ns,7437
 resolver_lane,bench_workload_start_ns,5436
-resolver_lane,cell_area_um2,5600.8
-resolver_lane,core_area_um2,13147
-resolver_lane,die_area_um2,13662
+resolver_lane,cell_area_um2,5660.47
+resolver_lane,core_area_um2,14023.4
+resolver_lane,die_area_um2,14554.8
 resolver_lane,excepted_endpoints,0
 resolver_lane,exceptions,4
-resolver_lane,hold_slack_ns,0.007534
+resolver_lane,hold_slack_ns,0.003059
 resolver_lane,period_ns,0.667
-resolver_lane,power_mw,46.0983
-resolver_lane,setup_slack_ns,0.012117
+resolver_lane,power_mw,46.3342
+resolver_lane,setup_slack_ns,0.020438
 resolver_lane,synth_cells,31343
 resolver_lane,timed_endpoints,31023
-resolver_lane,wire_length_um,263871
+resolver_lane,wire_length_um,267622
