@@ -5,8 +5,8 @@ The lane outline was sized again so that the routed lane sits at the specificati
 (``flow/floorplan/lane_outline.py`` now adds the repair, clock tree and hold buffers that
 lane-route-01 showed). The die grew from 148.8 x 91.8 um to 153.1 x 95.0 um. The lane was
 rebuilt from a clean layout with ``make lane-final lane-views`` (8 threads) and the sign-off
-command ran every check on it with ``--record`` (commit ``e4f834a``'s flow and lane RTL, the
-top's bench with latency 17). The result is SIGNOFF PASS, and ``runs/signoff.csv`` holds its
+command ran every check on it with ``--record`` (lane RTL and flow as at commit ``61e3f7c``,
+the top's bench with latency 17, as it stood in the working tree during the run). The result is SIGNOFF PASS, and ``runs/signoff.csv`` holds its
 figures. Timing and power rest on the typical-only fakeram views and are estimates.
 
 A first whole run on the same layout (lane-full3) passed every check but ``record``, because
