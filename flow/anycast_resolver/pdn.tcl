@@ -35,7 +35,9 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes: their M6 supply pins meet the top's M7 straps
-define_pdn_grid -name lanes -macro -instances {^u_lane[0-7]$} -halo 0 -voltage_domains CORE
+# The top's M6 straps stop 0.1 um short of a lane. The router takes the lane's obstruction as
+# wide metal, which wants 72 nm, and straps cut at the lane's edge ended 56 nm from it.
+define_pdn_grid -name lanes -macro -instances {^u_lane[0-7]$} -halo 0.1 -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # Sensor: its M4 supply pins meet dense M5 straps over it
