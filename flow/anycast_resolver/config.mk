@@ -23,9 +23,14 @@ export ADDITIONAL_GDS  = $(dir $(LANE_LEF))resolver_lane.gds
 # The sensor is a black box, and the memories inside the lanes are abstracts, all without layout
 export GDS_ALLOW_EMPTY = thermal_sensor|fakeram.*
 
-# Slow corner, three thresholds
+# Slow and fast corners, three thresholds
+# Hold is repaired at both corners, each with the lanes' and the sensor's view of the corner.
 export CORNER       = WC
+export CORNERS      = slow fast
 export ASAP7_USE_VT = RVT LVT SLVT
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_LIB) $(SENSOR_VIEWS)/thermal_sensor_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _SS.lib,_FF.lib,$(LANE_LIB)) $(SENSOR_VIEWS)/thermal_sensor_FF.lib
+export HOLD_SLACK_MARGIN = 10
 
 # Floorplan from the generator
 export TOP_FLOORPLAN_TCL = $(TOP_BUILD)/floorplan/top_floorplan.tcl

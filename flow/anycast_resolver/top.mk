@@ -75,7 +75,8 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl | top-views
 TOP_LAYOUT_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN) $(LANE_LEF) $(LANE_LIB) \
   $(TOP_MK_DIR)/config.mk $(wildcard $(TOP_MK_DIR)/*.tcl) $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl)
 $(TOP_RESULTS)/1_synth.odb: $(TOP_LAYOUT_INPUTS)
-	rm -rf $(TOP_RESULTS) $(TOP_BUILD)/logs/asap7/anycast_resolver/base $(TOP_BUILD)/reports/asap7/anycast_resolver/base
+	rm -rf $(TOP_RESULTS) $(TOP_BUILD)/logs/asap7/anycast_resolver/base $(TOP_BUILD)/reports/asap7/anycast_resolver/base \
+	  $(TOP_BUILD)/objects/asap7/anycast_resolver/base
 	mkdir -p $(TOP_RESULTS)
 	$(TOP_FLOW) synth
 

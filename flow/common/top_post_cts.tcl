@@ -10,8 +10,10 @@ source /opt/signoff/sdc.tcl
 # reg_clk is divided from core_clk and timed as synchronous with it, but the core tree is
 # balanced against the lanes' insertion and ends about 200 ps later, which every path
 # between the two clocks would lose. Buffers go in batches until the gap is under 15 ps.
+# The gap is measured at the slow corner, which sets the setup paths between the two clocks.
 proc clock_gap {} {
-  expr { [mean_clock_arrival core_clk] - [mean_clock_arrival reg_clk] }
+  set corner [expr { [llength [sta::corners]] > 1 ? "slow" : "" }]
+  expr { [mean_clock_arrival core_clk $corner] - [mean_clock_arrival reg_clk $corner] }
 }
 
 set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -29,7 +31,7 @@ while { $gap > 15.0 && $added < 40 } {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $tail
-    set tail [odb::dbNet_create $block "reg_clk_delay_$added"]
+    set tail [odb::dbNet_create $block "reg_clk_delayed_$added"]
     $tail setSigType CLOCK
     [$inst findITerm Y] connect $tail
     incr added
