@@ -96,13 +96,10 @@ puts $report "section paths"
 set paths [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
 set rank 0
 foreach path [lrange $paths 0 19] {
-  set levels {}
-  foreach point [get_property $path points] {
-    set level [scope [get_full_name [get_property $point pin]]]
-    if { $level ni $levels } { lappend levels $level }
-  }
+  # A path crosses a lane boundary when its ends lie at different levels
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
+  set levels [lsort -unique [list [scope $start] [scope $end]]]
   set crossing [expr { [llength $levels] > 1 ? "crossing" : "inside" }]
   puts $report [format "path %d %.1f %s %s %s %s" [incr rank] [get_property $path slack] $crossing [join $levels ,] $start $end]
 }
