@@ -46,6 +46,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the scan outputs"
 
+# lockup latches that the scan stitch puts where a chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches of the scan chains, one after each change of clock in a chain, transparent while the clock is low"
+
+# byte offset of the register port's addresses
+[[allow]]
+what = "unread_input"
+names = ["reg_araddr[0]", "reg_araddr[1]", "reg_awaddr[0]", "reg_awaddr[1]"]
+reason = "the interface specification ignores bits [1:0] of every register address (Register port)"
+
 # resets: asynchronous assertion, released through each domain's synchronizer
 [[crossing]]
 scheme = "reset"
