@@ -189,7 +189,8 @@ M9      1.6 um     10 um      VDD under the bump columns, VSS 5 um beside them
 
 Vias between M6 and M7 and between M7 and M8 use a cut pitch of 78 nm, and those between
 M8 and M9 one of 114 nm, to keep the cut spacing of the design rules. The lanes get a macro
-grid that only adds the M6 to M7 vias. The sensor's supply pins are M4 stripes, so its
+grid that only adds the M6 to M7 vias, with a halo of 0.1 um, so that the top's M6 straps stop
+short of a lane by more than the 72 nm that wide metal needs. The sensor's supply pins are M4 stripes, so its
 macro grid adds M5 straps at 1.08 um over its outline and vias from M4 to M6.
 
 The grid is fed by flip-chip bumps of 16 um on a 40 um grid, VDD and VSS alternating in
@@ -230,7 +231,9 @@ ports at the centre channel's foot, and the flops before and after the lane besi
 scan pins, so that the scan wires to the ports and lanes stay short. A lockup latch
 (``DLLx1``, on the clock of the flop before it) follows every change of clock. The sensor's
 flops lie between two halves of the reg_clk part, so a chain never passes straight between
-core_clk and sensor_ref_clk. No chain starts or ends on a synchronizer's first stage.
+core_clk and sensor_ref_clk. No chain starts or ends on a synchronizer's first stage, and no
+flop that takes a lane output becomes a chain end, since moving it would lengthen the path
+from the lane. Every scan input port drives its chain through a buffer of its own.
 
 You can run the whole top from a clean checkout in this order, each target making the ones
 before it::
