@@ -205,7 +205,7 @@ def main():
     for net, connections in layout.nets.items():
         for inst, pin in connections:
             pin_net[(inst, pin)] = net
-    buffers = {n for n, (m, _) in layout.components.items() if m.startswith(("BUF", "INV", "HB"))}
+    buffers = {n for n, (m, _) in layout.components.items() if m.startswith(("BUF", "INV", "CKINV", "HB"))}
 
     def reach(net, depth=64):
         """Scan inputs and ports behind a net, through buffers and inverters that repair added."""
