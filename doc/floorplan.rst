@@ -198,7 +198,8 @@ both directions. The grid of 8 columns and 15 rows is centred on the bounding bo
 bump at 15.898, 9.440), and the bumps whose pad would reach into the notch are left out,
 which leaves 88 bumps, 44 for each rail. Sign-off feeds each rail on the M9 straps of its
 net under each pad, three points along each strap, so that a bump acts as the pad it is
-rather than as one point. These feed points are generated into
+rather than as one point. Points within 12 um of the die's edges or of the notch are left
+out, because the grid's straps end 9 to 10 um short of them. These feed points are generated into
 ``flow/anycast_resolver/power_sources.toml``, which the sign-off configuration includes.
 
 The drop limit is 2% of the supply on each rail at the top and 1.5% at the sensor's
@@ -231,7 +232,8 @@ ports at the centre channel's foot, and the flops before and after the lane besi
 scan pins, so that the scan wires to the ports and lanes stay short. A lockup latch
 (``DLLx1``, on the clock of the flop before it) follows every change of clock. The sensor's
 flops lie between two halves of the reg_clk part, so a chain never passes straight between
-core_clk and sensor_ref_clk. No chain starts or ends on a synchronizer's first stage, and no
+core_clk and sensor_ref_clk. A synchronizer's first stage sits in the chain right before its
+second stage, so that it feeds no other flop. No chain starts or ends on a first stage, and no
 flop that takes a lane output becomes a chain end, since moving it would lengthen the path
 from the lane. Every scan input port drives its chain through a buffer of its own.
 

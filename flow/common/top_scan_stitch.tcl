@@ -196,11 +196,53 @@ proc share { members ends chains } {
   return $shares
 }
 
-set core_shares [share [dict get $flops core_clk] $ends $chains]
+# Second stage of each synchronizer's first stage
+# A first stage must feed its own second stage and nothing else, so it enters no share and
+# goes into the chain right before its second stage.
+proc second_stage { first } {
+  set frontier [list [[$first findITerm QN] getNet]]
+  for { set depth 0 } { $depth <= 4 } { incr depth } {
+    set next {}
+    foreach net $frontier {
+      if { $net eq "NULL" } { continue }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } { continue }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { [string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D" } { return $inst }
+        if { [regexp {^(BUF|INV|HB)} $master] } { lappend next [[$inst findITerm Y] getNet] }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+set seconds [dict create]
+foreach first $first_stages {
+  set second [second_stage $first]
+  if { $second eq "" } { error "top scan stitch: no second stage behind [$first getName]" }
+  dict set seconds $second $first
+}
+
+proc with_first_stages { members seconds } {
+  set result {}
+  foreach inst $members {
+    if { [dict exists $seconds $inst] } { lappend result [dict get $seconds $inst] }
+    lappend result $inst
+  }
+  return $result
+}
+
+proc without_first_stages { members first_stages } {
+  lmap inst $members { expr { $inst in $first_stages ? [continue] : $inst } }
+}
+
+set core_shares [share [without_first_stages [dict get $flops core_clk] $first_stages] $ends $chains]
 set other_shares {}
 foreach clock [lsort [dict keys $flops]] {
   if { $clock eq "core_clk" } { continue }
-  lappend other_shares $clock [share [dict get $flops $clock] $ends $chains]
+  lappend other_shares $clock [share [without_first_stages [dict get $flops $clock] $first_stages] $ends $chains]
 }
 
 # Order flops along a way in bands across it, as a snake
@@ -352,18 +394,19 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     if { $count % 2 } { lappend homeward $item } else { lappend outward $item }
     incr count
   }
-  set order [concat [list $head] [snake $outward $band_t 0] [list $entry]]
-  set back [concat [list $exit] [snake $homeward $band_t 1]]
+  set order [with_first_stages [concat [list $head] [snake $outward $band_t 0] [list $entry]] $seconds]
+  set back [with_first_stages [concat [list $exit] [snake $homeward $band_t 1]] $seconds]
 
   # Other clocks go in segments at the end of the way back, each behind a lockup latch
   # The sensor's flops sit between two halves of the reg_clk segment, so that the chain only
   # crosses between core_clk and reg_clk, which are synchronous, and between reg_clk and
   # sensor_ref_clk, whose paths the constraints bound.
   set segments [list core_clk $back]
-  set register [snake [lindex [dict get $other_shares reg_clk] $chain] $band_t 1]
-  set sensor [snake [lindex [dict get $other_shares sensor_ref_clk] $chain] $band_t 1]
+  set register [with_first_stages [snake [lindex [dict get $other_shares reg_clk] $chain] $band_t 1] $seconds]
+  set sensor [with_first_stages [snake [lindex [dict get $other_shares sensor_ref_clk] $chain] $band_t 1] $seconds]
   if { [llength $sensor] && [llength $register] < 2 } { error "top scan stitch: chain $chain has sensor flops but too few reg_clk flops around them" }
   set half [expr { [llength $register] / 2 }]
+  while { $half < [llength $register] && [dict exists $seconds [lindex $register $half]] } { incr half }
   if { [llength $sensor] } {
     lappend segments reg_clk [lrange $register 0 [expr { $half - 1 }]] sensor_ref_clk $sensor \
       reg_clk [lrange $register $half end]
@@ -431,7 +474,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     [expr { [distance [centre [$entry getBBox]] $lane_in] / $dbu }] \
     [expr { [distance [centre [$exit getBBox]] $lane_out] / $dbu }]]
 }
-puts "top scan stitch: $chains chains, $lockups lockup latches"
+puts "top scan stitch: $chains chains, $lockups lockup latches, [dict size $seconds] synchronizer first stages each before its second"
 
 # Remove the buffers left hanging where the scan ports met the lanes
 # Timing-driven global placement buffers the long port-to-lane scan nets, and the new chains

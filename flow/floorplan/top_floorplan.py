@@ -342,11 +342,21 @@ def main():
     m8_offset = {"VDD": bump_y0, "VSS": bump_y0 + m8_pitch / 2}
 
     # Feed points: the M9 straps of the bump's net under its pad
+    # The grid ends short of the die's edges and of the notch (by 9.2 to 9.7 um in run
+    # top-route-10), so points within 12 um of them, which lie on no strap, are left out.
+    edge = 12.0
+
+    def inside_grid(x, y):
+        if x < edge or y < edge or x > die_w - edge or y > die_h - edge:
+            return False
+        return not (x > notch_x - edge and y > notch_y - edge)
+
     sources = {"VDD": [], "VSS": []}
     for net, bx, by in bumps:
         for sx in strap_centres(bx - half, bx + half, m9_offset[net], m9_pitch):
             for dy in (-half + 2.0, 0.0, half - 2.0):
-                sources[net].append((round_um(sx), round_um(by + dy)))
+                if inside_grid(sx, by + dy):
+                    sources[net].append((round_um(sx), round_um(by + dy)))
 
     # M7 strap centres, kept clear by the south edge pins
     m7_first = 2.0 + strap_width["M7"] / 2
