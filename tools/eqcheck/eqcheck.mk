@@ -4,6 +4,9 @@ EQCHECK_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 EQCHECK_THREADS ?= 8
 EQCHECK_REV     ?= HEAD
 EQCHECK_CASE    ?= $(EQCHECK_DIR)/cases/swapped_input.case
+# The top's first AO21 lies where no short run from reset reaches it, and the search then
+# ends without an answer; the top's case swaps two read-data bits of the register port.
+TOP_EQCHECK_CASE ?= $(EQCHECK_DIR)/cases/swapped_register_input.case
 
 # Newest stage database from placement on, else the synthesized netlist
 eqcheck_latest = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(2),$(1)/$(stage).odb)) 2>/dev/null) $(wildcard $(3)))
@@ -31,7 +34,7 @@ top-eqcheck: top-eqcheck-case
 
 top-eqcheck-case:
 	$(EQCHECK_RUN) anycast_resolver $(TOP_BUILD)/synth/anycast_resolver.v
-	$(EQCHECK_RUN) anycast_resolver $(TOP_BUILD)/synth/anycast_resolver.v $(EQCHECK_CASE)
+	$(EQCHECK_RUN) anycast_resolver $(TOP_BUILD)/synth/anycast_resolver.v $(TOP_EQCHECK_CASE)
 
 # Settings of each level for run.sh, as shell assignments
 # RTL and constraints are named relative to the repository, since run.sh takes them from git.

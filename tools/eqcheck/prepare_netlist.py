@@ -48,13 +48,44 @@ def read_case(path):
         words = line.split()
         if words[0] == "cell" and len(words) == 2:
             case["cell"] = words[1]
-        elif words[0] == "swap" and len(words) == 3:
+        elif words[0] == "registers" and len(words) == 3:
+            case["registers"] = words[1:]
+        elif words[0] == "swap" and len(words) in (2, 3):
             case["swap"] = words[1:]
         else:
             sys.exit("prepare: %s:%d: unknown line: %s" % (path, number, line))
-    if "cell" not in case or "swap" not in case:
-        sys.exit("prepare: %s needs a cell line and a swap line" % path)
+    if ("cell" not in case and "registers" not in case) or "swap" not in case:
+        sys.exit("prepare: %s needs a cell or registers line and a swap line" % path)
     return case
+
+
+def swap_register_inputs(text, case):
+    """Exchange one pin's nets between the first registers whose names start as given."""
+    first_name, second_name = case["registers"]
+    pin_name = case["swap"][0]
+    instance = re.compile(r"^(\s*\S+\s+)(\\\S+ |\S+)(\s*\()(.*?)(\);)", re.M | re.S)
+    pin = re.compile(r"\.(\w+)\(([^()]*)\)")
+    found = {}
+    for match in instance.finditer(text):
+        name = match.group(2).strip().lstrip("\\")
+        for wanted in (first_name, second_name):
+            if wanted not in found and name.startswith(wanted):
+                nets = dict(pin.findall(match.group(4)))
+                if pin_name in nets:
+                    found[wanted] = (match, nets[pin_name])
+    if len(found) != 2:
+        sys.exit("prepare: registers %s and %s with pin %s not found" % (first_name, second_name, pin_name))
+    edits = []
+    for wanted, other in ((first_name, second_name), (second_name, first_name)):
+        match, _ = found[wanted]
+        new_net = found[other][1]
+        connections = pin.sub(lambda hit: ".%s(%s)" % (hit.group(1), new_net if hit.group(1) == pin_name else hit.group(2)),
+                              match.group(4))
+        edits.append((match.start(4), match.end(4), connections))
+        print("prepare: case: %s takes %s on %s" % (match.group(2).strip(), new_net.strip(), pin_name))
+    for start, end, connections in sorted(edits, reverse=True):
+        text = text[:start] + connections + text[end:]
+    return text
 
 
 def swap_pins(text, case):
@@ -91,7 +122,8 @@ def main():
     if args.rejoin_scan_in:
         text = rejoin_scan_in(text)
     if args.case:
-        text = swap_pins(text, read_case(args.case))
+        case = read_case(args.case)
+        text = swap_register_inputs(text, case) if "registers" in case else swap_pins(text, case)
     open(args.target, "w").write(text)
 
 
