@@ -31,6 +31,18 @@ top-2e          global route  -185.4   -37564    +11.6  945 (g)   --    --      
 top-ci-01       placement     -16.1    -200      +1.0   --        --    --      see below
 top-ci-01       CTS           -95.1    -15285    +11.9  --        --    --      see below
 top-ci-01       global route  -382.4   -65203    -11.5  (c)       --    --      see below
+lane-signoff-02 sign-off      +20.4    0         +3.1   --        0     8859    lane-signoff-02.rst
+top-3a          global route  -101.1   -24678    +15.7  2261      --    --      top-route-10.rst
+top-3b          global route  -91.1    -3979     --     11 (g)    --    --      top-route-10.rst
+top-3c          global route  -160.4   --        --     40        352   --      top-route-10.rst
+top-route-02    sign-off      -205.5   --        -305.5 --        89    --      top-route-10.rst
+top-route-06    sign-off      -305.8   --        -311.2 --        89    --      top-route-10.rst
+top-route-07    sign-off      -260.6   -61940    -104.8 --        89    --      top-route-10.rst
+top-route-09    sign-off      -321.0   -6651     -28.8  --        89    --      top-route-10.rst
+top-route-10    global route  -317.6   --        +21.6  12        --    --      top-route-10.rst
+top-route-10    sign-off      -204.0   -61170    +6.3   --        0     --      top-route-10.rst
+top-route-11    global route  -262.0   --        +22.5  20        --    --      top-route-10.rst
+top-route-11    sign-off      -223.6   -9191     met    --        0     --      top-route-10.rst
 =============== ============= ======== ========= ====== ========= ===== ======= ===========
 
 The figures of lane-place-01 are not valid: the scan swap had left every flop without its
@@ -49,3 +61,8 @@ over capacity on 1,962 gcell edges, the incremental route after repair reported 
 9,556 before its last reroute, and the router ended with congestion. Its worst setup paths are
 the SRGB read stage's neighbour select, lane 7's ``update_done`` into the broadcast control and
 the request buses to lane 4.
+
+Rows from lane-signoff-02 on are of the lane at its 63% outline and of the top that uses it.
+A top- row at sign-off gives the command's worst setup at SS and worst hold over every mode
+and corner, with TNS at SS where the report states it; its DRC column is the router's count
+of the same layout. Run top-route-10.rst records what each run changed.

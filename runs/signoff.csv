@@ -1,4 +1,22 @@
 name,figure,value
+anycast_resolver,bench_latency_cycles,17
+anycast_resolver,bench_lookups_per_cycle,8
+anycast_resolver,bench_sensor_follow_cycles,596
+anycast_resolver,bench_workload_end_ns,7513
+anycast_resolver,bench_workload_start_ns,5512
+anycast_resolver,cell_area_um2,7836.12
+anycast_resolver,core_area_um2,204782
+anycast_resolver,die_area_um2,204960
+anycast_resolver,excepted_endpoints,189
+anycast_resolver,exceptions,16
+anycast_resolver,hold_slack_ns,0.006266
+anycast_resolver,max_delays_ns,2.001
+anycast_resolver,period_ns,0.667
+anycast_resolver,power_mw,390.559
+anycast_resolver,setup_slack_ns,-0.204038
+anycast_resolver,synth_cells,26712
+anycast_resolver,timed_endpoints,27037
+anycast_resolver,wire_length_um,782861
 resolver_lane,bench_latency_cycles,17
 resolver_lane,bench_lookups_per_cycle,8
 resolver_lane,bench_sensor_follow_cycles,596

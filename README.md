@@ -7,9 +7,11 @@ the mapping-server ranges, read the anycast group's header and member row from S
 eligible member by flow hash. The top, `anycast_resolver`, adds the 64-neighbor SRGB table that
 forms the outgoing label, the AXI4-Lite register port with the table-update broadcast, and the
 thermal sensor with its over-temperature alarm. The design is not signed off yet: the lane
-gives SIGNOFF PASS (run lane-signoff-01), and the top has been taken as far as global routing.
+gives SIGNOFF PASS (run lane-signoff-02), and the top is routed to GDS and fails sign-off on
+setup timing, the port registers' clock skew, gate-level simulation from random starts and the
+other open items of `signoff/pending`.
 
-![resolver_lane after detailed routing (run lane-route-01)](runs/lane-route-01.png)
+![anycast_resolver after detailed routing, eight lanes and the sensor (run top-route-11)](runs/top-route-11.png)
 
 The documents are in `doc/` (start with `doc/index.rst`): the specification, the interface
 specification, the floorplan, the port budgets, the verification plan, the design review and the
@@ -22,26 +24,31 @@ Figures rest on the abstract SRAM models, so every timing and power figure here 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | 8 lookups per cycle (12 G/s) | 8.000 lookups per cycle | bench `+test=workload` |
-| Latency | 20 cycles or fewer | 16 cycles | bench `+test=workload` |
-| Lane setup slack, SS 0.63 V 100 C, 5% OCV | 0 ps or better | +12.1 ps | lane-signoff-01 |
-| Lane hold slack, all corners | 0 ps or better | +7.5 ps | lane-signoff-01 |
-| Lane router violations | 0 | 0 | run lane-route-01 |
-| Lane cells as placed | about 34,000 | 37,499 after routing (33,509 placed) | run lane-route-01 |
-| Lane utilization | 63% | 63.9% placed, 66.9% routed (open) | run lane-route-01 |
-| SLVT share of cells | 35% or less | lane 15.7% (routed), top 22.6% (global route) | runs lane-route-01, top-ci-01 |
-| Lane power, workload activity | none given | 46.1 mW | lane-signoff-01 |
-| Lane static drop | 1% per rail | 0.68% | lane-signoff-01 |
-| Top setup slack after placement | within 5% of the period (-33 ps) | -16.1 ps | run top-ci-01 |
-| Top setup slack at global route | 0 ps or better | -382.4 ps, hold -11.5 ps (open) | run top-ci-01 |
-| Centre channel at global route | no overflow | congested, 2,040 tracks over after the first pass (open) | run top-ci-01 |
-| Channels between instances | 12 um or less | 6.74 to 11.88 um | run top-ci-01 |
-| Sensor centre to member-bank centroid | 60 um or less | 6.4 um | run top-2e |
-| Sensor supply drop | 1.5% or less | 0.34% VDD, 0.19% VSS on a trial grid (open) | run top_grid_1 |
-| Mutants caught, top bench | 26 of 30, and 14 of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` |
-| Coverage of lines and branches | 90% | 100%, 100% | lane-signoff-01 |
+| Latency | 20 cycles or fewer | 17 cycles | bench `+test=workload` |
+| Lane setup slack, SS 0.63 V 100 C, 5% OCV | 0 ps or better | +20.4 ps | lane-signoff-02 |
+| Lane hold slack, all corners | 0 ps or better | +3.1 ps | lane-signoff-02 |
+| Lane router violations | 0 | 0 | lane-signoff-02 |
+| Lane cells as placed | about 34,000 | 38,485 after routing (31,343 synthesized) | lane-signoff-02 |
+| Lane utilization | 63% | 63.2% after routing (open) | lane-signoff-02 |
+| Lane power, workload activity | none given | 46.3 mW | lane-signoff-02 |
+| Lane static drop | 1% per rail | 0.68% | lane-signoff-02 |
+| Top power, workload activity | none given | 390.6 mW (lanes 371.2 mW) | top-route-10 sign-off |
+| Top DRC and LVS | stock block's classes only | pass | top-route-10 sign-off |
+| Top setup slack, SS, 5% OCV | 0 ps or better | -223.6 ps, 265 endpoints (open) | top-route-11, partial sign-off |
+| Top hold slack, all corners and modes | 0 ps or better | met | top-route-11, partial sign-off |
+| Top router violations | 0 | 0 | run top-route-11 |
+| Centre channel at global route | no overflow | 20 gcell edges over, at the channels' mouths (open); detailed route clean | run top-route-11 |
+| Flat timing, both levels, extracted | 0 ps or better | setup -205.3 ps at SS, hold -13.3 ps at FF (open) | `make flat-timing` on top-route-11 |
+| Scan shift through every chain | every chain shifts | 16 top chains and 2 lane chains | `make top-scan-shift lane-scan-shift` |
+| SLVT share of cells | 35% or less | lane 15.8%, top 20.3% | lane-signoff-02, top-route-11 |
+| Channels between instances | 12 um or less | 6.72 to 11.88 um | run top-route-11 |
+| Sensor centre to member-bank centroid | 60 um or less | 0.0 um | floorplan of top-route-11 |
+| Sensor supply drop | 1.5% or less | not measured at sign-off yet (open) | |
+| Mutants caught, top bench | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 | top-route-10 sign-off |
+| Coverage of lines and branches | 90% | lane 100%, 100%; top 97.3%, 95.2% | lane-signoff-02, top-route-10 |
 
 The open items, each with its figure, are listed in `signoff/pending`, and every run is in
-`runs/README.rst`. The lane's sign-off figures are recorded in `runs/signoff.csv`.
+`runs/README.rst`. The sign-off figures of the lane and the top are recorded in `runs/signoff.csv`.
 
 ## Building and testing
 
@@ -50,12 +57,16 @@ The test command, which CI runs, is:
     make ci
 
 It checks the lock, the reference model, the sensor and memory views, the four-state run, the
-bench and design at both levels, the mutants, each level's layout as far as it goes (the lane to
-its final database and views, the top through global route) with early sign-off, floorplan,
-slack, router and equivalence checks, and it ends with a line `N passed, N failed`. It took
-17 minutes from a clean clone on this machine's 15 cores. `make test`
-runs the quick checks, `make signoff` rebuilds every level and runs the sign-off command, and
-`make handoff` collects the hand-off views under `build/handoff/`.
+bench and design at both levels, the mutants, and both levels' layouts to their final
+databases and GDS, with early sign-off, floorplan, slack, router, scan shift and equivalence
+checks, and it ends with a line `N passed, N failed`. `make test` runs the quick checks,
+`make signoff` rebuilds every level, runs the sign-off command on each and then the project's
+own checks (scan shift, flat timing, SLVT share, channel widths, floorplan), and `make handoff`
+collects the hand-off views of both levels under `build/handoff/`.
+
+Sign-off itself does not trace the scan chains, time both levels flat or measure the SLVT
+share and the channel widths, so those are the project's scripts, each seen to fail on a bad
+input in `tests/flow/cases/`. The sensor's supply drop is not measured by either yet.
 
 Make `build/` a link to a folder outside the checkout before a long run. The layout stages of
 each level are targets of their own (`make lane-place`, `make top-grt` and so on, see
