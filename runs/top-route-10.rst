@@ -36,7 +36,7 @@ centre channel beside lane 3, because a top wire can turn only over a channel. G
 needed 1,072 signals where 729 vertical tracks exist and ended with 2,261 edges over capacity
 (top-3a). Mirroring lanes 5 to 7 so that their pins face the east margin left 342 counted
 signals in that section, and the overflow fell to 11 gcells in top-3b and to 12 edges in
-top-route-10, two of them at the channel's mouths (``top-route-10-congestion.png``). The
+top-route-10, two of them at the channel's mouths. The
 detailed route of top-route-10 is clean.
 
 Router violations
