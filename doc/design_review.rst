@@ -111,9 +111,12 @@ and were checked the same way. Bench runs are named by their plusarg (``+test=NA
        channel, against about 770 vertical tracks, of which about 577 were taken as usable.
      - moderate
      - The register port runs over lanes 3 and 4 on M7, and each lane's read-back output is
-       narrowed to 16 bits.
-     - the top's global route with no overflow, and its congestion map. Not met yet: run top-2e
-       overflows by 2,531 tracks in the centre channel, which stays open
+       narrowed to 16 bits. Lanes 5 to 7 face their pins east, into the margin along the die's
+       east edge, so that the section beside lane 3 carries only lanes 3 and 4 and the
+       broadcast (342 signals counted).
+     - the top's global route with no overflow, and its congestion map. Not met yet: run
+       top-route-11 leaves 20 gcell edges over capacity, at the channels' mouths (2,531 tracks
+       over in top-2e before the east column was turned); its detailed route is clean
    * - DR-13
      - Resets assert asynchronously into synchronous-reset logic and into the other domain. An
        OP_CMD write awaits its response when ``core_rst_n`` alone falls near a ``reg_clk`` edge.
