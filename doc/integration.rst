@@ -13,20 +13,22 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from a clean checkout and collects them under
-``build/handoff/``, one folder for each level. The top has no routed layout yet, so only its
-constraints are handed off for now. The sensor's views are kept in the repository under
+``build/handoff/``, one folder for each level. The top is routed but not signed off (see the
+README), so its views carry its open timing misses. The sensor's views are kept in the repository under
 ``views/thermal_sensor/``, because they are written by hand and not built.
 
 ================= ============================ =============================================
 View              Levels                       Notes
 ================= ============================ =============================================
-GDS               lane                         memories as empty cells of their names
-LEF               lane                         abstract with pins, and obstructions on M1 to
-                                               M6
-Liberty           lane                         SS (0.63 V, 100 C), TT and FF
-Verilog netlist   lane                         routed, with the scan chains stitched
-SPEF              lane                         of the routed layout, and one file for each
-                                               corner of the Liberty views
+GDS               top and lane                 memories as empty cells of their names, the
+                                               sensor as a black box without layout
+LEF               top and lane                 abstract with pins; the lane's obstructions
+                                               cover M1 to M6, the top's M1 to M9
+Liberty           top and lane                 SS (0.63 V, 100 C), TT and FF, one corner
+                                               written in each session
+Verilog netlist   top and lane                 routed, with the scan chains stitched
+SPEF              top and lane                 of the routed layout; the lane also has one
+                                               file for each corner of its Liberty views
 SDC               top and lane                 one file for each level; ``SDC_MODE`` selects
                                                ``func`` or ``shift``
 sensor views      ``thermal_sensor``           LEF, Liberty (SS, TT, FF) and a behavioural
