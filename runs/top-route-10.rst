@@ -143,3 +143,14 @@ netlist with those inputs joined as in the RTL. Flat timing (``make flat-timing`
 -205.3 ps of setup at SS and, at the result outputs, -19.4 ps (SS) and -13.3 ps (FF) of hold;
 the global route ends with 20 edges over capacity, at channel mouths
 (``top-route-11-congestion.png``).
+
+The partial run also computed the drop and the clocks of top-route-11::
+
+    OPEN  ir           fail drop/VDD: 4.3204 % (at most 2), 30.2 mV at u_lane7 (241.596, 47.187)
+                       error drop/VSS: power.sources: ['M9', 20.024, 44.5] lies on no wire of VSS
+    OPEN  clocks       fail port_skew/func/SS/core_clk: 0.073824 ns (at most 0.03335); 150 of 648 port registers over
+                       fail slew/func/TT: 98.786 ps (at most 60), u_srgb_lookup.transit_neighbor[43]$_DFF_P_/CLK; 2 of 6020 pins over
+
+The VDD drop of 4.3% at lane 7 is twice the top's 2% share, and the cause (the bump feed over
+the east column and the M7 pitch over the lanes) is not diagnosed yet; the sensor's pins were
+not read from this run.
