@@ -102,3 +102,8 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# bounding box of the L at RTL freeze, eight lane outlines and channels of 12 um or less
+[[goal]]
+figure = "die_area_um2"
+max = 206560

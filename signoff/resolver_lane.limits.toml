@@ -37,3 +37,8 @@ uncertainty_ns = [0.008, 0.020]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.020]
+
+# outline at RTL freeze, 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14680
