@@ -86,10 +86,6 @@ top's share of the request path becomes 331 ps, 11 ps over the budget. The reque
 of lane 7 then has to stand about 25 um further west in the band, which shortens its path to
 the lane by as much.
 
-The minimum delay is 0 at every lane port, so the lane must meet hold with no help from the
-top's wires. The top adds its own hold buffers where its flops need more hold time than the
-wire gives.
-
 The load of 5 fF at a lane output stands for the first segment of the top's wire, which
 requires a repeater of the top within about 20 um of every lane pin. In ``shift`` the lane has
 10 ns and 4 ns each way, as the top.
@@ -98,6 +94,68 @@ The lane's budgets count from the mean arrival of ``core_clk`` at its own regist
 clock tree must bring that arrival level with the top's own registers, using the insertion
 delay that the lane's timing views give. A difference between them adds to the budgets above,
 so only flat timing across both levels shows whether the split holds.
+
+Lane budgets as signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane was signed off with these budgets on every port (run lane-signoff-03). Each input is
+driven by ``BUFx4_ASAP7_75t_R`` and each output is loaded with 5 fF. The flat columns give the
+worst slack, setup or hold, over the group's ports when both levels are timed flat on
+sign-off's extraction, in each mode and corner.
+
+============ ============================================= ======= ======= ============== ============== ============== ==============
+Group        Lane ports                                    Input   Output  Flat func SS   Flat func FF   Flat shift SS  Flat shift FF
+============ ============================================= ======= ======= ============== ============== ============== ==============
+requests     ``req_valid``, ``req_label``, ``req_hash``,   320 ps          (closing run)  (closing run)  (closing run)  (closing run)
+             ``req_neighbor``
+winners      ``winner_valid``, ``winner_drop``,                    240 ps  (closing run)  (closing run)  (closing run)  (closing run)
+             ``winner_adjacency``, ``winner_neighbor``,
+             ``winner_index``
+broadcast    ``update_*``, ``slot_window`` in;             320 ps  240 ps  (closing run)  (closing run)  (closing run)  (closing run)
+             ``update_done``, ``update_error``,
+             ``forced_slot`` out
+read-back    ``readback_select`` in, ``readback_data`` out 320 ps  240 ps  (closing run)  (closing run)  (closing run)  (closing run)
+scan         ``scan_en``, ``test_mode``, ``scan_in`` in;   320 ps  240 ps  (closing run)  (closing run)  (closing run)  (closing run)
+             ``scan_out`` out
+reset        ``core_rst_n``                                320 ps          (closing run)  (closing run)  (closing run)  (closing run)
+============ ============================================= ======= ======= ============== ============== ============== ==============
+
+The minimum delay is 0 at every lane port in both modes.
+
+Lane inputs timed alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum delay of 0 at a lane input counts from the lane's mean ``core_clk`` arrival, and
+it holds only behind the driving cell that sign-off assumes. The lane's Liberty views are written
+without that cell, so that it is not counted into every arc. The session that writes them
+times the lane with ideal edges at its inputs and reports hold misses of 5.8 ps at SS and
+3.7 ps at FF (run lane-signoff-03, on the layout tool's own extraction). The same layout on
+sign-off's extraction, timed in ``func`` with the lane's constraints, gives these worst hold
+slacks at the inputs (run lane-signoff-03):
+
+=============================================== =========== ===========
+Condition at every lane input                   SS          FF
+=============================================== =========== ===========
+no driving cell, ideal edge                     -3.8 ps     -2.6 ps
+no driving cell, 25 ps transition               +4.7 ps     +4.0 ps
+``BUFx4_ASAP7_75t_R`` driving, as at sign-off   +20.2 ps    +7.9 ps
+=============================================== =========== ===========
+
+The worst input is ``req_label[12]`` in every row but the last at SS, where it is
+``update_data[56]`` (``req_label[12]`` has +22.2 ps there). The driving cell adds about 6 ps of
+delay at the port and slows the edge at the lane's input buffer, and the slower edge alone
+turns the miss into a pass.
+
+When you time a lane, or place it anywhere, assume at each input what sign-off assumed:
+
+- a minimum input delay of 0 ps, counted from the lane's mean ``core_clk`` arrival, which the
+  clock tree paths of its Liberty views bracket, never from an ideal clock at its pin;
+- a driver no stronger than ``BUFx4_ASAP7_75t_R``, with the wire that the top gives the pin;
+- the transition that such a driver gives into the pin, never an ideal edge.
+
+A stronger driver, or an ideal edge, can miss hold by the figures in the first row. The top
+itself meets these conditions: its timing through the lanes' views, with its own drivers and
+wires, gives +10.6 ps of hold at FF (run top-route-21).
 
 Asynchronous paths
 ------------------
@@ -132,6 +190,11 @@ or ``shift``). The files are sourced again after clock-tree synthesis with
 ``clock_tree_built`` set to 1, which propagates the clocks and makes every port delay count
 from the register nearest the mean arrival. Set ``timing_views`` to 1 when you write a block's
 timing views, so that the driving cell is left out of the arcs.
+
+Both files source the sign-off command's helper for the budget reference, which the
+integrator does not have. ``make handoff`` therefore hands off the constraints as the timer
+resolves them from the final layout and sign-off's parasitics, one file for each mode and
+corner, because the reference pin and its latency differ between corners.
 
 The SRAM views are typical only, so their delays and their setup and hold checks take a 10%
 derate in place of the 5% that every other cell and net takes. The sensor's views give the

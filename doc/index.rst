@@ -15,6 +15,7 @@ the register port and the thermal sensor.
    verification
    design_review
    integration
+   release
 
 The *Stockerau-ILM specification* describes the design. The *Interface specification* is the
 reference for everything seen at the ports and registers, and the testbench and the reference

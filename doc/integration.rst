@@ -1,66 +1,77 @@
 Integration notes
 =================
 
-Stockerau-ILM is handed to chip integration as one hardened block, ``anycast_resolver``, which
-contains eight placements of the hardened partition ``resolver_lane`` and the thermal sensor
-black box ``thermal_sensor``. It takes the eight requests from the abutting parser on the edges
-of the notch, returns the eight results on the west edge toward egress rewrite, and has the
-register port, the sensor reference and the alarm on the south edge. The *Interface
-specification* gives every port and register, and the *Floorplan* gives the outline and the pin
-positions.
+Stockerau-ILM is handed to chip integration as one hardened block, ``anycast_resolver``, in
+ASAP7 at 1.5 GHz. It contains eight placements of the hardened partition ``resolver_lane``
+(``u_lane0`` to ``u_lane7``) and the thermal sensor black box ``thermal_sensor`` (``u_sensor``).
+It takes the eight requests from the abutting parser at the notch, returns the eight results on
+the west edge toward egress rewrite, and has the register port, the clocks, the resets, the
+sensor reference and the alarm on the south edge. The *Interface specification* gives every
+port and register, and the *Floorplan* gives the outline and the pin positions.
+
+Every figure below names the run that made it.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from a clean checkout and collects them under
-``build/handoff/``, one folder for each level. Both levels are signed off (runs lane-signoff-03
-and top-route-21); flat timing across them still misses at the ports by a few picoseconds
-(see the README and ``signoff/pending``). The sensor's views are kept in the repository under
-``views/thermal_sensor/``, because they are written by hand and not built.
+``make handoff`` builds both levels from a clean checkout and collects their views under
+``build/handoff/``, one folder for each level and one for the sensor. In the file names below,
+NAME is the level, MODE the mode and CORNER the corner. The parasitics are those that
+sign-off extracted, so both sign-off runs must have been made on the same layouts
+(``make signoff``). The target checks each layout's DEF, and the lane views that the top was
+judged with, against the checksums that the sign-off runs recorded, and stops on a difference.
 
-================= ============================ =============================================
-View              Levels                       Notes
-================= ============================ =============================================
-GDS               top and lane                 memories as empty cells of their names, the
-                                               sensor as a black box without layout
-LEF               top and lane                 abstract with pins; the lane's obstructions
-                                               cover M1 to M6, the top's M1 to M9
-Liberty           top and lane                 SS (0.63 V, 100 C), TT and FF, one corner
-                                               written in each session
-Verilog netlist   top and lane                 routed, with the scan chains stitched
-SPEF              top and lane                 of the routed layout; the lane also has one
-                                               file for each corner of its Liberty views
-SDC               top and lane                 one file for each level; ``SDC_MODE`` selects
-                                               ``func`` or ``shift``
-sensor views      ``thermal_sensor``           LEF, Liberty (SS, TT, FF) and a behavioural
-                                               model
-================= ============================ =============================================
+================ ======================================== =============================================
+View             Files in ``resolver_lane/`` and          Notes
+                 ``anycast_resolver/``
+================ ======================================== =============================================
+GDS              ``NAME.gds``                             memories as empty cells of their names, the
+                                                          sensor as a black box without layout
+LEF              ``NAME.lef``                             abstract with pins. The lane's obstructions
+                                                          cover M1 to M6, the top's M1 to M9
+Liberty          ``NAME_SS.lib``, ``NAME_TT.lib``,        one corner written in each session, without
+                 ``NAME_FF.lib``                          the ports' driving cell
+netlist          ``NAME.v``                               routed, with the scan chains stitched
+parasitics       ``NAME_SS.spef``, ``NAME_TT.spef``,      sign-off's extraction of the routed layout
+                 ``NAME_FF.spef``
+constraints      ``NAME_MODE_CORNER.sdc``, for ``func``   resolved, see below
+                 and ``shift`` at SS, TT and FF
+================ ======================================== =============================================
 
-The Liberty views are written one corner at a time from an SDC without the driving-cell lines,
-so that a clock port's driver is not counted into every arc.
+``thermal_sensor/`` holds the sensor's LEF, its Liberty views at SS, TT and FF and its
+behavioural model, whose package ``thermal_sensor_stimulus.sv`` must be compiled ahead of
+``thermal_sensor.sv``. The views are written by hand from the data sheet and have not been
+reviewed by the sensor's designers (see *Thermal sensor views*, section *Review by the analog
+team*).
 
-Once both levels are routed and signed off, you can time them together with
-``make flat-timing``. The top's netlist is linked with the lane's, so that every ``u_laneK`` is
-timed through its own cells, and the lane's SPEF is read once per instance. The parasitics are
-those that the sign-off command extracted for each level and corner (its ``parasitics``
-folder), so run ``make signoff`` or both sign-off runs first. On the flow's own extraction the
-worst path of run top-route-19 read 23.6 ps slower. The target takes setup at SS and hold at SS
-and FF in both modes, one session per run, with the SPEF files of the run's corner, and
-``tests/flow/check_flat_timing.py`` fails a run on negative slack, on a loaded net without
-parasitics or on a report that is missing or cut short. Set ``FLAT_TOP_NETLIST``,
-``FLAT_LANE_NETLIST``, ``FLAT_TOP_PARASITICS`` and ``FLAT_LANE_PARASITICS`` (folders with
-``SS.spef`` and ``FF.spef``) to time other files. Note that the port budgets count from the mean clock arrival over every register,
-the lanes' included, so port paths differ from those timed against the lane's Liberty view.
-Sign-off times the top through that view and does not judge flat timing, so these figures are
-the project's own.
+The project's constraints count the port budgets from the mean clock arrival at the registers,
+through a helper of the sign-off command that you do not have. The hand-off constraints are
+therefore written by the timer from the final layout with its clock tree and sign-off's
+parasitics of the corner, with every budget bound to a register's clock pin (``-reference_pin``).
+That pin and its latency differ between corners, so you must read the file of the corner you
+time. Each file is read back into a fresh session before it is handed off, and its worst setup
+and hold slack must equal those of the session that wrote it.
 
-The ASAP7 SRAMs exist only as abstracts: a LEF and a typical-only Liberty view, without layout.
-The GDS therefore holds ``fakeram7_256x32`` and ``fakeram_256x64`` as empty cells of those names,
-and DRC and LVS take them as black boxes. You must replace them with the memories of the target
-process before tape-out.
+``make handoff-check`` reads the views into a fresh timing run, as you will: the top with the
+lanes' and the sensor's Liberty views, and both levels flat from the two netlists with the
+lane's parasitics read once for each lane. It fails on a missing view, a cell that no library
+gives, or a loaded net without parasitics. On the views of runs lane-signoff-03 and
+top-route-21, in ``func``, it read:
 
-Clocks and resets
------------------
+=========================================== =========== =========== =========== ===========
+Run                                         Setup SS    Hold SS     Setup FF    Hold FF
+=========================================== =========== =========== =========== ===========
+top by the lanes' views (top-route-21)      +9.9 ps     +28.2 ps    +145.9 ps   +10.6 ps
+both levels flat (top-route-21)             +9.7 ps     +21.2 ps    +145.9 ps   +7.1 ps
+=========================================== =========== =========== =========== ===========
+
+The flat run here keeps the top's budget reference, a register of the top. The project's own
+flat timing (``make flat-timing``) counts the budgets from the mean arrival over the lanes'
+registers as well, which are clocked about 30 ps later, and it still misses by 7.9 ps of setup
+at SS and 4.7 ps of hold at FF at the ports (top-route-21). That item is open.
+
+Clocks and insertion delay
+--------------------------
 
 =================== ============ ===========================================================
 Input               Frequency    What the chip must provide
@@ -73,17 +84,54 @@ Input               Frequency    What the chip must provide
 every clock port    100 MHz      from the tester in ``shift``
 =================== ============ ===========================================================
 
-Both resets are active low. They may be asserted at any time, and each must be held for its
-minimum length while every clock runs. The *Interface specification*, section *Resets*, gives
-the lengths and what each reset does alone. ``core_rst_n`` and ``reg_rst_n`` may come from
-different sources, because the block keeps working correctly when only one of them is asserted.
-In functional mode ``scan_en`` and ``test_mode`` must be 0.
+The block's port budgets count from the mean arrival of each clock at the top's own registers.
+Your clock tree must bring the launching and capturing registers outside the block level with
+that arrival. The top's Liberty views give the spread of insertion delays as their clock tree
+paths:
+
+=================== ============================= ======================= =======================
+Clock               Mean arrival, top registers   Views, SS, min to max   Views, FF, min to max
+                    SS / TT / FF (top-route-21)   (top-route-21)          (top-route-21)
+=================== ============================= ======================= =======================
+``core_clk``        581.6 / 427.2 / 338.4 ps      507.2 to 653.5 ps       291.1 to 381.2 ps
+``reg_clk``         563.5 / 398.4 / 304.2 ps      501.0 to 536.1 ps       276.0 to 295.3 ps
+``sensor_ref_clk``  200.1 / 150.6 / 121.2 ps      175.3 to 190.5 ps       106.7 to 116.6 ps
+=================== ============================= ======================= =======================
+
+Inside the block each lane expects ``core_clk`` at its pin early by its own insertion delay,
+so that its registers are clocked with the top's. The lane's mean arrival from its pin is
+270.7 ps at SS, 188.2 ps at TT and 142.2 ps at FF behind a ``BUFx4_ASAP7_75t_R`` driver, and its
+views give 207.7 to 268.2 ps at SS and 112.4 to 146.2 ps at FF for an ideal edge
+(lane-signoff-03). The mean arrivals are those that sign-off reports.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a synchronizer in
+each domain. They may be asserted at any time, and each must be held for its minimum length
+while every clock runs:
+
+============== ============================== ==================================================
+Reset          Minimum length                 Domains
+============== ============================== ==================================================
+``core_rst_n`` 16 ``core_clk`` cycles         core
+``reg_rst_n``  8 ``sensor_ref_clk`` cycles    register and sensor
+               (160 ns)
+============== ============================== ==================================================
+
+At power-up, start all three clocks, hold ``scan_en`` and ``test_mode`` at 0, assert both resets
+and hold each for at least its minimum length, then release them in either order. A domain
+leaves reset at the fourth edge of its clock after the first edge that samples its reset high,
+and that edge is the first at which its ports take a transfer. ``core_rst_n`` and ``reg_rst_n``
+may come from different sources, because the block works correctly when only one of them is
+asserted. The *Interface specification*, section *Resets*, gives what each reset clears. In
+``shift``, ``test_mode`` bypasses the synchronizers and the tester drives both resets on its
+clock.
 
 Port budgets
 ------------
 
-The top's ports are budgeted against the mean clock arrival at the block's registers, in
-``func``:
+In ``func`` the top's ports are budgeted against the mean clock arrival at the top's registers:
 
 ======================================= ============== ===================================
 Ports                                   Clock          Budget outside the block
@@ -96,74 +144,71 @@ every other port                        (any)          half the period each way
 every port in ``shift``                 10 ns          4 ns each way
 ======================================= ============== ===================================
 
-Every input is driven by ``BUFx4_ASAP7_75t_R`` and every port is loaded with 5 fF. The requests
-take only 235 ps because the parser abuts the notch. The results get more because egress rewrite
-lies farther away. The *Port budgets* give the lane's own budgets, which follow from the top's
-floorplan.
+Every minimum delay is 0. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every port is
+loaded with 5 fF. The requests take only 235 ps because the parser abuts the notch. The
+*Port budgets* give the lane's own budgets and the conditions at the lane's inputs.
 
-Thermal sensor
---------------
+Pins
+----
 
-The sensor is a black box of 39.96 x 39.96 um with its signal and supply pins on M4. It blocks
-M1 to M4 over its footprint, and no standard cell may be placed within 5 um of it. Its views were
-written from the figures of its data sheet and must be reviewed by its designers.
+Every pin is 0.6 um long and lies on a routing track. Pins at the notch lie inside the bounding
+box against the notch edges.
 
-- The LEF gives the outline, the pins and the obstructions.
-- The Liberty views, at SS, TT and FF, give 1.5 ns of setup on ``start`` and ``select``, and
-  launch ``code`` and ``valid`` 3 ns after the reference edge.
-- The stub returns a code a fixed number of reference cycles after ``start``, with a one-cycle
-  ``valid``.
+=========================== ================ ================================= ==========
+Top ports                   Edge             Span (um)                         Layers
+=========================== ================ ================================= ==========
+requests of lanes 0 to 2    notch west       the lane's height, 4 um in        M4, M6
+requests of lanes 3 to 7    notch south      one fifth each, lane 3 westmost   M5, M7
+results                     west             shared slot, 3 um in              M4, M6
+register port, alarm        south            x 4 to 140, under lane 4          M7
+clocks and resets           south            centre channel                    M5
+scan and test               south            x 160 to 296, under lane 7        M7
+=========================== ================ ================================= ==========
 
-The data sheet's requirements and where they are met:
+The lane's pins are placed for the top's floorplan and stay where they are in every copy:
 
-=========================================== ================================================
-Requirement                                 Where it is met
-=========================================== ================================================
-centre within 60 um of the centroid of the  placed in the shared slot, about 11 um from the
-member banks                                centroid (*Floorplan*)
-static IR at its supply pins within 1.5%    the top's IR run, with the sensor's pins as
-                                            probes
-50 MHz reference, asynchronous              ``sensor_ref_clk``, declared asynchronous
-0.5 mW                                      taken into the top's power and IR runs
-=========================================== ================================================
+========================================================= ====== ======
+Lane ports                                                Edge   Layer
+========================================================= ====== ======
+``req_*``, ``winner_*``, ``core_clk``, ``core_rst_n``,    east   M4
+``scan_*``, ``test_mode``
+``update_*``, ``readback_*``, ``slot_window``,            south  M5
+``forced_slot``
+``VDD``, ``VSS`` (18 stripes each)                        over   M6
+========================================================= ====== ======
 
-Power
------
+Power and IR drop
+-----------------
 
-=========================== ======= ============== ===========
-Source                      Count   Each           Total
-=========================== ======= ============== ===========
-``fakeram_256x64``          32      4 mW           128 mW
-``fakeram7_256x32``         8       2.5 mW         20 mW
-``thermal_sensor``          1       0.5 mW         0.5 mW
-=========================== ======= ============== ===========
+The static IR limit of 3% per rail is shared between the levels, because their drops add:
 
-The logic's power is taken from the activity of the testbench's sustained workload, in which
-all eight pipelines send a request every cycle. The static IR limit of 3% per rail is shared as
-1% inside the lane and 2% at the top, and the sensor's supply pins see at most 1.5%. The block
-expects its supply from flip-chip bumps on M9 at a 40 um pitch, VDD and VSS alternating, and
-uses M8 and M9 for its own mesh. Signals stay on M1 to M7.
+=============================== ======= ==================== ==================== ===============
+Share                           Limit   VDD                  VSS                  Run
+=============================== ======= ==================== ==================== ===============
+inside a lane, from its pins    1%      0.65%                0.68%                lane-signoff-03
+top, from the bumps             2%      1.86%                1.82%                top-route-21
+sensor's supply pins            1.5%    0.07%                0.08%                top-route-21
+=============================== ======= ==================== ==================== ===============
 
-Partition placement
--------------------
+The drop analysis assumes flip-chip bumps of 16 um on a 40 um grid, VDD and VSS alternating
+in both directions, the first at (24.592, 13.740) um, and none whose pad would reach into the
+notch, which leaves 48 bumps a rail. Each bump feeds the M9 straps of its net under its pad at
+three points along each strap, and points within 12 um of the die's edges or of the notch are
+left out. These 368 VDD and 345 VSS feed points are listed in
+``flow/anycast_resolver/power_sources.toml``. If your bumps differ, the drop must be run again.
 
-The eight lanes share one outline and one abstract. The pins of lanes 0 to 4 face the centre
-channel or the notch, those of lanes 5 to 7 the margin along the east edge, and the member banks
-face the shared slot or the band under the notch. The *Floorplan* gives the coordinates, which
-follow from the lane's outline.
+The block's mesh is M8 and M9, 2.0 um straps at a 6.2 um pitch, with signals on M1 to M7 only.
+The LEF shows the supply only where rails and straps meet the outline's east and west edges (on
+M1, M2, M6 and M8), and covers M9 as an obstruction. The M9 straps under the bumps are in the GDS.
 
-============ ====================================== =============
-Instance     Slot                                   Orientation
-============ ====================================== =============
-``u_lane0``  west column, north                     R0
-``u_lane1``  west column, below ``u_lane0``         R0
-``u_lane2``  west column, above the shared slot     R0
-``u_lane3``  west column, below the shared slot     MX
-``u_lane4``  west column, south                     MX
-``u_lane5``  east column, under the notch           MX
-``u_lane6``  east column, middle                    MX
-``u_lane7``  east column, south                     MX
-============ ====================================== =============
+The block draws 386.9 mW at the workload's activity, of which 371.2 mW is in the lanes
+(top-route-21). The power counts 4 mW for each ``fakeram_256x64``, 2.5 mW for each
+``fakeram7_256x32`` and 0.5 mW for the sensor.
+
+Crosstalk exposure
+------------------
+
+(closing run)
 
 Estimates
 ---------
@@ -171,23 +216,29 @@ Estimates
 These figures rest on the abstract SRAM models and are estimates until the memories of the
 target process replace them:
 
-- all timing to and from the SRAMs, at both corners and in the flat run, because the views are
-  typical only and take a 10% derate in their place;
-- the SRAMs' power and everything that follows from it, namely the IR drop of both levels and at
-  the sensor's pins;
+- all timing to and from the SRAMs, at every corner and in the flat run, because their views
+  are typical only and take a 10% derate in their place;
+- the SRAMs' power and everything that follows from it, namely the block's power, the IR drop
+  of both levels and the drop at the sensor's pins;
 - the lane's area and utilization, which use the SRAMs' LEF outlines.
 
-The sensor's timing and power come from its data sheet and are estimates in the same way until
-its designers have reviewed the views.
+The GDS holds ``fakeram7_256x32`` and ``fakeram_256x64`` as empty cells of those names, and DRC
+and LVS take them as black boxes. You must replace them with the memories of the target
+process before tape-out.
+
+These rest on the sensor's views, which have not been reviewed: the timing of the sensor
+interface, the sensor's 0.5 mW in the power and drop figures, the routing over and around the
+sensor, and the landing of the top's grid on its supply stripes.
 
 Not analysed
 ------------
 
-Timing at sign-off reads extracted parasitics without coupling, so crosstalk delay and noise
-are not analysed at either level. The top's layout runs with the place-and-route tool's
-crosstalk repairs turned off (``set_signoff_parts -noise_cures 0`` in
-``flow/anycast_resolver/post_floorplan.tcl``), because they put a repeater about every 25 um
-on the wires between the lanes and the shared slot, and with them the top missed setup by
-262 ps at global route (run top-route-11). The lane's layout keeps them, and they add few cells
-there. Long parallel buses, such as the winners round the band under the notch and the
-broadcast, should be checked for crosstalk with the chip's signal-integrity flow.
+- Crosstalk delay and noise. Sign-off counts the extracted coupling capacitance as grounded,
+  and the top's layout runs with the layout tool's crosstalk repair turned off, because it put
+  a repeater about every 25 um on the wires between the lanes and the shared slot, and with it
+  the top missed setup by 262 ps at global route (run top-route-11). The lane's layout keeps it.
+- Dynamic IR drop and electromigration. The drop figures are static, at the workload's average
+  power.
+- Flat timing at the ports, which still misses (see *Hand-off views*).
+- The sensor's own layout, which does not exist, and any analog behaviour of the sensor.
+- On-chip variation beyond the flat 5% derate (10% on the SRAMs and the sensor).

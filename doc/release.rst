@@ -1,0 +1,68 @@
+Release 1.0
+===========
+
+Release 1.0 of Stockerau-ILM is the hardened block ``anycast_resolver`` with its eight
+``resolver_lane`` partitions and the thermal sensor black box, from the RTL frozen at commit
+``e127cc9`` with ``RANGE_ENTRIES`` = 64. You build every deliverable from a clean checkout with
+the targets below. Nothing that is built is kept in the repository.
+
+Verdicts
+--------
+
+================================= ==============
+Item                              Verdict
+================================= ==============
+sign-off of ``resolver_lane``     (closing run)
+sign-off of ``anycast_resolver``  (closing run)
+flat timing of both levels        (closing run)
+hand-off read-back check          (closing run)
+================================= ==============
+
+Deliverables
+------------
+
+=============================================== ================================ =====================================
+Deliverable                                     Built by                         State
+=============================================== ================================ =====================================
+GDS, LEF, Liberty (SS, TT, FF), routed netlist  ``make handoff``                 built from runs lane-signoff-03 and
+and parasitics (SS, TT, FF) of both levels                                       top-route-21
+resolved constraints of both levels, ``func``   ``make handoff``                 written and read back for every mode
+and ``shift`` at SS, TT and FF                                                   and corner
+sensor LEF, Liberty and model                   ``make handoff``                 copied from the repository, not
+                                                                                 reviewed by the sensor's designers
+read-back of the views into a fresh timing run  ``make handoff-check``           passes on the views above
+rejection of a hand-off without a view          ``make handoff-check-case``      rejects the small case without
+                                                                                 ``resolver_lane_FF.lib``
+sign-off of the lane and the top                ``make signoff``                 SIGNOFF PASS in lane-signoff-03 and
+                                                                                 top-route-21
+flat timing, scan shift, SLVT share, channels,  ``make signoff``                 flat timing open, the others pass
+sensor drop                                                                      (top-route-21)
+reference model, testbench, four-state run      ``make test``                    pass
+specification, interface, floorplan, budgets,   ``doc/``                         written
+integration notes
+=============================================== ================================ =====================================
+
+The *Integration notes* say how to read the views and give the clocks, resets, pins and
+power that the block expects.
+
+Known limits
+------------
+
+- The SRAMs are the kit's abstract models, ``fakeram7_256x32`` and ``fakeram_256x64``, with
+  typical-only timing and no layout. Every figure that involves them is an estimate, and you
+  must replace them with the memories of the target process before tape-out.
+- The sensor's views are written from its data sheet and have not been reviewed by its
+  designers. The sensor has no layout.
+- Flat timing of both levels misses at the ports by 7.9 ps of setup at SS and 4.7 ps of hold at
+  FF (top-route-21), because the lanes' registers are clocked about 30 ps later than the top's.
+- Crosstalk delay and noise, dynamic IR drop and electromigration were not analysed.
+- The kit has one set of extraction rules, so the parasitics of SS, TT and FF are the same file
+  under three names.
+- The top's LEF shows the supply only at the outline's east and west edges, and covers the M9
+  straps that the bumps land on as an obstruction. The drop figures hold for the bump map in
+  ``flow/anycast_resolver/power_sources.toml`` only.
+- The handed-off constraints hold for the final layouts they were written from. Each corner has
+  a file of its own, because the budget reference differs between corners.
+- Each build of the final GDS stamps it with the date of the build, so a GDS rebuilt from the
+  same layout differs in its bytes from the one that sign-off judged. ``make handoff`` compares
+  the DEF with sign-off's record, not the GDS.
