@@ -54,3 +54,16 @@ PNR_SCRIPT = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
 # Pictures, from a DEF, in OpenROAD's viewer
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init -threads $(THREADS)
+
+# laypnr's own commands for the top, sourced by the flow's hooks of the same stage
+export TOP_POST_FLOORPLAN_HOOK    := $(TOOLS_DIR)/hooks/top_post_floorplan.tcl
+export TOP_POST_DETAIL_ROUTE_HOOK := $(TOOLS_DIR)/hooks/top_post_detail_route.tcl
+TOP_TOOL_HOOKS := $(TOP_POST_FLOORPLAN_HOOK) $(TOP_POST_DETAIL_ROUTE_HOOK)
+
+# Equivalence targets, read once however often this file is included
+# The targets must not become make's default goal, which the including Makefile sets.
+ifndef EQCHECK_DIR
+default_goal := $(.DEFAULT_GOAL)
+include $(TOOLS_DIR)/eqcheck/eqcheck.mk
+.DEFAULT_GOAL := $(default_goal)
+endif

@@ -16,23 +16,23 @@ TOP_EQCHECK_NETLIST  ?= $(call eqcheck_latest,$(TOP_RESULTS),6_final 5_route 5_1
 
 EQCHECK_RUN = EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_REV=$(EQCHECK_REV) bash $(EQCHECK_DIR)/run.sh
 
-.PHONY: lane-eqcheck top-eqcheck lane-eqcheck-case top-eqcheck-case eqcheck-settings-resolver_lane eqcheck-settings-anycast_resolver
+.PHONY: lane-equivalence top-equivalence lane-equivalence-case top-equivalence-case eqcheck-settings-resolver_lane eqcheck-settings-anycast_resolver
 
 # The synthesized netlist is proved first and then shown failing with the fault of the case, so
 # the case is judged on a netlist that passes, whatever the layout's netlist holds.
-lane-eqcheck: lane-eqcheck-case
+lane-equivalence: lane-equivalence-case
 	@test -n "$(LANE_EQCHECK_NETLIST)" || { echo "eqcheck: no lane stage database from placement on"; exit 1; }
 	$(EQCHECK_RUN) resolver_lane $(LANE_EQCHECK_NETLIST)
 
-lane-eqcheck-case:
+lane-equivalence-case:
 	$(EQCHECK_RUN) resolver_lane $(LANE_NETLIST)
 	$(EQCHECK_RUN) resolver_lane $(LANE_NETLIST) $(EQCHECK_CASE)
 
-top-eqcheck: top-eqcheck-case
+top-equivalence: top-equivalence-case
 	@test -n "$(TOP_EQCHECK_NETLIST)" || { echo "eqcheck: no top netlist"; exit 1; }
 	$(EQCHECK_RUN) anycast_resolver $(TOP_EQCHECK_NETLIST)
 
-top-eqcheck-case:
+top-equivalence-case:
 	$(EQCHECK_RUN) anycast_resolver $(TOP_BUILD)/synth/anycast_resolver.v
 	$(EQCHECK_RUN) anycast_resolver $(TOP_BUILD)/synth/anycast_resolver.v $(TOP_EQCHECK_CASE)
 
