@@ -3,10 +3,9 @@
 SHELL := /bin/bash
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-# Each level's layout targets (they include the tools' make fragment)
+# Each level's layout targets, which include the tools' make fragments
 include flow/resolver_lane/lane.mk
 include flow/anycast_resolver/top.mk
--include tools/eqcheck/eqcheck.mk
 -include tests/flow/scan_shift.mk
 -include flow/anycast_resolver/flat.mk
 
@@ -63,20 +62,5 @@ signoff-scripts: lane-final lane-views top-final
 signoff:
 	$(MAKE) -k signoff-top signoff-scripts
 
-# Hand-off views
-HANDOFF := build/handoff
-
-handoff: lane-final lane-views top-final top-handoff-views
-	mkdir -p $(HANDOFF)/resolver_lane $(HANDOFF)/anycast_resolver $(HANDOFF)/thermal_sensor
-	cp build/resolver_lane/views/resolver_lane.lef build/resolver_lane/views/resolver_lane.gds $(HANDOFF)/resolver_lane/
-	cp build/resolver_lane/views/resolver_lane_*.lib $(HANDOFF)/resolver_lane/
-	cp build/resolver_lane/final/resolver_lane.def $(HANDOFF)/resolver_lane/
-	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/resolver_lane/resolver_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/resolver_lane/resolver_lane.spef
-	cp build/anycast_resolver/final/anycast_resolver.gds build/anycast_resolver/final/anycast_resolver.def $(HANDOFF)/anycast_resolver/
-	cp build/anycast_resolver/views/anycast_resolver.lef build/anycast_resolver/views/anycast_resolver_*.lib $(HANDOFF)/anycast_resolver/
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/anycast_resolver/anycast_resolver.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/anycast_resolver/anycast_resolver.spef
-	cp constraints/resolver_lane.sdc constraints/anycast_resolver.sdc $(HANDOFF)/
-	cp views/thermal_sensor/thermal_sensor.lef views/thermal_sensor/thermal_sensor_*.lib views/thermal_sensor/thermal_sensor.sv $(HANDOFF)/thermal_sensor/
-	@echo "hand-off views in $(HANDOFF)"
+# Hand-off views, their constraints and the read-back check
+include flow/handoff.mk

@@ -112,9 +112,10 @@ if {$mode eq "func"} {
 
   # Scan ports
   # With scan_en held at 0 every scan flop takes D, so scan_in reaches no register's data and
-  # scan_out carries no result. eqcheck proves the netlist equal to the RTL with scan_en at 0,
-  # in which neither port is connected. The shift mode times both. Hold stays checked here,
-  # so that the layout's hold repair, which runs in this mode, also covers the chain ends.
+  # scan_out carries no result. The equivalence check proves the netlist equal to the RTL with
+  # scan_en at 0, in which neither port is connected. The shift mode times both. Hold stays
+  # checked here, so that the layout's hold repair, which runs in this mode, also covers the
+  # chain ends.
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
 
@@ -133,8 +134,8 @@ if {$mode eq "func"} {
   # through the test-mode bypass of each synchronizer (reset_sync:
   # test_mode selects the port, else the last plain flop). test_mode is held at 0 here, but
   # case analysis leaves the multiplexer cell's data arc open, so those paths are declared
-  # false. eqcheck proves the netlist equal to the RTL, in which the port then reaches no
-  # data pin.
+  # false. The equivalence check proves the netlist equal to the RTL, in which the port then
+  # reaches no data pin.
   set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers -data_pins]
 
   # Sensor handshake between sensor_ref_clk and reg_clk

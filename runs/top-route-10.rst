@@ -138,8 +138,8 @@ sign-off run (``--only structure,crossings,equiv,rtl,power,ir,slack,clocks,elect
 found structure, crossings, electrical and parasitics passing, setup at -223.6 ps (SS, 265
 endpoints) and -26.0 ps (TT), and hold met at every corner. Listing the lanes' scan inputs
 under ``[[inserted]]`` was refused (``u_lane*/scan_in* matches no port of the final netlist``),
-so equiv and rtl stay open against the command; the project's eqcheck proves the routed
-netlist with those inputs joined as in the RTL. Flat timing (``make flat-timing``) gives
+so equiv and rtl stay open against the command; the project's equivalence check proves the
+routed netlist with those inputs joined as in the RTL. Flat timing (``make flat-timing``) gives
 -205.3 ps of setup at SS and, at the result outputs, -19.4 ps (SS) and -13.3 ps (FF) of hold;
 the global route ends with 20 edges over capacity, at channel mouths
 (``top-route-11-congestion.png``).

@@ -2,13 +2,10 @@ Top grid trial 1
 ================
 
 The static drop of the top's grid was analysed on the placed design of the first
-placement trial, from the 88 bumps of 16 um at a 40 um pitch, at 0.63 V::
-
-    laypnr -exit -threads 4 flow/anycast_resolver/ir_drop.tcl
-
-with ``STAGE_ODB`` the repaired placement, ``LANE_POWER_W=0.04`` for each lane (the SRAMs'
-18.5 mW and an assumed share for the logic) and 0.5 mW for the sensor. The top's own cells
-drew 13 mW.
+placement trial, from the 88 bumps of 16 um at a 40 um pitch, at 0.63 V. The layout tool ran
+``flow/anycast_resolver/ir_drop.tcl`` on 4 threads, with ``STAGE_ODB`` the repaired placement,
+``LANE_POWER_W=0.04`` for each lane (the SRAMs' 18.5 mW and an assumed share for the logic) and
+0.5 mW for the sensor. The top's own cells drew 13 mW.
 
 With M7 straps of 0.544 um at 21.6 um per net, the worst point lay at a lane:
 

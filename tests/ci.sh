@@ -54,6 +54,7 @@ signoff_only() {
 
 # Project's own checks
 step lock signoff lock
+step tools-check-bad-input expect_failure env PATH=/nonexistent "$BASH" tools/check_tools.sh
 step model python3 model/test_resolver_model.py
 step model-bad-input expect_failure python3 model/test_resolver_model.py --bad-input
 step views python3 tests/views/check_views.py
@@ -89,7 +90,7 @@ step lane-timing-shift make lane-timing LANE_STAGE=6_final LANE_MODE=shift LANE_
 step lane-slack-shift python3 tests/flow/check_slack.py build/resolver_lane/timing_6_final_shift_FF.txt --key resolver_lane_final_shift_ff
 step lane-early signoff run signoff/resolver_lane.toml --early build/resolver_lane/place.def --out build/signoff/ci-lane-early
 step lane-floorplan make lane-check LANE_CHECK_DEF=build/resolver_lane/final/resolver_lane.def
-step lane-eqcheck make lane-eqcheck
+step lane-equivalence make lane-equivalence
 step lane-slvt python3 tests/flow/check_slvt.py build/resolver_lane/final/resolver_lane.def
 step slvt-check-bad-input expect_failure python3 tests/flow/check_slvt.py tests/flow/cases/slvt_heavy.def
 step lane-scan-shift make lane-scan-shift
@@ -110,7 +111,7 @@ step top-channels python3 tests/flow/check_channels.py build/anycast_resolver/pl
 step channel-check-bad-input expect_failure python3 tests/flow/check_channels.py tests/flow/cases/wide_channel.def --lef tests/flow/cases/lane_box.lef
 step sensor-drop-bad-input expect_failure python3 tests/flow/check_sensor_drop.py tests/flow/cases/sensor_drop_high
 step top-early signoff run signoff/anycast_resolver.toml --early "$top_last_def" --out build/signoff/ci-top-early
-step top-eqcheck make top-eqcheck
+step top-equivalence make top-equivalence
 
 # Collect the mutant and coverage runs
 wait_for() {

@@ -1,11 +1,10 @@
 # Top after detailed routing
 
-# Repair the last misses on extracted parasitics
-# The global-route estimate of run top-route-19 had 7.5 ps in hand, yet extraction of the
-# routed layout read one reg_clk to core_clk path, padded with hold buffers, 27 ps short
-# (sign-off 3.6 ps short). The tool times the routed layout on extracted wires, repairs setup
-# and hold, routes its changes and keeps a round only if it gains.
-repair_routed_timing -setup_margin 5 -hold_margin 5 \
-  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+# Repair the last misses on extracted parasitics, where the layout tool has a command for it
+if { [info exists ::env(TOP_POST_DETAIL_ROUTE_HOOK)] && $::env(TOP_POST_DETAIL_ROUTE_HOOK) ne "" } {
+  source $::env(TOP_POST_DETAIL_ROUTE_HOOK)
+} else {
+  puts "post detail route: no repair of the layout tool given, the routed layout is kept"
+}
 report_worst_slack -max
 report_worst_slack -min

@@ -3,18 +3,11 @@
 # Swap the scan flops
 source $::env(FLOW_COMMON)/scan_swap.tcl
 
-# Leave crosstalk to the extracted timing
-# The tool's repairs otherwise buffer every net into or over a lane against noise from its
-# neighbours, a cure that no limit of this design asks for and that sign-off does not time.
-# On the wires between the lanes and the shared slot that put a repeater every 25 um, about
-# 115 ps per 100 um, and left the top 262 ps short at global route.
-set_signoff_parts -noise_cures 0
-
-# Trade area for speed
-# Cells fill a fifth of the top's free rows, so area is cheap against period here.
-set_opt_config -area_per_period 20
-
-# Keep a buffer on every port
-# Setup repair otherwise takes out port buffers that gain no time, and sign-off wants one
-# between each port and its logic.
-set_opt_config -keep_port_buffers 1
+# Apply the layout tool's own repair settings, where it has any
+# They turn its crosstalk buffering off, price area against period and keep the port buffers.
+# Without them the top missed timing by far at global route (run top-route-11).
+if { [info exists ::env(TOP_POST_FLOORPLAN_HOOK)] && $::env(TOP_POST_FLOORPLAN_HOOK) ne "" } {
+  source $::env(TOP_POST_FLOORPLAN_HOOK)
+} else {
+  puts "post floorplan: no settings of the layout tool given"
+}
