@@ -7,7 +7,6 @@ THREADS   ?= 4
 SYNTH_DONT_USE_DEFAULT := $(SYNTH_DONT_USE)
 TOP_BUILD ?= $(PROJECT_ROOT)/build/anycast_resolver
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/anycast_resolver/base
-TOP_OLD     = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # RTL folder, the checkout unless a run names a snapshot
 TOP_RTL_ROOT ?= $(PROJECT_ROOT)
@@ -16,6 +15,9 @@ TOP_RTL_ROOT ?= $(PROJECT_ROOT)
 LANE_OWN_VIEWS := $(PROJECT_ROOT)/build/resolver_lane/views
 LANE_VIEWS ?= $(if $(and $(wildcard $(LANE_OWN_VIEWS)/resolver_lane.lef),$(wildcard $(LANE_OWN_VIEWS)/resolver_lane_SS.lib)),$(LANE_OWN_VIEWS),$(TOP_BUILD)/standin)
 LANE_LEF = $(LANE_VIEWS)/resolver_lane.lef
+# The member banks are read from the lane's final DEF that goes with its own views, not from
+# whichever DEF under build/ happens to be newest
+LANE_BANKS_DEF = $(if $(filter $(LANE_OWN_VIEWS),$(LANE_VIEWS)),$(wildcard $(PROJECT_ROOT)/build/resolver_lane/final/resolver_lane.def))
 LANE_LIB = $(firstword $(wildcard $(LANE_VIEWS)/resolver_lane_SS.lib) $(LANE_VIEWS)/resolver_lane.lib)
 export LANE_LEF LANE_LIB
 
@@ -24,6 +26,7 @@ TOP_SDC       ?= $(PROJECT_ROOT)/constraints/anycast_resolver.sdc
 TOP_SDC_DIRS  ?= /opt/signoff
 export TOP_SDC_FILE = $(TOP_SDC)
 
+# The stock flow's calls are marked + below, so that make -n shows the stages it would redo
 TOP_FLOW = SDC_MODE=func $(ORFS) DESIGN_CONFIG=$(TOP_MK_DIR)/config.mk WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) \
   FLOW_COMMON=$(PROJECT_ROOT)/flow/common SDC_FILE=$(TOP_SDC) \
   DONT_USE_CELLS="$(SYNTH_DONT_USE_DEFAULT)" SET_RC_TCL=$(PROJECT_ROOT)/flow/common/set_rc.tcl
@@ -51,6 +54,7 @@ top-views: $(if $(filter $(TOP_BUILD)/standin,$(LANE_VIEWS)),$(STANDIN))
 # a new plan.
 $(TOP_FLOORPLAN): top-views $(PROJECT_ROOT)/flow/floorplan/top_floorplan.py
 	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_floorplan.py --lane-lef $(LANE_LEF) \
+	  $(if $(LANE_BANKS_DEF),--lane-def $(LANE_BANKS_DEF)) \
 	  --lane-rtl $(TOP_RTL_ROOT)/rtl/lane/resolver_lane.sv --test-pins $(TOP_TEST_PINS) \
 	  --out $(TOP_BUILD)/floorplan
 
@@ -66,19 +70,38 @@ $(TOP_NETLIST): SYNTH_SDC_DIRS = $(TOP_SDC_DIRS)
 # The reset synchronizers need the flop with asynchronous clear
 $(TOP_NETLIST): SYNTH_DONT_USE = $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE_DEFAULT))
 $(TOP_NETLIST): SYNTH_MACRO_LIBS = $(LANE_LIB) $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_SS.lib
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl | top-views
+$(TOP_NETLIST): $(TOP_BUILD)/synth/inputs.sha256
+	cp -p $< $<.used
 	$(call run_synthesis,anycast_resolver,$(TOP_BUILD)/synth)
+
+# The lanes' and the sensor's timing views shape the netlist, so they count as inputs
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(LANE_LIB) \
+  $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_SS.lib
+$(TOP_BUILD)/synth/inputs.sha256: top-views content-stamps
+	$(call content_stamp,$@,$(TOP_SYNTH_INPUTS),$(SYNTH_EXE) $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE_DEFAULT)))
 
 # Hand the netlist and constraints to the flow, and start the layout again from them
 # The later stages take the stage before as their input, so a new netlist, plan or hook
-# must clear them.
-TOP_LAYOUT_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN) $(LANE_LEF) $(LANE_LIB) \
-  $(TOP_MK_DIR)/config.mk $(wildcard $(TOP_MK_DIR)/*.tcl) $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl)
-$(TOP_RESULTS)/1_synth.odb: $(TOP_LAYOUT_INPUTS)
+# must clear them. The stamp of the inputs' content alone decides, and the stock flow, which
+# would redo a stage for a newer hook or view, is told that every input is old (-o).
+TOP_REPORT_SCRIPTS := images.tcl ir_drop.tcl report_clocks.tcl report_timing.tcl views.tcl write_def.tcl
+TOP_LAYOUT_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN) $(TOP_BUILD)/floorplan/top_floorplan.mk \
+  $(LANE_LEF) $(LANE_LIB) $(subst _SS.lib,_FF.lib,$(LANE_LIB)) $(wildcard $(dir $(LANE_LEF))resolver_lane.gds) \
+  $(wildcard $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor.lef $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_*.lib) \
+  $(TOP_MK_DIR)/config.mk $(filter-out $(addprefix %/,$(TOP_REPORT_SCRIPTS)),$(wildcard $(TOP_MK_DIR)/*.tcl)) \
+  $(filter-out $(addprefix %/,$(FLOW_REPORT_SCRIPTS)),$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl)) $(TOP_TOOL_HOOKS)
+TOP_LAYOUT_STAMP = $(TOP_BUILD)/layout_inputs.sha256
+TOP_OLD = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(foreach file,$(TOP_LAYOUT_INPUTS),-o $(file))
+
+$(TOP_LAYOUT_STAMP): $(TOP_NETLIST) $(TOP_FLOORPLAN) content-stamps
+	$(call content_stamp,$@,$(TOP_LAYOUT_INPUTS),$(PNR_EXE) $(FLOW_HOME) $(SYNTH_DONT_USE_DEFAULT))
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_LAYOUT_STAMP)
+	cp -p $< $<.used
 	rm -rf $(TOP_RESULTS) $(TOP_BUILD)/logs/asap7/anycast_resolver/base $(TOP_BUILD)/reports/asap7/anycast_resolver/base \
 	  $(TOP_BUILD)/objects/asap7/anycast_resolver/base
 	mkdir -p $(TOP_RESULTS)
-	$(TOP_FLOW) synth
+	+$(TOP_FLOW) synth
 
 # Stage database to DEF
 define top_stage_def
@@ -87,13 +110,13 @@ endef
 
 # Floorplan, macros, taps, grid and the scan swap
 top-floorplan: $(TOP_RESULTS)/1_synth.odb
-	$(TOP_FLOW) $(TOP_OLD) floorplan
+	+$(TOP_FLOW) $(TOP_OLD) floorplan
 
 # Placement with the scan chains stitched after the first global placement, then repair.
 # The clock tree starts from the repaired placement, so it takes the place of 3_place.odb.
 top-place: top-floorplan
-	$(TOP_FLOW) $(TOP_OLD) place
-	$(TOP_FLOW) $(TOP_OLD) $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	+$(TOP_FLOW) $(TOP_OLD) place
+	+$(TOP_FLOW) $(TOP_OLD) $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	if [ $(TOP_RESULTS)/3_6_place_repair_timing.odb -nt $(TOP_BUILD)/place.def ]; then \
 	  cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb && \
 	  $(call top_stage_def,3_place,place); fi
@@ -105,26 +128,26 @@ top-scan-check:
 	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_scan_check.py $(TOP_BUILD)/place.def --lane-lef $(LANE_LEF)
 
 top-cts: top-place
-	$(TOP_FLOW) $(TOP_OLD) cts
+	+$(TOP_FLOW) $(TOP_OLD) cts
 	$(call top_stage_def,4_cts,cts)
 
 top-grt: top-cts
-	$(TOP_FLOW) $(TOP_OLD) grt
+	+$(TOP_FLOW) $(TOP_OLD) grt
 	$(call top_stage_def,5_1_grt,grt)
 	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_congestion_map.py --congestion $(TOP_BUILD)/reports/asap7/anycast_resolver/base/congestion.rpt \
 	  --floorplan $(TOP_FLOORPLAN) --out $(TOP_BUILD)/congestion.png
 
 top-route: top-grt
-	$(TOP_FLOW) $(TOP_OLD) route
+	+$(TOP_FLOW) $(TOP_OLD) route
 	$(call top_stage_def,5_route,route)
 
 # Finish: fill, final report, GDS, and the files that sign-off reads
 top-final: top-route
-	$(TOP_FLOW) $(TOP_OLD) finish
+	+$(TOP_FLOW) $(TOP_OLD) finish
 	$(call top_stage_def,6_final,final)
 	mkdir -p $(TOP_BUILD)/final
 	cp $(TOP_BUILD)/final.def $(TOP_BUILD)/final/anycast_resolver.def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/anycast_resolver.gds
+	$(GDS_COPY) $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/anycast_resolver.gds
 
 # Abstract views of the top for integration, one corner a session, from the final database
 # and its extracted parasitics

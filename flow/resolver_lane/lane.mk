@@ -17,6 +17,21 @@ LANE_RTL := $(LANE_ROOT)/rtl/common/resolver_pkg.sv \
 
 LANE_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# Stamp of a step's inputs: the sha256 of each file and a line of settings
+# The stamp is rewritten only when that text changes, so a step that depends on it alone
+# is redone for new content, never for a new date. Its lines run under make -n as well (+),
+# so that a dry run plans what a real one would. A file not yet made (under make -n) is
+# listed as missing, and the step that reads it fails on its own. The step keeps a copy of
+# the stamp it ran on (.used), and inputs changed back to that content get its date again.
+define content_stamp
+	+@mkdir -p $(dir $(1))
+	+@{ echo "settings $(strip $(3))"; for file in $(sort $(2)); do \
+	  sha256sum $$file 2> /dev/null || echo "missing $$file"; done; } > $(1).new
+	+@if cmp -s $(1).new $(1); then rm $(1).new; \
+	elif cmp -s $(1).new $(1).used; then mv $(1).new $(1); touch -r $(1).used $(1); \
+	else mv $(1).new $(1); echo "new inputs in $(1)"; fi
+endef
+
 # A trial size of the range table, such as LANE_RANGE_ENTRIES=48, goes to its own folder
 LANE_SYNTH_DIR := $(LANE_BUILD)/synth$(if $(LANE_RANGE_ENTRIES),_$(LANE_RANGE_ENTRIES))
 LANE_NETLIST   := $(LANE_SYNTH_DIR)/$(LANE).v
@@ -25,23 +40,46 @@ LANE_NETLIST   := $(LANE_SYNTH_DIR)/$(LANE).v
 
 lane-synth: $(LANE_NETLIST)
 
+.PHONY: content-stamps
+content-stamps:
+
+# Copy of a stream without the dates of writing, so that a rebuild gives the same bytes
+GDS_COPY = $(PYTHON) $(LANE_ROOT)/flow/floorplan/clear_gds_dates.py
+
 $(LANE_NETLIST): THREADS = $(LANE_THREADS)
 $(LANE_NETLIST): SYNTH_FILES = $(LANE_RTL)
 $(LANE_NETLIST): SYNTH_SDC = $(LANE_SDC)
 $(LANE_NETLIST): SYNTH_SDC_DIRS = /opt/signoff
 $(LANE_NETLIST): SYNTH_MACRO_LIBS = $(LANE_MACRO_LIBS)
 $(LANE_NETLIST): SYNTH_PARAMETERS = $(if $(LANE_RANGE_ENTRIES),RANGE_ENTRIES=$(LANE_RANGE_ENTRIES))
-$(LANE_NETLIST): $(LANE_RTL) $(LANE_SDC) $(TOOLS_DIR)/synth.tcl
+$(LANE_NETLIST): $(LANE_SYNTH_DIR)/inputs.sha256
+	cp -p $< $<.used
 	$(call run_synthesis,$(LANE),$(LANE_SYNTH_DIR))
 
+LANE_SYNTH_INPUTS = $(LANE_RTL) $(LANE_SDC) $(TOOLS_DIR)/synth.tcl $(LANE_MACRO_LIBS)
+$(LANE_SYNTH_DIR)/inputs.sha256: content-stamps
+	$(call content_stamp,$@,$(LANE_SYNTH_INPUTS),$(SYNTH_EXE) $(SYNTH_DONT_USE) $(LANE_RANGE_ENTRIES))
+
 # Layout stages in the stock flow
+# Its calls are marked + below, so that make -n shows the stages it would redo.
 LANE_ORFS = $(ORFS) THREADS=$(LANE_THREADS) NUM_CORES=$(LANE_THREADS) \
   DESIGN_CONFIG=$(LANE_FLOW_DIR)/config.mk WORK_HOME=$(LANE_BUILD)/orfs \
   LANE_NETLIST=$(LANE_NETLIST) LANE_SDC=$(LANE_SDC) LANE_BUILD=$(LANE_BUILD) \
   FLOW_COMMON=$(LANE_ROOT)/flow/common LANE_FLOW_DIR=$(LANE_FLOW_DIR) \
   DONT_USE_CELLS="$(SYNTH_DONT_USE)" SET_RC_TCL=$(LANE_ROOT)/flow/common/set_rc.tcl
 LANE_RESULTS := $(LANE_BUILD)/orfs/results/asap7/$(LANE)/base
-LANE_OLD     := -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
+
+# Inputs of the layout, by content
+# The stock flow would redo a stage for a newer hook or constraint file, so each of them is
+# named as old (-o) there, and the stamp alone starts the layout again. The top's hooks and
+# the scripts that only report or export are left out.
+FLOW_REPORT_SCRIPTS := flat_timing.tcl picture.tcl report_timing.tcl write_stage_def.tcl
+LANE_LAYOUT_INPUTS = $(LANE_NETLIST) $(LANE_SDC) $(LANE_OUTLINE) $(LANE_FLOW_DIR)/config.mk \
+  $(LANE_FLOW_DIR)/macros.tcl $(LANE_FLOW_DIR)/pins.tcl $(LANE_FLOW_DIR)/pdn.tcl \
+  $(filter-out $(wildcard $(LANE_ROOT)/flow/common/top_*.tcl) $(addprefix %/,$(FLOW_REPORT_SCRIPTS)),\
+    $(wildcard $(LANE_ROOT)/flow/common/*.tcl))
+LANE_LAYOUT_STAMP := $(LANE_BUILD)/layout_inputs.sha256
+LANE_OLD  = -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc $(foreach file,$(LANE_LAYOUT_INPUTS),-o $(file))
 
 # Outline from the synthesized area
 LANE_OUTLINE := $(LANE_BUILD)/floorplan/outline.mk
@@ -59,37 +97,42 @@ endef
 lane-floorplan lane-place lane-cts lane-grt lane-route lane-final: THREADS = $(LANE_THREADS)
 
 # Hand the netlist to the flow once, then keep it as is
-$(LANE_RESULTS)/1_synth.odb: $(LANE_NETLIST) $(LANE_SDC) $(LANE_OUTLINE)
+# A new database is newer than every later stage of the stock flow, so all of them are redone.
+$(LANE_LAYOUT_STAMP): $(LANE_NETLIST) $(LANE_OUTLINE) content-stamps
+	$(call content_stamp,$@,$(LANE_LAYOUT_INPUTS),$(PNR_EXE) $(FLOW_HOME) $(SYNTH_DONT_USE))
+
+$(LANE_RESULTS)/1_synth.odb: $(LANE_LAYOUT_STAMP)
+	cp -p $< $<.used
 	mkdir -p $(LANE_BUILD)/orfs
 	rm -f $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc
-	$(LANE_ORFS) LANE_OUTLINE=$(LANE_OUTLINE) synth
+	+$(LANE_ORFS) LANE_OUTLINE=$(LANE_OUTLINE) synth
 
 lane-floorplan: $(LANE_RESULTS)/1_synth.odb $(LANE_OUTLINE)
-	$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) floorplan
+	+$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) floorplan
 	$(call lane_stage_def,2_floorplan,floorplan)
 
 lane-place: lane-floorplan
-	$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) place
+	+$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) place
 	$(call lane_stage_def,3_place,place)
 
 lane-cts: lane-place
-	$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) cts
+	+$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) cts
 	$(call lane_stage_def,4_cts,cts)
 
 lane-grt: lane-cts
-	$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) grt
+	+$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) grt
 	$(call lane_stage_def,5_1_grt,grt)
 
 lane-route: lane-grt
-	$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) route
+	+$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) route
 	$(call lane_stage_def,5_route,route)
 
 lane-final: lane-route
-	$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) finish
+	+$(LANE_ORFS) $(LANE_OLD) LANE_OUTLINE=$(LANE_OUTLINE) finish
 	$(call lane_stage_def,6_final,final)
 	mkdir -p $(LANE_BUILD)/final
 	cp $(LANE_BUILD)/final.def $(LANE_BUILD)/final/$(LANE).def
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final/$(LANE).gds
+	$(GDS_COPY) $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final/$(LANE).gds
 
 # Abstract views for the top: LEF, GDS and Liberty of each corner, each corner in a session of its own
 LANE_VIEWS_DIR := $(LANE_BUILD)/views
@@ -114,7 +157,7 @@ $(LANE_VIEWS_DIR)/$(LANE).lef: $(LANE_VIEWS_DIR)/$(LANE)_SS.lib
 
 $(LANE_VIEWS_DIR)/$(LANE).gds: $(LANE_RESULTS)/6_final.gds
 	mkdir -p $(LANE_VIEWS_DIR)
-	cp $< $@
+	$(GDS_COPY) $< $@
 
 # Timing of a saved stage at one corner and mode: make lane-timing LANE_STAGE=3_place LANE_MODE=shift
 # The final database is timed on the flow's extracted parasitics.
