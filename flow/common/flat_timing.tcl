@@ -105,6 +105,48 @@ foreach path [lrange $paths 0 19] {
 }
 puts $report "end paths"
 
+# Mean clock arrival of each level, midway between early and late
+# The port budgets count from the mean over every register of both levels, so the top's
+# registers and the lanes' must share one mean.
+proc mean_of { values } {
+  if { ![llength $values] } { return 0.0 }
+  expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }
+}
+set top_core {}
+set top_reg {}
+set lane_all {}
+foreach lane $lanes { set lane_arrivals($lane) {} }
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if { $late eq "" || $early eq "" || $late eq "INF" || $early eq "INF" || $late eq "-INF" } { continue }
+  set arrival [expr { ($early + $late) / 2.0 }]
+  set level [scope [get_full_name $pin]]
+  if { $level ne "top" } {
+    lappend lane_arrivals($level) $arrival
+    lappend lane_all $arrival
+    continue
+  }
+  set clocks [lsort -unique [lmap clock [get_property $pin clocks] { get_full_name $clock }]]
+  if { $clocks eq "core_clk" } {
+    lappend top_core $arrival
+  } elseif { $clocks eq "reg_clk" } {
+    lappend top_reg $arrival
+  }
+}
+puts $report "section clocks"
+puts $report [format "mean top core_clk %.1f registers %d" [mean_of $top_core] [llength $top_core]]
+puts $report [format "mean top reg_clk %.1f registers %d" [mean_of $top_reg] [llength $top_reg]]
+puts $report [format "mean lanes core_clk %.1f registers %d" [mean_of $lane_all] [llength $lane_all]]
+foreach lane $lanes {
+  set pin [get_pins $lane/core_clk]
+  set pin_arrival [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0 }]
+  set lane_mean [mean_of $lane_arrivals($lane)]
+  puts $report [format "lane %s pin %.1f mean %.1f insertion %.1f" $lane $pin_arrival $lane_mean \
+    [expr { $lane_mean - $pin_arrival }]]
+}
+puts $report "end clocks"
+
 # List the endpoints that no clock or exception constrains
 with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -verbose }
 puts $unconstrained

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-SECTIONS = ("annotation", "slack", "paths", "unconstrained")
+SECTIONS = ("annotation", "slack", "paths", "clocks", "unconstrained")
 NUMBER = r"-?(?:[0-9]+(?:\.[0-9]*)?|INF|Inf|inf)"
 
 PATTERNS = {
@@ -26,6 +26,10 @@ PATTERNS = {
     },
     "paths": {
         "path": re.compile(rf"^path ([0-9]+) ({NUMBER}) (crossing|inside) (\S+) (\S+) (\S+)$"),
+    },
+    "clocks": {
+        "mean": re.compile(rf"^mean (top|lanes) (core_clk|reg_clk) ({NUMBER}) registers ([0-9]+)$"),
+        "lane_clock": re.compile(rf"^lane (\S+) pin ({NUMBER}) mean ({NUMBER}) insertion ({NUMBER})$"),
     },
     "unconstrained": {
         "count": re.compile(r"^unconstrained_endpoints ([0-9]+)$"),
@@ -60,6 +64,7 @@ def parse(path):
     result = {
         "run": None, "inputs": {}, "lanes": {}, "sections": set(), "counts": {}, "drivers": [],
         "worst": None, "tns": None, "failing": None, "paths": [], "unconstrained": None, "endpoints": [],
+        "means": {}, "lane_clocks": [],
     }
     problems = []
     try:
@@ -120,6 +125,10 @@ def parse(path):
         elif kind == "path":
             rank, slack, crossing, levels, start, end = match.groups()
             result["paths"].append((int(rank), number(slack), crossing == "crossing", levels, start, end))
+        elif kind == "mean":
+            result["means"][f"{match.group(1)} {match.group(2)}"] = (number(match.group(3)), int(match.group(4)))
+        elif kind == "lane_clock":
+            result["lane_clocks"].append((match.group(1),) + tuple(number(text) for text in match.groups()[1:]))
         elif section == "unconstrained" and kind == "count":
             result["unconstrained"] = int(match.group(1))
         elif kind == "endpoint":
@@ -175,6 +184,15 @@ def judge(result, problems):
             problems.append("no paths listed")
         elif ranks != list(range(1, len(ranks) + 1)) or len(ranks) > 20:
             problems.append("the path list is out of order")
+
+    if "clocks" in result["sections"]:
+        for name in ("top core_clk", "top reg_clk", "lanes core_clk"):
+            if name not in result["means"]:
+                problems.append(f"no mean clock arrival of {name}")
+            elif result["means"][name][1] == 0:
+                problems.append(f"no register of {name} has a clock arrival")
+        if len(result["lane_clocks"]) != len(result["lanes"]):
+            problems.append(f"{len(result['lane_clocks'])} lane clocks for {len(result['lanes'])} lanes")
 
     if "unconstrained" in result["sections"]:
         if result["unconstrained"] is None:
@@ -242,6 +260,11 @@ def main():
         else:
             passed += 1
             print(f"check_flat_timing: pass {line}")
+        if result["means"]:
+            means = ", ".join(f"{name} {value:.1f} ps" for name, (value, count) in sorted(result["means"].items()))
+            print(f"    mean clock arrival: {means}")
+            for lane, pin, mean, insertion in result["lane_clocks"]:
+                print(f"    {lane}: pin {pin:.1f} ps, registers {mean:.1f} ps, insertion {insertion:.1f} ps")
         if arguments.paths:
             for rank, slack, crossing, levels, start, end in result["paths"]:
                 print(f"    {rank:2d} {slack:8.1f} {'crossing' if crossing else 'inside  '} {start} -> {end}")
