@@ -84,3 +84,20 @@ flat-timing-case:
 	else \
 	  echo "flat timing case: FAIL the check did not reject the cut report as expected (exit $$status)"; exit 1; \
 	fi
+
+
+# Clock balance of the routed top at each corner, on the flow's extracted parasitics
+define clock_report
+	@SDC_MODE=func ODB=$(TOP_RESULTS)/6_final.odb TIMING_SDC=$(TOP_SDC) TIMING_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_CORNER=$(1) \
+	  TIMING_LIBS="$(ASAP7_$(1)_LIBS) $(dir $(LANE_LIB))resolver_lane_$(1).lib $(FLAT_MACRO_LIBS) $(call FLAT_SENSOR_LIB,$(1))" \
+	  $(PNR_SCRIPT) $(FLAT_MK_DIR)/report_clocks.tcl > $(TOP_BUILD)/clocks_$(1).log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/clocks_$(1).log; exit 1; }
+	@grep "^clock report" $(TOP_BUILD)/clocks_$(1).log
+
+endef
+
+.PHONY: top-clock-report
+top-clock-report:
+	$(call clock_report,SS)
+	$(call clock_report,FF)
