@@ -11,7 +11,7 @@ include flow/anycast_resolver/top.mk
 
 SIGNOFF_JOBS ?= 6
 
-.PHONY: help test ci model-test views-test bench xcheck lint signoff signoff-lane signoff-top signoff-scripts handoff
+.PHONY: help test ci model-test views-test bench xcheck lint signoff signoff-lane signoff-top signoff-scripts lane-views-present handoff
 
 help:
 	@echo "make test        model, views, testbench and four-state runs"
@@ -46,21 +46,31 @@ ci:
 signoff-lane: lane-final lane-views
 	signoff run signoff/resolver_lane.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: signoff-lane top-final
+signoff-top: lane-views-present top-final
 	signoff run signoff/anycast_resolver.toml -j $(SIGNOFF_JOBS)
+
+# The top must never be signed off on the lane's stand-in views
+lane-views-present:
+	@test -f build/resolver_lane/views/resolver_lane_SS.lib || \
+	  { echo "signoff: the lane's views are missing, make signoff-lane first"; exit 1; }
 
 # The project's own checks of what the sign-off command does not measure
 signoff-scripts: lane-final lane-views top-final
-	$(MAKE) lane-scan-shift top-scan-shift flat-timing
+	$(MAKE) xcheck lane-scan-shift top-scan-shift flat-timing top-scan-check
 	python3 tests/flow/check_slvt.py build/resolver_lane/final/resolver_lane.def
 	python3 tests/flow/check_slvt.py build/anycast_resolver/final.def
 	python3 tests/flow/check_channels.py build/anycast_resolver/place.def --lef build/resolver_lane/views/resolver_lane.lef
 	python3 tests/flow/check_sensor_drop.py build/signoff/anycast_resolver/ir
 	$(MAKE) lane-check LANE_CHECK_DEF=build/resolver_lane/final/resolver_lane.def
 
-# Every check runs even where one before it fails, and make still fails at the end
+# Every check runs even where one before it fails, and make still fails at the end.
+# The top's make files pick the lane's views when they are read, so the top runs in a make of
+# its own once the lane is built.
 signoff:
-	$(MAKE) -k signoff-top signoff-scripts
+	status=0; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) -k signoff-top signoff-scripts || status=1; \
+	exit $$status
 
 # Hand-off views, their constraints and the read-back check
 include flow/handoff.mk
