@@ -60,6 +60,7 @@ signoff-scripts: lane-final lane-views top-final
 	python3 tests/flow/check_slvt.py build/resolver_lane/final/resolver_lane.def
 	python3 tests/flow/check_slvt.py build/anycast_resolver/final.def
 	python3 tests/flow/check_channels.py build/anycast_resolver/place.def --lef build/resolver_lane/views/resolver_lane.lef
+	python3 tests/flow/check_top_floorplan.py build/anycast_resolver/final.def --plan build/anycast_resolver/floorplan/top_floorplan.tcl --config flow/anycast_resolver/config.mk
 	python3 tests/flow/check_sensor_drop.py build/signoff/anycast_resolver/ir
 	$(MAKE) lane-check LANE_CHECK_DEF=build/resolver_lane/final/resolver_lane.def
 

@@ -106,9 +106,13 @@ step top-slack-final python3 tests/flow/check_slack.py build/anycast_resolver/ti
 step top-scan make top-scan-check
 step top-scan-shift make top-scan-shift
 step flat-timing-bad-input make flat-timing-case
+step handoff-check-bad-input make handoff-check-case
 step top-slvt python3 tests/flow/check_slvt.py build/anycast_resolver/final.def
 step top-channels python3 tests/flow/check_channels.py build/anycast_resolver/place.def --lef build/resolver_lane/views/resolver_lane.lef
 step channel-check-bad-input expect_failure python3 tests/flow/check_channels.py tests/flow/cases/wide_channel.def --lef tests/flow/cases/lane_box.lef
+step top-floorplan python3 tests/flow/check_top_floorplan.py build/anycast_resolver/place.def --plan build/anycast_resolver/floorplan/top_floorplan.tcl --config flow/anycast_resolver/config.mk
+step top-floorplan-bad-input expect_failure python3 tests/flow/check_top_floorplan.py tests/flow/cases/top_floorplan_bad.def --plan tests/flow/cases/top_floorplan_plan.tcl --lane-lef tests/flow/cases/top_floorplan_views.lef --lane-def tests/flow/cases/top_floorplan_lane.def --sensor-lef tests/flow/cases/top_floorplan_views.lef --bank-lef tests/flow/cases/top_floorplan_views.lef --cell-lef tests/flow/cases/top_floorplan_views.lef
+step top-floorplan-cases bash tests/flow/cases/top_floorplan_cases.sh
 step sensor-drop-bad-input expect_failure python3 tests/flow/check_sensor_drop.py tests/flow/cases/sensor_drop_high
 step top-early signoff run signoff/anycast_resolver.toml --early "$top_last_def" --out build/signoff/ci-top-early
 step top-equivalence make top-equivalence

@@ -131,10 +131,15 @@ top-cts: top-place
 	+$(TOP_FLOW) $(TOP_OLD) cts
 	$(call top_stage_def,4_cts,cts)
 
+# The router writes the report of its first pass only where that pass overflows, and one after
+# the last repair in any case, which is what the routed layout starts from.
+TOP_REPORTS = $(TOP_BUILD)/reports/asap7/anycast_resolver/base
+
 top-grt: top-cts
 	+$(TOP_FLOW) $(TOP_OLD) grt
 	$(call top_stage_def,5_1_grt,grt)
-	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_congestion_map.py --congestion $(TOP_BUILD)/reports/asap7/anycast_resolver/base/congestion.rpt \
+	report=$(TOP_REPORTS)/congestion_post_recover_power.rpt; [ -f $$report ] || report=$(TOP_REPORTS)/congestion.rpt; \
+	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_congestion_map.py --congestion $$report \
 	  --floorplan $(TOP_FLOORPLAN) --out $(TOP_BUILD)/congestion.png
 
 top-route: top-grt
