@@ -59,6 +59,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/top_scan_stitch.tcl
 export SETUP_SLACK_MARGIN     = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/top_post_cts.tcl
+export LANE_CLOCK_BALANCE_TCL = $(TOP_DIR)/lane_clock_balance.tcl
 
 # Final report needs M8 and M9 resistance
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl

@@ -6,13 +6,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 
+# Bring the lanes' registers onto the top's mean
+source $::env(LANE_CLOCK_BALANCE_TCL)
+
 # Delay reg_clk at its root to the mean arrival of core_clk
 # reg_clk is divided from core_clk and timed as synchronous with it, but the core tree is
 # balanced against the lanes' insertion and ends about 200 ps later, which every path
 # between the two clocks would lose. Buffers go in batches until the gap is under 15 ps.
 # The gap is measured at the slow corner, which sets the setup paths between the two clocks.
-proc clock_gap {} {
-  set corner [expr { [llength [sta::corners]] > 1 ? "slow" : "" }]
+proc clock_gap { {corner slow} } {
+  if { [llength [sta::corners]] < 2 } { set corner "" }
   expr { [mean_clock_arrival core_clk $corner] - [mean_clock_arrival reg_clk $corner] }
 }
 
@@ -42,7 +45,7 @@ while { $gap > 15.0 && $added < 40 } {
   }
   estimate_parasitics -placement
   set gap [clock_gap]
-  puts [format "reg_clk delay: %d buffers, gap %.1f ps" $added $gap]
+  puts [format "reg_clk delay: %d buffers, gap %.1f ps, %.1f ps at the fast corner" $added $gap [clock_gap fast]]
 }
 
 # Read the constraints again with the tree built, so that port budgets count from the mean arrival
