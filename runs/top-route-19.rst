@@ -42,19 +42,16 @@ Setup: the crosstalk cures
 --------------------------
 
 The worst paths of top-route-11 were the long wires between the lanes and the shared slot, at
-about 115 ps per 100 um. The layout tool's ``repair_design`` reported, at global route::
-
-    [INFO RSZ-9972] Found 12958 net(s) into or over blocks that need sharper edges.
-    [WARNING RSZ-9976] Among hardened blocks, switching neighbours may throw wires with edges over 71.263.
-
-Those are the tool's cures against crosstalk, which put a repeater about every 25 um (BUFx2
+about 115 ps per 100 um. At global route the layout tool's design repair reported 12,958 nets
+into or over blocks that it held to need sharper edges against switching neighbours (the log
+lines are kept with the tools' log excerpts). Those are the tool's cures against crosstalk, which put a repeater about every 25 um (BUFx2
 and BUFx3 at 30 to 40 ps each) on every net into or over a lane. Neither the specification
 nor sign-off's timing, which reads extracted parasitics without coupling, asks for them. Three
 trials from the same netlist to global route judged the fix: with the cures off and area
 priced at 20% per 1% of period (the top's rows are four fifths empty) the estimate went from
 -262.0 ps to +10.0 ps; restricting the lane nets to M4 to M7 on top of that ended at -16.0 ps,
 and wider spacing for long late nets at -21.7 ps, so only the first went in
-(``flow/anycast_resolver/post_floorplan.tcl``). The integration notes say that crosstalk is not
+(a hook of the layout tool, sourced after the floorplan). The integration notes say that crosstalk is not
 analysed.
 
 Drop
@@ -107,8 +104,8 @@ buffer of its own. The setup miss is a reg_clk to core_clk path of the register 
 hold repair padded with seven buffers (about 250 ps). The flow's estimate on global routes had
 7.5 ps in hand there, and the layout tool's extraction of the routed layout read it 27.3 ps
 short. So the routed layout is now repaired once more on extracted parasitics
-(``flow/anycast_resolver/post_detail_route.tcl``, the tool's ``repair_routed_timing``), as a
-stage of the flow: on a copy of top-route-19 (top-route-20) two rounds took it to +5.9 ps of
+(``flow/anycast_resolver/post_detail_route.tcl``, with the layout tool's own repair of routed
+timing in a hook of the tools), as a stage of the flow: on a copy of top-route-19 (top-route-20) two rounds took it to +5.9 ps of
 setup and +10.5 ps of hold with no router violation.
 
 Flat timing of top-route-19 on the flow's SPEF read that path at -27.4 ps and on sign-off's

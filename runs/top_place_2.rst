@@ -73,11 +73,15 @@ Scan port paths          -460.7     met         met         met        met      
 
 Placement is near closure: the two endpoints left at top-2b run from
 ``u_lane0/update_error`` into the broadcast's control, 0.9 ps short. The clock tree then
-costs about 100 ps::
+costs about 100 ps. The tree builder reported these latencies:
 
-    CTS-0901 core_clk        Latency 282.7 - 546.7 ps, skew 264.0 ps
-    CTS-0901 reg_clk         Latency 322.2 - 326.8 ps, skew 4.6 ps
-    CTS-0901 sensor_ref_clk  Latency 228.6 - 230.7 ps, skew 2.1 ps
+============== ==================== ========
+Clock          Latency              Skew
+============== ==================== ========
+core_clk       282.7 to 546.7 ps    264.0 ps
+reg_clk        322.2 to 326.8 ps    4.6 ps
+sensor_ref_clk 228.6 to 230.7 ps    2.1 ps
+============== ==================== ========
 
 The core tree is balanced against the lanes' insertion, which puts the top's own core_clk
 flops about 200 ps later than those of reg_clk. reg_clk is divided from core_clk and timed as
@@ -120,8 +124,7 @@ comes from a tail flop whose other loads hold it away from the port.
 Congestion
 ----------
 
-Global routing used 17.7% of M2 to M7 in top-2b and left 15 gcell edges over capacity (GRT-
-1288), with an overflow of 3,759 tracks, all but 6 of the 1,222 overflowing gcells in the
+Global routing used 17.7% of M2 to M7 in top-2b and left 15 gcell edges over capacity, with an overflow of 3,759 tracks, all but 6 of the 1,222 overflowing gcells in the
 centre channel between y 90 and y 191. top-2c left 16 edges, 2,629 tracks and 893 of its 895
 overflowing gcells in the channel. The map below is that of top-2e. The tightest area is the channel's mouth under the
 shared slot, at 118% of what detailed routing can fill. Trial 1 had 11 edges there. The
@@ -161,10 +164,8 @@ Hold WNS                 +0.8       +1.1       +11.6
 
 Its global route overflowed by 2,531 tracks in 945 gcells, all in the centre channel. A first
 try of the same run stopped on the router's capacity check, which gives the size of the
-problem::
-
-    GRT-1285 1072 nets must cross the edge of the area from (148.2, 98.6) to (160.7, 189.8) um,
-    but at these settings the router counts 1036 tracks across it
+problem: 1,072 nets had to cross the edge of the area from (148.2, 98.6) to (160.7, 189.8) um,
+against 1,036 tracks that the router counted across it at its settings.
 
 That is more than twice the 406 signals that the floorplan counts for the channel, so the
 count itself must be redone with the placed netlist before the channel is resized or the
