@@ -10,13 +10,14 @@ include flow/anycast_resolver/top.mk
 -include flow/anycast_resolver/flat.mk
 
 SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 
 .PHONY: help test ci model-test views-test bench xcheck lint signoff signoff-lane signoff-top signoff-scripts lane-views-present handoff
 
 help:
 	@echo "make test        model, views, testbench and four-state runs"
 	@echo "make ci          what CI runs (see the README)"
-	@echo "make signoff     every level from a clean build to sign-off"
+	@echo "make signoff     every level from a clean build to sign-off (SIGNOFF_ARGS=--release --record)"
 	@echo "make handoff     the hand-off views of both levels under build/handoff"
 
 # Quick checks
@@ -44,10 +45,10 @@ ci:
 
 # Sign-off of each level, the lane first because the top reads its views
 signoff-lane: lane-final lane-views
-	signoff run signoff/resolver_lane.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/resolver_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-top: lane-views-present top-final
-	signoff run signoff/anycast_resolver.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/anycast_resolver.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The top must never be signed off on the lane's stand-in views
 lane-views-present:
