@@ -57,6 +57,13 @@ top-route-19    sign-off      -3.6     -3.6      --     --        0     --      
 top-route-21    global route  +4.1     0         +26.8  3         --    --      top-route-19.rst
 top-route-21    final         +5.3     0         +30.3  --        0     --      top-route-19.rst
 top-route-21    sign-off      +9.7     0         +10.6  --        0     --      top-route-19.rst
+top-clock-01    final         +5.6     0         +10.7  3         0     --      top-clock-01.rst
+top-clock-03    final         +9.7     0         +10.8  4         0     --      top-clock-01.rst
+top-clock-05    final         +5.4     0         +11.1  6         0     --      top-clock-01.rst
+top-clock-06    final         +6.0     0         +10.7  10        0     --      top-clock-01.rst
+top-clock-07    final         +6.3     0         +11.1  4         0     --      top-clock-01.rst
+top-clock-09    final         +17.8    0         +10.5  3         0     --      top-clock-01.rst
+top-clock-10    final         +5.6     0         +10.3  5         0     --      top-clock-01.rst
 =============== ============= ======== ========= ====== ========= ===== ======= ===========
 
 The figures of lane-place-01 are not valid: the scan swap had left every flop without its
@@ -86,3 +93,9 @@ the constraints read before the wires, as ``make top-timing`` read it until top-
 from top-route-21 on the final database is timed on the flow's extracted SPEF, after the
 repair that follows detailed routing. Runs top-route-13, 15 to 18 and 20 ran in folders of
 their own. Run top-route-19.rst records what each run changed.
+
+Rows top-clock- are the trials that balanced the lanes' registers against the top's, each in a
+folder of its own from the netlist of the current lane views. Their overflow counts gcell
+edges over the adjusted capacity after the last repair, all with free tracks; top-clock-01 had
+3 edges short of tracks. Run top-clock-01.rst records what each changed and the flat timing of
+each. Run rebuild-01.rst records two rebuilds of both levels in fresh folders.
