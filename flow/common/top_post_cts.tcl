@@ -12,8 +12,12 @@ source $::env(LANE_CLOCK_BALANCE_TCL)
 # Delay reg_clk at its root to the mean arrival of core_clk
 # reg_clk is divided from core_clk and timed as synchronous with it, but the core tree is
 # balanced against the lanes' insertion and ends about 200 ps later, which every path
-# between the two clocks would lose. Buffers go in batches until the gap is under 15 ps.
-# The gap is measured at the slow corner, which sets the setup paths between the two clocks.
+# between the two clocks would lose. Buffers go in batches, then one at a time while one more
+# would not take reg_clk past core_clk. The gap is measured at the slow corner, which sets the
+# setup paths between the two clocks. The buffers scale from SS to FF more than the long
+# trunks of core_clk, so each one moves the gap at FF by half as much as at SS, and stopping
+# short of the mean keeps reg_clk within about 20 ps of core_clk at both corners (run
+# top-clock-01.rst).
 proc clock_gap { {corner slow} } {
   if { [llength [sta::corners]] < 2 } { set corner "" }
   expr { [mean_clock_arrival core_clk $corner] - [mean_clock_arrival reg_clk $corner] }
@@ -27,8 +31,10 @@ set tail $root
 set added 0
 set gap [clock_gap]
 puts [format "reg_clk delay: core_clk arrives %.1f ps after reg_clk" $gap]
-while { $gap > 15.0 && $added < 40 } {
+set step 40.0
+while { $gap > $step && $added < 40 } {
   set batch [expr { max(1, int($gap / 40.0)) }]
+  set before $gap
   for { set k 0 } { $k < $batch } { incr k } {
     set inst [odb::dbInst_create $block $buffer "reg_clk_delay_$added"]
     $inst setLocation $x $y
@@ -45,6 +51,7 @@ while { $gap > 15.0 && $added < 40 } {
   }
   estimate_parasitics -placement
   set gap [clock_gap]
+  set step [expr { ($before - $gap) / $batch }]
   puts [format "reg_clk delay: %d buffers, gap %.1f ps, %.1f ps at the fast corner" $added $gap [clock_gap fast]]
 }
 
