@@ -105,6 +105,32 @@ foreach path [lrange $paths 0 19] {
 }
 puts $report "end paths"
 
+# Worst path through each interface group of the lanes
+puts $report "section interfaces"
+foreach { group patterns } {
+  requests {req_*}
+  winners {winner_*}
+  broadcast {update_* slot_window* forced_slot}
+  read-back {readback_*}
+  scan {scan_* test_mode}
+  reset {core_rst_n}
+} {
+  set pins {}
+  foreach lane $lanes {
+    foreach pattern $patterns { lappend pins {*}[get_pins -quiet $lane/$pattern] }
+  }
+  set worst none
+  if { [llength $pins] } {
+    foreach path [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if { $worst eq "none" || $slack < $worst } { set worst $slack }
+    }
+  }
+  if { $worst ne "none" } { set worst [format %.1f $worst] }
+  puts $report "interface $group pins [llength $pins] worst $worst"
+}
+puts $report "end interfaces"
+
 # Mean clock arrival of each level, midway between early and late
 # The port budgets count from the mean over every register of both levels, so the top's
 # registers and the lanes' must share one mean.

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-SECTIONS = ("annotation", "slack", "paths", "clocks", "unconstrained")
+SECTIONS = ("annotation", "slack", "paths", "interfaces", "clocks", "unconstrained")
 NUMBER = r"-?(?:[0-9]+(?:\.[0-9]*)?|INF|Inf|inf)"
 
 PATTERNS = {
@@ -26,6 +26,9 @@ PATTERNS = {
     },
     "paths": {
         "path": re.compile(rf"^path ([0-9]+) ({NUMBER}) (crossing|inside) (\S+) (\S+) (\S+)$"),
+    },
+    "interfaces": {
+        "interface": re.compile(rf"^interface (\S+) pins ([0-9]+) worst ({NUMBER}|none)$"),
     },
     "clocks": {
         "mean": re.compile(rf"^mean (top|lanes) (core_clk|reg_clk) ({NUMBER}) registers ([0-9]+)$"),
@@ -64,7 +67,7 @@ def parse(path):
     result = {
         "run": None, "inputs": {}, "lanes": {}, "sections": set(), "counts": {}, "drivers": [],
         "worst": None, "tns": None, "failing": None, "paths": [], "unconstrained": None, "endpoints": [],
-        "means": {}, "lane_clocks": [],
+        "means": {}, "lane_clocks": [], "interfaces": {},
     }
     problems = []
     try:
@@ -125,6 +128,9 @@ def parse(path):
         elif kind == "path":
             rank, slack, crossing, levels, start, end = match.groups()
             result["paths"].append((int(rank), number(slack), crossing == "crossing", levels, start, end))
+        elif kind == "interface":
+            worst = None if match.group(3) == "none" else number(match.group(3))
+            result["interfaces"][match.group(1)] = (int(match.group(2)), worst)
         elif kind == "mean":
             result["means"][f"{match.group(1)} {match.group(2)}"] = (number(match.group(3)), int(match.group(4)))
         elif kind == "lane_clock":
@@ -184,6 +190,13 @@ def judge(result, problems):
             problems.append("no paths listed")
         elif ranks != list(range(1, len(ranks) + 1)) or len(ranks) > 20:
             problems.append("the path list is out of order")
+
+    if "interfaces" in result["sections"]:
+        for group in ("requests", "winners", "broadcast", "read-back", "scan", "reset"):
+            if group not in result["interfaces"]:
+                problems.append(f"no line for the {group} interface")
+            elif result["interfaces"][group][0] == 0:
+                problems.append(f"no lane pin of the {group} interface was found")
 
     if "clocks" in result["sections"]:
         for name in ("top core_clk", "top reg_clk", "lanes core_clk"):
@@ -260,6 +273,10 @@ def main():
         else:
             passed += 1
             print(f"check_flat_timing: pass {line}")
+        if result["interfaces"]:
+            groups = ", ".join(f"{group} {'none' if worst is None else f'{worst:.1f} ps'}"
+                               for group, (count, worst) in result["interfaces"].items())
+            print(f"    worst through the lanes' interfaces: {groups}")
         if result["means"]:
             means = ", ".join(f"{name} {value:.1f} ps" for name, (value, count) in sorted(result["means"].items()))
             print(f"    mean clock arrival: {means}")
