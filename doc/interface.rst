@@ -277,7 +277,20 @@ within 1 us after the bit is set. ``overtemp_alarm`` is 1 while TEMP[16] is 1 an
 temperature code is above THRESHOLD, and it follows a change of either within two ``reg_clk``
 cycles. The sensor black box ``thermal_sensor`` starts a conversion when ``start`` is 1 at a
 rising edge of its ``ref_clk``, with ``select`` 0 for temperature and 1 for voltage, and returns
-the code with a one-cycle ``valid`` pulse a fixed number of ``ref_clk`` cycles later.
+the code with a one-cycle ``valid`` pulse a fixed number of ``ref_clk`` cycles later. It ignores
+``start`` while it converts.
+
+TEMP only ever holds a temperature code and VOLTAGE a voltage code. A ``reg_rst_n`` that comes
+during a conversion, at any point from the start to the transfer of the code to ``reg_clk``,
+abandons that conversion. After the reset you see the following:
+
+- TEMP, VOLTAGE and CONTROL read 0, and the alarm is 0.
+- No code of a conversion that was running when the reset came is ever stored.
+- Conversions start again once you set CONTROL[0]. You can set it as soon as the port takes a
+  write, while the sensor domain may still be in reset, and TEMP shows its first code within
+  1 us of that write.
+- The first conversion is a temperature conversion, so VOLTAGE reads 0 until TEMP has shown a
+  new code. The two then alternate as before.
 
 Resets
 ------
@@ -312,10 +325,12 @@ waiting for its response when the reset comes is answered with SLVERR.
 ``reg_rst_n`` alone clears the register port (``reg_awready``, ``reg_wready``, ``reg_arready``,
 ``reg_bvalid`` and ``reg_rvalid`` are 0, and transfers in progress are dropped without a
 response), CONTROL, THRESHOLD, TEMP, VOLTAGE, OP_ADDR, OP_CMD and OP_DATA, the sensor interface
-and ``overtemp_alarm``. Lookups continue. A table operation in progress is cancelled in every
-lane that has not applied it yet, so those lanes keep their old contents. The port takes a new
-``OP_CMD`` write after the reset, but the operation starts only when the cancellation has ended
-in every lane.
+and ``overtemp_alarm``. A conversion in progress is abandoned, as *Sensor and alarm* describes.
+The minimum length of ``reg_rst_n`` is what lets the sensor end such a conversion while the
+sensor domain is still in reset, so a shorter pulse can leave codes in the wrong register.
+Lookups continue. A table operation in progress is cancelled in every lane that has not applied
+it yet, so those lanes keep their old contents. The port takes a new ``OP_CMD`` write after the
+reset, but the operation starts only when the cancellation has ended in every lane.
 
 Both resets together clear all of the above.
 

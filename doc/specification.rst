@@ -244,9 +244,20 @@ clock gate's enable includes the domain's reset, or the reset bits sit on the un
 The core and register domains see each other's reset status as an ordinary synchronous signal,
 because their clocks are related. The register domain answers SLVERR and refuses table operations
 while it sees the core domain in reset. The core domain cancels the lanes' pending operation
-while it sees the register domain in reset. The sensor interface takes a code only for a
-conversion that it started after its own reset, so a conversion that was running when the reset
-came is never stored.
+while it sees the register domain in reset.
+
+The sensor interface takes a code only for a conversion that it started after its own reset, so a
+conversion that was running when the reset came is never stored. The sensor itself has no reset.
+It ignores ``start`` while it converts, and its ``valid`` pulse carries no select, so the interface
+must never start a conversion that the sensor would ignore. The reset's length guarantees this.
+The interface clears ``sensor_start`` at the first edge in reset, so the sensor can take a last
+start at that edge, and its ``valid`` is seen five edges later. The interface stays in reset for
+at least nine edges and raises ``start``, with the temperature select, at the first edge after
+them, so the sensor takes it at least ten edges after the last old start. The code of the old
+conversion therefore arrives while the interface is in reset, which drops it, and the first
+conversion after the reset finds the sensor idle. The handshake toggles are cleared on both
+sides while the two domains are in reset together, so no held code is passed to the register
+domain afterwards.
 
 The *Interface specification*, section *Resets*, gives the edge counts, the minimum lengths and
 what each reset does alone. The minimum lengths follow from the longest handshake each reset must
@@ -261,7 +272,12 @@ clear:
   the two synchronizer flops of each direction of the sensor handshake. The sensor domain enters
   reset within four ``sensor_ref_clk`` edges (80 ns) of the fall. The minimum of eight cycles
   (160 ns) leaves both domains in reset together for at least four cycles of ``sensor_ref_clk``,
-  twice what the flush needs.
+  twice what the flush needs. It also keeps the sensor domain in reset for at least nine of its
+  edges, longer than the five edges from a start to its ``valid``, as the conversion rule above
+  needs. A shorter pulse is outside the specification. One of two or three cycles can let the
+  register domain leave reset before the sensor domain enters it, which stores the held code
+  again, or let the interface start while the sensor still converts, which takes the old code
+  for the new select. The selects can then stay exchanged until a reset of full length.
 
 Power
 -----

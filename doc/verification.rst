@@ -82,11 +82,16 @@ Plusargs                    What the run checks                                 
                             takes a lone request to the edge that launches its result), and
                             ``FIGURE workload_start_ns`` and ``workload_end_ns`` for the
                             activity window.
-``+test=table_writes``      Header, member, range, local SRGB and SRGB writes with every     DR-2, DR-9, DR-11
-                            pipeline busy, at WINDOW 64, 8 and 200. Each header or member
-                            write must cost each lane exactly one lookup (FORCED before and
-                            after), and the response must come within WINDOW + 48 cycles.
-                            An in-place group change with unused members at weight 0.
+``+test=table_writes``      A range, local SRGB, header and member write on an idle block.   DR-2, DR-9, DR-11
+                            The header write must be answered at the same edge as the range
+                            write, since both end 16 cycles after the edge that follows
+                            ``update_start``, and the member write, with three more words to
+                            load, two or four cycles later. Then header, member, range,
+                            local SRGB and SRGB writes with every pipeline busy, at WINDOW
+                            64, 8 and 200. Each header or member write must cost each lane
+                            exactly one lookup (FORCED before and after), and the response
+                            must come within WINDOW + 48 cycles. An in-place group change
+                            with unused members at weight 0.
                             STATUS[1] during a write. Then only one pipeline busy at a
                             time, at WINDOW 8, so that its lane takes the slot last: a
                             member write of the row in use and a header write, for each
@@ -105,7 +110,8 @@ Plusargs                    What the run checks                                 
 ``+seed=7``                 SRGB writes, WINDOW changes and resets of either domain.
 ``+test=readback``          Header and member read-back on a fully loaded pipeline: SLVERR,  DR-8
                             OP_DATA unchanged, no lookup dropped. Read-back of every table
-                            kind from every lane at 90% load. Range read beyond the table.
+                            kind from every lane at 90% load, with two headers whose spare
+                            bits are all 1 and all 0. Range read beyond the table.
 ``+test=sensor``            Conversions within 1 us of enable, TEMP and VOLTAGE codes,       none
                             the alarm against THRESHOLD and temperature within two
                             ``reg_clk`` cycles, and 40 changes of both codes, each of which
@@ -115,7 +121,11 @@ Plusargs                    What the run checks                                 
                             when disabled, register reset clears the sensor state, and a
                             register reset at 36 offsets 3.3 ns apart across a sensor
                             transfer, after which TEMP and VOLTAGE may show only 0 or the
-                            new codes. Prints ``FIGURE sensor_follow_cycles``.
+                            new codes, TEMP first. Then a register reset at 20 offsets,
+                            20 ns apart from a temperature capture, so that the fall meets
+                            every cycle of a temperature and a voltage conversion and of
+                            their transfers (see below). Prints
+                            ``FIGURE sensor_follow_cycles``.
 ``+test=register_map``      Reset value of every register, every writable field, partial     DR-3
                             strobes, unmapped addresses, writes of read-only registers,
                             held B and R responses, a read beside a write, and core
@@ -168,6 +178,20 @@ Case Content
 9    Range operation beyond the table, OP_CMD error bit, read-back of range and local
      SRGB, SRGB base staging and an 8-bit WINDOW write.
 ==== ================================================================================
+
+Sensor reset
+------------
+
+The last phase of ``+test=sensor`` checks the rules of the *Interface specification*, section
+*Sensor and alarm*, for a register reset during a conversion. Each step waits for a new
+temperature code, then lets ``reg_rst_n`` fall 20 ns later than in the step before, alternately
+in the first and the second half of a ``sensor_ref_clk`` cycle, and holds it for 160 to 174 ns.
+At the fall the sensor's codes change to values that no register may ever show, so a conversion
+that runs into the reset and is stored anyway is seen. At the release they change again. TEMP,
+VOLTAGE and CONTROL must then read 0. CONTROL[0] is set at once, while the sensor domain is
+still in reset, and TEMP must show its new code within 1 us and before VOLTAGE shows its own.
+Both codes then change once more and must follow without a third value, which shows a select
+that stayed exchanged.
 
 Range order
 -----------
@@ -247,6 +271,41 @@ files that sign-off's drop analysis writes (``build/signoff/anycast_resolver/ir`
 the drop against the typical corner's 0.7 V, which that analysis uses. A missing file, line or
 pin fails it, and so does the case in ``tests/flow/cases/sensor_drop_high`` (2.00% on VDD).
 ``make signoff`` runs it after the top's sign-off.
+
+Mutants
+-------
+
+Sign-off's mutant check runs every run above against mutants of the RTL, at the top and in the
+lane as it stands in the top. A survivor is answered with a better test where the mutant changes
+something at the ports. These mutants change nothing there and stay as survivors:
+
+========================================== ===========================================================
+Mutant                                     Why no port changes
+========================================== ===========================================================
+``CLK`` of a range entry's clock gate      In a simulation without delays the gated clock then rises
+inverted                                   at the falling edge of ``core_clk``, with the same enable
+                                           and data, so the entry takes its new value half a cycle
+                                           early. That edge lies inside the window in which a range
+                                           write may show its old or new contents, and a core reset
+                                           clears the entry while the lane is already in reset.
+``read_take`` inverted for ``read_group``  ``read_group`` then loads the read address in every cycle
+in ``core_registers``                      but the one that takes a read. The register port holds the
+                                           address from its handshake to the response and raises the
+                                           request two ``reg_clk`` cycles later, so the address taken
+                                           is the same.
+reset of ``op_write_pipe`` lost in         A write bit only acts together with the header or member
+``resolver_lane``                          marker of its own stage. The markers are reset and move
+                                           down the pipeline beside their write bits, so a bit left
+                                           from before the reset always travels beside a cleared
+                                           marker.
+``op_open`` held at 1 in ``table_ops``     ``op_open`` is read only with ``update_cancel``, where it
+                                           then sets ``update_error`` in a lane that had already
+                                           ended its operation. The broadcast reads the error only
+                                           once the lane has echoed a later operation, and every end
+                                           of an operation writes the error again. The lane's own
+                                           ``update_error`` port shows it, but the testbench sees the
+                                           lane only through the top.
+========================================== ===========================================================
 
 Not checked
 -----------

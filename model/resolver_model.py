@@ -28,6 +28,10 @@ SRGB_SIZE = 0x1004
 
 ID_VALUE = 0x5349_4C4D
 
+# sensor selects
+SELECT_TEMPERATURE = 0
+SELECT_VOLTAGE = 1
+
 # operation codes
 RANGE_WRITE = 0
 LOCAL_SRGB_WRITE = 1
@@ -180,6 +184,8 @@ class ResolverModel:
         self.staged_base = 0
         self.temperature = None
         self.voltage = None
+        self.next_select = SELECT_TEMPERATURE
+        self.conversion = None
         self.core_in_reset = False
         self.reset_register_domain()
         self.reset_core_domain()
@@ -200,6 +206,8 @@ class ResolverModel:
         self.threshold = 0x3FF
         self.temperature = None
         self.voltage = None
+        self.next_select = SELECT_TEMPERATURE
+        self.conversion = None
         self.op_addr = 0
         self.op_cmd = 0
         self.op_error = 0
@@ -216,6 +224,27 @@ class ResolverModel:
         self.forced[pipeline] = min(self.forced[pipeline] + 1, 0xFFFF)
 
     # sensor
+    def start_conversion(self):
+        """Returns the select of the conversion started, or None"""
+        if not self.control or self.conversion is not None:
+            return None
+        self.conversion = self.next_select
+        return self.conversion
+
+    def end_conversion(self, temperature_code, voltage_code):
+        """The sensor's valid pulse. A conversion started before the last register
+        reset has no select here, so its code is never stored."""
+        select = self.conversion
+        if select is None:
+            return None
+        self.conversion = None
+        self.next_select = 1 - select
+        if select == SELECT_TEMPERATURE:
+            self.capture_temperature(temperature_code)
+        else:
+            self.capture_voltage(voltage_code)
+        return select
+
     def capture_temperature(self, code):
         self.temperature = code & 0x3FF
 

@@ -9,8 +9,9 @@ import sys
 
 from resolver_model import (
     ResolverModel, Result, header_word, member_word, OKAY, SLVERR, ID, CONFIG, STATUS,
-    CONTROL, WINDOW, THRESHOLD, TEMP, OP_ADDR, OP_CMD, OP_DATA, FORCED, SRGB_BASE, SRGB_SIZE,
-    ID_VALUE, HEADER_READ, MEMBER_READ, RANGE_READ, LOCAL_SRGB_READ,
+    CONTROL, WINDOW, THRESHOLD, TEMP, VOLTAGE, OP_ADDR, OP_CMD, OP_DATA, FORCED, SRGB_BASE, SRGB_SIZE,
+    ID_VALUE, HEADER_READ, MEMBER_READ, RANGE_READ, LOCAL_SRGB_READ, SELECT_TEMPERATURE,
+    SELECT_VOLTAGE,
 )
 
 BAD_INPUT = False
@@ -175,6 +176,48 @@ def test_resets():
     expect(model.reg_read(CONTROL), (0, OKAY), "control cleared")
     expect(model.reg_read(TEMP), (0, OKAY), "temperature cleared")
     expect(model.reg_read(OP_DATA), (0, OKAY), "op data cleared")
+
+
+def test_sensor_alternates():
+    model = ResolverModel()
+    expect(model.start_conversion(), None, "no conversion while disabled")
+    model.program([(CONTROL, 1)])
+    expect(model.start_conversion(), SELECT_TEMPERATURE, "first conversion is temperature")
+    expect(model.start_conversion(), None, "no start while converting")
+    model.end_conversion(300, 700)
+    expect(model.start_conversion(), SELECT_VOLTAGE, "then voltage")
+    model.end_conversion(301, 701)
+    expect(model.reg_read(TEMP), (0x1_0000 | 300, OKAY), "temperature code")
+    expect(model.reg_read(VOLTAGE), (0x1_0000 | 701, OKAY), "voltage code")
+
+
+def test_sensor_reset_in_conversion():
+    # reset before the start, during the conversion and after its end, for either select
+    for conversions_before in range(2):
+        for reset_point in ("before start", "converting", "after end"):
+            what = f"reset {reset_point} of conversion {conversions_before}"
+            model = ResolverModel()
+            model.program([(CONTROL, 1)])
+            for _ in range(conversions_before):
+                model.start_conversion()
+                model.end_conversion(100, 600)
+            if reset_point != "before start":
+                model.start_conversion()
+            if reset_point == "after end":
+                model.end_conversion(101, 601)
+            model.reset_register_domain()
+            expect(model.end_conversion(1001, 1002), None, f"{what}: code of the old conversion dropped")
+            expect(model.reg_read(TEMP), (0, OKAY), f"{what}: TEMP cleared")
+            expect(model.reg_read(VOLTAGE), (0, OKAY), f"{what}: VOLTAGE cleared")
+            expect(model.start_conversion(), None, f"{what}: no conversion until enabled again")
+            model.program([(CONTROL, 1)])
+            expect(model.start_conversion(), SELECT_TEMPERATURE, f"{what}: temperature first")
+            model.end_conversion(200, 800)
+            expect(model.reg_read(VOLTAGE), (0, OKAY), f"{what}: VOLTAGE waits for its own conversion")
+            expect(model.start_conversion(), SELECT_VOLTAGE, f"{what}: voltage second")
+            model.end_conversion(201, 801)
+            expect(model.reg_read(TEMP), (0x1_0000 | 200, OKAY), f"{what}: new temperature")
+            expect(model.reg_read(VOLTAGE), (0x1_0000 | 801, OKAY), f"{what}: new voltage")
 
 
 def test_readback_abandoned():

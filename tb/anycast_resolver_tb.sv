@@ -14,6 +14,7 @@ module anycast_resolver_tb;
   localparam int EDGE_HISTORY = 1024;
   localparam int RECEIVE_BOUND = 12;
   localparam int SENSOR_CHANGES = 40;
+  localparam int SENSOR_RESET_OFFSETS = 20;
   localparam int OKAY = 0;
   localparam int SLVERR = 2;
 
@@ -1958,7 +1959,31 @@ module anycast_resolver_tb;
     bit [31:0] words [8];
     bit [31:0] data;
     bit [1:0] response;
+    int range_delay;
     setup_random_tables(16, 24);
+
+    // On an idle block a header or member write takes the first slot after its start, which is
+    // the edge at which a range write applies, and both end 16 cycles later. A member write loads
+    // three more words first, and its response then waits for the next register clock edge.
+    $display("phase: response times of writes on an idle block");
+    write_range(0, range_start[0][0], range_end[0][0], range_preference[0][0], range_group[0][0], range_valid[0][0]);
+    range_delay = last_response_delay;
+    write_local_srgb(local_base[0], local_size[0]);
+    if (last_response_delay != range_delay) begin
+      fail($sformatf("local SRGB write answered after %0d cycles, range write after %0d", last_response_delay, range_delay));
+    end
+    write_header(0, header_table[0][0]);
+    if (last_response_delay != range_delay) begin
+      fail($sformatf("header write answered after %0d cycles on an idle block, range write after %0d",
+                     last_response_delay, range_delay));
+    end
+    write_members(11, member_table[0][11]);
+    if (last_response_delay != range_delay + 2 && last_response_delay != range_delay + 4) begin
+      fail($sformatf("member write answered after %0d cycles on an idle block, range write after %0d",
+                     last_response_delay, range_delay));
+    end
+    $display("phase: writes answered %0d cycles after acceptance, member rows %0d", range_delay, last_response_delay);
+
     read_forced(forced_before);
     set_traffic(TRAFFIC_FULL);
     wait_core_cycles(30);
@@ -2326,6 +2351,10 @@ module anycast_resolver_tb;
   task automatic test_readback();
     bit [1:0] response;
     setup_random_tables(8, 16);
+
+    // give the headers that every lane reads back opposite spare bits
+    write_header(0, (header_table[0][0] & 32'h0001_0FFF) | 32'hFFFE_F000);
+    write_header(3, header_table[0][3] & 32'h0001_0FFF);
     $display("phase: header and member read-back on a fully loaded pipeline");
     set_traffic(TRAFFIC_FULL);
     write_register(ADDRESS_OP_DATA, 32'hCAFE_F00D);
@@ -2347,12 +2376,18 @@ module anycast_resolver_tb;
     set_traffic(TRAFFIC_LOAD, 90);
     for (int lane = 0; lane < PIPELINES; lane++) begin
       for (int code = RANGE_READ; code <= MEMBER_READ; code++) begin
-        write_register(ADDRESS_OP_ADDR, 32'(((code == RANGE_READ) ? lane * 2 : 11 + 37 * (lane % 4)) | (lane << 16)));
+        write_register(ADDRESS_OP_ADDR, 32'(((code == RANGE_READ) ? lane * 2 : (code == HEADER_READ) ? 0 : 11 + 37 * (lane % 4))
+                                            | (lane << 16)));
         axi_write(ADDRESS_OP_CMD, code, response);
         for (int number = 0; number < 8; number++) begin
           expect_read(ADDRESS_OP_DATA + 16'(4 * number), 0, 0, "read-back data");
         end
       end
+
+      // read the header with clear spare bits too
+      write_register(ADDRESS_OP_ADDR, 32'(3 | (lane << 16)));
+      axi_write(ADDRESS_OP_CMD, HEADER_READ, response);
+      expect_read(ADDRESS_OP_DATA, 0, 0, "read-back data");
     end
     $display("phase: range read beyond the table");
     write_register(ADDRESS_OP_ADDR, 32'(range_entries | (2 << 16)));
@@ -2764,17 +2799,19 @@ module anycast_resolver_tb;
 
   // After a register reset only codes of conversions started since then may show, so each
   // register holds 0 until its new code arrives.
-  task automatic watch_fresh_codes(bit [9:0] temperature, bit [9:0] voltage);
+  task automatic watch_fresh_codes(bit [9:0] temperature, bit [9:0] voltage, output int temperature_edge);
     bit [31:0] data;
     bit temperature_seen;
     bit voltage_seen;
     int start;
     start = cycle;
+    temperature_edge = -1;
     temperature_seen = 1'b0;
     voltage_seen = 1'b0;
     while (!(temperature_seen && voltage_seen) && cycle - start < 6000) begin
       read_register(ADDRESS_TEMP, data);
       if (data == (32'h1_0000 | 32'(temperature))) begin
+        if (!temperature_seen) temperature_edge = cycle;
         temperature_seen = 1'b1;
       end else if (data != 0 || temperature_seen) begin
         fail($sformatf("TEMP gave 0x%08h after a register reset, expected 0 or code %0d", data, temperature));
@@ -2785,6 +2822,13 @@ module anycast_resolver_tb;
         voltage_seen = 1'b1;
       end else if (data != 0 || voltage_seen) begin
         fail($sformatf("VOLTAGE gave 0x%08h after a register reset, expected 0 or code %0d", data, voltage));
+        return;
+      end
+
+      // The first conversion after the reset is a temperature conversion, and the voltage
+      // follows a whole conversion later, so it can never show before TEMP has.
+      if (voltage_seen && !temperature_seen) begin
+        fail($sformatf("VOLTAGE showed code %0d before TEMP after a register reset", voltage));
         return;
       end
     end
@@ -2929,9 +2973,49 @@ module anycast_resolver_tb;
       temperature_code = 10'(333 + offset);
       voltage_code = 10'(444 + offset);
       write_register(ADDRESS_CONTROL, 1);
-      watch_fresh_codes(10'(333 + offset), 10'(444 + offset));
+      watch_fresh_codes(10'(333 + offset), 10'(444 + offset), seen_edge);
       poll_temperature(10'(333 + offset), ADDRESS_TEMP, seen_edge);
       poll_temperature(10'(444 + offset), ADDRESS_VOLTAGE, seen_edge);
+    end
+
+    // Sweep the fall over a temperature and a voltage conversion, 20 ns a step from a
+    // temperature capture, in both halves of the reference period by turns.
+    $display("phase: register reset in each cycle of a conversion, %0d offsets", SENSOR_RESET_OFFSETS);
+    for (int offset = 0; offset < SENSOR_RESET_OFFSETS; offset++) begin
+      temperature_code = 10'(100 + offset);
+      voltage_code = 10'(600 + offset);
+      write_register(ADDRESS_CONTROL, 1);
+      poll_temperature(10'(100 + offset), ADDRESS_TEMP, seen_edge);
+      #(real'(offset) * 20.0 + real'(offset % 2) * 10.0);
+
+      // give conversions that run into the reset codes that must never be stored
+      @(reg_tick);
+      temperature_code = 10'd1001;
+      voltage_code = 10'd1002;
+      reg_rst_n = 1'b0;
+      #(160.0 + real'(offset % 3) * 7.0);
+      @(reg_tick);
+      temperature_code = 10'(200 + offset);
+      voltage_code = 10'(800 + offset);
+      reg_rst_n = 1'b1;
+      wait_out_of_reset();
+      expect_read(ADDRESS_TEMP, 0, 32'hFFFF_FFFF, "temperature after a reset in a conversion");
+      expect_read(ADDRESS_VOLTAGE, 0, 32'hFFFF_FFFF, "voltage after a reset in a conversion");
+
+      // enable while the sensor domain may still be in reset
+      write_register(ADDRESS_CONTROL, 1);
+      enable_edge = cycle;
+      watch_fresh_codes(10'(200 + offset), 10'(800 + offset), seen_edge);
+      if (seen_edge >= 0 && real'(seen_edge - enable_edge) * period_ns > 1000.0) begin
+        fail($sformatf("first temperature code %0d ns after enable, reset at offset %0d",
+                       int'(real'(seen_edge - enable_edge) * period_ns), offset));
+      end
+
+      // check that the selects stay in order once conversions run again
+      temperature_code = 10'(300 + offset);
+      voltage_code = 10'(900 + offset);
+      follow_code(ADDRESS_TEMP, 10'(200 + offset), 10'(300 + offset), seen_edge);
+      follow_code(ADDRESS_VOLTAGE, 10'(800 + offset), 10'(900 + offset), seen_edge);
     end
     write_register(ADDRESS_CONTROL, 0);
   endtask
