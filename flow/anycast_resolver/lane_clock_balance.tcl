@@ -13,12 +13,13 @@ set block $::lane_block
 set dbu [$block getDbUnitsPerMicron]
 set balance_tolerance 3.0
 
-# Aim the top's registers 26 ps before the lanes in the placed estimate
+# Aim the top's registers 18 ps before the lanes in the placed estimate
 # The view's longest path, by which a lane is judged here, lies 8 ps over the lane's mean
-# insertion in flat timing, and the routed wires brought the lanes another 15 to 18 ps earlier
-# against the top than the placed estimate (runs top-clock-03 and top-clock-10, timed flat on
-# the flow's extraction).
-set balance_offset 26.0
+# insertion in flat timing, and the routed wires brought the lanes another 10 to 18 ps earlier
+# against the top than the placed estimate. Aimed 26 ps apart, the lanes' registers still
+# came 7.9 ps after the top's on sign-off's extraction (run top-clock-11), and the aim of 18 ps
+# brings them a few ps before, where the request inputs keep their setup.
+set balance_offset 18.0
 set balance_scene [expr { [llength [sta::scenes]] > 1 ? "slow" : [[lindex [sta::scenes] 0] name] }]
 
 # Read the lane's insertion table at the slow corner
@@ -165,7 +166,8 @@ foreach name [dict keys $lane_path_nets] {
 puts "lane clock balance: [llength $branch_starts] branches of the tree hold no lane"
 
 # Put a buffer at the start of each, sized by trial for the whole set
-set pad_masters [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8} { [ord::get_db] findMaster ${name}_ASAP7_75t_R }]
+set pad_masters [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
+  [ord::get_db] findMaster ${name}_ASAP7_75t_R }]
 set pad_step [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set pads {}
 if { $need > $balance_tolerance } {

@@ -69,6 +69,17 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Keep the request ports' buffers strong
+# Hold repair otherwise turns the buffer at a request port into a delay cell, which then drives
+# the long wire to its request register with a slow edge (122 ps and 233 ps of slew at SS on
+# req_hash[65] in flat timing of top-clock-11). Held, the buffers keep their drive, and hold
+# repair pads the path beside the registers instead.
+foreach port [get_ports {req_valid* req_label* req_hash* req_neighbor*}] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set_dont_touch [get_cells -of_objects $pin]
+  }
+}
+
 # Repair setup and hold against the built tree, then legalise
 repair_timing_helper
 detailed_placement
