@@ -195,7 +195,29 @@ blockage and a routing blockage on every metal layer, M1 to M9. The routing bloc
 80 nm inside the notch. The router treats the blockage as wide metal, which keeps 72 nm
 from any wire on M4 to M7, so pins keep their spacing to it, and no wire with its spacing on
 both sides fits into the gap. The power grid generator honours the
-blockage, and no supply shape enters the notch.
+blockage, and no supply shape enters the notch. Because its M5 straps stop 0.8 um short of
+the blockage, the two rows under the notch's south edge are left out east of the notch, so that
+no cell stands on a rail without a via to the grid.
+
+Clock tree
+----------
+
+``core_clk`` enters on the south edge and feeds the top's registers and the eight lane pins from
+one tree. The tree builder balances each lane pin by the lane's timing view, and then two steps
+after it (``flow/anycast_resolver/lane_clock_balance.tcl``) bring the lanes' registers onto the
+top's, because the port budgets count from the mean arrival over the registers of both levels:
+
+- The cell that drives each lane pin is a strong one (``BUFx16f_ASAP7_75t_R`` or
+  ``CKINVDCx16_ASAP7_75t_R``, after the function that the tree gave it), and its net to the pin is
+  routed without the tree's wide-spacing rule. Inside the lane the pin's net runs 55 um to the
+  lane's root buffer, and a slow edge there costs the lane up to 43 ps.
+- Every branch of the tree that holds no lane starts with one buffer, sized so that the top's
+  registers lie 18 ps before the lanes by the views in the placed estimate. The routed wires and
+  the views' own offset close that gap.
+
+``reg_clk`` has a tree of its own, delayed at its root by a chain of ``BUFx4_ASAP7_75t_R`` to
+within one buffer of the mean arrival of ``core_clk`` at SS. Run top-clock-01.rst records how
+both were found.
 
 Power grid
 ----------

@@ -208,7 +208,26 @@ The block draws 386.9 mW at the workload's activity, of which 371.2 mW is in the
 Crosstalk exposure
 ------------------
 
-(closing run)
+Sign-off counts the extracted coupling capacitance as grounded, and the top's layout runs with
+the layout tool's crosstalk repair turned off. That repair put a repeater about every 25 um on
+the wires between the lanes and the shared slot, and the top then missed setup by 262 ps at
+global route (run top-route-11). Run top-crosstalk-01 measured the exposure on top-route-21:
+
+- Half of the top's wire capacitance is coupling between signal nets. On the long lane buses
+  (requests, winners, broadcast, read-back) the median net holds about half its capacitance in
+  coupling, almost all of it to other bits of the same bus.
+- If that coupling counts twice for setup at SS, the top misses setup by up to 120 ps, on the
+  broadcast to lane 0. If it counts not at all for hold at FF, the request ports miss hold by
+  12 ps.
+
+The winners and the requests are therefore routed with double spacing on M3 to M7
+(``flow/anycast_resolver/bus_spacing.tcl``, on 1,671 nets with 25 um or more of pin span). In
+the trial of run top-crosstalk-01c that halved their median coupling share (from 54% to 31% on
+the winners and from 48% to 27% on the requests), with the route clean and timing met, and the
+worst case under the doubled coupling fell to about 56 ps short. Crosstalk stays an open
+exposure of the top until a crosstalk-aware sign-off judges it. These figures rest on the
+abstract SRAM models and are estimates. Noise on quiet nets, coupling to the lanes' own wires
+and timing windows were not analysed.
 
 Estimates
 ---------
@@ -233,10 +252,8 @@ sensor, and the landing of the top's grid on its supply stripes.
 Not analysed
 ------------
 
-- Crosstalk delay and noise. Sign-off counts the extracted coupling capacitance as grounded,
-  and the top's layout runs with the layout tool's crosstalk repair turned off, because it put
-  a repeater about every 25 um on the wires between the lanes and the shared slot, and with it
-  the top missed setup by 262 ps at global route (run top-route-11). The lane's layout keeps it.
+- Crosstalk delay and noise, beyond the estimate under *Crosstalk exposure*. The lane's layout
+  keeps the layout tool's crosstalk repair.
 - Dynamic IR drop and electromigration. The drop figures are static, at the workload's average
   power.
 - Flat timing at the ports, which still misses (see *Hand-off views*).
