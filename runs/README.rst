@@ -64,6 +64,8 @@ top-clock-06    final         +6.0     0         +10.7  10        0     --      
 top-clock-07    final         +6.3     0         +11.1  4         0     --      top-clock-01.rst
 top-clock-09    final         +17.8    0         +10.5  3         0     --      top-clock-01.rst
 top-clock-10    final         +5.6     0         +10.3  5         0     --      top-clock-01.rst
+top-clock-11    final         +6.0     0         +10.1  --        0     --      top-clock-01.rst
+top-route-22    final         +5.6     0         +9.5   3         0     --      top-clock-01.rst
 =============== ============= ======== ========= ====== ========= ===== ======= ===========
 
 The figures of lane-place-01 are not valid: the scan swap had left every flop without its

@@ -76,13 +76,68 @@ top-clock-10   03, branches without a lane         -9.2       -4.9       +16.4  
 ============== =================================== ========== ========== ======= ====== ======
 
 Runs top-clock-02, 04 and 08 were stopped or repeated another (08 equals 07 with the skew
-limit set, and gave the same layout). The offset was then set to 26 ps from top-clock-10, so
-that the gap comes near zero at SS and FF alike. Every run routed with no router violation.
+limit set, and gave the same layout). Every run routed with no router violation.
+
+The offset was then set to 26 ps (top-clock-11, the flow of the checkout at 4 threads). On
+sign-off's extraction its lanes' registers still came 7.9 ps after the top's at SS, and flat
+timing missed setup by 6.6 ps at one request input, ``req_hash[65]``. Hold repair had turned
+that port's buffer into a delay cell (``HB1xp67``), which drove the 100 um wire to the request
+register with 233 ps of slew. Run top-route-22 aims the top 18 ps before the lanes, holds the
+request ports' buffers from repairs so that hold padding goes beside the registers, and routes
+the winners and requests with double spacing (run top-crosstalk-01). Flat timing of
+top-route-22 on sign-off's extraction of both levels (``make flat-timing``):
+
+======================== ============== ============== ============== ==============
+Figure                   top-route-21   top-clock-11   top-route-22   top-route-22
+                         SS             SS             SS             FF
+======================== ============== ============== ============== ==============
+mean, top core_clk       626.9 ps       560.2 ps       571.5 ps       326.8 ps
+mean, lanes              656.5 ps       568.1 ps       565.8 ps       324.0 ps
+gap, lanes less top      +29.6 ps       +7.9 ps        -5.7 ps        -2.8 ps
+worst setup (func)       -7.9 ps        -6.6 ps        +18.1 ps       --
+worst hold (func)        --             +20.1 ps       +12.7 ps       +7.1 ps
+======================== ============== ============== ============== ==============
+
+Every one of the six runs (``func`` and ``shift``, setup at SS, hold at SS and FF) passes, and
+no path across a lane boundary is among the 20 worst of any run. The worst path through each
+interface group of the lanes, in ``func``:
+
+============ ========== ========= =========
+Group        Setup SS   Hold SS   Hold FF
+============ ========== ========= =========
+requests     +79.1 ps   +130.2 ps +42.2 ps
+winners      +48.7 ps   +102.2 ps +37.2 ps
+broadcast    +60.5 ps   +103.1 ps +39.6 ps
+read-back    +75.4 ps   +99.4 ps  +53.5 ps
+scan         +246.5 ps  +104.8 ps +64.1 ps
+reset        +174.0 ps  +176.7 ps +76.5 ps
+============ ========== ========= =========
+
+The top's hold buffers fell from 8,424 in top-route-21 to 3,370 in top-route-22.
 
 The tree of ``reg_clk`` is delayed at its root to the mean of ``core_clk`` as before
 (``flow/common/top_post_cts.tcl``). Its delay cells are buffers without wire, which scale from
 SS to FF more than the long trunks of ``core_clk`` do, so the gap between the two clocks'
-registers changes sign between the corners: in top-clock-10 the mean of ``reg_clk`` lies
-13.7 ps after that of ``core_clk`` at SS and 7.6 ps before it at FF, against 16.1 ps and
-30.1 ps before it in top-route-21 (``make top-clock-report``, the top's registers alone,
-midway between early and late).
+registers changes sign between the corners when the chain ends at the mean: in top-clock-10
+the mean of ``reg_clk`` lay 13.7 ps after that of ``core_clk`` at SS and 7.6 ps before it at FF.
+The chain now stops one buffer short of the mean. ``make top-clock-report`` (the top's
+registers alone, midway between early and late, on the flow's extraction) reads:
+
+================================== ================= =================
+Figure                             top-route-21      top-route-22
+================================== ================= =================
+reg_clk before core_clk, SS        16.1 ps           13.5 ps
+reg_clk before core_clk, FF        30.1 ps           21.3 ps
+hold buffers, reg_clk to core_clk  926, 76.7 um2     633, 49.1 um2
+hold buffers, core_clk to reg_clk  27, 1.6 um2       272, 21.5 um2
+worst setup reg_clk to core_clk    +5.3 ps           +48.5 ps
+worst setup core_clk to reg_clk    +56.8 ps          +68.9 ps
+worst hold reg_clk to core_clk FF  +62.5 ps          +22.1 ps
+worst hold core_clk to reg_clk FF  +39.5 ps          +48.0 ps
+================================== ================= =================
+
+The hold buffers counted are those on any path between the two clocks, so a buffer that a path
+to another register needed is counted too. In top-route-22 the worst path each way has at
+least 22 ps in hand. The gap of 13 to 21 ps that stays is that of one
+chain buffer and of the corners' different scaling; a delay built from wire as well as cells
+would close it and was not tried.
