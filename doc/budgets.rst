@@ -100,24 +100,25 @@ Lane budgets as signed off
 
 The lane was signed off with these budgets on every port (run lane-signoff-03). Each input is
 driven by ``BUFx4_ASAP7_75t_R`` and each output is loaded with 5 fF. The flat columns give the
-worst slack, setup or hold, over the group's ports when both levels are timed flat on
-sign-off's extraction, in each mode and corner.
+worst slack over the group's ports when both levels are timed flat on sign-off's extraction
+(``make flat-timing``, run top-route-22): setup at SS and hold at FF, in each mode. They rest on
+the abstract SRAM models and are estimates.
 
 ============ ============================================= ======= ======= ============== ============== ============== ==============
-Group        Lane ports                                    Input   Output  Flat func SS   Flat func FF   Flat shift SS  Flat shift FF
+Group        Lane ports                                    Input   Output  func setup SS  func hold FF   shift setup SS shift hold FF
 ============ ============================================= ======= ======= ============== ============== ============== ==============
-requests     ``req_valid``, ``req_label``, ``req_hash``,   320 ps          (closing run)  (closing run)  (closing run)  (closing run)
+requests     ``req_valid``, ``req_label``, ``req_hash``,   320 ps          +79.1 ps       +42.2 ps       +9412.1 ps     +42.2 ps
              ``req_neighbor``
-winners      ``winner_valid``, ``winner_drop``,                    240 ps  (closing run)  (closing run)  (closing run)  (closing run)
+winners      ``winner_valid``, ``winner_drop``,                    240 ps  +48.7 ps       +37.2 ps       +9381.7 ps     +37.2 ps
              ``winner_adjacency``, ``winner_neighbor``,
              ``winner_index``
-broadcast    ``update_*``, ``slot_window`` in;             320 ps  240 ps  (closing run)  (closing run)  (closing run)  (closing run)
+broadcast    ``update_*``, ``slot_window`` in;             320 ps  240 ps  +60.5 ps       +39.6 ps       +9393.5 ps     +39.6 ps
              ``update_done``, ``update_error``,
              ``forced_slot`` out
-read-back    ``readback_select`` in, ``readback_data`` out 320 ps  240 ps  (closing run)  (closing run)  (closing run)  (closing run)
-scan         ``scan_en``, ``test_mode``, ``scan_in`` in;   320 ps  240 ps  (closing run)  (closing run)  (closing run)  (closing run)
+read-back    ``readback_select`` in, ``readback_data`` out 320 ps  240 ps  +75.4 ps       +53.5 ps       +9408.4 ps     +53.5 ps
+scan         ``scan_en``, ``test_mode``, ``scan_in`` in;   320 ps  240 ps  +246.5 ps      +64.1 ps       +5146.7 ps     +64.1 ps
              ``scan_out`` out
-reset        ``core_rst_n``                                320 ps          (closing run)  (closing run)  (closing run)  (closing run)
+reset        ``core_rst_n``                                320 ps          +174.0 ps      +76.5 ps       +9507.0 ps     +76.5 ps
 ============ ============================================= ======= ======= ============== ============== ============== ==============
 
 The minimum delay is 0 at every lane port in both modes.

@@ -67,8 +67,9 @@ both levels flat (top-route-21)             +9.7 ps     +21.2 ps    +145.9 ps   
 
 The flat run here keeps the top's budget reference, a register of the top. The project's own
 flat timing (``make flat-timing``) counts the budgets from the mean arrival over the lanes'
-registers as well, which are clocked about 30 ps later, and it still misses by 7.9 ps of setup
-at SS and 4.7 ps of hold at FF at the ports (top-route-21). That item is open.
+registers as well. In top-route-22 the lanes' registers and the top's share one mean arrival
+within 6 ps at SS and 3 ps at FF, and flat timing on sign-off's extraction meets setup at SS by
+18.1 ps and hold at FF by 7.1 ps in both modes (see *Port budgets* for each lane interface).
 
 Clocks and insertion delay
 --------------------------
@@ -256,6 +257,5 @@ Not analysed
   keeps the layout tool's crosstalk repair.
 - Dynamic IR drop and electromigration. The drop figures are static, at the workload's average
   power.
-- Flat timing at the ports, which still misses (see *Hand-off views*).
 - The sensor's own layout, which does not exist, and any analog behaviour of the sensor.
 - On-chip variation beyond the flat 5% derate (10% on the SRAMs and the sensor).

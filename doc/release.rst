@@ -53,9 +53,11 @@ Known limits
   must replace them with the memories of the target process before tape-out.
 - The sensor's views are written from its data sheet and have not been reviewed by its
   designers. The sensor has no layout.
-- Flat timing of both levels misses at the ports by 7.9 ps of setup at SS and 4.7 ps of hold at
-  FF (top-route-21), because the lanes' registers are clocked about 30 ps later than the top's.
-- Crosstalk delay and noise, dynamic IR drop and electromigration were not analysed.
+- The mean arrival of ``reg_clk`` lies 13.5 ps before that of ``core_clk`` at SS and 21.3 ps
+  before it at FF (top-route-22), one buffer of its delay chain and the corners' different
+  scaling. Every path between the two clocks meets with 22 ps or more in hand.
+- Crosstalk delay was estimated only, outside sign-off (*Integration notes*, section *Crosstalk
+  exposure*). Noise, dynamic IR drop and electromigration were not analysed.
 - The kit has one set of extraction rules, so the parasitics of SS, TT and FF are the same file
   under three names.
 - The top's LEF shows the supply only at the outline's east and west edges, and covers the M9
@@ -63,6 +65,6 @@ Known limits
   ``flow/anycast_resolver/power_sources.toml`` only.
 - The handed-off constraints hold for the final layouts they were written from. Each corner has
   a file of its own, because the budget reference differs between corners.
-- Each build of the final GDS stamps it with the date of the build, so a GDS rebuilt from the
-  same layout differs in its bytes from the one that sign-off judged. ``make handoff`` compares
-  the DEF with sign-off's record, not the GDS.
+- Both levels rebuild to the same DEF and GDS bytes in any folder at the same thread count (run
+  rebuild-01, and the closing run's GDS equals the checkout's). Other thread counts were not
+  compared.
