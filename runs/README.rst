@@ -66,6 +66,8 @@ top-clock-09    final         +17.8    0         +10.5  3         0     --      
 top-clock-10    final         +5.6     0         +10.3  5         0     --      top-clock-01.rst
 top-clock-11    final         +6.0     0         +10.1  --        0     --      top-clock-01.rst
 top-route-22    final         +5.6     0         +9.5   3         0     --      top-clock-01.rst
+lane-signoff-04 sign-off      +18.9    0         +7.1   --        0     8794    top-clock-01.rst
+top-route-22    sign-off      +12.1    0         +9.6   --        0     --      top-clock-01.rst
 =============== ============= ======== ========= ====== ========= ===== ======= ===========
 
 The figures of lane-place-01 are not valid: the scan swap had left every flop without its

@@ -4,19 +4,19 @@ anycast_resolver,bench_lookups_per_cycle,8
 anycast_resolver,bench_sensor_follow_cycles,596
 anycast_resolver,bench_workload_end_ns,7513
 anycast_resolver,bench_workload_start_ns,5512
-anycast_resolver,cell_area_um2,5905.91
+anycast_resolver,cell_area_um2,5544.34
 anycast_resolver,core_area_um2,206379
 anycast_resolver,die_area_um2,206556
 anycast_resolver,excepted_endpoints,185
 anycast_resolver,exceptions,16
-anycast_resolver,hold_slack_ns,0.010575
+anycast_resolver,hold_slack_ns,0.00955
 anycast_resolver,max_delays_ns,2.001
 anycast_resolver,period_ns,0.667
-anycast_resolver,power_mw,386.94
-anycast_resolver,setup_slack_ns,0.009688
-anycast_resolver,synth_cells,26712
+anycast_resolver,power_mw,386.352
+anycast_resolver,setup_slack_ns,0.012095
+anycast_resolver,synth_cells,26436
 anycast_resolver,timed_endpoints,27033
-anycast_resolver,wire_length_um,682938
+anycast_resolver,wire_length_um,684221
 resolver_lane,bench_latency_cycles,17
 resolver_lane,bench_lookups_per_cycle,8
 resolver_lane,bench_sensor_follow_cycles,596

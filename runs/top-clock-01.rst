@@ -141,3 +141,29 @@ to another register needed is counted too. In top-route-22 the worst path each w
 least 22 ps in hand. The gap of 13 to 21 ps that stays is that of one
 chain buffer and of the corners' different scaling; a delay built from wire as well as cells
 would close it and was not tried.
+
+Closing run
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit ``9beb74d`` (build folder
+empty, 74 minutes) rebuilt both levels, and their DEF and GDS equal those of the checkout's
+build byte for byte (top DEF sha256 ``de4ff5c2...``, lane DEF ``6481f787...``). Sign-off:
+
+=================================== =================== ===================
+Figure                              lane-signoff-04     top-route-22
+=================================== =================== ===================
+verdict                             SIGNOFF PASS (28)   SIGNOFF PASS (29)
+setup at SS                         +18.9 ps            +12.1 ps
+hold, all modes and corners         +7.1 ps             +9.6 ps
+port register skew                  22.6 ps             27.3 ps
+static drop, worst rail             0.68%               1.62%
+power                               46.2 mW             386.4 mW
+mutants, all and control            97%, 95%            97%, 90%
+=================================== =================== ===================
+
+The own checks that followed all passed: scan shift of 2 lane and 16 top chains, the
+four-state run, flat timing (6 of 6 runs), SLVT share (17.4% and 16.1%), channels, the top
+floorplan check (40 checks), sensor supply drop (0.07% and 0.08%) and the lane floorplan check.
+The first attempt had passed ``--release`` and ``--record`` together, which the command refuses.
+The ``--release`` runs and ``make handoff`` of this commit were not made. Timing, power and drop
+rest on the abstract SRAM models and are estimates.

@@ -6,12 +6,14 @@ per cycle from their pipeline: they subtract the local SRGB base, resolve the SI
 the mapping-server ranges, read the anycast group's header and member row from SRAM and pick one
 eligible member by flow hash. The top, `anycast_resolver`, adds the 64-neighbor SRGB table that
 forms the outgoing label, the AXI4-Lite register port with the table-update broadcast, and the
-thermal sensor with its over-temperature alarm. Both levels are signed
-off: the sign-off command gives SIGNOFF PASS for the lane (run lane-signoff-03) and for the
-top with its eight lanes and the sensor (run top-route-21). Flat timing across both levels,
-the project's own check, still misses at the ports by a few picoseconds (see below).
+thermal sensor with its over-temperature alarm. Both levels are signed off from a clean
+checkout of commit `9beb74d` (`make signoff SIGNOFF_ARGS=--record`, 74 minutes): SIGNOFF PASS for
+the lane (run lane-signoff-04) and for the top with its eight lanes and the sensor (run
+top-route-22), and every own check passes, flat timing across both levels included. Release 1.0
+is not cut yet: the sign-off command's `--release` runs and the hand-off build of that commit
+have not been made.
 
-![anycast_resolver after detailed routing, eight lanes and the sensor (run top-route-21)](runs/top-route-21.png)
+![anycast_resolver after detailed routing, eight lanes and the sensor (run top-route-22)](runs/top-route-22.png)
 
 The documents are in `doc/` (start with `doc/index.rst`): the specification, the interface
 specification, the floorplan, the port budgets, the verification plan, the design review and the
@@ -27,35 +29,35 @@ estimate.
 |---|---|---|---|
 | Throughput | 8 lookups per cycle (12 G/s) | 8.000 lookups per cycle | bench `+test=workload` |
 | Latency | 20 cycles or fewer | 17 cycles | bench `+test=workload` |
-| Lane setup slack, SS 0.63 V 100 C, 5% OCV | 0 ps or better | +18.9 ps | lane-signoff-03 |
-| Lane hold slack, all corners and modes | 0 ps or better | +7.1 ps (FF) | lane-signoff-03 |
-| Lane router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | lane-signoff-03 |
-| Lane cells as placed | about 34,000 | 38,122 (31,343 synthesized) | lane-signoff-03 |
-| Lane utilization | 63% | 62.4% (152.712 x 96.120 um) | lane-signoff-03 |
-| Lane power, workload activity | none given | 46.2 mW | lane-signoff-03 |
-| Lane static drop | 1% per rail | 0.65% VDD, 0.68% VSS | lane-signoff-03 |
-| Top setup slack, SS, 5% OCV | 0 ps or better | +9.7 ps | top-route-21 sign-off |
-| Top hold slack, all corners and modes | 0 ps or better | +10.6 ps (FF) | top-route-21 sign-off |
-| Port register skew, core_clk at SS | 33.4 ps or less | 16.6 ps | top-route-21 sign-off |
-| Top router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | top-route-21 sign-off |
-| Top cells as placed | about 27,000 | 42,602 (26,712 synthesized) | top-route-21 sign-off |
-| Top power, workload activity | none given | 386.9 mW (lanes 371.2 mW) | top-route-21 sign-off |
-| Top static drop | 2% per rail | 1.86% VDD, 1.82% VSS | top-route-21 sign-off |
-| Sensor supply drop | 1.5% or less | 0.07% VDD, 0.08% VSS | `check_sensor_drop.py` on top-route-21 |
-| Sensor centre to member-bank centroid | 60 um or less | 0.2 um | floorplan of top-route-21 |
-| Centre channel at global route | no overflow | none inside it; 3 gcell edges over, two in the shared slot and one where a clock wire turns at lane 4's east edge | run top-route-21 |
-| Flat timing, both levels, extracted | 0 ps or better | setup -7.9 ps at SS at the request inputs, hold -4.7 ps at FF at the result outputs (open); between registers met | `make flat-timing` on top-route-21 |
-| Scan shift through every chain | every chain shifts | 16 top chains and 2 lane chains | `make top-scan-shift lane-scan-shift` on top-route-21 |
-| SLVT share of cells | 35% or less | lane 17.4%, top 12.9% | lane-signoff-03, top-route-21 |
-| Channels between instances | 12 um or less | 6.74 to 11.88 um | run top-route-21 |
-| Mutants caught, top bench | 85% and 70% in control | 29 of 30 (97%), 18 of 20 (90%) | top-route-21 sign-off |
-| Coverage of lines and branches | 90% | lane 100%, 100%; top 97.3%, 95.3% | lane-signoff-03, top-route-21 |
+| Lane setup slack, SS 0.63 V 100 C, 5% OCV | 0 ps or better | +18.9 ps | lane-signoff-04 |
+| Lane hold slack, all corners and modes | 0 ps or better | +7.1 ps (FF) | lane-signoff-04 |
+| Lane router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | lane-signoff-04 |
+| Lane cells as placed | about 34,000 | 38,122 (31,343 synthesized) | lane-signoff-04 |
+| Lane utilization | 63% | 62.4% (152.712 x 96.120 um) | lane-signoff-04 |
+| Lane power, workload activity | none given | 46.2 mW | lane-signoff-04 |
+| Lane static drop | 1% per rail | 0.65% VDD, 0.68% VSS | lane-signoff-04 |
+| Top setup slack, SS, 5% OCV | 0 ps or better | +12.1 ps | top-route-22 sign-off |
+| Top hold slack, all corners and modes | 0 ps or better | +9.6 ps (FF) | top-route-22 sign-off |
+| Port register skew, core_clk at SS | 33.4 ps or less | 27.3 ps | top-route-22 sign-off |
+| Top router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | top-route-22 sign-off |
+| Top cells as placed | about 27,000 | 37,642 (26,436 synthesized) | top-route-22 sign-off |
+| Top power, workload activity | none given | 386.4 mW (macros 370.5 mW) | top-route-22 sign-off |
+| Top static drop | 2% per rail | 1.62% worst rail (was 1.86%) | top-route-22 sign-off |
+| Sensor supply drop | 1.5% or less | 0.07% VDD, 0.08% VSS | `check_sensor_drop.py` on top-route-22 |
+| Sensor centre to member-bank centroid | 60 um or less | 0.2 um | `check_top_floorplan.py` on top-route-22 |
+| Centre channel at global route | no overflow | 3 gcell edges over after the first pass, none in the routed layout's report; router clean | run top-route-22 |
+| Flat timing, both levels, extracted | 0 ps or better | setup +18.1 ps at SS, hold +7.1 ps at FF, both modes; levels' mean arrivals within 6 ps | `make flat-timing` on top-route-22 |
+| Scan shift through every chain | every chain shifts | 16 top chains and 2 lane chains | `make top-scan-shift lane-scan-shift` on top-route-22 |
+| SLVT share of cells | 35% or less | lane 17.4%, top 16.1% | lane-signoff-04, top-route-22 |
+| Channels between instances | 12 um or less | 6.74 to 11.88 um | run top-route-22 |
+| Mutants caught, top and lane | 85% and 70% in control | top 97%, 90%; lane 97%, 95% | top-route-22, lane-signoff-04 |
+| Coverage of lines and branches | 90% | lane 100%, 100%; top 97.3%, 95.3% | lane-signoff-04, top-route-22 |
 
-The one open item, flat timing at the ports, is listed with its figure and cause in
-`signoff/pending`: in the flat run the lanes' registers are clocked about 30 ps later than
-the top's, and the port budgets count from the mean arrival over all of them. Every run is in
-`runs/README.rst`, and the sign-off figures of the lane and the top are recorded in
-`runs/signoff.csv`.
+Nothing is open in `signoff/pending`. The lanes' registers now share one mean clock arrival with
+the top's (run record `runs/top-clock-01.rst`), and `make top-clock-report` gives the balance of
+`core_clk` and `reg_clk`. Every run is in `runs/README.rst`, and the sign-off figures of both
+levels are recorded in `runs/signoff.csv`. Figures of lane-signoff-04 equal those of
+lane-signoff-03, because the lane rebuilt to the same bytes.
 
 ## Building and testing
 
