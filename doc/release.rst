@@ -9,14 +9,14 @@ the targets below. Nothing that is built is kept in the repository.
 Verdicts
 --------
 
-================================= ==============
+================================= ================================================================
 Item                              Verdict
-================================= ==============
-sign-off of ``resolver_lane``     (closing run)
-sign-off of ``anycast_resolver``  (closing run)
-flat timing of both levels        (closing run)
-hand-off read-back check          (closing run)
-================================= ==============
+================================= ================================================================
+sign-off of ``resolver_lane``     SIGNOFF PASS, lane-signoff-04 (``--record``, not ``--release``)
+sign-off of ``anycast_resolver``  SIGNOFF PASS, top-route-22 (``--record``, not ``--release``)
+flat timing of both levels        pass, top-route-22
+hand-off read-back check          not run on top-route-22
+================================= ================================================================
 
 Deliverables
 ------------
