@@ -65,7 +65,7 @@ class RangeEntry:
 
 
 class LaneTables:
-    """Tables of one lane; range fields and memories start at 0 in the model"""
+    """Tables of one lane, whose range fields and memories start at 0 in the model"""
 
     def __init__(self, range_entries):
         self.ranges = [RangeEntry() for _ in range(range_entries)]
@@ -312,7 +312,7 @@ class ResolverModel:
         """Returns the write response.
 
         free_slot tells a header or member read whether the selected lane finds a
-        free slot within the window; without one the read is abandoned.
+        free slot within the window. Without one the read is abandoned.
         """
         address &= 0xFFFC
         data &= 0xFFFF_FFFF
@@ -390,7 +390,7 @@ class ResolverModel:
                 data[number] = lane.member[address][number]
         return OKAY
 
-    # helpers for callers that program tables
+    # table programming
     def program(self, writes):
         for address, data in writes:
             response = self.reg_write(address, data)

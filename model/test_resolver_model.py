@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model unit tests
-
-Runs under pytest or as a plain script. With --bad-input one expected value is
-corrupted, and the script must then fail.
-"""
+"""Reference model unit tests"""
 
 import sys
 
@@ -14,6 +10,7 @@ from resolver_model import (
     SELECT_VOLTAGE,
 )
 
+# With --bad-input one expected value is corrupted, and the tests must then fail
 BAD_INPUT = False
 
 
@@ -46,7 +43,7 @@ def test_local_srgb_bounds():
 def test_pick_edges():
     model = basic_model()
 
-    # total 4: hash 0 picks member 0, 0x3FFF gives pick 0, 0x4000 gives pick 1
+    # weights 1 and 3, so member 1 takes every hash from 0x4000 up
     expect(model.lookup(0, 0x10005, 0x0000, 0), Result(False, 0x20005, 0x1111), "pick zero")
     expect(model.lookup(0, 0x10005, 0x3FFF, 0), Result(False, 0x20005, 0x1111), "pick below one")
     expect(model.lookup(0, 0x10005, 0x4000, 0), Result(False, 0x30005, 0x2222), "pick one")
@@ -65,7 +62,7 @@ def test_full_weights():
     for number in range(8):
         model.program(ResolverModel.srgb_sequence(number + 1, 0x1000 * number, 0x1000))
 
-    # total 2040: pick = hash * 2040 >> 16, member = pick // 255
+    # eight members of weight 255
     for flow_hash in (0, 1, 0x2000, 0x7FFF, 0x8000, 0xFFFF):
         pick = (flow_hash * 2040) >> 16
         chosen = pick // 255

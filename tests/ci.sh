@@ -59,6 +59,7 @@ step model python3 model/test_resolver_model.py
 step model-bad-input expect_failure python3 model/test_resolver_model.py --bad-input
 step views python3 tests/views/check_views.py
 step four-state bash sim/bench/run.sh four-state
+step lint make lint
 step slack-check-bad-input expect_failure python3 tests/flow/check_slack.py tests/flow/cases/negative_setup.txt --key check_case --pending /dev/null
 
 # Bench and design at both levels

@@ -24,7 +24,7 @@ list=$out/files.f
   echo tb/anycast_resolver_tb.sv
 } > "$list"
 
-# run one plusarg set and judge its last line
+# judge one run by its last line
 judge() {
   local name=$1
   local log=$2

@@ -1,5 +1,6 @@
 #!/bin/sh
 # Lane lint
+
 set -e
 cd "$(dirname "$0")/../.."
 

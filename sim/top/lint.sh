@@ -1,8 +1,10 @@
 #!/bin/sh
-# Lint the top with every module below it
+# Top lint
+
 set -e
 cd "$(dirname "$0")/../.."
 
+# Check the top with every module below it
 echo "lint: anycast_resolver"
 verilator --lint-only -Wall -Wno-TIMESCALEMOD --timing --top-module anycast_resolver \
   sim/top/lint.vlt sim/lane/lint.vlt \

@@ -13,7 +13,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
-    # Read the final violation count; a missing entry is a failure
+    # Read the final violation count, failing when it is missing
     try:
         with open(arguments.metrics) as metrics_file:
             metrics = json.load(metrics_file)

@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--limit", type=float, default=1.5, help="largest drop in percent of the supply")
     args = parser.parse_args()
 
+    # Find the worst drop at the sensor's pins of each supply net
     failures = []
     for net in ("VDD", "VSS"):
         path = os.path.join(args.ir_dir, "%s.voltage.csv" % net)
@@ -43,6 +44,8 @@ def main():
               % (net, args.instance, 1000.0 * worst, percent, args.volts, args.limit))
         if percent > args.limit:
             failures.append("%s drop %.2f%% over %.2f%%" % (net, percent, args.limit))
+
+    # Verdict
     for failure in failures:
         print("error: " + failure)
     if failures:

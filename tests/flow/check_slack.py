@@ -34,7 +34,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
-    # Read both slacks; a missing one means the report is not what it should be
+    # Read both slacks, failing when either is missing
     try:
         slack = read_report(arguments.report)
     except OSError as error:

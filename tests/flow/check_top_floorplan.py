@@ -205,7 +205,7 @@ class Layout:
                 layers[layer] = layers.get(layer, 0) + 1
             self.supply_layers[name] = layers
 
-        # Signal wiring: layers of wires and vias
+        # Layers of signal wires and vias
         self.via_layers = {}
         for statement in statements(section(text, "VIAS")):
             layers = re.findall(r"\+\s+(?:RECT|POLYGON)\s+(\w+)", statement)

@@ -133,6 +133,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
+    # Split the library lists
     kit = {}
     for entry in args.kit:
         corner, _, libs = entry.partition("=")
@@ -144,6 +145,7 @@ def main():
     kinds = args.kinds.split(",")
     os.makedirs(args.work, exist_ok=True)
 
+    # Check the files before any timing
     print(f"check_handoff: views in {args.handoff}", flush=True)
     problems = check_files(args.handoff)
     for corner in corners:
@@ -159,6 +161,7 @@ def main():
         return 1
     print("check_handoff: every view is present and no SDC needs the sign-off helper", flush=True)
 
+    # Run every timing session
     rows = []
     for kind in kinds:
         for mode in modes:
@@ -170,6 +173,7 @@ def main():
                 print(f"check_handoff: {name} {'FAIL' if found else 'pass'}, lanes {lanes}, "
                       f"worst setup {setup} ps, worst hold {hold} ps", flush=True)
 
+    # Summary table and verdict
     print()
     print(f"{'run':<20} {'lanes':>5} {'setup ps':>9} {'hold ps':>9}")
     for name, lanes, setup, hold in rows:

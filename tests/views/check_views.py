@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Views test for the thermal sensor and the SRAM models."""
+"""Views test for the sensor and SRAM models"""
 
 import json
 import os

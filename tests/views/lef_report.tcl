@@ -11,7 +11,7 @@ if {$master eq "NULL"} {
   exit 1
 }
 
-# print size, pins and obstructions in um
+# print the size, pins and obstructions in um
 puts "master [$master getName] [$master getType] [expr {[$master getWidth] / $dbu}] [expr {[$master getHeight] / $dbu}]"
 foreach term [$master getMTerms] {
   foreach mpin [$term getMPins] {

@@ -8,7 +8,7 @@ set cell [get_lib_cells [get_name $library]/$::env(QA_MASTER)]
 puts "library [get_name $library]"
 puts "area [get_property $cell area]"
 
-# refused when the library lacks the condition
+# set the condition, which fails when the library lacks it
 if {[info exists ::env(QA_CONDITION)]} {
   set_operating_conditions -library [get_name $library] $::env(QA_CONDITION)
   puts "condition $::env(QA_CONDITION)"
