@@ -1,8 +1,8 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before design work started. Every finding
-was shown by a worked case, and the *Stockerau-ILM specification* carries every fix. DR-13 to
+The architecture was reviewed against the requirements before design work started. Each finding
+was shown by a worked case, and each fix is part of the *Stockerau-ILM specification*. DR-13 to
 DR-15 concern the reset and read-back details that the specification adds to the architecture,
 and were checked the same way. Bench runs are named by their plusarg (``+test=NAME``), as in the
 *Verification plan*.
@@ -15,21 +15,21 @@ and were checked the same way. Bench runs are named by their plusarg (``+test=NA
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Checked by
    * - DR-1
      - The kit's models of ``fakeram7_256x32`` and ``fakeram_256x64`` store ``wd_in | mem[addr_in]``
        and set every word to X on an unknown address with ``ce_in`` high. Moving group 5 from row
        3 to row 4 stores row 7. A lookup that matches no range drives an unknown header address,
        and the unknown read data then wipes all four member banks.
      - serious
-     - The project's own models of both memories, with the LEF's pins and a plain overwrite, named
-       at sign-off. ``ce_in`` is high only for a matched lookup or a slot, and addresses are never
-       unknown.
+     - Models of both memories written for the project, with the LEF's pins and a plain
+       overwrite, named at sign-off. ``ce_in`` is high only for a matched lookup or a slot, and
+       addresses are always known.
      - ``+test=directed`` (a group moved to another row, then unmatched lookups),
        ``+test=xcheck``, and the testbench on the netlists at sign-off
    * - DR-2
-     - With a request in every cycle, a header or member write waits for ``req_valid`` low, which
-       never comes. BVALID never rises, and the port refuses every later operation.
+     - With a request in each cycle, a header or member write waits for ``req_valid`` low, which
+       never comes. BVALID stays low, and the port refuses all later operations.
      - serious
      - Range and local SRGB writes need no slot. A header or member write takes the first free
        slot, or the next slot once the window (64 cycles after reset) has passed. That request
@@ -51,7 +51,8 @@ and were checked the same way. Bench runs are named by their plusarg (``+test=NA
        happens during reset, so the gated clock has no edge, ``valid[5]`` stays X, and the resolve,
        the header address and ``res_drop`` follow it.
      - serious
-     - Every clock gate's enable includes the reset, or the reset bits sit on the ungated clock.
+     - The enable of each clock gate includes the reset, or the reset bits sit on the ungated
+       clock.
      - ``+test=xcheck`` (no control output unknown after reset) and ``+test=resets`` (a reset in
        mid-traffic, after which no old range entry matches)
    * - DR-5
@@ -67,17 +68,19 @@ and were checked the same way. Bench runs are named by their plusarg (``+test=NA
        against about 470 ps left after flop overhead, derate and uncertainty.
      - serious
      - Reduction to two rows in S10 and the final add in S11, with the total in carry-save form
-       where timing needs it. The latency becomes 16.
+       where timing needs it. The latency becomes 16 (17 once the top's SRGB transit register was
+       added).
      - placed timing of the lane at SS with scan, clock gates, OCV and uncertainty
    * - DR-7
      - With the request stage sampling at edge 0, the result stage launched at edge 15 while the
-       plan said 16. Egress sizes its delay line from the specified number, so every result would
-       meet the wrong header.
+       plan said 16. Because egress sizes its delay line from the specified number, each result
+       would meet the wrong header.
      - moderate
      - Latency counted from the request stage's sampling edge to the result stage's launching
-       edge, exactly 16, and measured by the same definition.
-     - the testbench's latency check on every result in every run, and ``FIGURE latency_cycles``
-       of ``+test=workload``
+       edge, exactly 16 (now 17, with the SRGB transit register), and measured by the same
+       definition.
+     - the latency check of the testbench on each result in each run, and
+       ``FIGURE latency_cycles`` of ``+test=workload``
    * - DR-8
      - Lane 2 is busy with a header write of entry 5 and a read-back of entry 9 pending. The first
        free cycle carries both, and the single-port header sees a read and a write in one cycle.
@@ -115,11 +118,11 @@ and were checked the same way. Bench runs are named by their plusarg (``+test=NA
        east edge, so that the section beside lane 3 carries only lanes 3 and 4 and the
        broadcast (342 signals counted).
      - the top's global route with no overflow in the centre channel, and its congestion map
-       (``runs/top-route-21-congestion.png``): the signed-off run top-route-21 leaves three
-       gcell edges over capacity, two in the shared slot and one where a clock wire turns at
-       lane 4's east edge (capacity 1), and none inside the channel (top-route-19: one, in the
-       shared slot; top-route-11: 20 at the channels' mouths; top-2e, before the east column
-       was turned: 2,531 tracks over)
+       (``runs/top-route-22-congestion.png``). The signed-off run top-route-22 leaves three
+       gcell edges one track over capacity, in the gcell column on the east edge of lanes 4
+       (two) and 0 (one), and none inside the channel. Earlier runs left three in top-route-21
+       (two in the shared slot, one at lane 4's east edge), one in the shared slot (top-route-19), 20 at the channels' mouths (top-route-11) and 2,531
+       tracks over before the east column was turned (top-2e).
    * - DR-13
      - Resets assert asynchronously into synchronous-reset logic and into the other domain. An
        OP_CMD write awaits its response when ``core_rst_n`` alone falls near a ``reg_clk`` edge.
@@ -135,8 +138,8 @@ and were checked the same way. Bench runs are named by their plusarg (``+test=NA
        still holds the old operation echoes a bit that matches the next one.
      - serious
      - Sequence bits per lane in the core domain. A register-domain reset cancels the pending
-       operation, every cancelled lane echoes the cancelled operation's bit, and no operation
-       starts until every lane matches.
+       operation, each cancelled lane echoes the bit of the cancelled operation, and no operation
+       starts until all lanes match.
      - ``+test=resets`` (a register-domain reset during a write pending in busy lanes, then two
        further operations)
    * - DR-15

@@ -17,9 +17,10 @@ the register port and the thermal sensor.
    integration
    release
 
-The *Stockerau-ILM specification* describes the design. The *Interface specification* is the
-reference for everything seen at the ports and registers, and the testbench and the reference
-model are written from it. The *Floorplan* and the *Port budgets* give the geometry and the
+You find the design in the *Stockerau-ILM specification*. The *Interface specification* is the
+reference for all that is seen at the ports and registers, and the testbench and the reference
+model are written from it. The *Top floorplan* and the *Port budgets* give the geometry and the
 timing budgets of both levels, and the *Verification plan* lists the testbench runs and the
-sign-off checks. The *Design review* keeps the review findings with their fixes and tests, and
-the *Integration notes* are for chip integration.
+sign-off checks. The *Design review* holds the review findings with their fixes and tests. The
+*Integration notes* are for chip integration, and *Release 1.0* gives the verdicts and
+deliverables of the release.

@@ -2,14 +2,14 @@ Interface specification
 =======================
 
 Stockerau-ILM resolves SR-MPLS anycast labels for the eight ingress pipelines of a router.
-Each pipeline presents one request per ``core_clk`` cycle and receives its result exactly 16
-cycles later. A request carries a top label, a flow hash and the ingress neighbour. The result
+Each pipeline presents one request per ``core_clk`` cycle and receives its result 17 cycles
+later. A request carries a top label, a flow hash and the ingress neighbour. The result
 carries the outgoing label and the adjacency of one member of the anycast group that the label
 resolves to, or a drop. Software programs the tables over an AXI4-Lite register port.
 
-This document states what is seen at the ports and registers. It is the reference for the
-testbench and the reference model. Where two requests can meet on one table entry or resource,
-it gives the outcome or says that the order is free.
+The testbench and the reference model are written from this specification of the ports and
+registers. Where two requests can meet on one table entry or resource, you find the outcome
+here, or a statement that the order is free.
 
 Clocks
 ------
@@ -18,12 +18,12 @@ Clocks
 Clock               Period      Relation
 =================== =========== ============================================================
 ``core_clk``        667 ps      lookups, tables, update broadcast
-``reg_clk``         1334 ps     ``core_clk`` divided by two; every rising edge of ``reg_clk``
-                                coincides with a rising edge of ``core_clk``
+``reg_clk``         1334 ps     ``core_clk`` divided by two, with each rising edge of
+                                ``reg_clk`` on a rising edge of ``core_clk``
 ``sensor_ref_clk``  20 ns       asynchronous to both
 =================== =========== ============================================================
 
-Every flip-flop is clocked on the rising edge. In scan shift every clock port runs at 10 ns.
+All flip-flops are clocked on the rising edge. In scan shift, all clock ports run at 10 ns.
 
 Ports
 -----
@@ -77,12 +77,12 @@ functional information.
 Lookup
 ------
 
-A request of pipeline ``p`` is taken at every ``core_clk`` rising edge at which ``req_valid[p]``
+A request of pipeline ``p`` is taken at each ``core_clk`` rising edge at which ``req_valid[p]``
 is 1, while the core domain is out of reset. There is no back-pressure. The result of a request
 taken at edge ``t`` is driven on the result ports of the same pipeline from edge ``t + 17`` until
 edge ``t + 18``, so egress samples it at edge ``t + 18``. The latency is therefore 17 cycles,
-counted from the edge that takes the request to the edge that launches its result. Every request
-gives exactly one result, with ``res_valid`` set, and results leave in request order.
+counted from the edge that takes the request to the edge that launches its result. Each request
+gives a single result, with ``res_valid`` set, and results leave in request order.
 
 The result is computed from the label ``L``, the hash ``H`` and the ingress neighbour ``N`` as
 follows. A lookup that drops returns ``res_drop`` = 1 with ``res_label`` and ``res_adjacency`` at
@@ -100,8 +100,8 @@ are 0.
    neighbour differs from ``N`` and its weight is not 0. The lookup drops when no member is
    eligible.
 5. With ``w[m]`` the weight of member ``m`` if eligible and 0 otherwise, ``total`` is the sum of
-   ``w[0..7]`` (11 bits), ``pick = (H * total) >> 16`` (an unsigned 16 x 11 bit product, so
-   ``pick < total``), and the chosen member is the lowest ``m`` for which
+   ``w[0..7]`` (11 bits), ``pick = (H * total) >> 16`` (an unsigned 16 x 11 bit product, which
+   keeps ``pick < total``), and the chosen member is the lowest ``m`` for which
    ``w[0] + ... + w[m] > pick``.
 6. The SRGB table entry of the chosen member's neighbour (base ``Bn``, size ``Sn``) gives the
    outgoing label ``Bn + I``. The lookup drops when ``I >= Sn`` or when ``Bn + I`` does not fit
@@ -126,7 +126,7 @@ group      8       header address
 valid      1       the entry takes part in the match
 ========== ======= ===========================================
 
-Local SRGB: base (20 bits) and size (20 bits).
+The local SRGB holds a base and a size, each of 20 bits.
 
 Header word (256 words of 32 bits, one per group):
 
@@ -151,7 +151,7 @@ loop_free   [31]     the member has a loop-free path
             [30]     stored and read back, no function
 =========== ======== ==========================================
 
-SRGB table (64 entries, one per neighbour): base (20 bits) and size (20 bits).
+The SRGB table has 64 entries, one per neighbour, each with a base and a size of 20 bits.
 
 Register map
 ------------
@@ -161,7 +161,7 @@ is not ``4'b1111`` is answered with SLVERR and has no effect. An address that is
 is answered with SLVERR, and a read of it returns 0. Bits that the table does not name read as 0
 and are ignored on writes.
 
-Registers in the core domain (marked *core*) answer every access with SLVERR while the core
+Registers in the core domain (marked *core*) answer all accesses with SLVERR while the core
 domain is in reset, and the access has no effect.
 
 ================== ========= ====== =============================================================
@@ -198,9 +198,9 @@ Table operations
 
 Lane tables are written and read by table operations. You write ``OP_DATA`` and ``OP_ADDR``,
 then write the operation code to ``OP_CMD``. The write response of that ``OP_CMD`` write comes
-when the operation has ended in every lane that it concerns, so a second operation never starts
-before the first has ended. Because AXI4-Lite writes are taken one at a time, an SRGB write
-never overlaps a table operation.
+when the operation has ended in all lanes that it concerns, and a second operation therefore
+cannot start before the first has ended. Because AXI4-Lite writes are taken one at a time, an
+SRGB write cannot overlap a table operation.
 
 ===== ================ ===================================================================
 Code  Operation        Data
@@ -223,7 +223,7 @@ leaves the other words unchanged.
 Writes go to all eight lanes. A range or local SRGB write changes the lane's table between two
 cycles, and costs no lookup. A header or member write needs the lane's single-port memory for
 one cycle, which it takes in a free slot, a cycle in which the pipeline has no request. The
-lane offers the write to every request slot from the first one after it receives the operation.
+lane offers the write to each request slot from the first one after it receives the operation.
 If the window (WINDOW, default 64) passes with no free slot, the lane takes the next slot
 anyway. The request in that slot is returned with ``res_valid`` and ``res_drop`` set, and the
 lane's FORCED counter counts it. A header or member write therefore costs each lane at most one
@@ -231,19 +231,19 @@ lookup. A member write changes all eight members of the row at once.
 
 A header or member read uses free slots only. If the window passes with no free slot, the read
 is abandoned, the ``OP_CMD`` write is answered with SLVERR, and ``OP_DATA`` is unchanged. Range and
-local SRGB reads need no slot and never fail.
+local SRGB reads need no slot and always succeed.
 
 Ordering:
 
-- Every lookup sees each table either wholly before or wholly after a write. Within one
-  pipeline, once a lookup has seen the new contents every later lookup does too.
+- A lookup sees each table either wholly before or wholly after a write. Within one pipeline,
+  once a lookup has seen the new contents, all later lookups do too.
 - A lookup of pipeline ``p`` whose request is taken before the ``OP_CMD`` write's data and
   address are both accepted sees the old contents. One whose request is taken after the write
   response sees the new contents. In between, the boundary falls at a point that depends on the
   lane's free cycles, and it is free to fall anywhere.
-- Lanes apply one write at different cycles, so for up to the window plus the latency two
-  pipelines can resolve one label differently.
-- The write response comes only after every lookup that used the old contents has left the
+- Because lanes apply one write at different cycles, two pipelines can resolve one label
+  differently for up to the window plus the latency.
+- The write response comes only after all lookups that used the old contents have left the
   result ports. Software can therefore rely on it before it writes the SRGB table.
 - A lane takes its slot no later than the request taken WINDOW + 12 ``core_clk`` cycles after
   the ``OP_CMD`` write's data and address are both accepted. The response comes within
@@ -251,8 +251,8 @@ Ordering:
 - A SRGB write changes the entry at one ``core_clk`` edge. Lookups whose results launch before
   the write's data and address are accepted use the old entry, those whose requests are taken
   after the response use the new one, and in between the order is free but monotonic.
-- Equal ranges resolve by preference, then start, then entry number, so the result does not
-  depend on the order of writes.
+- Because equal ranges resolve by preference, then start, then entry number, the result does
+  not depend on the order of writes.
 
 Two update orders are safe while traffic runs. With a spare row, you write the new members
 into it, then write the header to point at it. Without a spare row, you rewrite the row in place
@@ -289,21 +289,21 @@ abandons that conversion. After the reset you see the following:
 - Conversions start again once you set CONTROL[0]. You can set it as soon as the port takes a
   write, while the sensor domain may still be in reset, and TEMP shows its first code within
   1 us of that write.
-- The first conversion is a temperature conversion, so VOLTAGE reads 0 until TEMP has shown a
-  new code. The two then alternate as before.
+- Because the first conversion is a temperature conversion, VOLTAGE reads 0 until TEMP has
+  shown a new code. The two then alternate as before.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously, and it must be held for its
-minimum length while every clock runs. Inside each domain the reset is passed through two
+minimum length while all clocks run. Inside each domain the reset is passed through two
 further plain flip-flops, so that the domain's logic sees it assert and release on clock edges.
 Counting the edges of the domain's clock:
 
-- after the reset input falls, the domain works normally at the first two edges that follow the
-  fall with setup met, and is in reset from the third (a fall inside an edge's setup window can
-  add one edge);
-- the domain leaves reset at the fourth edge after the first edge that samples the reset input
+- After the reset input falls, the domain works normally at the first two edges that follow the
+  fall with setup met, and is in reset from the third. A fall inside the setup window of an edge
+  can add one edge.
+- The domain leaves reset at the fourth edge after the first edge that samples the reset input
   high (setup met). That fourth edge is the first at which a port of the domain takes a transfer.
 
 ============== ============================== ================================================
@@ -318,18 +318,18 @@ Reset          Minimum length                 Domains
 range valid bits, the local SRGB (base and size 0, so every lookup drops), the SRGB sizes (so
 every neighbour drops until written), the slot window (64), the FORCED counters and the table
 operation in progress. SRGB bases, range entry fields and the memories keep their contents.
-During it requests are ignored and ``res_valid`` is 0. The register domain keeps running:
-STATUS[0] reads 1, *core* registers and ``OP_CMD`` writes answer SLVERR, and an ``OP_CMD`` write still
-waiting for its response when the reset comes is answered with SLVERR.
+During the reset, requests are ignored and ``res_valid`` is 0. The register domain keeps
+running. STATUS[0] reads 1, *core* registers and ``OP_CMD`` writes answer SLVERR, and an
+``OP_CMD`` write still waiting for its response when the reset comes is answered with SLVERR.
 
 ``reg_rst_n`` alone clears the register port (``reg_awready``, ``reg_wready``, ``reg_arready``,
 ``reg_bvalid`` and ``reg_rvalid`` are 0, and transfers in progress are dropped without a
 response), CONTROL, THRESHOLD, TEMP, VOLTAGE, OP_ADDR, OP_CMD and OP_DATA, the sensor interface
 and ``overtemp_alarm``. A conversion in progress is abandoned, as *Sensor and alarm* describes.
-The minimum length of ``reg_rst_n`` is what lets the sensor end such a conversion while the
-sensor domain is still in reset, so a shorter pulse can leave codes in the wrong register.
-Lookups continue. A table operation in progress is cancelled in every lane that has not applied
-it yet, so those lanes keep their old contents. The port takes a new ``OP_CMD`` write after the
+The minimum length of ``reg_rst_n`` lets the sensor end such a conversion while the sensor
+domain is still in reset. A shorter pulse can leave codes in the wrong register.
+Lookups continue. A table operation in progress is cancelled in each lane that has not applied
+it yet, and those lanes keep their old contents. The port takes a new ``OP_CMD`` write after the
 reset, but the operation starts only when the cancellation has ended in every lane.
 
 Both resets together clear all of the above.
@@ -381,11 +381,19 @@ staging register in sixteen 16-bit slices over one shared 16-bit bus, slice ``k`
 ``[16k +: 16]``. The top selects a slice at one edge, registers the lane's bus beside the lane
 at the third edge and takes the slice from that register at the fourth.
 
-The staging register holds four 64-bit words. Range entry: word 0 [19:0] start, [39:20] end,
-[47:40] preference, [55:48] group, [56] valid. Local SRGB: word 0 [19:0] base, [39:20] size.
-Header: word 0 [31:0]. Member row: word ``b`` holds members ``2b`` ([31:0]) and ``2b+1``
-([63:32]), which is the data of member bank ``b``. A read operation puts its result into the
-staging register in the same format.
+The staging register holds four 64-bit words, laid out as follows. A read operation puts its
+result into the staging register in the same format.
+
+============ ====== ===============================================================
+Data         Word   Bits
+============ ====== ===============================================================
+range entry  0      [19:0] start, [39:20] end, [47:40] preference, [55:48] group,
+                    [56] valid
+local SRGB   0      [19:0] base, [39:20] size
+header       0      [31:0]
+member row   ``b``  [31:0] member ``2b``, [63:32] member ``2b+1`` (the data of member
+                    bank ``b``)
+============ ====== ===============================================================
 
 The top toggles its sequence bit for lane ``k`` when it starts an operation there, and drives
 ``update_start`` only for the lanes that the operation concerns (all eight for a write, the
@@ -393,9 +401,9 @@ selected lane for a read). A lane holds one pending operation. It sets ``update_
 operation's sequence bit when the operation ends or is cancelled. A write ends 16 cycles after
 the edge at which it was applied (range and local SRGB) or at which its slot was taken (header
 and member), so that no lookup that used the old contents is still inside the block. A read
-ends when its data is in the staging register. The top takes an operation as ended when every
-concerned lane's ``update_done`` equals its sequence bit.
+ends when its data is in the staging register. The top takes an operation as ended when the
+``update_done`` of each concerned lane equals its sequence bit.
 
-Both ``core_rst_n`` and the sequence bits belong to the core domain, so a register-domain
-reset never clears a sequence bit. It makes the top assert ``update_cancel``, after which every
-lane echoes the sequence bit of the cancelled operation.
+Because the sequence bits belong to the core domain, like ``core_rst_n``, a register-domain
+reset does not clear them. It makes the top assert ``update_cancel``, after which each lane
+echoes the sequence bit of the cancelled operation.

@@ -3,40 +3,40 @@ Verification plan
 
 The block is verified at its ports by one self-checking testbench, ``anycast_resolver_tb``
 (tb/anycast_resolver_tb.sv), and by a reference model in Python (model/). Both are written
-from the interface specification alone. The testbench carries its own scoreboard, so it
-needs no Python at run time, and it also reads directed cases that the Python model
-generates. The two models therefore check each other on every directed case.
+from the *Interface specification* alone. The testbench contains a scoreboard and needs no
+Python at run time. It also reads directed cases that the Python model generates, and the two
+models therefore check each other on each directed case.
 
 Testbench
 ---------
 
 The design is instantiated once as ``dut`` with its default parameters. ``core_clk`` runs at
-``+period_ns`` (0.667 ns unless given), ``reg_clk`` toggles on every rising edge of
-``core_clk``, so its period is exactly twice as long and its rising edges coincide, and
+``+period_ns`` (0.667 ns unless given), ``reg_clk`` toggles on each rising edge of
+``core_clk``, which gives it twice the period and coinciding rising edges, and
 ``sensor_ref_clk`` runs at 20 ns with a phase of 3.71 ns to keep it asynchronous. Inputs
-change and outputs are sampled on the falling edge of ``core_clk``, so no check races a
+change and outputs are sampled on the falling edge of ``core_clk`` to avoid races with a
 clock edge.
 
-Every falling edge, the testbench does the following in this order:
+At each falling edge, the testbench does the following in this order:
 
-1. It steps its own model of each reset synchronizer (two synchronizer stages and the two
+1. It steps its model of each reset synchronizer (two synchronizer stages and the two
    further flip-flops), which tells at which edge each domain enters and leaves reset.
 2. After a ``reg_clk`` edge, it checks the register port: ready outputs against the
    handshakes in progress and the register reset, response hold, and unknown values.
-3. It checks every result port of every pipeline against the request taken 16 edges
+3. It checks all result ports of all pipelines against the request taken 17 edges
    earlier, or against 0 where no result is due.
 4. Before a ``reg_clk`` edge, it records the AXI handshakes of that edge and predicts their
    responses and read data from its register model.
 5. It drives the requests of the next edge.
 
-The scoreboard keeps eight copies of the lane tables, because lanes can differ during a
-table operation and after a cancelled one, and one SRGB table. A table operation opens a
+The scoreboard keeps one SRGB table and eight copies of the lane tables, because lanes can
+differ during a table operation and after a cancelled one. A table operation opens a
 window at the edge at which the ``OP_CMD`` write's address and data are both accepted.
 Inside the window a result can match the old or the new contents, and once a pipeline has
-shown the new contents every later result must too. Requests taken before the acceptance
+shown the new contents, all later results must too. Requests taken before the acceptance
 edge must use the old contents, and results launched at or after the response edge must use
-the new ones. A SRGB write has the same kind of window, from its acceptance to 16 cycles
-after its response. A header or member write may cost each lane one lookup: a drop that
+the new ones. A SRGB write has the same kind of window, from its acceptance to 18 cycles
+after its response (the latency and one edge). A header or member write may cost each lane one lookup. A drop that
 neither old nor new contents explain is taken as the forced slot if it lies between
 WINDOW - 1 and WINDOW + 12 edges after acceptance, is the first in that lane, and no free
 slot came from 13 edges after acceptance onwards. It is counted for FORCED, and the lane
@@ -47,20 +47,20 @@ write, for example), the entry is marked unknown, and lookups that read it are c
 not compared until software rewrites it.
 
 The watchdog ends a run after 400,000 core cycles. The last line of a run is ``BENCH PASS``
-only if every check passed, and ``BENCH FAIL`` otherwise.
+only if all checks passed, and ``BENCH FAIL`` otherwise.
 
 Running
 -------
 
 ``sim/bench/run.sh verilator`` builds the testbench with Verilator in build/bench/verilator
-and runs every two-state run below with ``+period_ns=0.667``, printing each run's phases,
-figures, errors and time. Give plusargs to run one run only, for example
+and runs all two-state runs below with ``+period_ns=0.667``, printing the phases, figures,
+errors and time of each run. To run a single run, you give its plusargs, for example
 ``sim/bench/run.sh verilator +test=resets``.
 
 ``sim/bench/run.sh four-state +test=xcheck`` runs the same testbench in the four-state
 simulator, starting from unknown values. The simulator's command line is kept in the tools
-folder as an executable hook (``tools/four_state_sim.sh FILELIST TOP SEED PLUSARGS``); set
-``FOUR_STATE_HOOK`` to use another. Every other run can be given to it in the same way.
+folder as an executable hook (``tools/four_state_sim.sh FILELIST TOP SEED PLUSARGS``). You can
+set ``FOUR_STATE_HOOK`` to use another, and you can give it any other run in the same way.
 
 ``python3 model/test_resolver_model.py`` runs the model's unit tests (pytest collects the
 same functions). ``--bad-input`` corrupts one expected value, after which the script must
@@ -74,7 +74,7 @@ Runs
 ----
 
 =========================== ================================================================ ==================
-Plusargs                    What the run checks                                              Findings covered
+Plusargs                    What the run checks                                              Review findings
 =========================== ================================================================ ==================
 ``+test=workload``          Random tables, then every pipeline busy for 3,000 cycles. Prints DR-2, DR-7
                             ``FIGURE lookups_per_cycle`` (results per core cycle over the
@@ -87,15 +87,14 @@ Plusargs                    What the run checks                                 
                             write, since both end 16 cycles after the edge that follows
                             ``update_start``, and the member write, with three more words to
                             load, two or four cycles later. Then header, member, range,
-                            local SRGB and SRGB writes with every pipeline busy, at WINDOW
+                            local SRGB and SRGB writes with all pipelines busy, at WINDOW
                             64, 8 and 200. Each header or member write must cost each lane
                             exactly one lookup (FORCED before and after), and the response
-                            must come within WINDOW + 48 cycles. An in-place group change
-                            with unused members at weight 0.
-                            STATUS[1] during a write. Then only one pipeline busy at a
-                            time, at WINDOW 8, so that its lane takes the slot last: a
-                            member write of the row in use and a header write, for each
-                            lane in turn.
+                            must come within WINDOW + 48 cycles. Then an in-place group
+                            change with unused members at weight 0, and STATUS[1] during a
+                            write. Last, one pipeline at a time is busy, at WINDOW 8, so
+                            that its lane takes the slot last. Each lane in turn gets a
+                            member write of the row in use and a header write.
 ``+test=directed``          The directed cases below, checked against the Python model and   DR-1, DR-7, DR-8,
                             the scoreboard.                                                  DR-9, DR-10, DR-11
 ``+test=resets``            Core reset alone in mid-traffic at 16 cycles, register reset     DR-3, DR-4
@@ -150,8 +149,8 @@ Plusargs                    What the run checks                                 
                             once reset has acted, and result data is 0 while not valid.
 =========================== ================================================================ ==================
 
-Every run checks every result port in every cycle, the latency of every result, every AXI
-response and every register read that the register model can predict.
+Each run checks all result ports in each cycle, the latency of each result, each AXI response,
+and those register reads that the register model can predict.
 
 Directed cases
 --------------
@@ -165,8 +164,8 @@ Case Content
 2    One lookup on each pipeline of an idle block (DR-7).
 3    A header write on lane 2, busy except every 24th cycle, then read-back of another
      header from lane 2 at once (DR-8).
-4    A member row rewrite under traffic on every pipeline, then at once a rewrite of the
-     SRGB entry of the old members' neighbour; every result must be the old row with the
+4    A member row rewrite under traffic on all pipelines, then at once a rewrite of the
+     SRGB entry of the old members' neighbour. Each result must be the old row with the
      old SRGB entry or the new row (DR-9).
 5    SRGB base 0xFF000, size 0x2000 and index 0x1500, with the labels around the carry
      and the size limit (DR-10).
@@ -186,22 +185,22 @@ The last phase of ``+test=sensor`` checks the rules of the *Interface specificat
 *Sensor and alarm*, for a register reset during a conversion. Each step waits for a new
 temperature code, then lets ``reg_rst_n`` fall 20 ns later than in the step before, alternately
 in the first and the second half of a ``sensor_ref_clk`` cycle, and holds it for 160 to 174 ns.
-At the fall the sensor's codes change to values that no register may ever show, so a conversion
-that runs into the reset and is stored anyway is seen. At the release they change again. TEMP,
-VOLTAGE and CONTROL must then read 0. CONTROL[0] is set at once, while the sensor domain is
-still in reset, and TEMP must show its new code within 1 us and before VOLTAGE shows its own.
-Both codes then change once more and must follow without a third value, which shows a select
-that stayed exchanged.
+At the fall the sensor's codes change to values that no register may show, which reveals a
+conversion that runs into the reset and is stored anyway. At the release they change again.
+TEMP, VOLTAGE and CONTROL must then read 0. CONTROL[0] is set at once, while the sensor domain
+is still in reset, and TEMP must show its new code within 1 us and before VOLTAGE shows its own.
+Both codes then change once more and must follow without a third value. A third value would show
+a select that stayed exchanged.
 
 Range order
 -----------
 
-The run ``+test=range_order`` gives every group its own header and member, so the adjacency
-of a result names the entry that won. Each staircase programs all ``RANGE_ENTRIES`` entries
-(read from CONFIG) in a random order of entry numbers. Rank ``r`` ends at index 0xFFF00 + ``r``
-and starts below 0xFFF00, and ranks fall in preference, then rise in start, then in entry
-number. The lookup of index 0xFFF00 + ``r`` therefore matches rank ``r`` and every later rank,
-and rank ``r`` must win against rank ``r + 1``.
+The run ``+test=range_order`` gives each group a separate header and member, and the adjacency
+of a result therefore names the entry that won. Each staircase programs all ``RANGE_ENTRIES``
+entries (read from CONFIG) in a random order of entry numbers. Rank ``r`` ends at index
+0xFFF00 + ``r`` and starts below 0xFFF00, and ranks fall in preference, then rise in start,
+then in entry number. The lookup of index 0xFFF00 + ``r`` therefore matches rank ``r`` and all later
+ranks, and rank ``r`` must win against rank ``r + 1``.
 
 Six ranks in ten keep the preference of the rank before. Of these, one in six also keeps its
 start, so the entry number decides. The others set one start bit that is 0 in the rank
@@ -214,17 +213,19 @@ The plusarg ``+tables`` sets the number of staircases (10 unless given).
 Range bounds
 ------------
 
-The run ``+test=range_bounds`` writes every header to a row whose member names no group in
-use, and groups 0x55 and 0xAA to rows of their own, so that a wrong group bit changes the
-adjacency. The two entries of a pair end at the same index. The high entry starts there with
-preference 0xFF, and the low entry starts one index below with preference 0xFE, so a tie in
-preference goes to the low entry. Four settings follow each other: odd or even entries high,
-and the preferences 0xFF and 0xFE or 0x01 and 0x00 with every point and group inverted. Every
-start, end, preference and group bit of every entry is therefore used both ways, and a lost
-preference bit shows in every lane. Points lie at least 8 apart.
+The run ``+test=range_bounds`` writes each header to a row whose member names no group in use,
+and groups 0x55 and 0xAA to separate rows, so that a wrong group bit changes the adjacency. The
+two entries of a pair end at the same index. The high entry starts there with preference 0xFF,
+and the low entry starts one index below with preference 0xFE. A tie in preference therefore
+goes to the low entry. Four settings follow each other: odd or even entries high, and the
+preferences 0xFF and 0xFE or 0x01 and 0x00 with all points and groups inverted. Each start, end,
+preference and group bit of each entry is therefore used both ways, and a lost preference bit
+shows in all lanes. Points lie at least 8 apart.
 
-Rules taken where the specification leaves a choice
----------------------------------------------------
+Assumptions
+-----------
+
+Where the *Interface specification* leaves a choice, the following rules are taken:
 
 - A SRGB_BASE write stays staged until a SRGB_SIZE write for the same entry, even if a
   SRGB_SIZE write for another entry comes in between.
@@ -233,40 +234,40 @@ Rules taken where the specification leaves a choice
   The read data of a core register answered with SLVERR is not checked.
 - Register accesses within 10 core cycles of a core reset edge may be answered either way,
   and the testbench then requires only that the effect follows the response.
-- OP_CMD[2:0] takes the code of every OP_CMD write that is answered, including one that
+- OP_CMD[2:0] takes the code of each OP_CMD write that is answered, including one that
   ends with SLVERR, and OP_CMD[8] then shows that answer, also for a write refused during a
   core reset. A write rejected for its strobes changes nothing.
-- A lane is taken to receive an operation within 12 cycles of its acceptance, so a free
-  slot from then on must be used, and a forced slot is taken no earlier than WINDOW - 1
-  edges after acceptance.
+- A lane is taken to receive an operation within 12 cycles of its acceptance. A free slot
+  from then on must be used, and a forced slot is taken no earlier than WINDOW - 1 edges
+  after acceptance.
 - The testbench does not program WINDOW = 0, whose meaning is not given.
 - Because conversions run continuously and alternate, a change of both sensor codes must
   show in TEMP and VOLTAGE within 1 us, the bound that the specification sets for the first
   conversion. The longest seen is about 600 ``core_clk`` cycles (400 ns).
 - The staging register of SRGB_BASE is not reset by either reset in the model, and the
-  testbench never relies on it across a reset.
+  testbench does not rely on it across a reset.
 
 Scan shift
 ----------
 
-Sign-off does not trace scan chains, so ``make lane-scan-shift`` and ``make top-scan-shift``
-flush them in simulation. Each traces every chain of the routed netlist from ``scan_in[k]``
-to ``scan_out[k]``, through the scan flops, buffers, inverters, lockup latches and, at the
-top, the lanes' own chains, and gives its length and parity. It then shifts a random pattern,
-longer than twice the longest chain, into every chain with ``scan_en`` and ``test_mode`` high
-and every clock running in phase at 100 MHz. The simulation is four-state and has no delays.
-Every output must equal its input delayed by the traced length, with the traced parity, and
-never be X once the chain has filled, and every scan flop must lie on a traced chain. A chain
-that forks or ends, a missing file or a simulator failure fails the check. Each target first
-runs a three-flop case (``tests/flow/cases/scan_se_tied_low.v``) whose second chain must fail.
-You can set ``LANE_SCAN_NETLIST`` or ``TOP_SCAN_NETLIST`` to check another stage. Capture is
-not simulated.
+Because sign-off does not trace scan chains, ``make lane-scan-shift`` and
+``make top-scan-shift`` flush them in simulation. Each traces all chains of the routed netlist from
+``scan_in[k]`` to ``scan_out[k]``, through the scan flops, buffers, inverters, lockup latches
+and, at the top, the lane chains, and gives the length and parity of each. It then shifts a
+random pattern, longer than twice the longest chain, into all chains with ``scan_en`` and
+``test_mode`` high and all clocks running in phase at 100 MHz. The simulation is four-state and
+has no delays. Each output must equal its input delayed by the traced length, with the traced
+parity, and must not be X once the chain has filled. Each scan flop must lie on a traced chain.
+A chain that forks or ends, a missing file or a simulator failure fails the check. Each target
+first runs a three-flop case (``tests/flow/cases/scan_se_tied_low.v``) whose second chain must
+fail. You can set ``LANE_SCAN_NETLIST`` or ``TOP_SCAN_NETLIST`` to check another stage. Capture
+is not simulated.
 
 Sensor supply drop
 ------------------
 
 The sensor's data sheet allows 1.5% of static drop at its supply pins, which sign-off does not
-judge on its own. ``tests/flow/check_sensor_drop.py`` reads the sensor's pins from the voltage
+judge by itself. ``tests/flow/check_sensor_drop.py`` reads the sensor's pins from the voltage
 files that sign-off's drop analysis writes (``build/signoff/anycast_resolver/ir``) and takes
 the drop against the typical corner's 0.7 V, which that analysis uses. A missing file, line or
 pin fails it, and so does the case in ``tests/flow/cases/sensor_drop_high`` (2.00% on VDD).
@@ -275,9 +276,9 @@ pin fails it, and so does the case in ``tests/flow/cases/sensor_drop_high`` (2.0
 Mutants
 -------
 
-Sign-off's mutant check runs every run above against mutants of the RTL, at the top and in the
-lane as it stands in the top. A survivor is answered with a better test where the mutant changes
-something at the ports. These mutants change nothing there and stay as survivors:
+The mutant check of sign-off repeats the runs above against mutants of the RTL, at the top and
+in the lane as it stands in the top. A survivor is answered with a better test where the mutant
+changes something at the ports. These mutants change nothing there and stay as survivors:
 
 ========================================== ===========================================================
 Mutant                                     Why no port changes
@@ -301,8 +302,8 @@ reset of ``op_write_pipe`` lost in         A write bit only acts together with t
 ``op_open`` held at 1 in ``table_ops``     ``op_open`` is read only with ``update_cancel``, where it
                                            then sets ``update_error`` in a lane that had already
                                            ended its operation. The broadcast reads the error only
-                                           once the lane has echoed a later operation, and every end
-                                           of an operation writes the error again. The lane's own
+                                           once the lane has echoed a later operation, and each end
+                                           of an operation writes the error again. The lane's
                                            ``update_error`` port shows it, but the testbench sees the
                                            lane only through the top.
 ========================================== ===========================================================
@@ -310,11 +311,12 @@ reset of ``op_write_pipe`` lost in         A write bit only acts together with t
 Not checked
 -----------
 
-- ``scan_out`` in the bench runs, which the scan shift simulation covers.
+- ``scan_out`` in the bench runs. The scan shift simulation checks it during shift only, as
+  capture is not simulated.
 - TEMP and VOLTAGE values are checked only against the sensor model's codes, and the
   conversion period is not measured. Codes that change faster than the conversions are
   checked only once they settle.
-- STATUS[2] is checked only in the sensor run, STATUS[1] only during a long write.
+- STATUS[2] is checked only in the sensor run, and STATUS[1] only during a long write.
 - The order of the boundary inside an operation window is checked for monotonicity only,
   as the specification leaves it free.
 - Lookups that read a table entry left undetermined by a reset are not compared until the
