@@ -5,8 +5,7 @@ Both levels are timed against the same clocks: ``core_clk`` at 667 ps, ``reg_clk
 with its rising edges on every second ``core_clk`` edge, and ``sensor_ref_clk`` at 20 ns,
 asynchronous to both. At the top the port budgets are the specification's. Inside, every port
 of ``resolver_lane`` faces a register of the top, so the lane's budgets follow from the wires
-that the top's floorplan gives those paths. This document derives them and lists the
-constraints that carry them.
+that the top's floorplan gives those paths.
 
 Every budget counts from the mean clock arrival at the registers of its clock
 (``at_mean_arrival`` in the constraints), so a port delay does not move when the clock tree
@@ -56,8 +55,9 @@ buffered wire                                   45 ps/100 um assumption, not yet
 setup uncertainty                               20 ps        limits
 =============================================== ============ ==========================================
 
-The wire lengths are Manhattan distances in the top floorplan (*Top floorplan*), with the
-lane pins placed as the lane's pin script places them:
+The wire lengths are Manhattan distances in the planned top floorplan (*Top floorplan*), before
+lanes 5 to 7 were turned to face east, with the lane pins placed as the lane's pin script places
+them. The budgets were derived from these lengths and kept for the final layout:
 
 =================== ================================================== ========
 Path                Worst case, from and to (um)                       Length
@@ -98,10 +98,10 @@ so only flat timing across both levels shows whether the split holds.
 Lane budgets as signed off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane was signed off with these budgets on every port (run lane-signoff-03). Each input is
+The lane was signed off with these budgets on every port (run lane-signoff-04). Each input is
 driven by ``BUFx4_ASAP7_75t_R`` and each output is loaded with 5 fF. The flat columns give the
-worst slack over the group's ports when both levels are timed flat on sign-off's extraction
-(``make flat-timing``, run top-route-22): setup at SS and hold at FF, in each mode. They rest on
+worst slack over the group's ports, setup at SS and hold at FF in each mode, when both levels
+are timed flat on sign-off's extraction (``make flat-timing``, run top-route-22). They rest on
 the abstract SRAM models and are estimates.
 
 ============ ============================================= ======= ======= ============== ============== ============== ==============
@@ -112,12 +112,12 @@ requests     ``req_valid``, ``req_label``, ``req_hash``,   320 ps          +79.1
 winners      ``winner_valid``, ``winner_drop``,                    240 ps  +48.7 ps       +37.2 ps       +9381.7 ps     +37.2 ps
              ``winner_adjacency``, ``winner_neighbor``,
              ``winner_index``
-broadcast    ``update_*``, ``slot_window`` in;             320 ps  240 ps  +60.5 ps       +39.6 ps       +9393.5 ps     +39.6 ps
+broadcast    ``update_*``, ``slot_window`` in, and         320 ps  240 ps  +60.5 ps       +39.6 ps       +9393.5 ps     +39.6 ps
              ``update_done``, ``update_error``,
              ``forced_slot`` out
 read-back    ``readback_select`` in, ``readback_data`` out 320 ps  240 ps  +75.4 ps       +53.5 ps       +9408.4 ps     +53.5 ps
-scan         ``scan_en``, ``test_mode``, ``scan_in`` in;   320 ps  240 ps  +246.5 ps      +64.1 ps       +5146.7 ps     +64.1 ps
-             ``scan_out`` out
+scan         ``scan_en``, ``test_mode``, ``scan_in`` in,   320 ps  240 ps  +246.5 ps      +64.1 ps       +5146.7 ps     +64.1 ps
+             and ``scan_out`` out
 reset        ``core_rst_n``                                320 ps          +174.0 ps      +76.5 ps       +9507.0 ps     +76.5 ps
 ============ ============================================= ======= ======= ============== ============== ============== ==============
 
@@ -130,9 +130,10 @@ The minimum delay of 0 at a lane input counts from the lane's mean ``core_clk`` 
 it holds only behind the driving cell that sign-off assumes. The lane's Liberty views are written
 without that cell, so that it is not counted into every arc. The session that writes them
 times the lane with ideal edges at its inputs and reports hold misses of 5.8 ps at SS and
-3.7 ps at FF (run lane-signoff-03, on the layout tool's own extraction). The same layout on
-sign-off's extraction, timed in ``func`` with the lane's constraints, gives these worst hold
-slacks at the inputs (run lane-signoff-03):
+3.7 ps at FF (run lane-signoff-03, on the layout tool's own extraction). Run lane-signoff-04
+signed off the same layout. On sign-off's extraction, timed in ``func`` with the lane's
+constraints, that layout gives these worst hold slacks at the inputs (run lane-signoff-03),
+which rest on the abstract SRAM models and are estimates:
 
 =============================================== =========== ===========
 Condition at every lane input                   SS          FF
@@ -150,13 +151,14 @@ turns the miss into a pass.
 When you time a lane, or place it anywhere, assume at each input what sign-off assumed:
 
 - a minimum input delay of 0 ps, counted from the lane's mean ``core_clk`` arrival, which the
-  clock tree paths of its Liberty views bracket, never from an ideal clock at its pin;
-- a driver no stronger than ``BUFx4_ASAP7_75t_R``, with the wire that the top gives the pin;
+  clock tree paths of its Liberty views bracket, never from an ideal clock at its pin,
+- a driver no stronger than ``BUFx4_ASAP7_75t_R``, with the wire that the top gives the pin,
 - the transition that such a driver gives into the pin, never an ideal edge.
 
 A stronger driver, or an ideal edge, can miss hold by the figures in the first row. The top
-itself meets these conditions: its timing through the lanes' views, with its own drivers and
-wires, gives +10.6 ps of hold at FF (run top-route-21).
+itself meets these conditions. Its timing through the lanes' views, with its own drivers and
+wires, gives +9.6 ps of hold at FF (run top-route-22), an estimate on the abstract SRAM
+models.
 
 Asynchronous paths
 ------------------

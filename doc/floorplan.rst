@@ -13,10 +13,10 @@ This runs ``flow/floorplan/top_floorplan.py``, which reads the lane abstract, th
 bank positions of a placed lane DEF when one exists, the sensor abstract and the lane's
 port list, and writes the Tcl that the layout scripts read
 (``build/anycast_resolver/floorplan/top_floorplan.tcl``), a summary (``top_floorplan.txt``
-beside it) and the bump feed points for sign-off. The figures in this document are those
-of the planned lane outline of 144 x 88 um. Until the lane's own abstract exists, the
-trials use a stand-in abstract of that outline (``flow/floorplan/top_lane_standin.py``),
-so every figure here is an estimate.
+beside it) and the bump feed points for sign-off. Unless a figure is given as built or
+names its run, it belongs to the planned lane outline of 144 x 88 um. Until the lane's own
+abstract exists, the trials use a stand-in abstract of that outline
+(``flow/floorplan/top_lane_standin.py``), so every planned figure is an estimate.
 
 Outline
 -------
@@ -42,10 +42,10 @@ edge, where the top's rows hold only taps and fill.
 Outline as built
 ----------------
 
-The lane's own abstract of lane-signoff-03 (152.712 x 96.120 um) gives, through the same
-generator, the outline of run top-route-19. The figures below come from its summary,
-``build/anycast_resolver/floorplan/top_floorplan.txt``, and the sections that follow keep the
-planned figures where they explain a choice.
+The lane's own abstract of lane-signoff-04 (152.712 x 96.120 um) gives, through the same
+generator, the outline of run top-route-22. The figures below come from its summary,
+``build/anycast_resolver/floorplan/top_floorplan.txt``. The sections that follow keep the
+planned figures where they explain a choice, and they name the run where a figure is as built.
 
 =========================== ==================================================
 Item                        As built
@@ -66,6 +66,8 @@ sensor                      centre (118.422, 266.490), 0.2 um from the banks'
 Slots
 -----
 
+The slots of the planned outline are these. The as-built origins are in the table above.
+
 =============== ====================== ============ =================================
 Slot            Origin (um)            Orientation  Pins and banks
 =============== ====================== ============ =================================
@@ -85,8 +87,8 @@ The lane's own view has its signal pins on its east edge and its member banks al
 south edge. The generator picks each orientation so that the pins of lanes 0 to 4 face the
 centre channel or the notch, the pins of lanes 5 to 7 face the margin along the die's east
 edge, and every lane's banks face the shared slot or the band under the notch. The placer
-moves each lane onto the routing tracks, by at most 38 nm, so the channels as placed are
-6.75 to 6.80 um between stacked lanes and 11.898 um across the centre channel.
+moves each lane onto the routing tracks, by at most 42 nm in run top-route-22, so the channels
+as placed are 6.74 to 6.79 um between stacked lanes and 11.880 um across the centre channel.
 
 The east column first had its pins facing west (R180), into the centre channel. Global route
 then needed 1,072 signals beside lanes 3 and 6, where the channel holds 729 usable vertical
@@ -95,9 +97,10 @@ and 7 ran up the same 11.88 um. With the east column facing east, the requests a
 of lanes 5 to 7 use the east margin and the band under the notch, and the channel beside
 lane 3 keeps those of lanes 3 and 4 and the broadcast.
 
-The shared slot is 144.018 x 118.530 um. It spans from the top of lane 3 to the bottom of
-lane 2, so it includes the band level with the notch's south edge. Its regions are not
-fenced, and the placer follows the connections:
+The shared slot is 144.018 x 118.530 um in the planned outline and 152.712 x 126.630 um
+in run top-route-22. It spans from the top of lane 3 to the bottom of lane 2, so it
+includes the band level with the notch's south edge. Its regions are not fenced, and the
+placer follows the connections:
 
 - the result stage in a 12 um column along the west edge, next to the result pins,
 - the SRGB table and its read ports between the result column and the sensor,
@@ -106,17 +109,22 @@ fenced, and the placer follows the connections:
 - the update broadcast between the sensor and the centre channel, where the lanes'
   broadcast and read-back wires enter.
 
-Request registers of lanes 0 to 2 sit in the strip beside the notch (x 144.018 to
-155.898). Those of lanes 3 to 7 sit in the band under the notch (y 277.560 to 289.440).
+The plan puts the request registers of lanes 0 to 2 in the strip beside the notch, and those
+of lanes 3 to 7 in the band under the notch. In run top-route-22 the strip spans x 152.712 to
+164.592 and the band y 301.860 to 313.740. Because the regions are not fenced, the placer
+follows the pins there too. In the final layout of top-route-22, the request registers of
+lanes 0 to 2 lie in the strip and those of lane 5 in the band, while those of lanes 3 and 4
+lie in the centre channel (x 151 to 161) and those of lanes 6 and 7 mostly in the east margin.
 
 Sensor
 ------
 
 The sensor (39.96 x 39.96 um) is placed as near the centroid of the 32 member banks as the
-shared slot and its 5 um keep-out allow. With the banks assumed in one row along the
-lane's south edge, the centroid lies at (130.5, 245.2). The sensor's centre is at
-(119.0, 245.2), 11.4 um away, against the limit of 60 um. The slot ends at x = 144.018,
-so the sensor's east edge stops 5 um short of it. The generator fails when the distance
+shared slot and its 5 um keep-out allow. In the planned outline, with the banks assumed
+in one row along the lane's south edge, the centroid lies at (130.5, 245.2). The sensor's
+centre is at (119.0, 245.2), 11.4 um away, against the limit of 60 um. The planned slot
+ends at x = 144.018, so the sensor's east edge stops 5 um short of it. The as-built
+positions are in the table under *Outline as built*. The generator fails when the distance
 exceeds 60 um, and it takes the bank positions from a placed lane DEF as soon as one
 exists. The sensor blocks M1 to M4 only, so top wires pass over it on M5 to M7.
 
@@ -151,25 +159,26 @@ clock, reset, scan enable, test mode                      4
 total                                                     342
 ========================================================= =======
 
-The vertical tracks in 11.88 um are these:
+The vertical tracks in 11.88 um are these in run top-route-22:
 
 ======= ======== ======== ===================== ========
 Layer   Pitch    Tracks   Taken by supply       Usable
 ======= ======== ======== ===================== ========
 M3      36 nm    330                            330
 M5      48 nm    247      4 straps, 14 tracks   233
-M7      64 nm    185      2 straps, 19 tracks   166
-total            762                            729
+M7      64 nm    185      3 straps, 29 tracks   156
+total            762                            719
 ======= ======== ======== ===================== ========
 
-The channel is 47% full. The generator fails when the count exceeds the usable tracks.
+The channel is 48% full. The generator fails when the count exceeds the usable tracks.
 
 Pins
 ----
 
 Pins on the die edge and at the notch are placed by ``flow/anycast_resolver/footprint.tcl``
 on routing tracks, from the port names, one group at a time. Pins at the notch lie inside
-the bounding box against the notch edges. Every pin is 0.6 um long.
+the bounding box against the notch edges. Every pin is 0.6 um long. The spans are those of
+run top-route-22:
 
 =========================== ================ ================================= ==========
 Ports                       Edge             Span (um)                         Layers
@@ -177,27 +186,27 @@ Ports                       Edge             Span (um)                         L
 requests of lane p = 0..2   notch west       the lane's height, 4 um in        M4, M6
 requests of lanes 3..7      notch south      one fifth each, lane 3 westmost   M5, M7
 results, lane 0 north       west             shared slot, 3 um in              M4, M6
-register port, alarm        south            x 4 to 140, under lane 4          M7
+register port, alarm        south            x 4 to 148.712, under lane 4      M7
 clocks and resets           south            centre channel                    M5
-scan and test               south            x 160 to 296, under lane 7        M7
+scan and test               south            centre channel                    M7
 =========================== ================ ================================= ==========
 
 The scan ports sit at the foot of the centre channel, beside the last flop of each top
-chain, so that the scan paths to the output ports stay a few microns long. Pins on M7 keep 0.47 um
-from the M7 supply straps. A request pin carries bits in the order
+chain, so that the scan paths to the output ports stay a few microns long. Pins on M7 keep
+0.47 um from the M7 supply straps. A request pin carries bits in the order
 ``req_valid``, ``req_label``, ``req_hash`` and ``req_neighbor`` of its lane.
 
 Notch
 -----
 
-The notch (x 155.898 to 311.796, y 289.440 to 578.880) holds no rows, a hard placement
-blockage and a routing blockage on every metal layer, M1 to M9. The routing blockage starts
-80 nm inside the notch. The router treats the blockage as wide metal, which keeps 72 nm
-from any wire on M4 to M7, so pins keep their spacing to it, and no wire with its spacing on
-both sides fits into the gap. The power grid generator honours the
-blockage, and no supply shape enters the notch. Because its M5 straps stop 0.8 um short of
-the blockage, the two rows under the notch's south edge are left out east of the notch, so that
-no cell stands on a rail without a via to the grid.
+The notch holds no rows, a hard placement blockage and a routing blockage on every metal
+layer, M1 to M9. The routing blockage starts 80 nm inside the notch. The router treats the
+blockage as wide metal, which keeps 72 nm from any wire on M4 to M7, so pins keep their
+spacing to it, and no wire with its spacing on both sides fits into the gap. The power grid
+generator honours the blockage, and no supply shape enters the notch. Its M5 straps stop
+0.8 um short of the blockage. Run top-route-22 therefore leaves out the two rows under the
+notch's south edge east of the notch, so that no cell stands on a rail without a via to the
+grid.
 
 Clock tree
 ----------
@@ -216,8 +225,8 @@ top's, because the port budgets count from the mean arrival over the registers o
   the views' own offset close that gap.
 
 ``reg_clk`` has a tree of its own, delayed at its root by a chain of ``BUFx4_ASAP7_75t_R`` to
-within one buffer of the mean arrival of ``core_clk`` at SS. Run top-clock-01.rst records how
-both were found.
+within one buffer of the mean arrival of ``core_clk`` at SS. The run record *Clock balance
+between the levels* describes how both were found.
 
 Power grid
 ----------

@@ -11,11 +11,11 @@ AXI4-Lite register port, the table-update broadcast and the thermal sensor with 
 1.5 GHz the eight lanes sustain 12 G lookups/s, and every result leaves exactly 17 cycles after
 its request.
 
-Everything that is seen at the ports and registers, including the result of a lookup, the
-register map, the ordering rules and the effect of each reset, is given in the *Interface
-specification*. Its section *Lane interface* fixes the ports between the top and the lane. The
-geometry is given in *Floorplan*, and the timing budgets of both levels in *Port budgets*. This
-document gives the design behind them.
+Everything that is seen at the ports and registers, including the result of a lookup, the register
+map, the ordering rules and the effect of each reset, is given in the *Interface specification*.
+Its section *Lane interface* fixes the ports between the top and the lane. The geometry is given in
+the *Top floorplan*, and the timing budgets of both levels in *Port budgets*. This document gives
+the design behind them.
 
 Levels and names
 ----------------
@@ -46,15 +46,15 @@ RTL freeze
 
 The RTL is frozen at commit ``e127cc9``, with ``RANGE_ENTRIES`` = 64. From then on an RTL
 change needs a reason from a report, a review or a failing test. The outlines below give the
-lane 63% utilization or less and follow from it at the top (see the *Floorplan*). Areas are
+lane 63% utilization or less and follow from it at the top (see the *Top floorplan*). Areas are
 bounding boxes, as sign-off reports ``die_area_um2``, and cells are those that sign-off counts
 as placed in the routed layout (``placed_cells``).
 
 ======== ========================================== ============ ========= ===============
 Level    Outline                                    Area         Cells     Run
 ======== ========================================== ============ ========= ===============
-lane     152.712 x 96.120 um, 62.4% of its core     14,679 um2   38,122    lane-signoff-03
-top      L in 329.184 x 627.480 um, without the     206,556 um2  42,602    top-route-21
+lane     152.712 x 96.120 um, 62.4% of its core     14,679 um2   38,122    lane-signoff-04
+top      L in 329.184 x 627.480 um, without the     206,556 um2  37,642    top-route-22
          notch x 164.592 to 329.184, y 313.740 to
          627.480 (L 154,917 um2)
 ======== ========================================== ============ ========= ===============
@@ -119,13 +119,13 @@ SRGB read      16     top, table read, label = base + index, size and carry chec
 result stage   17     top, result registers at the west edge
 ============== ====== ==========================================================================
 
-The latency is therefore exactly 17, three edges under the limit of 20. The SRGB transit stage
-is the first transit register that placement called for: at global route the winners of lanes
-0 and 5 to 7 missed the arrival registers by up to 160 ps (run top_exp2). The other edges are
-kept for transit registers that placement may call for. A transit register must be added to all eight
-paths alike, and the *Interface specification* must then state the new latency. A drop found
-at any stage is carried as a flag to S12, and the lane drives ``winner_adjacency``,
-``winner_neighbor`` and ``winner_index`` to 0 for a dropped lookup.
+The latency is therefore exactly 17, three edges under the limit of 20. The SRGB transit stage is
+the first transit register that placement called for. At global route the winners of lanes 0 and 5
+to 7 missed the arrival registers by up to 160 ps (run top_exp2). The other edges are kept for
+transit registers that placement may call for. A transit register must be added to all eight paths
+alike, and the *Interface specification* must then state the new latency. A drop found at any stage
+is carried as a flag to S12, and the lane drives ``winner_adjacency``, ``winner_neighbor`` and
+``winner_index`` to 0 for a dropped lookup.
 
 Each stage has about 470 ps for logic and wires. This follows from the slow corner (SS, 0.63 V,
 100 C):
@@ -150,10 +150,11 @@ hold buffers. The pick multiply of a 16-bit hash by an 11-bit total needs about 
 stage, which does not fit, so it is split into reduction (S10) and final add (S11).
 
 The SRAMs are enabled (``ce_in``) only for a lookup that matched a range and for a table-operation
-slot. The header address of a lookup that matched nothing is forced to a known value with
-``ce_in`` low, so no address input is ever unknown. ``test_mode`` holds every ``ce_in`` low. The kit's simulation models OR a write into
-the old word and spoil the whole array on an unknown address, so the project simulates its own
-models of both memories, with the LEF's pins and a plain overwrite, and names them at sign-off.
+slot. The header address of a lookup that matched nothing is forced to a known value with ``ce_in``
+low, so no address input is ever unknown. ``test_mode`` holds every ``ce_in`` low. The kit's
+simulation models OR a write into the old word and spoil the whole array on an unknown address, so
+the project simulates its own models of both memories, with the LEF's pins and a plain overwrite,
+and names them at sign-off.
 
 Top
 ---
@@ -317,8 +318,8 @@ Floorplan
 The outline is an L. The parser owns the north-east quarter of the bounding box, and the eight
 request buses arrive on the two edges of that notch. Results leave on the west edge. The register
 port, ``sensor_ref_clk``, the alarm, the resets and the scan pins are on the south edge. The
-*Floorplan* gives the coordinates, orientations, regions and pin placement. The main sizes follow
-from the lane's area.
+*Top floorplan* gives the coordinates, orientations, regions and pin placement. The main sizes
+follow from the lane's area.
 
 Lane outline. The estimate of 34,000 cells per lane holds about 5,400 scan flops, of which the
 range table takes ``RANGE_ENTRIES`` x 57 = 3,648. At about 0.1 um2 per logic cell and 0.36 um2 per
@@ -377,11 +378,11 @@ shared slot over lane 3 on M7, as the register port does. If they use the channe
 section carries about 540 signals, 73% of the tracks. The global route of the top and its
 congestion map show which holds.
 
-Sensor. The centroid of the 32 member banks lies in the shared slot near its east end, about
-45 um below the notch's south edge, because lanes 0 to 4 keep their banks on the edge toward the
-shared slot and lanes 5 to 7 on their north edge. With the sensor's 40 um outline and its 5 um halo inside the shared slot, its centre
-can be placed within about 11 um of the centroid, against the limit of 60 um. The margin of about
-49 um covers the banks' final positions inside the lanes.
+Sensor. The centroid of the 32 member banks lies in the shared slot near its east end, about 45 um
+below the notch's south edge, because lanes 0 to 4 keep their banks on the edge toward the shared
+slot and lanes 5 to 7 on their north edge. With the sensor's 40 um outline and its 5 um halo inside
+the shared slot, its centre can be placed within about 11 um of the centroid, against the limit of
+60 um. The margin of about 49 um covers the banks' final positions inside the lanes.
 
 Latency and budgets. The longest top paths are the winners of lanes 4 and 7 to the SRGB table and
 the requests of lanes 4 and 7 from the band under the notch, up to about 350 um. At roughly 50 ps
