@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-# Each level's layout targets, which include the tools' make fragments
+# Flow targets of each level
 include flow/resolver_lane/lane.mk
 include flow/anycast_resolver/top.mk
 -include tests/flow/scan_shift.mk
@@ -50,12 +50,12 @@ signoff-lane: lane-final lane-views
 signoff-top: lane-views-present top-final
 	signoff run signoff/anycast_resolver.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# The top must never be signed off on the lane's stand-in views
+# Refuse to sign off the top on the lane's stand-in views
 lane-views-present:
 	@test -f build/resolver_lane/views/resolver_lane_SS.lib || \
 	  { echo "signoff: the lane's views are missing, make signoff-lane first"; exit 1; }
 
-# The project's own checks of what the sign-off command does not measure
+# Project checks beyond sign-off
 signoff-scripts: lane-final lane-views top-final
 	$(MAKE) xcheck lane-scan-shift top-scan-shift flat-timing top-scan-check
 	python3 tests/flow/check_slvt.py build/resolver_lane/final/resolver_lane.def
@@ -65,9 +65,10 @@ signoff-scripts: lane-final lane-views top-final
 	python3 tests/flow/check_sensor_drop.py build/signoff/anycast_resolver/ir
 	$(MAKE) lane-check LANE_CHECK_DEF=build/resolver_lane/final/resolver_lane.def
 
-# Every check runs even where one before it fails, and make still fails at the end.
-# The top's make files pick the lane's views when they are read, so the top runs in a make of
-# its own once the lane is built.
+# Sign-off of both levels
+# Every check runs even where one before it fails, and make still fails at the end. The top's
+# make files pick the lane's views when they are read, so the top runs in a make of its own
+# once the lane is built.
 signoff:
 	status=0; \
 	$(MAKE) signoff-lane || status=1; \

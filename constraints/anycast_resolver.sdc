@@ -1,6 +1,6 @@
 # Anycast resolver top constraints
 
-# Mode: func (default) or shift, from the Tcl or environment variable SDC_MODE
+# Mode from the Tcl or environment variable SDC_MODE, func by default
 if {[info exists ::SDC_MODE]} {
   set mode $::SDC_MODE
 } elseif {[info exists ::env(SDC_MODE)]} {
@@ -29,24 +29,25 @@ create_clock -name sensor_ref_clk -period $sensor_period [get_ports sensor_ref_c
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Propagate the clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
 # Test controls
 if {$mode eq "func"} {
-  # Functional mode: scan shift is off
+  # Keep scan shift off
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode: reset synchronizers in use, SRAM enables free
+  # Keep test mode off, so the reset synchronizers are in use and the SRAM enables are free
   set_case_analysis 0 [get_ports test_mode]
 } else {
-  # Scan shift: every scan flop takes its scan input
+  # Set scan shift, so every scan flop takes its scan input
   set_case_analysis 1 [get_ports scan_en]
-  # Scan shift: reset synchronizers bypassed, SRAM enables held low
+  # Set test mode, which bypasses the reset synchronizers and holds the SRAM enables low
   set_case_analysis 1 [get_ports test_mode]
 }
 
-# Drive and load of every port
+# Port drive and load
 # A timing view written from this file sets timing_views, because the driving cell would
 # otherwise be counted into every arc of the view.
 if {![info exists ::timing_views] || !$::timing_views} {
@@ -60,8 +61,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so they take 10% in place of 5%. Their setup and hold
-# checks both grow by 10%, since a smaller hold would be optimistic.
+# Derate the SRAMs by 10% in place of 5%, because their views are typical only. Their setup
+# and hold checks both grow by 10%, since a smaller hold check would be optimistic.
 if {[llength [get_lib_cells -quiet */fakeram*]]} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
@@ -69,8 +70,8 @@ if {[llength [get_lib_cells -quiet */fakeram*]]} {
   set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 }
 
-# The sensor's data sheet gives one launch and one setup figure for every corner, so its
-# views count as typical only and take the same 10%.
+# Derate the sensor by 10% as well, because its data sheet gives one launch and one setup
+# figure for every corner.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */thermal_sensor]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */thermal_sensor]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells */thermal_sensor]
@@ -84,7 +85,7 @@ set register_outputs [get_ports {reg_awready reg_wready reg_bresp* reg_bvalid re
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set test_outputs [get_ports {scan_out*}]
 
-# Budgets count from the mean clock arrival at the registers
+# Budget reference, the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set reg_reference [at_mean_arrival reg_clk]
@@ -111,45 +112,39 @@ if {$mode eq "func"} {
   set_output_delay {*}$core_reference -min 0 $test_outputs
 
   # Scan ports
-  # With scan_en held at 0 every scan flop takes D, so scan_in reaches no register's data and
-  # scan_out carries no result. The equivalence check proves the netlist equal to the RTL with
-  # scan_en at 0, in which neither port is connected. The shift mode times both. Hold stays
-  # checked here, so that the layout's hold repair, which runs in this mode, also covers the
-  # chain ends.
+  # Cut setup on scan_in and scan_out, which carry no data with scan_en at 0, as the
+  # equivalence check proves against the RTL. The shift mode times them. Hold stays checked,
+  # so that hold repair, which runs in this mode, also covers the chain ends.
   set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
 
   # Resets
   # core_rst_n only clears the first two flops of the core reset synchronizer, asynchronously,
-  # and they release on core_clk. Bound the route to one core_clk cycle so that both clear
+  # and they release on core_clk. Bound the route to one core_clk cycle, so that both clear
   # together.
   set_max_delay 667 -ignore_clock_latency -from [get_ports core_rst_n]
-  # reg_rst_n clears the register and sensor reset synchronizers in the same way. Bound it to
-  # one reg_clk cycle.
+  # Bound reg_rst_n to one reg_clk cycle, since it clears the register and sensor reset
+  # synchronizers in the same way.
   set_max_delay 1334 -ignore_clock_latency -from [get_ports reg_rst_n]
-  # The synchronizers retime the release, so a removal miss can only make the first flop late
-  # by one cycle, which the reset sequence allows.
+  # Cut hold from the resets, because the synchronizers retime the release. A removal miss can
+  # only make the first flop late by one cycle, which the reset sequence allows.
   set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
-  # Beyond the synchronizers' clear pins, the reset ports reach register data pins only
-  # through the test-mode bypass of each synchronizer (reset_sync:
-  # test_mode selects the port, else the last plain flop). test_mode is held at 0 here, but
-  # case analysis leaves the multiplexer cell's data arc open, so those paths are declared
-  # false. The equivalence check proves the netlist equal to the RTL, in which the port then
+  # Cut the reset ports' paths to register data pins, which run only through each
+  # synchronizer's test-mode bypass. Case analysis holds test_mode at 0 but leaves the
+  # multiplexer cell's data arc open, and the equivalence check proves that the port then
   # reaches no data pin.
   set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers -data_pins]
 
   # Sensor handshake between sensor_ref_clk and reg_clk
-  # The clocks are asynchronous. The request toggle passes through a two-flop synchronizer and
-  # the code is held until the acknowledge returns. Bound these paths to one reg_clk cycle, so
-  # that the held code settles at least one reg_clk cycle before the synchronized toggle lets
-  # the register domain take it.
+  # Bound the asynchronous paths to one reg_clk cycle. The request toggle passes a two-flop
+  # synchronizer and the code is held until the acknowledge returns, so the code settles at
+  # least one reg_clk cycle before the register domain takes it.
   set_max_delay $reg_period -ignore_clock_latency -from [get_clocks sensor_ref_clk] -to [get_clocks reg_clk]
-  # The sensor enable and the acknowledge toggle pass through two-flop synchronizers on
-  # sensor_ref_clk. Bound them to one reg_clk cycle as well, to keep the routes short.
+  # Bound the sensor enable and the acknowledge toggle to one reg_clk cycle as well, to keep
+  # the routes short. They pass two-flop synchronizers on sensor_ref_clk.
   set_max_delay $reg_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks sensor_ref_clk]
-  # Hold between asynchronous clocks has no meaning, since the synchronizers take any arrival.
+  # Cut hold both ways, since the synchronizers take any arrival.
   set_false_path -hold -from [get_clocks sensor_ref_clk] -to [get_clocks reg_clk]
-  # The same holds in the other direction.
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks sensor_ref_clk]
 } else {
   # Tester pins, 4 ns each way at 10 ns
@@ -165,9 +160,9 @@ if {$mode eq "func"} {
   set_output_delay {*}$reg_reference -min 0 $register_outputs
 
   # Sensor handshake
-  # Every flop takes its scan input, so the data pins of the handshake carry nothing, and
-  # reg_clk and sensor_ref_clk stay asynchronous in the chip even where the tester drives them
-  # in phase. The chains between the two domains pass lockup latches and stay timed.
+  # Cut hold into the handshake's data pins, which carry nothing while every flop takes its
+  # scan input. reg_clk and sensor_ref_clk stay asynchronous in the chip even where the tester
+  # drives them in phase. The chains between the two domains pass lockup latches and stay timed.
   set sensor_side_data [get_pins {u_sensor_interface.u_*_sync.first_stage*/D}]
   set register_side_data [get_pins {u_sensor_interface.*_code*/D u_sensor_interface.*_captured*/D u_sensor_interface.u_*_sync.first_stage*/D}]
   set_false_path -hold -from [get_clocks reg_clk] -to $sensor_side_data

@@ -1,6 +1,6 @@
 # Resolver lane constraints
 
-# Mode: func (default) or shift, from the Tcl or environment variable SDC_MODE
+# Mode from the Tcl or environment variable SDC_MODE, func by default
 if {[info exists ::SDC_MODE]} {
   set mode $::SDC_MODE
 } elseif {[info exists ::env(SDC_MODE)]} {
@@ -23,24 +23,25 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Propagate the clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
 # Test controls
 if {$mode eq "func"} {
-  # Functional mode: scan shift is off
+  # Keep scan shift off
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode: SRAM enables free
+  # Keep test mode off, so the SRAM enables are free
   set_case_analysis 0 [get_ports test_mode]
 } else {
-  # Scan shift: every scan flop takes its scan input
+  # Set scan shift, so every scan flop takes its scan input
   set_case_analysis 1 [get_ports scan_en]
-  # Scan shift: SRAM enables held low
+  # Set test mode, which holds the SRAM enables low
   set_case_analysis 1 [get_ports test_mode]
 }
 
-# Drive and load of every port
+# Port drive and load
 # A timing view written from this file sets timing_views, because the driving cell would
 # otherwise be counted into every arc of the view.
 if {![info exists ::timing_views] || !$::timing_views} {
@@ -54,16 +55,17 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so they take 10% in place of 5%. Their setup and hold
-# checks both grow by 10%, since a smaller hold would be optimistic.
+# Derate the SRAMs by 10% in place of 5%, because their views are typical only. Their setup
+# and hold checks both grow by 10%, since a smaller hold check would be optimistic.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
 # Port budgets
-# Every input comes from a register of the top and every output goes to one. The budgets are
-# derived from the top's floorplan in the port budgets document.
+# Every input comes from a register of the top and every output goes to one. The functional
+# budgets follow from the wires of the top's floorplan (Port budgets, section Lane budgets),
+# and the shift mode gives 4 ns each way at 10 ns.
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set lane_inputs [all_inputs -no_clocks]

@@ -24,7 +24,7 @@ HANDOFF_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DI
 
 .PHONY: handoff handoff-collect handoff-snapshot handoff-check handoff-check-case FORCE
 
-# Build both levels, then collect
+# Build both levels, then collect and check
 # The top's make fragment picks the lane views when it is read, so the top runs in a make of its
 # own once the lane's views exist.
 handoff:
@@ -49,7 +49,7 @@ define handoff_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "handoff: new inputs for $(notdir $(1))"; fi
 endef
 
-# Snapshot of every input, since the layouts can be rebuilt meanwhile
+# Snapshot every input, since the layouts can be rebuilt meanwhile
 HANDOFF_SNAP_LANE := $(HANDOFF_WORK)/resolver_lane
 HANDOFF_SNAP_TOP  := $(HANDOFF_WORK)/anycast_resolver
 
@@ -85,9 +85,10 @@ handoff-snapshot:
 handoff_libs_resolver_lane = $(ASAP7_$(1)_LIBS) $(HANDOFF_MACRO_LIBS)
 handoff_libs_anycast_resolver = $(ASAP7_$(1)_LIBS) $(HANDOFF_SNAP_LANE)/resolver_lane_$(1).lib $(HANDOFF_SENSOR)/thermal_sensor_$(1).lib
 
-# Resolved constraints of one level, mode and corner: $(1) level, $(2) mode, $(3) corner
-# The constraints source the sign-off helper for their budget reference, which the integrator
-# does not have, so the timer's resolved copy is handed off and read back in a fresh session.
+# Resolved constraints of one level $(1), mode $(2) and corner $(3)
+# The constraints source sign-off's SDC procedures for their budget reference, which the
+# integrator does not have, so the timer's resolved copy is handed off and read back in a fresh
+# session.
 define handoff_sdc_rule
 $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).stamp: FORCE
 	$$(call handoff_stamp,$$@,$(HANDOFF_WORK)/$(1)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_$(3).spef \
@@ -139,10 +140,11 @@ handoff-check: THREADS = $(HANDOFF_THREADS)
 handoff-check:
 	@$(HANDOFF_CHECK) $(HANDOFF) $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_WORK)/check
 
-# The check must fail on a hand-off without one of its views, and name it, and the read-back
-# must refuse constraints that still source the sign-off helper
-# Without HANDOFF_CASE_SOURCE the case is a small hand-off written by a script, so that it can
-# run where no layout has been built. The check must pass that hand-off whole first.
+# Bad hand-off cases
+# The check must fail on a hand-off without one of its views and name it, and the read-back
+# must refuse constraints that still source sign-off's SDC procedures. Without
+# HANDOFF_CASE_SOURCE the case is a small hand-off written by a script, so that it runs where no
+# layout has been built, and the check must first pass that hand-off whole.
 HANDOFF_CASE_SOURCE ?=
 HANDOFF_CASE_DROP   ?= resolver_lane/resolver_lane_FF.lib
 HANDOFF_CASE        ?= $(PROJECT_ROOT)/build/handoff_case

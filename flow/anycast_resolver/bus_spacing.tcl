@@ -1,6 +1,6 @@
 # Spacing of the long lane buses
 
-# Create the rule, double spacing on M3 to M7
+# Create the rule with double spacing on M3 to M7
 # M1 and M2 keep their own spacing, since the rule also holds on the pin stubs beside the
 # cells. Widths are given so that no layer is left to the default width.
 set bus_rule bus_double_space
@@ -62,7 +62,7 @@ proc net_span { net } {
   return [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]
 }
 
-# Choose the buses: the winners and the requests
+# Space the winners and the requests only
 # With the broadcast as well, global route overflowed on 24 tracks and gave up the rule on
 # most nets, and setup missed by 1.3 ps on the flow's extraction (run top-crosstalk-01b).
 set buses {

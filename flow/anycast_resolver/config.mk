@@ -20,7 +20,7 @@ export ADDITIONAL_LEFS = $(LANE_LEF) $(SENSOR_VIEWS)/thermal_sensor.lef
 export ADDITIONAL_LIBS = $(LANE_LIB) $(SENSOR_VIEWS)/thermal_sensor_SS.lib
 export ADDITIONAL_GDS  = $(dir $(LANE_LEF))resolver_lane.gds
 
-# The sensor is a black box, and the memories inside the lanes are abstracts, all without layout
+# Allow the sensor and the lanes' memories to stay empty in the GDS, since they have no layout
 export GDS_ALLOW_EMPTY = thermal_sensor|fakeram.*
 
 # Slow and fast corners, three thresholds
@@ -43,7 +43,7 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export POST_FLOORPLAN_TCL  = $(TOP_DIR)/post_floorplan.tcl
 
-# Routing layers: signals up to M7, M8 and M9 for power
+# Signals on M2 to M7, leaving M8 and M9 to power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -54,20 +54,21 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/top_scan_stitch.tcl
 
 # Clock tree, then repair against the built tree
-# Repair aims 10 ps past the clock: the flow's estimate at global route and sign-off's
-# extracted timing of one layout differed by up to 20 ps (runs top-route-14 to 18).
+# Repair keeps 10 ps of setup slack in hand, because the flow's estimate at global route and
+# sign-off's extracted timing of one layout differed by up to 20 ps (runs top-route-14 to 18).
 export SETUP_SLACK_MARGIN     = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/top_post_cts.tcl
 export LANE_CLOCK_BALANCE_TCL = $(TOP_DIR)/lane_clock_balance.tcl
 
-# Final report needs M8 and M9 resistance
+# Give M8 and M9 a resistance for the final report
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
 
+# Clock layers and bus spacing before global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 
-# Repair of the routed layout on extracted parasitics, before fill
+# Repair the routed layout on extracted parasitics before fill
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/post_detail_route.tcl
 
-# Global routing keeps going past congestion, so that every trial leaves its congestion map
+# Let global routing go on past congestion, so that every trial leaves its congestion map
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -28,8 +28,9 @@ FLAT_CHECK    = $(PYTHON) $(PROJECT_ROOT)/tests/flow/check_flat_timing.py
 
 .PHONY: flat-snapshot flat-timing flat-timing-case
 
-# Copy the inputs first, because another run of the flow may rewrite them meanwhile.
-# A copy that differs from its source was taken while the source was being written.
+# Snapshot of the inputs
+# Another run of the flow may rewrite them meanwhile, and a copy that differs from its source
+# was taken while the source was being written.
 define flat_copy
 	cp -p $(1) $(2)
 	cmp -s $(1) $(2) || (echo "flat timing: $(1) changed while it was copied"; exit 1)
@@ -46,8 +47,9 @@ flat-snapshot:
 	$(call flat_copy,$(FLAT_LANE_PARASITICS)/FF.spef,$(FLAT_SNAPSHOT)/resolver_lane_FF.spef)
 	ls -l --time-style=+%Y-%m-%dT%H:%M $(FLAT_SNAPSHOT)
 
-# One session for each mode, corner and check, which keeps clock latencies of corners apart.
-# A session that fails or times out leaves its exit code for the check to report.
+# One session a mode, corner and check
+# Separate sessions keep the clock latencies of the corners apart. A session that fails or times
+# out leaves its exit code for the check to report.
 define flat_run
 	@echo "flat timing: $(1) $(2) $(3), started $$(date +%H:%M:%S)"
 	@rm -f $(FLAT_BUILD)/$(1)_$(2)_$(3).rpt
@@ -84,7 +86,6 @@ flat-timing-case:
 	else \
 	  echo "flat timing case: FAIL the check did not reject the cut report as expected (exit $$status)"; exit 1; \
 	fi
-
 
 # Clock balance of the routed top at each corner, on the flow's extracted parasitics
 define clock_report

@@ -1,4 +1,4 @@
-# Top footprint: notch, pins
+# Top footprint and pins
 
 # Read the floorplan into the global scope, since the flow sources hooks inside a proc
 namespace eval :: { source $::env(TOP_FLOORPLAN_TCL) }
@@ -64,9 +64,9 @@ foreach row [$block getRows] {
 }
 
 # Block the notch on every layer
-# The blockage starts 80 nm past the edge. A blockage counts as wide metal, whose spacing on
-# M4 to M7 is 72 nm, so the notch pins keep their spacing to it, and no wire with its spacing
-# on both sides fits into the gap.
+# Start the routing obstructions 80 nm inside the notch's edge. An obstruction counts as wide
+# metal, whose spacing on M4 to M7 is 72 nm, so the notch pins keep their spacing to it and
+# no wire with its spacing on both sides fits into the gap.
 set gap 0.08
 create_blockage -region [list $notch_x1 $notch_y1 $notch_x2 $notch_y2]
 foreach layer [$tech getLayers] {
@@ -114,7 +114,7 @@ proc ports_like { ports pattern exclude } {
   return $names
 }
 
-# Track grids of the pin layers: offset and pitch
+# Track offset and pitch, and pin size, of each pin layer
 set ::track_grid [dict create M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}]
 set ::pin_width [dict create M4 0.024 M5 0.024 M6 0.032 M7 0.032]
 set ::pin_length 0.6

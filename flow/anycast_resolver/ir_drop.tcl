@@ -14,6 +14,7 @@ foreach inst [get_cells u_lane*] {
 }
 set_pdnsim_inst_power -inst u_sensor -power 0.0005
 
+# Solve each net from its bumps
 set vdd 0.63
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc $::env(BUMP_DIR)/bumps_$net.vsrc \

@@ -1,24 +1,17 @@
 # Lane clocks against the top's registers
 
-# The tree builder balances each lane pin against the top's registers by the lane's timing
-# view, and the balance it reaches matches the view's earliest clock path, which lies 60 ps
-# ahead of the lane's registers. After routing it left those registers 31 ps behind the top's
-# at SS and 13 ps at FF (run top-clock-03). The port budgets count from the mean arrival over
-# the registers of both levels, so every branch of the tree that holds none of the lanes is
-# delayed by a buffer at its start until the top's registers meet the lanes'. Moving the lanes
-# up their branches instead left them 90 ps apart once routed (run top-clock-09), since the
-# placed estimate of a long clock wire is poor, while a buffer at a branch start is local.
+# Block and tolerance
 set ::lane_block [ord::get_db_block]
 set block $::lane_block
 set dbu [$block getDbUnitsPerMicron]
 set balance_tolerance 3.0
 
 # Aim the top's registers 18 ps before the lanes in the placed estimate
-# The view's longest path, by which a lane is judged here, lies 8 ps over the lane's mean
-# insertion in flat timing, and the routed wires brought the lanes another 10 to 18 ps earlier
-# against the top than the placed estimate. Aimed 26 ps apart, the lanes' registers still
-# came 7.9 ps after the top's on sign-off's extraction (run top-clock-11), and the aim of 18 ps
-# brings them a few ps before, where the request inputs keep their setup.
+# A lane is judged here by the view's longest path, which lies 8 ps over its mean insertion
+# in flat timing, and routing brought the lanes another 10 to 18 ps earlier against the top.
+# Aimed 26 ps apart, the lanes' registers still came 7.9 ps after the top's on sign-off's
+# extraction (run top-clock-11), and 18 ps brings them a few ps before, where the request
+# inputs keep their setup.
 set balance_offset 18.0
 set balance_scene [expr { [llength [sta::scenes]] > 1 ? "slow" : [[lindex [sta::scenes] 0] name] }]
 
@@ -101,9 +94,9 @@ proc insert_feed_buffer { master feed name x y } {
 
 # Give each lane pin a strong driver and a plain last hop
 # The tree builder gives the nets into blocks its rule of double width and spacing, and with
-# it and the clock layers alone the router took some hops up to M7 and 42 um back in the
-# crowded centre channel. The driver is held from repairs, which would size it down to the
-# pin's small load.
+# that rule and the clock layers alone the router took some hops up to M7 and 42 um back in
+# the crowded centre channel. The driver is kept from later repairs, which would size it down
+# to the pin's small load.
 set strong [dict create \
   inverter [[ord::get_db] findMaster CKINVDCx16_ASAP7_75t_R] \
   buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]]
@@ -131,7 +124,9 @@ foreach lane $lanes {
 detailed_placement
 estimate_parasitics -placement
 
-# Lanes' registers by their views, and the top's
+# Measure the lanes' registers by their views, and the top's
+# The port budgets count from the mean arrival over the registers of both levels, so the top's
+# registers must meet the lanes'.
 proc lanes_mean { lanes scene } {
   set sum 0.0
   foreach lane $lanes { set sum [expr { $sum + [lane_arrival $lane $scene] }] }
@@ -166,6 +161,11 @@ foreach name [dict keys $lane_path_nets] {
 puts "lane clock balance: [llength $branch_starts] branches of the tree hold no lane"
 
 # Put a buffer at the start of each, sized by trial for the whole set
+# The tree builder balances a lane pin by the view's earliest clock path, 60 ps ahead of the
+# lane's registers, and left them 31 ps behind the top's at SS and 13 ps at FF once routed
+# (run top-clock-03). Moving the lanes up their branches instead left them 90 ps apart (run
+# top-clock-09), since the placed estimate of a long clock wire is poor, while a buffer at a
+# branch start is local.
 set pad_masters [lmap name {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
   [ord::get_db] findMaster ${name}_ASAP7_75t_R }]
 set pad_step [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -198,6 +198,7 @@ puts [format "lane clock balance: %d buffers, top at %.1f ps, lanes at %.1f ps b
   [llength $pads] $top_after [lanes_mean $lanes $balance_scene] \
   [expr { [lanes_mean $lanes $balance_scene] - $balance_offset - $top_after }]]
 
+# Keep later repairs off the lane pins' drivers and nets
 foreach lane $lanes {
   set driver [$block findInst [dict get $lane_drivers $lane]]
   set_dont_touch [get_cells [$driver getName]]

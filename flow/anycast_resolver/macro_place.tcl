@@ -31,7 +31,7 @@ create_blockage -region [list [expr { [$box xMin] / double($dbu) - $halo }] [exp
 puts [format "macro_place: u_sensor at (%.3f, %.3f), keep-out %.1f um" \
   [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] $halo]
 
-# Report the channels as placed
+# Report the channels between lanes, and stop on one over 12 um
 set lanes [lsort [dict keys $fp_lanes]]
 set widest 0
 foreach a $lanes {

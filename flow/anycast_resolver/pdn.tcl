@@ -37,7 +37,7 @@ add_pdn_stripe -grid top -layer M8 -width [dict get $fp_strap_width M8] -pitch $
 add_pdn_stripe -grid top -layer M9 -width [dict get $fp_strap_width M9] -pitch $fp_m9_pitch \
   -offset $fp_m9_offset -starts_with POWER
 
-# Space the cuts of V6 to V8 to the deck's rules
+# Connect the layers, with the cuts of V6 to V8 spaced to the deck's rules
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -45,13 +45,14 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Lanes: their M6 supply pins meet the top's M7 straps
-# The top's M6 straps stop 0.1 um short of a lane. The router takes the lane's obstruction as
-# wide metal, which wants 72 nm, and straps cut at the lane's edge ended 56 nm from it.
+# Connect the lanes' M6 supply pins to the M7 straps
+# The halo stops the top's M6 straps 0.1 um short of a lane. The router takes the lane's
+# obstruction as wide metal, which needs 72 nm, and straps cut at the lane's edge ended 56 nm
+# from it.
 define_pdn_grid -name lanes -macro -instances {^u_lane[0-7]$} -halo 0.1 -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
-# Sensor: its M4 supply pins meet dense M5 straps over it
+# Connect the sensor's M4 supply pins to dense M5 straps over it
 define_pdn_grid -name sensor -macro -instances {^u_sensor$} -halo 0 -voltage_domains CORE
 add_pdn_stripe -grid sensor -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sensor -layers {M4 M5}

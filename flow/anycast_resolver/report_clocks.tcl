@@ -15,7 +15,7 @@ set reg_mean [mean_clock_arrival reg_clk]
 puts [format "clock report: %s mean arrival core_clk %.1f ps, reg_clk %.1f ps, gap %.1f ps" \
   $corner $core_mean $reg_mean [expr { $core_mean - $reg_mean }]]
 
-# Each lane's registers, from the pin's arrival and the view's insertion
+# Arrival and slew at each lane's clock pin
 foreach pin [get_pins u_lane*/core_clk] {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]

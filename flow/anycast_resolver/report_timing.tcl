@@ -12,7 +12,7 @@ if { [info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne "" } {
 }
 
 # Read the constraints once the wires are known, since the port budgets count from the mean
-# clock arrival that they give
+# clock arrival that they give.
 if { [info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT) } { set ::clock_tree_built 1 }
 read_sdc $::env(TIMING_SDC)
 if { [info exists ::clock_tree_built] } { set_propagated_clock [all_clocks] }

@@ -36,7 +36,7 @@ foreach row [$block getRows] {
 }
 puts "tapcell: cut $cut rows at the sensor keep-out"
 
-# Cut rows 2 um around the lanes, tap every row piece
+# Cut the rows 2 um around the lanes and tap every row piece
 tapcell \
   -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
@@ -44,7 +44,7 @@ tapcell \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
-# Report row pieces without a tap
+# Check that every row piece has a tap
 set taps {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq $::env(TAP_CELL_NAME) } {

@@ -11,22 +11,23 @@ TOP_RESULTS = $(TOP_BUILD)/results/asap7/anycast_resolver/base
 # RTL folder, the checkout unless a run names a snapshot
 TOP_RTL_ROOT ?= $(PROJECT_ROOT)
 
-# Lane views: the lane's own once written, else the stand-in at the planned outline
+# Use the lane's own views once written, else the stand-in at the planned outline
 LANE_OWN_VIEWS := $(PROJECT_ROOT)/build/resolver_lane/views
 LANE_VIEWS ?= $(if $(and $(wildcard $(LANE_OWN_VIEWS)/resolver_lane.lef),$(wildcard $(LANE_OWN_VIEWS)/resolver_lane_SS.lib)),$(LANE_OWN_VIEWS),$(TOP_BUILD)/standin)
 LANE_LEF = $(LANE_VIEWS)/resolver_lane.lef
-# The member banks are read from the lane's final DEF that goes with its own views, not from
-# whichever DEF under build/ happens to be newest
+# Read the member banks from the lane's final DEF, which goes with its own views. The floorplan
+# generator would otherwise take whichever DEF under build/ happens to be newest.
 LANE_BANKS_DEF = $(if $(filter $(LANE_OWN_VIEWS),$(LANE_VIEWS)),$(wildcard $(PROJECT_ROOT)/build/resolver_lane/final/resolver_lane.def))
 LANE_LIB = $(firstword $(wildcard $(LANE_VIEWS)/resolver_lane_SS.lib) $(LANE_VIEWS)/resolver_lane.lib)
 export LANE_LEF LANE_LIB
 
-# Constraints in the functional mode, with the sign-off helper for port budgets
+# Constraints in the functional mode, and the folder of sign-off's SDC procedures
 TOP_SDC       ?= $(PROJECT_ROOT)/constraints/anycast_resolver.sdc
 TOP_SDC_DIRS  ?= /opt/signoff
 export TOP_SDC_FILE = $(TOP_SDC)
 
-# The stock flow's calls are marked + below, so that make -n shows the stages it would redo
+# Layout stages in the stock flow
+# Its calls are marked + below, so that make -n shows the stages it would redo.
 TOP_FLOW = SDC_MODE=func $(ORFS) DESIGN_CONFIG=$(TOP_MK_DIR)/config.mk WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) \
   FLOW_COMMON=$(PROJECT_ROOT)/flow/common SDC_FILE=$(TOP_SDC) \
   DONT_USE_CELLS="$(SYNTH_DONT_USE_DEFAULT)" SET_RC_TCL=$(PROJECT_ROOT)/flow/common/set_rc.tcl
@@ -67,14 +68,14 @@ $(TOP_NETLIST): export SDC_MODE = func
 $(TOP_NETLIST): SYNTH_FILES = $(TOP_RTL)
 $(TOP_NETLIST): SYNTH_SDC = $(TOP_SDC)
 $(TOP_NETLIST): SYNTH_SDC_DIRS = $(TOP_SDC_DIRS)
-# The reset synchronizers need the flop with asynchronous clear
+# Allow the flop with asynchronous clear, which the reset synchronizers need
 $(TOP_NETLIST): SYNTH_DONT_USE = $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE_DEFAULT))
 $(TOP_NETLIST): SYNTH_MACRO_LIBS = $(LANE_LIB) $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_SS.lib
 $(TOP_NETLIST): $(TOP_BUILD)/synth/inputs.sha256
 	cp -p $< $<.used
 	$(call run_synthesis,anycast_resolver,$(TOP_BUILD)/synth)
 
-# The lanes' and the sensor's timing views shape the netlist, so they count as inputs
+# Count the lanes' and the sensor's timing views as inputs, since they shape the netlist
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(LANE_LIB) \
   $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_SS.lib
 $(TOP_BUILD)/synth/inputs.sha256: top-views content-stamps
@@ -112,8 +113,9 @@ endef
 top-floorplan: $(TOP_RESULTS)/1_synth.odb
 	+$(TOP_FLOW) $(TOP_OLD) floorplan
 
-# Placement with the scan chains stitched after the first global placement, then repair.
-# The clock tree starts from the repaired placement, so it takes the place of 3_place.odb.
+# Placement, scan stitching and repair
+# The scan chains are stitched after the first global placement. The clock tree starts from
+# the repaired placement, so that database takes the place of 3_place.odb.
 top-place: top-floorplan
 	+$(TOP_FLOW) $(TOP_OLD) place
 	+$(TOP_FLOW) $(TOP_OLD) $(TOP_RESULTS)/3_6_place_repair_timing.odb
@@ -123,7 +125,7 @@ top-place: top-floorplan
 
 top-place-repair: top-place
 
-# Where each scan chain begins, ends and meets its lane, on the placed DEF
+# Check where each scan chain begins, ends and meets its lane on the placed DEF
 top-scan-check:
 	$(PYTHON) $(PROJECT_ROOT)/flow/floorplan/top_scan_check.py $(TOP_BUILD)/place.def --lane-lef $(LANE_LEF)
 
@@ -131,8 +133,9 @@ top-cts: top-place
 	+$(TOP_FLOW) $(TOP_OLD) cts
 	$(call top_stage_def,4_cts,cts)
 
-# The router writes the report of its first pass only where that pass overflows, and one after
-# the last repair in any case, which is what the routed layout starts from.
+# Global route and its congestion map
+# The router writes a report after the last repair in every run, and one of its first pass
+# only when that pass overflows. The map takes the former, which the routed layout starts from.
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/anycast_resolver/base
 
 top-grt: top-cts
@@ -146,7 +149,7 @@ top-route: top-grt
 	+$(TOP_FLOW) $(TOP_OLD) route
 	$(call top_stage_def,5_route,route)
 
-# Finish: fill, final report, GDS, and the files that sign-off reads
+# Finish with fill, the final report, GDS and the files that sign-off reads
 top-final: top-route
 	+$(TOP_FLOW) $(TOP_OLD) finish
 	$(call top_stage_def,6_final,final)
@@ -154,8 +157,7 @@ top-final: top-route
 	cp $(TOP_BUILD)/final.def $(TOP_BUILD)/final/anycast_resolver.def
 	$(GDS_COPY) $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/anycast_resolver.gds
 
-# Abstract views of the top for integration, one corner a session, from the final database
-# and its extracted parasitics
+# Abstract views of the top for integration, one session a corner
 TOP_VIEWS_DIR := $(TOP_BUILD)/views
 TOP_VIEW_LIBS := $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/anycast_resolver_$(corner).lib)
 
@@ -170,7 +172,7 @@ $(TOP_VIEWS_DIR)/anycast_resolver_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $
 	  $(PNR_SCRIPT) $(TOP_MK_DIR)/views.tcl > $(TOP_VIEWS_DIR)/anycast_resolver_$*.log 2>&1
 	grep "worst slack\|views:" $(TOP_VIEWS_DIR)/anycast_resolver_$*.log
 
-# Timing of a saved stage: make top-timing TOP_STAGE=4_cts
+# Timing of a saved stage (make top-timing TOP_STAGE=4_cts)
 # The final database is timed on the flow's extracted parasitics, since the repair after
 # detailed routing leaves global routes behind that no longer match the wires.
 TOP_STAGE ?= 3_place

@@ -113,7 +113,7 @@ def main():
     if not layout.components or not layout.rows:
         fail("the DEF has no components or no rows")
 
-    # Utilization: cells, taps and macros over the core (the rows' extent)
+    # Check the utilization of cells, taps and macros over the rows' extent
     core_x0 = min(x for x, _, _, _ in layout.rows)
     core_y0 = min(y for _, y, _, _ in layout.rows)
     core_x1 = max(x + count * step for x, _, count, step in layout.rows)
@@ -199,7 +199,7 @@ def main():
     routed = sum(1 for layers in layout.net_layers.values() if layers)
     (fail if high_nets else passed)(f"{routed} routed nets, {len(high_nets)} with wires above {args.top_layer}")
 
-    # Scan chains: scan_in[k] through SI and QN to scan_out[k]
+    # Follow each chain from scan_in[k] through SI and QN to scan_out[k]
     scan_flops = {n for n, (m, _) in layout.components.items() if fnmatch.fnmatch(m, args.scan_master)}
     pin_net = {}
     for net, connections in layout.nets.items():

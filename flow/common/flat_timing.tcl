@@ -1,5 +1,6 @@
 # Flat timing of the top and its lanes
 
+# Start the report
 set mode $::env(SDC_MODE)
 set corner $::env(FLAT_CORNER)
 set check $::env(FLAT_CHECK)
@@ -49,7 +50,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 puts "flat timing: design read"
 
-# Sort each driver without parasitics by its level and its loads
+# List the drivers without parasitics by level and loads
 proc scope {name} {
   set head [lindex [split $name /] 0]
   if { $head in $::lanes } { return $head }

@@ -1,8 +1,8 @@
 # Memory clock pins off the tree
 
 # Take the memories' clock pins off their nets before the tree is built, or the tree builder
-# gives them a macro tree of their own that clocks them far from the flops. post_cts.tcl gives
-# each one a buffer of its own beside a leaf of the register tree.
+# gives them a macro tree of their own that clocks them far from the flops. After the tree is
+# built, each one gets a buffer of its own, fed from above a leaf of the register tree.
 set block [ord::get_db_block]
 set ::macro_clocks {}
 foreach inst [$block getInsts] {

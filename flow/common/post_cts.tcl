@@ -1,4 +1,4 @@
-# After the clock tree
+# Lane after the clock tree
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Netlist and arrival queries
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } { return $iterm }
@@ -28,9 +29,9 @@ proc pin_arrival { inst pin } {
   return $arrival
 }
 
-# Median clock arrival at the flops
+# Whether a buffer hangs on the free-running tree
 proc on_ungated_tree { buffer } {
-  # Walk up through buffers and inverters; a clock gate on the way means a gated branch
+  # Walk up through buffers and inverters, and give up at a clock gate
   set net [[$buffer findITerm A] getNet]
   for { set depth 0 } { $depth < 64 } { incr depth } {
     if { $net eq "NULL" } { return 0 }
@@ -44,6 +45,7 @@ proc on_ungated_tree { buffer } {
   return 0
 }
 
+# Median clock arrival at the flops
 proc flop_clock_median { } {
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "name==CLK"] {
@@ -54,12 +56,12 @@ proc flop_clock_median { } {
   return [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
 }
 
-# Give each memory a clock buffer of its own, fed from the net above the nearest leaf of the
-# free-running tree that is at least 40 ps before the median flop (the memories run on
-# core_clk itself, not behind a clock gate). Most free-running leaves drive clock gates, which add
-# their own delay, so further buffers are added in series until the memory is within 20 ps
-# of the median. Hanging the memories on a leaf instead loads that leaf with long wires and
-# clocks them late, and tapping a trunk far away slows the trunk.
+# Feed each memory from above a leaf of the free-running tree
+# The memories run on core_clk itself, not behind a clock gate. Each gets a buffer fed from
+# the net above the nearest leaf at least 40 ps before the median flop, since most leaves drive
+# clock gates that add their own delay, and further buffers in series bring it within 20 ps of
+# the median. Hanging the memories on a leaf instead loads it with long wires and clocks them
+# late, and tapping a trunk far away slows the trunk.
 proc insert_clock_buffer { block master feed pin name x y } {
   set buffer [odb::dbInst_create $block $master "clkbuf_$name"]
   set net [odb::dbNet_create $block "clknet_$name"]

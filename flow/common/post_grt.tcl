@@ -1,8 +1,8 @@
-# After global route
+# Lane after global route
 
-# Repair slew and load on the test controls' nets as well. Case analysis makes scan_en and
-# test_mode constants, so the repairs so far left their buffer trees untimed, yet their slew
-# is still checked at sign-off.
+# Repair slew and load on the test controls' nets
+# Case analysis makes scan_en and test_mode constants, so the repairs so far left their buffer
+# trees untimed, yet sign-off still checks their slew.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 global_route -start_incremental

@@ -1,13 +1,12 @@
 # Scan chain stitching by location
 
-# Order the scan flops as a snake over horizontal bands of the core and cut the order into
-# SCAN_CHAINS chains of equal length, scan_in[k] to scan_out[k]. SDFH has only QN, so each
-# chain inverts at every flop.
+# Chain count and band height
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains [expr { [info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 1 }]
 set band [expr { round(10.0 * $dbu) }]
 
+# Order the scan flops as a snake over horizontal bands of the core
 set flops {}
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } { continue }
@@ -41,6 +40,8 @@ proc output_net { block inst pin } {
   return $net
 }
 
+# Cut the order into SCAN_CHAINS chains of equal length from scan_in[k] to scan_out[k]
+# SDFH has only QN, so each chain inverts at every flop.
 set total [llength $flops]
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set first [expr { $chain * $total / $chains }]

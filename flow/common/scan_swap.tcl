@@ -1,7 +1,6 @@
 # Scan flop swap
 
-# Replace every DFFHQN by the SDFH of the same drive and threshold, keeping its name, place and nets.
-# Flops named in SCAN_EXCLUDE (patterns, such as a synchronizer's first stage) keep their master.
+# Keep the flops whose names match a pattern in SCAN_EXCLUDE
 set block [ord::get_db_block]
 set db [ord::get_db]
 set exclude [expr { [info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {} }]
@@ -9,6 +8,7 @@ set exclude [expr { [info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {
 set scan_enable [$block findNet scan_en]
 if { $scan_enable eq "NULL" } { error "scan swap: no net scan_en" }
 
+# Replace each DFFHQN by the SDFH of the same drive and threshold
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

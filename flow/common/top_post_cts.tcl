@@ -1,23 +1,22 @@
 # Top after the clock tree
 
+# Time the built tree
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 
-# Bring the lanes' registers onto the top's mean
+# Balance the top's registers against the lanes'
 source $::env(LANE_CLOCK_BALANCE_TCL)
 
 # Delay reg_clk at its root to the mean arrival of core_clk
 # reg_clk is divided from core_clk and timed as synchronous with it, but the core tree is
-# balanced against the lanes' insertion and ends about 200 ps later, which every path
-# between the two clocks would lose. Buffers go in batches, then one at a time while one more
-# would not take reg_clk past core_clk. The gap is measured at the slow corner, which sets the
-# setup paths between the two clocks. The buffers scale from SS to FF more than the long
-# trunks of core_clk, so each one moves the gap at FF by half as much as at SS, and stopping
-# short of the mean keeps reg_clk within about 20 ps of core_clk at both corners (run
-# top-clock-01.rst).
+# balanced against the lanes' insertion and ends about 200 ps later, which every path between
+# the two clocks would lose. Buffers go in batches, then one at a time while one more would not
+# take reg_clk past core_clk, with the gap measured at the slow corner, which sets the setup
+# paths. Each buffer moves the gap at FF by half as much as at SS, so stopping short of the mean
+# keeps reg_clk within about 20 ps of core_clk at both corners (run top-clock-01).
 proc clock_gap { {corner slow} } {
   if { [llength [sta::corners]] < 2 } { set corner "" }
   expr { [mean_clock_arrival core_clk $corner] - [mean_clock_arrival reg_clk $corner] }
@@ -55,16 +54,16 @@ while { $gap > $step && $added < 40 } {
   puts [format "reg_clk delay: %d buffers, gap %.1f ps, %.1f ps at the fast corner" $added $gap [clock_gap fast]]
 }
 
-# Read the constraints again with the tree built, so that port budgets count from the mean arrival
+# Read the constraints again, so that the port budgets count from the built tree's mean arrival
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Buffer the scan enable and test mode
-# The functional mode holds them constant, and repair passes over a constant net, so their
-# slew at the scan flops is repaired here with the case analysis lifted. No later repair sees
-# them again, and after routing sign-off read up to 0.364 ns against the limit of 0.32 where
-# this repair had kept a quarter of it in hand (runs top-route-12 and 14), so 40% is kept.
+# Repair passes over a net that case analysis holds constant, so their slew at the scan flops
+# is repaired here with the case analysis lifted, and no later repair sees them again. The
+# margin is 40%, since with 25% sign-off read up to 0.364 ns against the limit of 0.32 ns after
+# routing (runs top-route-12 and 14).
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -1,13 +1,6 @@
 # Top scan chains through the lanes
 
-# Chain k = 2i + c runs from scan_in[k] on the south edge to lane i, through the lane's chain c,
-# and back through the top's flops to scan_out[k]. The lane's scan input stays on the port's
-# net, as the RTL wires it, so that in the functional mode every lane input matches the RTL.
-# The chain leaves the lane through a core_clk flop moved beside the lane's scan output and
-# ends on one moved beside the scan output port. Flops of reg_clk and sensor_ref_clk sit in
-# segments of their own near the chain's end, with a lockup latch after every change of clock.
-# The end flops are taken from those that drive a lane pin, so that a move along that wire
-# shifts delay between two stages rather than lengthening a path.
+# Chains, cells and band height
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lanes 8
@@ -94,8 +87,7 @@ dict for { clock members } $flops {
 }
 if { ![dict exists $flops core_clk] } { error "top scan stitch: no flop on core_clk" }
 
-# Lane each flop is wired to: its output drives a lane input, or its input comes from a lane
-# output directly or through one gate
+# Lane that owns a pin, leaving out the scan pins
 proc lane_of_pin { iterm } {
   set inst [$iterm getInst]
   if { [[$inst getMaster] getName] ne "resolver_lane" } { return "" }
@@ -157,7 +149,9 @@ foreach inst [dict get $flops core_clk] {
 puts "top scan stitch: [dict size $takers] flops take a lane output and end no chain"
 dict for { lane members } $tied { puts "top scan stitch: [llength $members] core_clk flops wired to $lane" }
 
-# Ends of each chain: ports and lane pins
+# Ports and lane pins at the ends of each chain
+# Chain k = 2i + c runs from scan_in[k] on the south edge to lane i, through the lane's chain c,
+# and back through the top's flops to scan_out[k].
 set ends {}
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set lane [expr { $chain / $lane_chains }]
@@ -308,7 +302,7 @@ proc beside { target frames step } {
   return $point
 }
 
-# Frames: each lane, whose pins are left outward, and the die, whose ports are left inward
+# Frames of the lanes, whose pins are left outward, and of the die, whose ports are left inward
 set frames {}
 for { set lane 0 } { $lane < $lanes } { incr lane } {
   set box [[$block findInst u_lane$lane] getBBox]
@@ -339,13 +333,15 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set band_t [expr { $band / $length }]
   set lane [expr { $chain / $lane_chains }]
 
-  # Pick the ends, by preference among the flops wired to a lane: the lane's own beside its
-  # scan pins, and those of the lanes nearest the ports beside the ports
+  # Pick the ends, by preference among the flops wired to a lane
+  # The exit beside the lane's scan output is one of the lane's own flops, and the tail beside
+  # the scan output port belongs to the lanes nearest the ports. A move along a wire to a lane
+  # pin then shifts delay between two stages rather than lengthening a path.
   set picked {}
   foreach target [list $lane_out $port_out] own [list u_lane$lane ports] {
     set best ""
     set best_distance inf
-    # Fall back to the nearest core_clk flop when the lane's own are used up
+    # Fall back to the nearest free core_clk flop when those are used up
     foreach pool [list [expr { [dict exists $tied $own] ? [dict get $tied $own] : {} }] $free] {
       foreach inst $pool {
         if { [dict exists $used $inst] } { continue }
@@ -360,7 +356,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
   lassign $picked exit tail
 
-  # Move the ends beside their targets; detailed placement makes them legal
+  # Move the ends beside their targets, for detailed placement to legalise
   foreach inst $picked target [list $lane_out $port_out] {
     lassign [beside $target $frames [expr { 3.0 * $dbu }]] x y
     $inst setLocation [expr { round($x) }] [expr { round($y) }]
@@ -411,6 +407,8 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   lappend segments core_clk [list $tail]
 
   # Check that the scan input port still reaches the lane, through buffers or pairs of inverters
+  # The lane's scan input stays on the port's net, as the RTL wires it, so that every lane
+  # input matches the RTL in the functional mode.
   set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set net [$scan_input getNet]
   set found {}

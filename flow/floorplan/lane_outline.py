@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lane outline from the synthesized cell area."""
+"""Lane outline from the synthesized cell area"""
 
 import argparse
 import gzip
@@ -8,16 +8,16 @@ import re
 import sys
 from pathlib import Path
 
+# Targets, the kit's row and site, and the core margin (um)
 UTILIZATION = 0.63
 ASPECT = 144.0 / 88.0
 ROW = 0.27
 SITE = 0.054
 MARGIN = 1.08
 TAP_SHARE = 0.015
-# Cells that the layout adds after synthesis: timing repair, the clock tree and hold buffers.
-# In run lane-route-01 they came to 10.3% of the scan-swapped cell area (8,277 um2 estimated
-# here, 8,795 um2 after routing). An allowance of 11% left the routed lane at 63.2%
-# (lane-signoff-02), so it is 12.5%, which gave 62.4% in run lane-route-03.
+# Allow 12.5% for the cells that repair, the clock tree and hold fixing add after synthesis
+# They came to 10.3% of the scan-swapped cell area in run lane-route-01. An allowance of 11%
+# left the routed lane at 63.2% (run lane-signoff-02), and 12.5% gave 62.4% (run lane-route-03).
 LAYOUT_GROWTH = 0.125
 
 

@@ -13,7 +13,7 @@ import sys
 LANES = 8
 MEMBER_MACRO = "fakeram_256x64"
 
-# routing pitches of the top's vertical layers (um)
+# Routing pitches of the top's layers (um)
 VERTICAL_PITCH = {"M3": 0.036, "M5": 0.048, "M7": 0.064}
 HORIZONTAL_PITCH = {"M2": 0.036, "M4": 0.048, "M6": 0.064}
 
@@ -254,7 +254,7 @@ def main():
     die_w = 2 * notch_x
     die_h = 2 * notch_y
 
-    # Place the lanes: west column from the north edge and from the south edge, east column from the south
+    # Place the lanes, the west column from both ends and the east column from the south
     x_west = 0.0
     x_east = notch_x
     y_row = [0.0, lane_h_snap + channel, 2 * (lane_h_snap + channel)]
@@ -265,7 +265,7 @@ def main():
     lanes[3] = (x_west, y_row[1], orientation(pin_side, bank_side, "E", "N"))
     lanes[4] = (x_west, y_row[0], orientation(pin_side, bank_side, "E", "N"))
     # Lanes 5 to 7 face their pins east, into the margin along the die's east edge, so that
-    # the centre channel beside lanes 3 and 6 carries only the wires of lanes 3 and 4
+    # the centre channel beside lanes 3 and 6 carries only the wires of lanes 3 and 4.
     for k, lane in enumerate((5, 6, 7)):
         lanes[lane] = (x_east, y_row[2 - k], orientation(pin_side, bank_side, "E", "N"))
 
@@ -306,8 +306,7 @@ def main():
     print("bank centroid (%.1f, %.1f), sensor centre (%.1f, %.1f), distance %.1f um"
           % (centroid[0], centroid[1], sensor_cx, sensor_cy, sensor_distance))
 
-    # Shared slot regions: result registers at the west edge, table beside the sensor,
-    # register port at the south, broadcast by the centre channel
+    # Regions of the shared slot, with the table (srgb) beside the sensor
     result_strip = 12.0
     regions = {
         "result": (shared[0], shared[1], shared[0] + result_strip, shared[3]),
@@ -317,9 +316,9 @@ def main():
         "sensor": (sensor_x - halo, sensor_y - halo, sensor_x + sensor_w + halo, sensor_y + sensor_h + halo),
     }
 
-    # Power grid straps, offsets to the strap centre as the grid script takes them
-    # M8 and M9 carry power alone: straps at the kit's widest, 2 um, with the 1 um gap that
-    # wide metal needs between the nets
+    # Power grid straps, with offsets to the strap centre as the grid script takes them
+    # M8 and M9 carry power alone, so their straps take the kit's widest 2 um, with the 1 um gap
+    # that wide metal needs between the nets.
     m9_pitch = 6.2
     m8_pitch = 6.2
     m7_pitch = args.m7_pitch
@@ -343,14 +342,14 @@ def main():
     m9_offset = {"VDD": bump_x0, "VSS": bump_x0 + m9_pitch / 2}
     m8_offset = {"VDD": bump_y0, "VSS": bump_y0 + m8_pitch / 2}
 
-    # The grid script draws straps from its offset on, so the offsets step back to the first
-    # strap pair of each layer inside the die
+    # Step the offsets back to the first strap pair of each layer inside the die, since the
+    # grid script draws straps from its offset on
     def first_strap(offset, pitch):
         return offset - math.floor((offset - strap_width["M9"]) / pitch) * pitch
 
-    # Feed points: the M9 straps of the bump's net under its pad
-    # The grid ends short of the die's edges and of the notch (by 9.2 to 9.7 um in run
-    # top-route-10), so points within 12 um of them, which lie on no strap, are left out.
+    # Feed points on the M9 straps of each bump's net under its pad
+    # Leave out points within 12 um of the die's edges and of the notch, because the grid ends
+    # short of them (by 9.2 to 9.7 um in run top-route-10) and they lie on no strap.
     edge = 12.0
 
     def inside_grid(x, y):
@@ -365,7 +364,7 @@ def main():
                 if inside_grid(sx, by + dy):
                     sources[net].append((round_um(sx), round_um(by + dy)))
 
-    # M7 strap centres, kept clear by the south edge pins
+    # M7 strap centres, which the south edge pins keep clear of
     m7_first = 2.0 + strap_width["M7"] / 2
     m7_straps = sorted(strap_centres(0, die_w, m7_first, m7_pitch)
                        + strap_centres(0, die_w, m7_first + m7_pitch / 2, m7_pitch))
@@ -447,7 +446,7 @@ def main():
         for name, item in regions.items():
             handle.write("dict set fp_regions %s {%s}\n" % (name, box(item)))
 
-        # Pin spans: edge, fixed coordinate, span, layers
+        # Pin groups, each with its edge, fixed coordinate, span and layers
         handle.write("set fp_pin_groups [dict create]\n")
         for lane in range(3):
             x, y, _ = lanes[lane]
@@ -465,7 +464,7 @@ def main():
             test_span = (lane_w_snap + 1.0, notch_x - 1.0)
         else:
             # Scan and test pins share the south edge under lane 4 with the register port, so
-            # their wires rise over lanes 4 and 3 on M7 and stay out of the centre channel
+            # their wires rise over lanes 4 and 3 on M7 and stay out of the centre channel.
             register_end = lane_w_snap / 2
             test_span = (lane_w_snap / 2 + 2.0, lane_w_snap - 4.0)
         handle.write("dict set fp_pin_groups register {south 0.000 %.3f %.3f {M7}}\n"

@@ -3,7 +3,7 @@
 set path $::env(HANDOFF_OUT)
 puts "handoff sdc: reading back $path"
 
-# Refuse a file that still needs the sign-off helper
+# Refuse a file that still needs sign-off's SDC procedures
 set file [open $path]
 set text [read $file]
 close $file

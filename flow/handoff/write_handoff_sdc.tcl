@@ -9,8 +9,8 @@ foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 
-# Read the constraints with the clock tree built
-# The port budgets then resolve to a reference pin of this corner.
+# Read the constraints with the clock tree built, so that the port budgets resolve to a
+# reference pin of this corner
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 

@@ -1,4 +1,4 @@
-# resolver_lane layout settings
+# Lane layout settings
 
 export DESIGN_NAME     = resolver_lane
 export DESIGN_NICKNAME = resolver_lane
@@ -27,11 +27,11 @@ export IO_CONSTRAINTS      = $(LANE_FLOW_DIR)/pins.tcl
 export PDN_TCL             = $(LANE_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
 
-# Rows stop 6 um beside a macro, so the pin channels hold wires only
+# Stop the rows 6 um beside a macro, so that the pin channels hold wires only
 export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 2
 
-# Routing on M1 to M6, pins on M4 and M5
+# Route on M2 to M6 with clocks from M4, and put the pins on M4 and M5
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4

@@ -1,4 +1,4 @@
-# Lane flow, included by the top-level Makefile
+# Lane synthesis and layout targets
 
 LANE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LANE_ROOT     := $(abspath $(LANE_FLOW_DIR)/../..)
@@ -8,7 +8,7 @@ LANE          := resolver_lane
 LANE_BUILD    ?= $(LANE_ROOT)/build/$(LANE)
 LANE_THREADS  ?= 8
 
-# Constraints: the project's file once it exists, else a scratch copy under build/
+# Use the project's constraints, or a scratch copy under build/ before they exist
 LANE_SDC ?= $(firstword $(wildcard $(LANE_ROOT)/constraints/$(LANE).sdc) $(LANE_BUILD)/tmp/$(LANE).sdc)
 
 LANE_RTL := $(LANE_ROOT)/rtl/common/resolver_pkg.sv \
@@ -17,12 +17,11 @@ LANE_RTL := $(LANE_ROOT)/rtl/common/resolver_pkg.sv \
 
 LANE_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# Stamp of a step's inputs: the sha256 of each file and a line of settings
-# The stamp is rewritten only when that text changes, so a step that depends on it alone
-# is redone for new content, never for a new date. Its lines run under make -n as well (+),
-# so that a dry run plans what a real one would. A file not yet made (under make -n) is
-# listed as missing, and the step that reads it fails on its own. The step keeps a copy of
-# the stamp it ran on (.used), and inputs changed back to that content get its date again.
+# Stamp of a step's inputs, with the sha256 of each file and a line of settings
+# The stamp is rewritten only when its text changes, so a step that depends on it alone is
+# redone for new content and not for a new date. The lines also run under make -n (+), where
+# a file not yet made is listed as missing. A step keeps a copy of the stamp it ran on
+# (.used), and inputs changed back to that content get its date again.
 define content_stamp
 	+@mkdir -p $(dir $(1))
 	+@{ echo "settings $(strip $(3))"; for file in $(sort $(2)); do \
@@ -32,7 +31,7 @@ define content_stamp
 	else mv $(1).new $(1); echo "new inputs in $(1)"; fi
 endef
 
-# A trial size of the range table, such as LANE_RANGE_ENTRIES=48, goes to its own folder
+# Put a trial size of the range table (LANE_RANGE_ENTRIES=48) in a folder of its own
 LANE_SYNTH_DIR := $(LANE_BUILD)/synth$(if $(LANE_RANGE_ENTRIES),_$(LANE_RANGE_ENTRIES))
 LANE_NETLIST   := $(LANE_SYNTH_DIR)/$(LANE).v
 
@@ -43,9 +42,10 @@ lane-synth: $(LANE_NETLIST)
 .PHONY: content-stamps
 content-stamps:
 
-# Copy of a stream without the dates of writing, so that a rebuild gives the same bytes
+# Copy streams without their dates, so that a rebuild gives the same bytes
 GDS_COPY = $(PYTHON) $(LANE_ROOT)/flow/floorplan/clear_gds_dates.py
 
+# Synthesis of the lane
 $(LANE_NETLIST): THREADS = $(LANE_THREADS)
 $(LANE_NETLIST): SYNTH_FILES = $(LANE_RTL)
 $(LANE_NETLIST): SYNTH_SDC = $(LANE_SDC)
@@ -96,7 +96,7 @@ endef
 
 lane-floorplan lane-place lane-cts lane-grt lane-route lane-final: THREADS = $(LANE_THREADS)
 
-# Hand the netlist to the flow once, then keep it as is
+# Hand the netlist to the flow, and start the layout again from it
 # A new database is newer than every later stage of the stock flow, so all of them are redone.
 $(LANE_LAYOUT_STAMP): $(LANE_NETLIST) $(LANE_OUTLINE) content-stamps
 	$(call content_stamp,$@,$(LANE_LAYOUT_INPUTS),$(PNR_EXE) $(FLOW_HOME) $(SYNTH_DONT_USE))
@@ -134,7 +134,7 @@ lane-final: lane-route
 	cp $(LANE_BUILD)/final.def $(LANE_BUILD)/final/$(LANE).def
 	$(GDS_COPY) $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final/$(LANE).gds
 
-# Abstract views for the top: LEF, GDS and Liberty of each corner, each corner in a session of its own
+# Abstract views for the top, one session a corner
 LANE_VIEWS_DIR := $(LANE_BUILD)/views
 LANE_CORNERS   := SS TT FF
 LANE_VIEW_LIBS := $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS_DIR)/$(LANE)_$(corner).lib)
@@ -159,7 +159,7 @@ $(LANE_VIEWS_DIR)/$(LANE).gds: $(LANE_RESULTS)/6_final.gds
 	mkdir -p $(LANE_VIEWS_DIR)
 	$(GDS_COPY) $< $@
 
-# Timing of a saved stage at one corner and mode: make lane-timing LANE_STAGE=3_place LANE_MODE=shift
+# Timing of a saved stage (make lane-timing LANE_STAGE=3_place LANE_MODE=shift)
 # The final database is timed on the flow's extracted parasitics.
 LANE_STAGE  ?= 3_place
 LANE_MODE   ?= func
@@ -176,7 +176,7 @@ lane-timing:
 	  $(PNR_SCRIPT) $(LANE_ROOT)/flow/common/report_timing.tcl > $(LANE_TIMING_REPORT) 2>&1
 	grep -A2 "worst slack\|^tns" $(LANE_TIMING_REPORT) | head -12
 
-# Floorplan and scan check of a saved DEF: make lane-check LANE_CHECK_DEF=build/resolver_lane/place.def
+# Floorplan and scan check (make lane-check LANE_CHECK_DEF=build/resolver_lane/place.def)
 LANE_CHECK_DEF ?= $(LANE_BUILD)/place.def
 lane-check:
 	$(PYTHON) $(LANE_ROOT)/flow/common/check_floorplan.py $(LANE_CHECK_DEF) \

@@ -20,8 +20,9 @@ set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 # Put the header between the banks it addresses
 set row [list [lindex $banks 0] [lindex $banks 1] $header [lindex $banks 2] [lindex $banks 3]]
 
-# Stand the row on the south edge of the core, pins (left edge, M4) facing a channel each
-# The channel is routing only, because rows stop MACRO_ROWS_HALO_X beside a macro.
+# Stand the row on the south edge of the core, with a channel west of each macro
+# Each macro has its M4 pins along its west edge. The channel holds wires only, because the
+# rows stop MACRO_ROWS_HALO_X beside a macro.
 set channel 6.0
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,11 +1,12 @@
-# Lane power grid, M1 to M6
+# Lane power grid
 
+# Connect every supply pin
 add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
-# Rails, M5 straps across the core and the memories, M6 straps as the block's supply pins
+# Rails on M1 and M2, straps on M5 and M6, with M6 as the block's supply pins
 define_pdn_grid -name {lane} -voltage_domains {CORE} -pins {M6}
 add_pdn_stripe -grid {lane} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {lane} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
@@ -15,7 +16,7 @@ add_pdn_connect -grid {lane} -layers {M1 M2}
 add_pdn_connect -grid {lane} -layers {M2 M5}
 add_pdn_connect -grid {lane} -layers {M5 M6}
 
-# Memories: their M4 supply bars meet the M5 straps that cross them
+# Connect the memories' M4 supply bars to the M5 straps that cross them
 define_pdn_grid -name {memories} -voltage_domains {CORE} -macro -cells {fakeram7_256x32 fakeram_256x64} \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid {memories} -layers {M4 M5}
