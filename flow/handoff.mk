@@ -73,11 +73,13 @@ handoff-snapshot:
 	$(call handoff_copy,$(HANDOFF_SIGNOFF)/anycast_resolver/report.json,$(HANDOFF_SNAP_TOP)/report.json)
 
 	@echo "handoff: the layouts against their sign-off runs"
-	@echo "handoff: (GDS files are not compared, because each new stream of the same layout carries a new date)"
 	@$(PYTHON) $(HANDOFF_SCRIPTS)/check_signed_off.py $(HANDOFF_SNAP_LANE)/report.json \
-	  build/resolver_lane/final/resolver_lane.def=$(HANDOFF_SNAP_LANE)/resolver_lane.def
+	  build/resolver_lane/final/resolver_lane.def=$(HANDOFF_SNAP_LANE)/resolver_lane.def \
+	  build/resolver_lane/final/resolver_lane.gds=$(HANDOFF_SNAP_LANE)/resolver_lane.gds
 	@$(PYTHON) $(HANDOFF_SCRIPTS)/check_signed_off.py $(HANDOFF_SNAP_TOP)/report.json \
 	  build/anycast_resolver/final/anycast_resolver.def=$(HANDOFF_SNAP_TOP)/anycast_resolver.def \
+	  build/anycast_resolver/final/anycast_resolver.gds=$(HANDOFF_SNAP_TOP)/anycast_resolver.gds \
+	  build/resolver_lane/views/resolver_lane.gds=$(HANDOFF_SNAP_LANE)/resolver_lane.gds \
 	  build/resolver_lane/views/resolver_lane.lef=$(HANDOFF_SNAP_LANE)/resolver_lane.lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),build/resolver_lane/views/resolver_lane_$(corner).lib=$(HANDOFF_SNAP_LANE)/resolver_lane_$(corner).lib)
 
