@@ -18,7 +18,7 @@ Hand-off views
 ``build/handoff/``, one folder for each level and one for the sensor. In the file names below,
 NAME is the level, MODE the mode and CORNER the corner. The parasitics are those that
 sign-off extracted, so both sign-off runs must have been made on the same layouts
-(``make signoff``). The target checks each layout's DEF, and the lane views that the top was
+(``make signoff``). The target checks each layout's DEF and GDS, and the lane views that the top was
 judged with, against the checksums that the sign-off runs recorded, and stops on a difference.
 
 ================ ======================================== =============================================
@@ -55,14 +55,14 @@ and hold slack must equal those of the session that wrote it.
 ``make handoff-check`` reads the views into a fresh timing run, as you will: the top with the
 lanes' and the sensor's Liberty views, and both levels flat from the two netlists with the
 lane's parasitics read once for each lane. It fails on a missing view, a cell that no library
-gives, or a loaded net without parasitics. On the views of runs lane-signoff-03 and
-top-route-21, in ``func``, it read:
+gives, or a loaded net without parasitics. On the views of release 1.0 (the layouts of runs
+lane-signoff-04 and top-route-22), in ``func``, it read:
 
 =========================================== =========== =========== =========== ===========
 Run                                         Setup SS    Hold SS     Setup FF    Hold FF
 =========================================== =========== =========== =========== ===========
-top by the lanes' views (top-route-21)      +9.9 ps     +28.2 ps    +145.9 ps   +10.6 ps
-both levels flat (top-route-21)             +9.7 ps     +21.2 ps    +145.9 ps   +7.1 ps
+top by the lanes' views (top-route-22)      +12.1 ps    +17.0 ps    +158.1 ps   +9.5 ps
+both levels flat (top-route-22)             +12.1 ps    +17.0 ps    +158.1 ps   +7.1 ps
 =========================================== =========== =========== =========== ===========
 
 The flat run here keeps the top's budget reference, a register of the top. The project's own
@@ -92,18 +92,19 @@ paths:
 
 =================== ============================= ======================= =======================
 Clock               Mean arrival, top registers   Views, SS, min to max   Views, FF, min to max
-                    SS / TT / FF (top-route-21)   (top-route-21)          (top-route-21)
+                    SS / TT / FF (top-route-22)   (top-route-22)          (top-route-22)
 =================== ============================= ======================= =======================
-``core_clk``        581.6 / 427.2 / 338.4 ps      507.2 to 653.5 ps       291.1 to 381.2 ps
-``reg_clk``         563.5 / 398.4 / 304.2 ps      501.0 to 536.1 ps       276.0 to 295.3 ps
-``sensor_ref_clk``  200.1 / 150.6 / 121.2 ps      175.3 to 190.5 ps       106.7 to 116.6 ps
+``core_clk``        571.4 / 416.3 / 326.8 ps      486.2 to 602.1 ps       270.3 to 355.4 ps
+``reg_clk``         548.3 / 388.4 / 297.2 ps      508.6 to 553.7 ps       281.9 to 300.9 ps
+``sensor_ref_clk``  202.1 / 151.8 / 121.8 ps      179.7 to 192.8 ps       109.0 to 119.1 ps
 =================== ============================= ======================= =======================
 
 Inside the block each lane expects ``core_clk`` at its pin early by its own insertion delay,
 so that its registers are clocked with the top's. The lane's mean arrival from its pin is
 270.7 ps at SS, 188.2 ps at TT and 142.2 ps at FF behind a ``BUFx4_ASAP7_75t_R`` driver, and its
 views give 207.7 to 268.2 ps at SS and 112.4 to 146.2 ps at FF for an ideal edge
-(lane-signoff-03). The mean arrivals are those that sign-off reports.
+(lane-signoff-04). The mean arrivals are those that sign-off reports. The views' figures are
+their clock tree paths for a rising edge at the smallest input transition.
 
 Resets
 ------
@@ -186,10 +187,14 @@ The static IR limit of 3% per rail is shared between the levels, because their d
 =============================== ======= ==================== ==================== ===============
 Share                           Limit   VDD                  VSS                  Run
 =============================== ======= ==================== ==================== ===============
-inside a lane, from its pins    1%      0.65%                0.68%                lane-signoff-03
-top, from the bumps             2%      1.86%                1.82%                top-route-21
-sensor's supply pins            1.5%    0.07%                0.08%                top-route-21
+inside a lane, from its pins    1%      0.65%                0.68%                lane-signoff-04
+top, from the bumps             2%      1.58%                1.62%                top-route-22
+sensor's supply pins            1.5%    0.07%                0.08%                top-route-22
 =============================== ======= ==================== ==================== ===============
+
+In top-route-22 the worst VDD drop lies in lane 7 at (240.9, 48.2) um, and the worst VSS drop
+at a request input buffer at (323.1, 313.2) um, against the notch's south edge at the die's
+east side.
 
 The drop analysis assumes flip-chip bumps of 16 um on a 40 um grid, VDD and VSS alternating
 in both directions, the first at (24.592, 13.740) um, and none whose pad would reach into the
@@ -202,8 +207,8 @@ The block's mesh is M8 and M9, 2.0 um straps at a 6.2 um pitch, with signals on 
 The LEF shows the supply only where rails and straps meet the outline's east and west edges (on
 M1, M2, M6 and M8), and covers M9 as an obstruction. The M9 straps under the bumps are in the GDS.
 
-The block draws 386.9 mW at the workload's activity, of which 371.2 mW is in the lanes
-(top-route-21). The power counts 4 mW for each ``fakeram_256x64``, 2.5 mW for each
+The block draws 386.4 mW at the workload's activity, of which 370.5 mW is in the lanes and the
+sensor (top-route-22). The power counts 4 mW for each ``fakeram_256x64``, 2.5 mW for each
 ``fakeram7_256x32`` and 0.5 mW for the sensor.
 
 Crosstalk exposure

@@ -2,21 +2,26 @@ Release 1.0
 ===========
 
 Release 1.0 of Stockerau-ILM is the hardened block ``anycast_resolver`` with its eight
-``resolver_lane`` partitions and the thermal sensor black box, from the RTL frozen at commit
-``e127cc9`` with ``RANGE_ENTRIES`` = 64. You build every deliverable from a clean checkout with
-the targets below. Nothing that is built is kept in the repository.
+``resolver_lane`` partitions and the thermal sensor black box, built from commit ``ed40b53``.
+The RTL is frozen at commit ``e127cc9`` with ``RANGE_ENTRIES`` = 64. You build every deliverable
+from a clean checkout with the targets below. Nothing that is built is kept in the repository.
 
 Verdicts
 --------
 
-================================= ================================================================
-Item                              Verdict
-================================= ================================================================
-sign-off of ``resolver_lane``     SIGNOFF PASS, lane-signoff-04 (``--record``, not ``--release``)
-sign-off of ``anycast_resolver``  SIGNOFF PASS, top-route-22 (``--record``, not ``--release``)
-flat timing of both levels        pass, top-route-22
-hand-off read-back check          not run on top-route-22
-================================= ================================================================
+The release runs are recorded in the run record *release-1.0*. Their layouts equal those of runs
+lane-signoff-04 and top-route-22 byte for byte.
+
+=================================== ================================================================
+Item                                Verdict
+=================================== ================================================================
+sign-off of ``resolver_lane``       SIGNOFF PASS with ``--release``, 29 checks, nothing open
+sign-off of ``anycast_resolver``    SIGNOFF PASS with ``--release``, 30 checks, nothing open
+project checks of ``make signoff``  pass (flat timing, scan shift, four-state run, SLVT share,
+                                    channels, floorplans, sensor supply drop)
+hand-off read-back check            pass, 8 timing runs (top by the lanes' views and both levels
+                                    flat, ``func`` and ``shift``, SS and FF)
+=================================== ================================================================
 
 Deliverables
 ------------
@@ -24,8 +29,8 @@ Deliverables
 =============================================== ================================ =====================================
 Deliverable                                     Built by                         State
 =============================================== ================================ =====================================
-GDS, LEF, Liberty (SS, TT, FF), routed netlist  ``make handoff``                 built from runs lane-signoff-03 and
-and parasitics (SS, TT, FF) of both levels                                       top-route-21
+GDS, LEF, Liberty (SS, TT, FF), routed netlist  ``make handoff``                 built from the layouts of
+and parasitics (SS, TT, FF) of both levels                                       lane-signoff-04 and top-route-22
 resolved constraints of both levels, ``func``   ``make handoff``                 written and read back for every mode
 and ``shift`` at SS, TT and FF                                                   and corner
 sensor LEF, Liberty and model                   ``make handoff``                 copied from the repository, not
@@ -33,10 +38,9 @@ sensor LEF, Liberty and model                   ``make handoff``                
 read-back of the views into a fresh timing run  ``make handoff-check``           passes on the views above
 rejection of a hand-off without a view          ``make handoff-check-case``      rejects the small case without
                                                                                  ``resolver_lane_FF.lib``
-sign-off of the lane and the top                ``make signoff``                 SIGNOFF PASS in lane-signoff-03 and
-                                                                                 top-route-21
-flat timing, scan shift, SLVT share, channels,  ``make signoff``                 flat timing open, the others pass
-sensor drop                                                                      (top-route-21)
+sign-off of the lane and the top                ``make signoff``                 SIGNOFF PASS with ``--release``
+flat timing, scan shift, SLVT share, channels,  ``make signoff``                 pass
+floorplans, sensor drop
 reference model, testbench, four-state run      ``make test``                    pass
 specification, interface, floorplan, budgets,   ``doc/``                         written
 integration notes
@@ -66,5 +70,8 @@ Known limits
 - The handed-off constraints hold for the final layouts they were written from. Each corner has
   a file of its own, because the budget reference differs between corners.
 - Both levels rebuild to the same DEF and GDS bytes in any folder at the same thread count (run
-  rebuild-01, and the closing run's GDS equals the checkout's). Other thread counts were not
-  compared.
+  rebuild-01, the closing run and the release run). Other thread counts were not compared.
+- Scan capture is not simulated and no test patterns were generated. The scan shift simulation
+  shifts through every chain of both levels.
+- The verification plan lists what the testbench does not check (*Verification plan*, section
+  *Not checked*) and the mutants that survive with their reasons.
