@@ -68,6 +68,8 @@ top-clock-11    final         +6.0     0         +10.1  --        0     --      
 top-route-22    final         +5.6     0         +9.5   3         0     --      top-clock-01.rst
 lane-signoff-04 sign-off      +18.9    0         +7.1   --        0     8794    top-clock-01.rst
 top-route-22    sign-off      +12.1    0         +9.6   --        0     --      top-clock-01.rst
+release-1.0     lane sign-off +18.9    0         +7.1   --        0     8794    release-1.0.rst
+release-1.0     top sign-off  +12.1    0         +9.6   --        0     --      release-1.0.rst
 =============== ============= ======== ========= ====== ========= ===== ======= ===========
 
 The figures of lane-place-01 are not valid: the scan swap had left every flop without its
@@ -103,3 +105,8 @@ folder of its own from the netlist of the current lane views. Their overflow cou
 edges over the adjusted capacity after the last repair, all with free tracks; top-clock-01 had
 3 edges short of tracks. Run top-clock-01.rst records what each changed and the flat timing of
 each. Run rebuild-01.rst records two rebuilds of both levels in fresh folders.
+
+Rows release-1.0 are the ``--release`` sign-off runs of release 1.0 from a clean checkout, on
+layouts equal byte for byte to those of lane-signoff-04 and top-route-22. Run top-crosstalk-01
+(``top-crosstalk-01.rst``) estimated the top's crosstalk exposure on top-route-21 and has no
+row, because it changed no layout of the table.
