@@ -185,6 +185,10 @@ top-timing:
 	  $(PNR_SCRIPT) $(TOP_MK_DIR)/report_timing.tcl > $(TOP_BUILD)/timing_$(TOP_STAGE).txt 2>&1
 	grep -A1 "^worst slack\|^tns\|^hold" $(TOP_BUILD)/timing_$(TOP_STAGE).txt | head -12
 
-# Pictures of the saved stages
+# Pictures of a saved stage: make top-images TOP_IMAGE_STAGE=grt
+TOP_IMAGE_STAGE      ?= final
+TOP_IMAGE_RESOLUTION ?= 1.1
 top-images:
-	$(PICTURE) $(TOP_MK_DIR)/images.tcl
+	STAGE_DEF=$(TOP_BUILD)/$(TOP_IMAGE_STAGE).def STAGE_PNG=$(TOP_BUILD)/$(TOP_IMAGE_STAGE).png \
+	  STAGE_RESOLUTION=$(TOP_IMAGE_RESOLUTION) MACRO_LEFS="$(LANE_LEF) $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor.lef" \
+	  $(PICTURE) $(TOP_MK_DIR)/images.tcl
