@@ -6,19 +6,34 @@ per cycle from their pipeline: they subtract the local SRGB base, resolve the SI
 the mapping-server ranges, read the anycast group's header and member row from SRAM and pick one
 eligible member by flow hash. The top, `anycast_resolver`, adds the 64-neighbor SRGB table that
 forms the outgoing label, the AXI4-Lite register port with the table-update broadcast, and the
-thermal sensor with its over-temperature alarm. Both levels are signed off from a clean
-checkout of commit `9beb74d` (`make signoff SIGNOFF_ARGS=--record`, 74 minutes): SIGNOFF PASS for
-the lane (run lane-signoff-04) and for the top with its eight lanes and the sensor (run
-top-route-22), and every own check passes, flat timing across both levels included. Release 1.0
-is not cut yet: the sign-off command's `--release` runs and the hand-off build of that commit
-have not been made.
+thermal sensor with its over-temperature alarm.
 
 ![anycast_resolver after detailed routing, eight lanes and the sensor (run top-route-22)](runs/top-route-22.png)
 
+## Release 1.0
+
+Release 1.0 is commit `ed40b53`. From a clean checkout of that commit,
+`make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS at both levels with nothing open, and
+every project check passed. `make handoff` then built and read back the hand-off views of both
+levels (run record `runs/release-1.0.rst`). The layouts are byte for byte those of runs
+lane-signoff-04 and top-route-22, so the figures below carry those run names. The RTL is frozen
+at commit `e127cc9` with `RANGE_ENTRIES` = 64. The commits after the release change documents,
+run records and the picture target (`make top-images`, which redraws the picture below), and no
+input of the layouts.
+
+Every target in the table below is met, and `signoff/pending` is empty. The release notes
+(`doc/release.rst`) list these known limits:
+
+- The SRAMs are the kit's abstract models, so every timing, power and drop figure is an
+  estimate.
+- The sensor's views have not been reviewed by its designers.
+- Crosstalk delay was only estimated, outside sign-off.
+- `reg_clk` reaches the top's registers 13.5 ps (SS) to 21.3 ps (FF) before `core_clk`. Every
+  path between the two clocks meets with 22 ps or more in hand.
+
 The documents are in `doc/` (start with `doc/index.rst`): the specification, the interface
-specification, the floorplan, the port budgets, the verification plan, the design review and the
-integration notes. The RTL is frozen at commit `e127cc9` with `RANGE_ENTRIES` = 64; the
-specification's section *RTL freeze* gives the outlines and cell counts.
+specification, the floorplan, the port budgets, the verification plan, the design review, the
+integration notes and the release notes.
 
 ## Targets and results
 
@@ -38,14 +53,14 @@ estimate.
 | Lane static drop | 1% per rail | 0.65% VDD, 0.68% VSS | lane-signoff-04 |
 | Top setup slack, SS, 5% OCV | 0 ps or better | +12.1 ps | top-route-22 sign-off |
 | Top hold slack, all corners and modes | 0 ps or better | +9.6 ps (FF) | top-route-22 sign-off |
-| Port register skew, core_clk at SS | 33.4 ps or less | 27.3 ps | top-route-22 sign-off |
+| Port register skew, core_clk, worst corner | 33.4 ps or less | 27.3 ps (FF) | top-route-22 sign-off |
 | Top router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | top-route-22 sign-off |
 | Top cells as placed | about 27,000 | 37,642 (26,436 synthesized) | top-route-22 sign-off |
 | Top power, workload activity | none given | 386.4 mW (macros 370.5 mW) | top-route-22 sign-off |
-| Top static drop | 2% per rail | 1.62% worst rail (was 1.86%) | top-route-22 sign-off |
+| Top static drop | 2% per rail | 1.58% VDD, 1.62% VSS | top-route-22 sign-off |
 | Sensor supply drop | 1.5% or less | 0.07% VDD, 0.08% VSS | `check_sensor_drop.py` on top-route-22 |
 | Sensor centre to member-bank centroid | 60 um or less | 0.2 um | `check_top_floorplan.py` on top-route-22 |
-| Centre channel at global route | no overflow | 3 gcell edges over after the first pass, none in the routed layout's report; router clean | run top-route-22 |
+| Centre channel at global route | no overflow | none inside the channel (3 gcell edges one track over, on the east edges of lanes 0 and 4), router clean | run top-route-22 |
 | Flat timing, both levels, extracted | 0 ps or better | setup +18.1 ps at SS, hold +7.1 ps at FF, both modes; levels' mean arrivals within 6 ps | `make flat-timing` on top-route-22 |
 | Scan shift through every chain | every chain shifts | 16 top chains and 2 lane chains | `make top-scan-shift lane-scan-shift` on top-route-22 |
 | SLVT share of cells | 35% or less | lane 17.4%, top 16.1% | lane-signoff-04, top-route-22 |
@@ -53,11 +68,12 @@ estimate.
 | Mutants caught, top and lane | 85% and 70% in control | top 97%, 90%; lane 97%, 95% | top-route-22, lane-signoff-04 |
 | Coverage of lines and branches | 90% | lane 100%, 100%; top 97.3%, 95.3% | lane-signoff-04, top-route-22 |
 
-Nothing is open in `signoff/pending`. The lanes' registers now share one mean clock arrival with
-the top's (run record `runs/top-clock-01.rst`), and `make top-clock-report` gives the balance of
-`core_clk` and `reg_clk`. Every run is in `runs/README.rst`, and the sign-off figures of both
-levels are recorded in `runs/signoff.csv`. Figures of lane-signoff-04 equal those of
-lane-signoff-03, because the lane rebuilt to the same bytes.
+The release runs of `runs/release-1.0.rst` rebuilt both layouts byte for byte and read every
+figure above again. The lanes' registers share one mean clock arrival with the top's (run record
+`runs/top-clock-01.rst`), and `make top-clock-report` gives the balance of `core_clk` and
+`reg_clk`. Every run is in `runs/README.rst`, and the sign-off figures of both levels are
+recorded in `runs/signoff.csv`. Figures of lane-signoff-04 equal those of lane-signoff-03,
+because the lane rebuilt to the same bytes.
 
 ## Building and testing
 
@@ -65,12 +81,12 @@ The test command, which CI runs, is:
 
     make ci
 
-It checks the lock, the reference model, the sensor and memory views, the four-state run, the
-bench and design at both levels, the mutants, and both levels' layouts to their final
+It checks the lock, the reference model, the sensor and memory views, the four-state run, lint,
+the bench and design at both levels, the mutants, and both levels' layouts to their final
 databases and GDS, with early sign-off, floorplan, slack, router, scan shift and equivalence
-checks, coverage, and it ends with a line `N passed, N failed`. From a clean clone on this machine's 15 cores, with an empty HOME, it took 17 minutes
-(42 checks, commit `9dd01a7`). `make test` runs the
-quick checks, `make signoff` rebuilds every level, runs the sign-off command on each and then
+checks, coverage, and it ends with a line `N passed, N failed`. From a clean clone of the
+release commit `ed40b53`, with `.ci/run` and an empty HOME on this machine's 15 cores, it ended
+48 passed, 0 failed in 19 minutes. `make test` runs the quick checks, `make signoff` rebuilds every level, runs the sign-off command on each and then
 the project's own checks (scan shift, flat timing, SLVT share, channel widths, floorplan,
 sensor supply drop), and `make handoff` collects the hand-off views of both levels under
 `build/handoff/`.
