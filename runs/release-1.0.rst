@@ -121,6 +121,12 @@ and read the views into fresh timing runs:
 ``make handoff-check-case`` rejected the hand-off without ``resolver_lane_FF.lib`` and the
 constraints that source the sign-off helper.
 
+CI
+--
+
+CI's test command ran from another clean clone of ``ed40b53`` with ``.ci/run`` and an empty
+HOME. It ended ``48 passed, 0 failed`` in 19 minutes, lint included.
+
 Not checked
 -----------
 
