@@ -1,26 +1,18 @@
 # Scan flop swap
 
-# Keep the flops whose names match a pattern in SCAN_EXCLUDE
+# Every DFFHQN of the block becomes a scan flop
 set block [ord::get_db_block]
 set db [ord::get_db]
-set exclude [expr { [info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {} }]
 
 set scan_enable [$block findNet scan_en]
 if { $scan_enable eq "NULL" } { error "scan swap: no net scan_en" }
 
 # Replace each DFFHQN by the SDFH of the same drive and threshold
 set swapped 0
-set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { ![regexp {^DFFHQN(x[0-9])_ASAP7_75t_(\w+)$} $master -> drive vt] } { continue }
   set name [$inst getName]
-  set skip 0
-  foreach pattern $exclude {
-    if { [string match $pattern $name] } { set skip 1 }
-  }
-  if { $skip } { incr kept; continue }
-
   set twin [$db findMaster SDFH${drive}_ASAP7_75t_$vt]
   if { $twin eq "NULL" } { error "scan swap: no scan twin for $master" }
 
@@ -44,4 +36,4 @@ foreach inst [$block getInsts] {
   [$flop findITerm SE] connect $scan_enable
   incr swapped
 }
-puts "scan swap: $swapped flops swapped, $kept kept by SCAN_EXCLUDE"
+puts "scan swap: $swapped flops swapped"
