@@ -8,6 +8,7 @@ include flow/resolver_lane/lane.mk
 include flow/anycast_resolver/top.mk
 -include tests/flow/scan_shift.mk
 -include flow/anycast_resolver/flat.mk
+include flow/eco/eco.mk
 
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
