@@ -33,9 +33,68 @@ eco-synth: $(ECO_NETLIST)
 
 $(ECO_NETLIST): export SDC_MODE = func
 $(ECO_NETLIST): SYNTH_FILES = $(ECO_RTL)
-$(ECO_NETLIST): SYNTH_SDC = $(ECO_SDC)
+$(ECO_NETLIST): SYNTH_SDC = $(ECO_BUILD)/synth/synthesis.sdc
 $(ECO_NETLIST): SYNTH_SDC_DIRS = $(TOP_SDC_DIRS)
 $(ECO_NETLIST): SYNTH_DONT_USE = $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE_DEFAULT))
 $(ECO_NETLIST): SYNTH_MACRO_LIBS = $(LANE_LIB) $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_SS.lib
-$(ECO_NETLIST): $(ECO_SRC)/applied
+$(ECO_NETLIST): $(ECO_SRC)/applied $(ECO_DIR)/synthesis.sdc
+	mkdir -p $(ECO_BUILD)/synth
+	cat $(ECO_SDC) $(ECO_DIR)/synthesis.sdc > $(ECO_BUILD)/synth/synthesis.sdc
 	$(call run_synthesis,anycast_resolver,$(ECO_BUILD)/synth)
+
+# The released top, rebuilt, must equal release 1.0 byte for byte
+ECO_RELEASE_RECORD := $(PROJECT_ROOT)/runs/release-1.0.rst
+ECO_BASE_FILES     := anycast_resolver/final/anycast_resolver.def anycast_resolver/final/anycast_resolver.gds
+
+.PHONY: eco-base eco-base-case eco-cones eco-layout
+
+eco-base: top-final
+	$(PYTHON) $(ECO_DIR)/check_base.py $(ECO_RELEASE_RECORD) $(PROJECT_ROOT)/build $(ECO_BASE_FILES)
+
+# A changed DEF must fail the comparison
+eco-base-case: top-final
+	mkdir -p $(ECO_BUILD)/base_case/anycast_resolver/final
+	cp $(PROJECT_ROOT)/build/anycast_resolver/final/anycast_resolver.def $(ECO_BUILD)/base_case/anycast_resolver/final/
+	echo "# changed" >> $(ECO_BUILD)/base_case/anycast_resolver/final/anycast_resolver.def
+	! $(PYTHON) $(ECO_DIR)/check_base.py $(ECO_RELEASE_RECORD) $(ECO_BUILD)/base_case anycast_resolver/final/anycast_resolver.def
+	@echo "release base case: rejected as it must be"
+
+# Cones of the changed registers and gate enables, from the patched and the released netlists
+ECO_CONES = $(ECO_BUILD)/cones.tsv
+ECO_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+eco-cones: $(ECO_CONES)
+
+$(ECO_CONES): $(ECO_NETLIST) $(TOP_NETLIST) $(ECO_DIR)/endpoints.txt $(ECO_DIR)/extract_cones.py
+	$(PYTHON) $(ECO_DIR)/extract_cones.py $(ECO_NETLIST) --base $(TOP_NETLIST) --endpoints $(ECO_DIR)/endpoints.txt \
+	  --lef $(ECO_CELL_LEFS) $(LANE_LEF) $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor.lef --out $@ \
+	  | tee $(ECO_BUILD)/cones.log
+
+# The ECO stage on the released routed database, then the flow's fill, report and GDS
+ECO_RESULTS = $(ECO_BUILD)/results/asap7/anycast_resolver/base
+ECO_FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+ECO_FLOW = SDC_MODE=func $(ORFS) DESIGN_CONFIG=$(TOP_MK_DIR)/config.mk WORK_HOME=$(ECO_BUILD) TOP_BUILD=$(TOP_BUILD) \
+  FLOW_COMMON=$(PROJECT_ROOT)/flow/common SDC_FILE=$(ECO_SDC) \
+  DONT_USE_CELLS="$(SYNTH_DONT_USE_DEFAULT)" SET_RC_TCL=$(PROJECT_ROOT)/flow/common/set_rc.tcl
+
+eco-layout: eco-base $(ECO_CONES)
+	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/reports
+	SDC_MODE=func ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(ECO_SDC) ECO_CONES=$(ECO_CONES) \
+	  ECO_SLOW_LIBS="$(ASAP7_SS_LIBS) $(LANE_LIB) $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_SS.lib" \
+	  ECO_FAST_LIBS="$(ASAP7_FF_LIBS) $(subst _SS.lib,_FF.lib,$(LANE_LIB)) $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_FF.lib" \
+	  SET_RC_TCL=$(PROJECT_ROOT)/flow/common/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  ECO_REPORTS=$(ECO_BUILD)/reports ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK) \
+	  ECO_ODB=$(ECO_RESULTS)/5_route.odb ECO_ODB_SDC=$(ECO_RESULTS)/5_route.sdc \
+	  $(PNR_SCRIPT) $(ECO_DIR)/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
+	grep "^eco:" $(ECO_BUILD)/eco.log
+
+# Fill, final report and GDS by the flow, from the ECO's routed database
+.PHONY: eco-final
+eco-final: eco-layout
+	+$(ECO_FLOW) -o $(ECO_RESULTS)/5_route.odb -o $(ECO_RESULTS)/5_route.sdc do-finish
+	+$(ECO_FLOW) do-gds
+	STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_DEF=$(ECO_BUILD)/final.def $(PNR_SCRIPT) $(TOP_MK_DIR)/write_def.tcl > $(ECO_BUILD)/final.def.log 2>&1
+	mkdir -p $(ECO_BUILD)/final
+	cp $(ECO_BUILD)/final.def $(ECO_BUILD)/final/anycast_resolver.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final/anycast_resolver.v
+	$(GDS_COPY) $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final/anycast_resolver.gds
