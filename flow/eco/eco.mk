@@ -98,3 +98,15 @@ eco-final: eco-layout
 	cp $(ECO_BUILD)/final.def $(ECO_BUILD)/final/anycast_resolver.def
 	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final/anycast_resolver.v
 	$(GDS_COPY) $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final/anycast_resolver.gds
+
+# Frozen table of the ECO sign-off, from the stage's lists, and its check against them
+ECO_FROZEN_TABLE = $(PROJECT_ROOT)/signoff/anycast_resolver_eco.frozen.toml
+ECO_FROZEN_ARGS  = --removed $(ECO_BUILD)/reports/removed_cells.txt --added $(ECO_BUILD)/reports/added_registers.txt \
+  --out $(ECO_FROZEN_TABLE)
+
+.PHONY: eco-frozen-table eco-frozen-check
+eco-frozen-table:
+	$(PYTHON) $(ECO_DIR)/frozen_table.py $(ECO_FROZEN_ARGS)
+
+eco-frozen-check:
+	$(PYTHON) $(ECO_DIR)/frozen_table.py $(ECO_FROZEN_ARGS) --check
