@@ -4,7 +4,9 @@ Design review
 The architecture was reviewed against the requirements before design work started. Each finding
 was shown by a worked case, and each fix is part of the *Stockerau-ILM specification*. DR-13 to
 DR-15 concern the reset and read-back details that the specification adds to the architecture,
-and were checked the same way. Bench runs are named by their plusarg (``+test=NAME``), as in the
+and were checked the same way. DR-16 to DR-19 concern the change of release 1.1, HYSTERESIS as an
+ECO on the routed top. They were checked the same way, and their fixes are part of the register
+map and of the ECO. Bench runs are named by their plusarg (``+test=NAME``), as in the
 *Verification plan*.
 
 .. list-table::
@@ -148,3 +150,46 @@ and were checked the same way. Bench runs are named by their plusarg (``+test=NA
      - Header and member read-backs use free slots only. A read that finds none within the window
        is abandoned and answered with SLVERR. Forced slots are for writes only.
      - ``+test=readback`` under full load
+   * - DR-16
+     - HYSTERESIS at 0x0028 breaks the released testbench. ``+test=register_map`` reads every
+       word from 0x0000 to 0x007C for reset values and writable fields, lists 0x0028 first among
+       the unmapped addresses, and writes 0xFFFF_FFFF there expecting SLVERR. The ECO netlist
+       then answers OKAY four times and the run fails, and with it the gate-level simulation and
+       the mutant runs. The write also leaves HYSTERESIS at 0x3FF for the rest of the run.
+     - serious
+     - HYSTERESIS at 0x0084, which no released run or case touches. The testbench patched with
+       one added run (the twelfth, ``+test=hysteresis``) is the ECO's main testbench, because an
+       extra testbench does not count at a release.
+     - every released run passing unchanged on the ECO netlist, and ``+test=hysteresis``
+   * - DR-17
+     - HYSTERESIS sits on the configuration registers' clock gate, whose enable gains the
+       HYSTERESIS write. The enable drives the gate and not a register, so an ECO that copies
+       register cones alone keeps the enable of release 1.0. A write of 5 to HYSTERESIS then
+       gives the registers no clock edge and HYSTERESIS stays 0. With THRESHOLD 400, the alarm
+       set at code 405 clears at 400 instead of 395.
+     - moderate
+     - The ECO copies the cone of every changed clock-gate enable as well as of every changed
+       register.
+     - the equivalence check of the ECO netlist against the patched RTL, and
+       ``+test=hysteresis`` (HYSTERESIS written and read back, then the clear level tested)
+   * - DR-18
+     - The cell estimate leaves out the register port's read path. A new mapped address changes
+       the cones of ``reg_rdata[9:0]``, ``reg_rresp`` and ``reg_bresp``, about 18 cells a bit
+       through the read multiplexers. The ECO then copies about 290 cells against the 150 to
+       250 planned, and a target for cells added that is taken from the plan fails.
+     - moderate
+     - The plan estimates about 300 cells. The ECO's own targets come from a trial extraction of
+       the cones.
+     - the goals of the ECO's sign-off on cells added, removed and moved
+   * - DR-19
+     - The frozen table cannot keep what the ECO changes by design. New flops are new sinks of
+       the clock tree, and the sweep removes cells of the starting netlist, so a frozen clock
+       tree or placement fails on every correct ECO.
+     - minor
+     - The frozen table keeps the ports, pins, pin order, outline and supply layers. Netlist,
+       logic, clock tree and placement are bounded by the ECO's own goals, and the removed cells
+       and added sinks are listed with reasons under the check's exceptions.
+     - the frozen check of the ECO's sign-off
+
+The review of release 1.1 also corrected one statement of the change. The alarm is already a
+flop in release 1.0, and the change alters its next-state logic only, without an added stage.

@@ -235,6 +235,23 @@ exposure of the top until a crosstalk-aware sign-off judges it. These figures re
 abstract SRAM models and are estimates. Noise on quiet nets, coupling to the lanes' own wires
 and timing windows were not analysed.
 
+Release 1.1
+-----------
+
+Release 1.1 adds hysteresis to the over-temperature alarm as an ECO on the routed top of release
+1.0. At the ports nothing changes. The ports, pins, pin order, outline, clocks, resets and port
+budgets are those of release 1.0. At the registers HYSTERESIS at 0x0084 is new, and the alarm
+follows the hysteresis rule of the *Interface specification*, section *Sensor and alarm*. With
+HYSTERESIS at 0, its reset value, the alarm is exactly that of release 1.0, so software that does
+not write HYSTERESIS sees no difference.
+
+The lane is not changed, and its views are those of release 1.0. The top of release 1.0 holds
+no spare cells, so the ECO adds, removes and places cells in free sites of the shared slot. It
+therefore changes base layers as well as metal, and you receive a new GDS of the top rather than
+a metal-only mask change, with the top's other views written again from the new layout. The
+figures in these notes are those of release 1.0. Those of the top after the ECO come from the
+ECO's own runs.
+
 Estimates
 ---------
 

@@ -161,32 +161,37 @@ is not ``4'b1111`` is answered with SLVERR and has no effect. An address that is
 is answered with SLVERR, and a read of it returns 0. Bits that the table does not name read as 0
 and are ignored on writes.
 
+HYSTERESIS is new in release 1.1. It is placed at 0x0084, above the words of release 1.0, so
+that 0x0028 to 0x003C and 0x0080 stay unmapped as before.
+
 Registers in the core domain (marked *core*) answer all accesses with SLVERR while the core
 domain is in reset, and the access has no effect.
 
-================== ========= ====== =============================================================
-Address            Name      Access Contents
-================== ========= ====== =============================================================
-0x0000             ID        RO     0x5349_4C4D
-0x0004             CONFIG    RO     [7:0] ``RANGE_ENTRIES``, [15:8] pipelines (8), [23:16] SRGB
-                                    entries (64)
-0x0008             STATUS    RO     [0] core domain in reset, [1] table operation in progress,
-                                    [2] ``overtemp_alarm``
-0x000C             CONTROL   RW     [0] sensor enable (reset 0)
-0x0010             WINDOW    RW     *core*. [7:0] slot window in ``core_clk`` cycles (reset 64)
-0x0014             THRESHOLD RW     [9:0] over-temperature threshold (reset 0x3FF)
-0x0018             TEMP      RO     [9:0] latest temperature code, [16] a code was captured
-0x001C             VOLTAGE   RO     [9:0] latest supply voltage code, [16] a code was captured
-0x0020             OP_ADDR   RW     [7:0] entry, group or row, [18:16] lane for read-back
-0x0024             OP_CMD    RW     [2:0] operation code. A write starts the operation. A read
-                                    returns the last code written and, in [8], whether the last
-                                    operation ended with SLVERR
-0x0040 to 0x005C   OP_DATA   RW     eight data words, ``OP_DATA[k]`` at 0x0040 + 4k
-0x0060 to 0x007C   FORCED    RO     *core*. [15:0] forced slots of lane ``k`` at 0x0060 + 4k,
-                                    saturating at 0xFFFF
-0x1000 + 8n        SRGB_BASE RW     *core*. [19:0] base of SRGB entry ``n`` (0 to 63)
-0x1004 + 8n        SRGB_SIZE RW     *core*. [19:0] size of SRGB entry ``n``
-================== ========= ====== =============================================================
+================== ========== ====== =============================================================
+Address            Name       Access Contents
+================== ========== ====== =============================================================
+0x0000             ID         RO     0x5349_4C4D
+0x0004             CONFIG     RO     [7:0] ``RANGE_ENTRIES``, [15:8] pipelines (8), [23:16] SRGB
+                                     entries (64)
+0x0008             STATUS     RO     [0] core domain in reset, [1] table operation in progress,
+                                     [2] ``overtemp_alarm``
+0x000C             CONTROL    RW     [0] sensor enable (reset 0)
+0x0010             WINDOW     RW     *core*. [7:0] slot window in ``core_clk`` cycles (reset 64)
+0x0014             THRESHOLD  RW     [9:0] over-temperature threshold (reset 0x3FF)
+0x0018             TEMP       RO     [9:0] latest temperature code, [16] a code was captured
+0x001C             VOLTAGE    RO     [9:0] latest supply voltage code, [16] a code was captured
+0x0020             OP_ADDR    RW     [7:0] entry, group or row, [18:16] lane for read-back
+0x0024             OP_CMD     RW     [2:0] operation code. A write starts the operation. A read
+                                     returns the last code written and, in [8], whether the last
+                                     operation ended with SLVERR
+0x0040 to 0x005C   OP_DATA    RW     eight data words, ``OP_DATA[k]`` at 0x0040 + 4k
+0x0060 to 0x007C   FORCED     RO     *core*. [15:0] forced slots of lane ``k`` at 0x0060 + 4k,
+                                     saturating at 0xFFFF
+0x0084             HYSTERESIS RW     [9:0] over-temperature alarm hysteresis (reset 0), from
+                                     release 1.1
+0x1000 + 8n        SRGB_BASE  RW     *core*. [19:0] base of SRGB entry ``n`` (0 to 63)
+0x1004 + 8n        SRGB_SIZE  RW     *core*. [19:0] size of SRGB entry ``n``
+================== ========== ====== =============================================================
 
 A write of SRGB_BASE is held in a staging register, and the following write of SRGB_SIZE for
 the same entry writes base and size together in one ``core_clk`` cycle. A SRGB_SIZE write
@@ -273,12 +278,37 @@ Sensor and alarm
 
 While CONTROL[0] is 1, the sensor interface converts continuously, alternating temperature and
 supply voltage, and stores each code in TEMP or VOLTAGE with bit 16 set. Conversions start
-within 1 us after the bit is set. ``overtemp_alarm`` is 1 while TEMP[16] is 1 and the
-temperature code is above THRESHOLD, and it follows a change of either within two ``reg_clk``
-cycles. The sensor black box ``thermal_sensor`` starts a conversion when ``start`` is 1 at a
-rising edge of its ``ref_clk``, with ``select`` 0 for temperature and 1 for voltage, and returns
-the code with a one-cycle ``valid`` pulse a fixed number of ``ref_clk`` cycles later. It ignores
-``start`` while it converts.
+within 1 us after the bit is set. The sensor black box ``thermal_sensor`` starts a conversion
+when ``start`` is 1 at a rising edge of its ``ref_clk``, with ``select`` 0 for temperature and 1
+for voltage, and returns the code with a one-cycle ``valid`` pulse a fixed number of ``ref_clk``
+cycles later. It ignores ``start`` while it converts.
+
+``overtemp_alarm`` is registered on ``reg_clk``, and STATUS[2] reads it. It is set when TEMP[16]
+is 1 and the temperature code is above THRESHOLD. Once set, it stays set until the code is at or
+below the clear level, which is THRESHOLD minus HYSTERESIS, or 0 where HYSTERESIS is larger than
+THRESHOLD. The alarm is 0 while TEMP[16] is 0. It is computed in every ``reg_clk`` cycle from
+TEMP and both registers, so it follows a new code, or a write of THRESHOLD or HYSTERESIS, within
+two ``reg_clk`` cycles. The rule gives these boundaries:
+
+=========== ============ ========================== ===========================================
+THRESHOLD   HYSTERESIS   Set by codes               Once set, cleared by codes
+=========== ============ ========================== ===========================================
+400         0            401 and above              400 and below, as in release 1.0
+400         5            401 and above (not 400)    395 and below (396 to 400 hold it)
+3           10           4 and above                0 only (clear level floors at 0)
+0           any          1 and above                0 only
+=========== ============ ========================== ===========================================
+
+With THRESHOLD at 0x3FF, its reset value, no code sets the alarm.
+
+A write of either register while the alarm is set moves the clear level, and the alarm clears
+within two ``reg_clk`` cycles if the code is then at or below it. While the alarm is clear, a
+write of THRESHOLD below the code sets it in the same time. With HYSTERESIS at 0 the clear level
+equals THRESHOLD, and the alarm is that of release 1.0, cycle for cycle.
+
+Release 1.0 specified the alarm as 1 while TEMP[16] is 1 and the code is above THRESHOLD. From
+release 1.1 that statement is replaced by the rule above, which gives the same alarm while
+HYSTERESIS is 0.
 
 TEMP only ever holds a temperature code and VOLTAGE a voltage code. A ``reg_rst_n`` that comes
 during a conversion, at any point from the start to the transfer of the code to ``reg_clk``,
@@ -324,13 +354,14 @@ running. STATUS[0] reads 1, *core* registers and ``OP_CMD`` writes answer SLVERR
 
 ``reg_rst_n`` alone clears the register port (``reg_awready``, ``reg_wready``, ``reg_arready``,
 ``reg_bvalid`` and ``reg_rvalid`` are 0, and transfers in progress are dropped without a
-response), CONTROL, THRESHOLD, TEMP, VOLTAGE, OP_ADDR, OP_CMD and OP_DATA, the sensor interface
-and ``overtemp_alarm``. A conversion in progress is abandoned, as *Sensor and alarm* describes.
-The minimum length of ``reg_rst_n`` lets the sensor end such a conversion while the sensor
-domain is still in reset. A shorter pulse can leave codes in the wrong register.
-Lookups continue. A table operation in progress is cancelled in each lane that has not applied
-it yet, and those lanes keep their old contents. The port takes a new ``OP_CMD`` write after the
-reset, but the operation starts only when the cancellation has ended in every lane.
+response), CONTROL, THRESHOLD, HYSTERESIS, TEMP, VOLTAGE, OP_ADDR, OP_CMD and OP_DATA, the sensor
+interface and ``overtemp_alarm``. An access to HYSTERESIS in the first cycle after the reset ends
+follows the same rules as one to any other register. A conversion in progress is abandoned, as
+*Sensor and alarm* describes. The minimum length of ``reg_rst_n`` lets the sensor end such a
+conversion while the sensor domain is still in reset. A shorter pulse can leave codes in the wrong
+register. Lookups continue. A table operation in progress is cancelled in each lane that has not
+applied it yet, and those lanes keep their old contents. The port takes a new ``OP_CMD`` write
+after the reset, but the operation starts only when the cancellation has ended in every lane.
 
 Both resets together clear all of the above.
 

@@ -59,6 +59,29 @@ top      L in 329.184 x 627.480 um, without the     206,556 um2  37,642    top-r
          627.480 (L 154,917 um2)
 ======== ========================================== ============ ========= ===============
 
+Releases
+--------
+
+======= ================================= ==========================================================
+Release Built from                        Content
+======= ================================= ==========================================================
+1.0     commit ``ed40b53``                the base. RTL frozen at ``e127cc9``, signed off on runs
+                                          lane-signoff-04 and top-route-22
+1.1     release 1.0 and the patches in    HYSTERESIS at 0x0084 and an alarm with hysteresis, as a
+        ``eco/``                          functional ECO on the routed top. The lane is unchanged
+======= ================================= ==========================================================
+
+In release 1.0 the alarm follows the comparison of the latest temperature code with THRESHOLD, so
+a code that wanders by one step around THRESHOLD toggles ``overtemp_alarm`` at every conversion.
+Release 1.1 adds HYSTERESIS, which lowers the level at which a set alarm clears (see the
+*Interface specification*, section *Sensor and alarm*). Nothing else changes at the ports or
+registers.
+
+Release 1.1 leaves the frozen RTL, the testbench, the reference model and the scripts of release
+1.0 as they are. The change is a set of patches in ``eco/`` that make applies to a copy under
+``build/``. The routed top of release 1.0 is then rebuilt, and a scripted ECO stage changes it
+to match the patched RTL. ``resolver_lane`` and its views are those of release 1.0.
+
 Clocks
 ------
 
@@ -184,8 +207,9 @@ sensor interface      ``sensor_interface``   conversions on ``sensor_ref_clk``, 
 reset synchronizers   ``reset_sync``         one for each domain (core, register, sensor)
 ===================== ====================== ===============================================
 
-The over-temperature alarm compares the latest temperature code with THRESHOLD and is registered
-on ``reg_clk``.
+The over-temperature alarm is registered on ``reg_clk``. It is set when the latest temperature
+code is above THRESHOLD. From release 1.1 a set alarm clears only at or below a clear level that
+HYSTERESIS sets below THRESHOLD.
 
 Table updates
 -------------
@@ -310,7 +334,8 @@ buffer tree. ``test_mode`` bypasses the reset synchronizers and holds the SRAMs'
 
 Clock gates with a test enable sit behind a wrapper. They gate each range entry, each SRGB entry,
 the configuration registers and the data registers of the pipeline stages. Valid bits and control
-state stay on the ungated clock.
+state stay on the ungated clock. From release 1.1 HYSTERESIS is one of the configuration
+registers, and their gate's enable includes a write of it.
 
 Floorplan
 ---------

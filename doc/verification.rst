@@ -70,6 +70,12 @@ fail.
 with ``$readmemh``, and a readable listing in tests/cases/directed.txt. Both files are
 generated, and they must be regenerated after a change of the model or of the cases.
 
+Release 1.1 keeps tb/, model/ and sim/ as they were released. Its patches of the testbench and
+the model are applied, with the RTL patch, to a copy under ``build/``, and the testbench of that
+copy is the ECO's main testbench. Its ``run.sh verilator`` runs the eleven released two-state
+runs and then ``+test=hysteresis`` as the twelfth. The released runs are not changed, and they
+must pass on it with HYSTERESIS at its reset value of 0.
+
 Runs
 ----
 
@@ -143,6 +149,18 @@ Plusargs                    What the run checks                                 
 ``+test=range_bounds``      Range entries in pairs that share an end (see below), every      none
                             header written. Every pipeline looks up both starts of each
                             pair and the index on either side.
+``+test=hysteresis``        Release 1.1 only. The alarm at the set and clear boundaries      DR-16, DR-17
+                            (a code equal to THRESHOLD, THRESHOLD + 1, the clear level and
+                            one below it), a clear level that floors at 0, THRESHOLD at 0
+                            and at 0x3FF, writes of THRESHOLD and of HYSTERESIS while the
+                            alarm is set, and a partial-strobe write to HYSTERESIS, which
+                            must answer SLVERR and change nothing. A register reset while
+                            the alarm is set must clear it, and an access follows in the
+                            first cycle after the reset ends. Then HYSTERESIS is written
+                            with 5 and read back at THRESHOLD 400, and the alarm set at
+                            code 405 must stay set at codes 396 to 400 and clear at 395,
+                            which fails if the configuration clock gate misses the
+                            HYSTERESIS write.
 ``+test=xcheck``            Four-state run from unknown values: no control output            DR-4
                             (``res_valid``, ``res_drop``, the ready and valid outputs,
                             ``reg_bresp``, ``reg_rresp``, ``overtemp_alarm``) is unknown
@@ -272,6 +290,14 @@ files that sign-off's drop analysis writes (``build/signoff/anycast_resolver/ir`
 the drop against the typical corner's 0.7 V, which that analysis uses. A missing file, line or
 pin fails it, and so does the case in ``tests/flow/cases/sensor_drop_high`` (2.00% on VDD).
 ``make signoff`` runs it after the top's sign-off.
+
+Equivalence with the RTL
+------------------------
+
+Sign-off compares each level's netlist with the RTL in the equivalence check. For the top of
+release 1.0 the check rests 12 of its 19,408 compare points (``u_core_registers.read_data[20]``
+and others) on random simulation, 64 runs of 20,000 cycles each, and not on a proof. The figure
+for the top after the ECO of release 1.1 is given in the ECO's run record.
 
 Mutants
 -------
