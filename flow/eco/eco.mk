@@ -46,7 +46,7 @@ $(ECO_NETLIST): $(ECO_SRC)/applied $(ECO_DIR)/synthesis.sdc
 ECO_RELEASE_RECORD := $(PROJECT_ROOT)/runs/release-1.0.rst
 ECO_BASE_FILES     := anycast_resolver/final/anycast_resolver.def anycast_resolver/final/anycast_resolver.gds
 
-.PHONY: eco-base eco-base-case eco-cones eco-layout
+.PHONY: eco-base eco-base-case eco-cones eco-layout eco-final
 
 eco-base: top-final
 	$(PYTHON) $(ECO_DIR)/check_base.py $(ECO_RELEASE_RECORD) $(PROJECT_ROOT)/build $(ECO_BASE_FILES)
@@ -77,7 +77,17 @@ ECO_FLOW = SDC_MODE=func $(ORFS) DESIGN_CONFIG=$(TOP_MK_DIR)/config.mk WORK_HOME
   FLOW_COMMON=$(PROJECT_ROOT)/flow/common SDC_FILE=$(ECO_SDC) \
   DONT_USE_CELLS="$(SYNTH_DONT_USE_DEFAULT)" SET_RC_TCL=$(PROJECT_ROOT)/flow/common/set_rc.tcl
 
-eco-layout: eco-base $(ECO_CONES)
+# The stage is redone when the content of an input changes
+ECO_LAYOUT_INPUTS = $(ECO_CONES) $(TOP_RESULTS)/6_final.odb $(ECO_SDC) $(ECO_DIR)/eco.tcl $(ECO_REPAIR_HOOK) \
+  $(PROJECT_ROOT)/flow/common/set_rc.tcl $(LANE_LIB) $(subst _SS.lib,_FF.lib,$(LANE_LIB))
+ECO_LAYOUT_STAMP = $(ECO_BUILD)/layout_inputs.sha256
+
+$(ECO_LAYOUT_STAMP): $(ECO_CONES) content-stamps
+	$(call content_stamp,$@,$(ECO_LAYOUT_INPUTS),$(PNR_EXE) $(THREADS) $(ECO_FILL_CELLS))
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_LAYOUT_STAMP)
+	cp -p $< $<.used
+	rm -rf $(ECO_RESULTS) $(ECO_BUILD)/reports $(ECO_BUILD)/final
 	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/reports
 	SDC_MODE=func ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(ECO_SDC) ECO_CONES=$(ECO_CONES) \
 	  ECO_SLOW_LIBS="$(ASAP7_SS_LIBS) $(LANE_LIB) $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_SS.lib" \
@@ -88,16 +98,24 @@ eco-layout: eco-base $(ECO_CONES)
 	  $(PNR_SCRIPT) $(ECO_DIR)/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
 	grep "^eco:" $(ECO_BUILD)/eco.log
 
+eco-layout: eco-base
+	+$(MAKE) $(ECO_RESULTS)/5_route.odb
+
 # Fill, final report and GDS by the flow, from the ECO's routed database
 .PHONY: eco-final
-eco-final: eco-layout
+ECO_FINAL = $(ECO_BUILD)/final/anycast_resolver.gds
+
+$(ECO_FINAL): $(ECO_RESULTS)/5_route.odb
 	+$(ECO_FLOW) -o $(ECO_RESULTS)/5_route.odb -o $(ECO_RESULTS)/5_route.sdc do-finish
 	+$(ECO_FLOW) do-gds
 	STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_DEF=$(ECO_BUILD)/final.def $(PNR_SCRIPT) $(TOP_MK_DIR)/write_def.tcl > $(ECO_BUILD)/final.def.log 2>&1
 	mkdir -p $(ECO_BUILD)/final
 	cp $(ECO_BUILD)/final.def $(ECO_BUILD)/final/anycast_resolver.def
 	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final/anycast_resolver.v
-	$(GDS_COPY) $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final/anycast_resolver.gds
+	$(GDS_COPY) $(ECO_RESULTS)/6_final.gds $@
+
+eco-final: eco-layout
+	+$(MAKE) $(ECO_FINAL)
 
 # Frozen table of the ECO sign-off, from the stage's lists, and its check against them
 ECO_FROZEN_TABLE = $(PROJECT_ROOT)/signoff/anycast_resolver_eco.frozen.toml
