@@ -54,6 +54,7 @@ PNR_SCRIPT = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
 # Pictures, from a DEF, in OpenROAD's viewer
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_init -threads $(THREADS)
+PICTURE_GUI = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -exit -no_init -threads $(THREADS)
 
 # laypnr's own commands for the top, sourced by the flow's hooks of the same stage
 export TOP_POST_FLOORPLAN_HOOK    := $(TOOLS_DIR)/hooks/top_post_floorplan.tcl
