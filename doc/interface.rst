@@ -299,12 +299,19 @@ THRESHOLD   HYSTERESIS   Set by codes               Once set, cleared by codes
 0           any          1 and above                0 only
 =========== ============ ========================== ===========================================
 
-With THRESHOLD at 0x3FF, its reset value, no code sets the alarm.
+With THRESHOLD at 0x3FF, its reset value, no code sets the alarm. An alarm that is already set
+when THRESHOLD is raised to 0x3FF stays set until the code falls to the clear level, 0x3FF minus
+HYSTERESIS.
 
 A write of either register while the alarm is set moves the clear level, and the alarm clears
 within two ``reg_clk`` cycles if the code is then at or below it. While the alarm is clear, a
-write of THRESHOLD below the code sets it in the same time. With HYSTERESIS at 0 the clear level
-equals THRESHOLD, and the alarm is that of release 1.0, cycle for cycle.
+write of THRESHOLD below the code sets it in the same time. The register takes the write at the
+``reg_clk`` edge at which BVALID rises, and the alarm follows at the next edge. With HYSTERESIS at 0 the clear level equals THRESHOLD, and the alarm is that of
+release 1.0, cycle for cycle.
+
+The two registers are written one at a time, so a set alarm can clear between the writes
+although the final values would hold it. Write first the register whose change lowers the clear
+level: HYSTERESIS when both rise, THRESHOLD when both fall.
 
 Release 1.0 specified the alarm as 1 while TEMP[16] is 1 and the code is above THRESHOLD. From
 release 1.1 that statement is replaced by the rule above, which gives the same alarm while

@@ -128,3 +128,12 @@ eco-frozen-table:
 
 eco-frozen-check:
 	$(PYTHON) $(ECO_DIR)/frozen_table.py $(ECO_FROZEN_ARGS) --check
+
+# Picture of the changed region, new cells highlighted
+ECO_IMAGE_RESOLUTION ?= 0.1
+.PHONY: eco-images
+eco-images:
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && $$1 == "-" { print $$2 }' $(PROJECT_ROOT)/build/anycast_resolver/final/anycast_resolver.def > $(ECO_BUILD)/released_cells.txt
+	STAGE_DEF=$(ECO_BUILD)/final/anycast_resolver.def STAGE_PNG=$(ECO_BUILD)/eco_region.png STAGE_RESOLUTION=$(ECO_IMAGE_RESOLUTION) \
+	  RELEASED_CELLS=$(ECO_BUILD)/released_cells.txt MACRO_LEFS="$(LANE_LEF) $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor.lef" \
+	  $(PICTURE_GUI) $(ECO_DIR)/images.tcl
