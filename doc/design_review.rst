@@ -6,7 +6,8 @@ was shown by a worked case, and each fix is part of the *Stockerau-ILM specifica
 DR-15 concern the reset and read-back details that the specification adds to the architecture,
 and were checked the same way. DR-16 to DR-19 concern the change of release 1.1, HYSTERESIS as an
 ECO on the routed top. They were checked the same way, and their fixes are part of the register
-map and of the ECO. Bench runs are named by their plusarg (``+test=NAME``), as in the
+map and of the ECO. DR-20 to DR-23 come from a second review of that change, by a reviewer who was
+given only the requirements and the change. Bench runs are named by their plusarg (``+test=NAME``), as in the
 *Verification plan*.
 
 .. list-table::
@@ -186,10 +187,44 @@ map and of the ECO. Bench runs are named by their plusarg (``+test=NAME``), as i
        the clock tree, and the sweep removes cells of the starting netlist, so a frozen clock
        tree or placement fails on every correct ECO.
      - minor
-     - The frozen table keeps the ports, pins, pin order, outline and supply layers. Netlist,
-       logic, clock tree and placement are bounded by the ECO's own goals, and the removed cells
-       and added sinks are listed with reasons under the check's exceptions.
-     - the frozen check of the ECO's sign-off
+     - The frozen table keeps the ports, pins, pin order, outline and supply layers, and the
+       placement and clock tree except for the removed cells and added sinks, which are listed
+       under the check's exceptions. Netlist and logic are bounded by the ECO's own goals on
+       cells added, removed, resized and moved and nets rerouted.
+     - the frozen check and goals of the ECO's sign-off
+   * - DR-20
+     - The ten HYSTERESIS flops are new sinks of the configuration gate's routed clock. Copied as
+       plain flops from the synthesized netlist, they would sit on no scan chain.
+     - serious
+     - The ECO makes each new flop a scan flop on the clock net and scan enable of its
+       neighbour ``u_register_port.sensor_enable`` and stitches the ten into that flop's chain
+       ahead of it. The repair after routing times them on extracted wires.
+     - scan shift through all 16 chains of the ECO's netlist, which counts every scan flop on
+       a chain, and sign-off's clocks and slack of the ECO'd top
+   * - DR-21
+     - The registers are written one at a time. With THRESHOLD 400, HYSTERESIS 5 and code 398
+       the alarm is set. Moving to 420 and 30 keeps it set if HYSTERESIS is written first, but
+       clears it for good if THRESHOLD is written first, since 398 is below the interim clear
+       level of 415.
+     - moderate
+     - The *Interface specification* gives the order: first the register whose change lowers
+       the clear level.
+     - ``+test=hysteresis`` (writes of each register while the alarm is set)
+   * - DR-22
+     - "Within two ``reg_clk`` cycles" named no edge to count from, so neither a read of STATUS
+       right after a write nor the bench could be judged.
+     - moderate
+     - The register takes the write at the edge at which BVALID rises, and the alarm follows at
+       the next edge.
+     - ``+test=hysteresis`` (the alarm level within two ``reg_clk`` cycles of each write
+       response)
+   * - DR-23
+     - A write of 0x3FF to THRESHOLD does not clear a set alarm while HYSTERESIS is above 0.
+       With HYSTERESIS 5 and code 1020, the alarm stays set until the code reaches 1018.
+     - minor
+     - Stated in the *Interface specification*. The reset value of THRESHOLD still keeps the
+       alarm off from reset.
+     - ``+test=hysteresis`` (THRESHOLD 0x3FF written with HYSTERESIS 1 holds the alarm)
 
 The review of release 1.1 also corrected one statement of the change. The alarm is already a
 flop in release 1.0, and the change alters its next-state logic only, without an added stage.
