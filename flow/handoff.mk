@@ -1,4 +1,4 @@
-# Hand-off views of both levels
+# Hand-off views of release 1.1
 
 HANDOFF         ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF_WORK    ?= $(PROJECT_ROOT)/build/handoff_work
@@ -8,28 +8,36 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LEVELS  := resolver_lane anycast_resolver
 
+include $(PROJECT_ROOT)/flow/eco/handoff.mk
+
 # Where each level's signed-off files lie
+# The top is the ECO'd top of release 1.1. Release 1.0's top is left out, because its views
+# carry the same cell and file names as the new ones. They can be rebuilt from release 1.0's commit.
 HANDOFF_LANE_FINAL   ?= $(LANE_BUILD)/final
 HANDOFF_LANE_RESULTS ?= $(LANE_RESULTS)
 HANDOFF_LANE_VIEWS   ?= $(LANE_VIEWS_DIR)
-HANDOFF_TOP_FINAL    ?= $(TOP_BUILD)/final
-HANDOFF_TOP_RESULTS  ?= $(TOP_RESULTS)
-HANDOFF_TOP_VIEWS    ?= $(TOP_VIEWS_DIR)
+HANDOFF_LANE_SDC     ?= $(PROJECT_ROOT)/constraints/resolver_lane.sdc
+HANDOFF_TOP_FINAL    ?= $(ECO_BUILD)/final
+HANDOFF_TOP_RESULTS  ?= $(ECO_RESULTS)
+HANDOFF_TOP_VIEWS    ?= $(ECO_VIEWS_DIR)
+HANDOFF_TOP_SDC      ?= $(ECO_SDC)
 HANDOFF_SIGNOFF      ?= $(PROJECT_ROOT)/build/signoff
+HANDOFF_LANE_SIGNOFF ?= $(HANDOFF_SIGNOFF)/resolver_lane
+HANDOFF_TOP_SIGNOFF  ?= $(HANDOFF_SIGNOFF)/anycast_resolver_eco
 HANDOFF_SENSOR       := $(PROJECT_ROOT)/views/thermal_sensor
 
 HANDOFF_SCRIPTS := $(PROJECT_ROOT)/flow/handoff
 HANDOFF_CHECK   := $(PYTHON) $(PROJECT_ROOT)/tests/handoff/check_handoff.py
 HANDOFF_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: handoff handoff-collect handoff-snapshot handoff-check handoff-check-case FORCE
+.PHONY: handoff handoff-collect handoff-signed-off handoff-snapshot handoff-check handoff-check-case FORCE
 
-# Build both levels, then collect and check
+# Build the lane and the ECO'd top, then collect and check
 # The top's make fragment picks the lane views when it is read, so the top runs in a make of its
 # own once the lane's views exist.
 handoff:
 	$(MAKE) lane-final lane-views
-	$(MAKE) top-final top-handoff-views
+	$(MAKE) eco-final eco-handoff-views
 	$(MAKE) handoff-collect
 	$(MAKE) handoff-check
 
@@ -53,32 +61,54 @@ endef
 HANDOFF_SNAP_LANE := $(HANDOFF_WORK)/resolver_lane
 HANDOFF_SNAP_TOP  := $(HANDOFF_WORK)/anycast_resolver
 
-handoff-snapshot:
-	@echo "handoff: parasitics and checksums come from the sign-off runs in $(HANDOFF_SIGNOFF) (make signoff)"
+# Files that only a finished sign-off run leaves
+# A run empties its folder first and writes report.json last, so the report is copied after
+# the parasitics, and a run started meanwhile removes it and stops the snapshot.
+HANDOFF_LANE_SIGNED = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_SIGNOFF)/parasitics/$(corner).spef) \
+  $(HANDOFF_LANE_SIGNOFF)/report.json
+HANDOFF_TOP_SIGNED  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef) \
+  $(HANDOFF_TOP_SIGNOFF)/report.json
+
+handoff-signed-off:
+	@status=0; \
+	for file in $(HANDOFF_LANE_SIGNED) $(HANDOFF_TOP_SIGNED); do \
+	  test -s $$file || { echo "handoff: FAIL $$file is missing"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then \
+	  echo "handoff: FAIL the sign-off runs of signoff/resolver_lane.toml and signoff/anycast_resolver_eco.toml must both have finished (make signoff)"; \
+	fi; \
+	exit $$status
+
+handoff-snapshot: handoff-signed-off
+	@echo "handoff: parasitics and checksums come from $(HANDOFF_LANE_SIGNOFF) and $(HANDOFF_TOP_SIGNOFF)"
 	$(call handoff_copy,$(HANDOFF_LANE_FINAL)/resolver_lane.def,$(HANDOFF_SNAP_LANE)/resolver_lane.def)
 	$(call handoff_copy,$(HANDOFF_LANE_FINAL)/resolver_lane.gds,$(HANDOFF_SNAP_LANE)/resolver_lane.gds)
 	$(call handoff_copy,$(HANDOFF_LANE_RESULTS)/6_final.odb,$(HANDOFF_SNAP_LANE)/resolver_lane.odb)
 	$(call handoff_copy,$(HANDOFF_LANE_RESULTS)/6_final.v,$(HANDOFF_SNAP_LANE)/resolver_lane.v)
+	$(call handoff_copy,$(HANDOFF_LANE_SDC),$(HANDOFF_SNAP_LANE)/resolver_lane.sdc)
 	$(call handoff_copy,$(HANDOFF_LANE_VIEWS)/resolver_lane.lef,$(HANDOFF_SNAP_LANE)/resolver_lane.lef)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(HANDOFF_LANE_VIEWS)/resolver_lane_$(corner).lib,$(HANDOFF_SNAP_LANE)/resolver_lane_$(corner).lib))
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(HANDOFF_SIGNOFF)/resolver_lane/parasitics/$(corner).spef,$(HANDOFF_SNAP_LANE)/resolver_lane_$(corner).spef))
-	$(call handoff_copy,$(HANDOFF_SIGNOFF)/resolver_lane/report.json,$(HANDOFF_SNAP_LANE)/report.json)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(HANDOFF_LANE_SIGNOFF)/parasitics/$(corner).spef,$(HANDOFF_SNAP_LANE)/resolver_lane_$(corner).spef))
+	$(call handoff_copy,$(HANDOFF_LANE_SIGNOFF)/report.json,$(HANDOFF_SNAP_LANE)/report.json)
 	$(call handoff_copy,$(HANDOFF_TOP_FINAL)/anycast_resolver.def,$(HANDOFF_SNAP_TOP)/anycast_resolver.def)
 	$(call handoff_copy,$(HANDOFF_TOP_FINAL)/anycast_resolver.gds,$(HANDOFF_SNAP_TOP)/anycast_resolver.gds)
 	$(call handoff_copy,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_SNAP_TOP)/anycast_resolver.odb)
 	$(call handoff_copy,$(HANDOFF_TOP_RESULTS)/6_final.v,$(HANDOFF_SNAP_TOP)/anycast_resolver.v)
+	$(call handoff_copy,$(HANDOFF_TOP_SDC),$(HANDOFF_SNAP_TOP)/anycast_resolver.sdc)
 	$(call handoff_copy,$(HANDOFF_TOP_VIEWS)/anycast_resolver.lef,$(HANDOFF_SNAP_TOP)/anycast_resolver.lef)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(HANDOFF_TOP_VIEWS)/anycast_resolver_$(corner).lib,$(HANDOFF_SNAP_TOP)/anycast_resolver_$(corner).lib))
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(HANDOFF_SIGNOFF)/anycast_resolver/parasitics/$(corner).spef,$(HANDOFF_SNAP_TOP)/anycast_resolver_$(corner).spef))
-	$(call handoff_copy,$(HANDOFF_SIGNOFF)/anycast_resolver/report.json,$(HANDOFF_SNAP_TOP)/report.json)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef,$(HANDOFF_SNAP_TOP)/anycast_resolver_$(corner).spef))
+	$(call handoff_copy,$(HANDOFF_TOP_SIGNOFF)/report.json,$(HANDOFF_SNAP_TOP)/report.json)
 
-	@echo "handoff: the layouts against their sign-off runs"
-	@$(PYTHON) $(HANDOFF_SCRIPTS)/check_signed_off.py $(HANDOFF_SNAP_LANE)/report.json \
+	@echo "handoff: the layouts and constraints against their sign-off runs"
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/check_signed_off.py $(HANDOFF_SNAP_LANE)/report.json --name resolver_lane \
 	  build/resolver_lane/final/resolver_lane.def=$(HANDOFF_SNAP_LANE)/resolver_lane.def \
-	  build/resolver_lane/final/resolver_lane.gds=$(HANDOFF_SNAP_LANE)/resolver_lane.gds
-	@$(PYTHON) $(HANDOFF_SCRIPTS)/check_signed_off.py $(HANDOFF_SNAP_TOP)/report.json \
-	  build/anycast_resolver/final/anycast_resolver.def=$(HANDOFF_SNAP_TOP)/anycast_resolver.def \
-	  build/anycast_resolver/final/anycast_resolver.gds=$(HANDOFF_SNAP_TOP)/anycast_resolver.gds \
+	  build/resolver_lane/final/resolver_lane.gds=$(HANDOFF_SNAP_LANE)/resolver_lane.gds \
+	  constraints/resolver_lane.sdc=$(HANDOFF_SNAP_LANE)/resolver_lane.sdc
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/check_signed_off.py $(HANDOFF_SNAP_TOP)/report.json --name anycast_resolver_eco \
+	  build/eco/final/anycast_resolver.def=$(HANDOFF_SNAP_TOP)/anycast_resolver.def \
+	  build/eco/final/anycast_resolver.gds=$(HANDOFF_SNAP_TOP)/anycast_resolver.gds \
+	  build/eco/src/constraints/anycast_resolver.sdc=$(HANDOFF_SNAP_TOP)/anycast_resolver.sdc \
 	  build/resolver_lane/views/resolver_lane.gds=$(HANDOFF_SNAP_LANE)/resolver_lane.gds \
 	  build/resolver_lane/views/resolver_lane.lef=$(HANDOFF_SNAP_LANE)/resolver_lane.lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),build/resolver_lane/views/resolver_lane_$(corner).lib=$(HANDOFF_SNAP_LANE)/resolver_lane_$(corner).lib)
@@ -90,11 +120,11 @@ handoff_libs_anycast_resolver = $(ASAP7_$(1)_LIBS) $(HANDOFF_SNAP_LANE)/resolver
 # Resolved constraints of one level $(1), mode $(2) and corner $(3)
 # The constraints source sign-off's SDC procedures for their budget reference, which the
 # integrator does not have, so the timer's resolved copy is handed off and read back in a fresh
-# session.
+# session. The top's are the ECO's patched constraints, taken from the snapshot.
 define handoff_sdc_rule
 $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).stamp: FORCE
 	$$(call handoff_stamp,$$@,$(HANDOFF_WORK)/$(1)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_$(3).spef \
-	  $$(call handoff_libs_$(1),$(3)) $(PROJECT_ROOT)/constraints/$(1).sdc \
+	  $$(call handoff_libs_$(1),$(3)) $(HANDOFF_WORK)/$(1)/$(1).sdc \
 	  $(HANDOFF_SCRIPTS)/write_handoff_sdc.tcl $(HANDOFF_SCRIPTS)/read_handoff_sdc.tcl)
 
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).stamp
@@ -102,7 +132,7 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).stamp
 	@echo "handoff: constraints of $(1), $(2), $(3)"
 	@SDC_MODE=$(2) HANDOFF_DESIGN=$(1) HANDOFF_CORNER=$(3) HANDOFF_LIBS="$$(call handoff_libs_$(1),$(3))" \
 	  HANDOFF_ODB=$(HANDOFF_WORK)/$(1)/$(1).odb HANDOFF_SPEF=$(HANDOFF_WORK)/$(1)/$(1)_$(3).spef \
-	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc HANDOFF_OUT=$$@.new \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/$(1)/$(1).sdc HANDOFF_OUT=$$@.new \
 	  HANDOFF_SLACK=$(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).slack \
 	  timeout $(HANDOFF_TIMEOUT) $$(PNR_SCRIPT) $(HANDOFF_SCRIPTS)/write_handoff_sdc.tcl \
 	  > $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).write.log 2>&1 \
@@ -125,7 +155,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 
-# Views of both levels and the sensor
+# Views of the lane, the ECO'd top and the sensor
 handoff-collect: handoff-snapshot
 	$(MAKE) -j $(HANDOFF_THREADS) THREADS=1 $(HANDOFF_SDCS)
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach ext,gds lef v,$(call handoff_copy,$(HANDOFF_WORK)/$(level)/$(level).$(ext),$(HANDOFF)/$(level)/$(level).$(ext))))
@@ -134,8 +164,9 @@ handoff-collect: handoff-snapshot
 	$(foreach file,thermal_sensor.lef thermal_sensor.sv thermal_sensor_stimulus.sv $(foreach corner,$(HANDOFF_CORNERS),thermal_sensor_$(corner).lib),$(call handoff_copy,$(HANDOFF_SENSOR)/$(file),$(HANDOFF)/thermal_sensor/$(file)))
 	@echo "handoff: views in $(HANDOFF)"
 
-# Fresh timing run on the hand-off views
+# Fresh timing run on the hand-off views, in every mode and corner
 HANDOFF_CHECK_ARGS = --pnr "$(PNR_SCRIPT)" --macro-libs "$(HANDOFF_MACRO_LIBS)" --timeout $(HANDOFF_TIMEOUT) \
+  --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" \
   $(foreach corner,$(HANDOFF_CORNERS),--kit "$(corner)=$(ASAP7_$(corner)_LIBS)")
 
 handoff-check: THREADS = $(HANDOFF_THREADS)

@@ -18,6 +18,7 @@ def digest(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="report.json of the sign-off run")
+    parser.add_argument("--name", required=True, help="name of the sign-off configuration that must have judged them")
     parser.add_argument("files", nargs="+", metavar="NAME=PATH",
                         help="a file as the sign-off configuration names it, and the copy to compare")
     args = parser.parse_args()
@@ -30,6 +31,8 @@ def main():
         return 1
 
     problems = []
+    if report.get("name") != args.name:
+        problems.append(f"{args.report} is a run of {report.get('name')}, not of {args.name}")
     verdict = report.get("verdict")
     if verdict != "PASS":
         problems.append(f"the sign-off verdict of {report.get('name')} is {verdict}, not PASS")

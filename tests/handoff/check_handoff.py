@@ -126,8 +126,8 @@ def main():
     parser.add_argument("--kit", action="append", default=[], metavar="CORNER=LIBS",
                         help="the kit's cell libraries of one corner, separated by spaces")
     parser.add_argument("--macro-libs", default="", help="the SRAM views inside the lanes")
-    parser.add_argument("--modes", default="func,shift", help="modes to time")
-    parser.add_argument("--corners", default="SS,FF", help="corners to time")
+    parser.add_argument("--modes", default="func,shift", help="modes to time, separated by commas or spaces")
+    parser.add_argument("--corners", default="SS,TT,FF", help="corners to time, separated by commas or spaces")
     parser.add_argument("--kinds", default="views,flat", help="views (top by the lanes' Liberty), flat (both netlists)")
     parser.add_argument("--work", required=True, help="folder for the session logs")
     parser.add_argument("--timeout", type=int, default=1800)
@@ -140,8 +140,8 @@ def main():
         kit[corner] = libs.split()
     args.kit = kit
     args.macro_libs = args.macro_libs.split()
-    modes = args.modes.split(",")
-    corners = args.corners.split(",")
+    modes = args.modes.replace(",", " ").split()
+    corners = args.corners.replace(",", " ").split()
     kinds = args.kinds.split(",")
     os.makedirs(args.work, exist_ok=True)
 
