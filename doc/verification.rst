@@ -149,18 +149,22 @@ Plusargs                    What the run checks                                 
 ``+test=range_bounds``      Range entries in pairs that share an end (see below), every      none
                             header written. Every pipeline looks up both starts of each
                             pair and the index on either side.
-``+test=hysteresis``        Release 1.1 only. The alarm at the set and clear boundaries      DR-16, DR-17
-                            (a code equal to THRESHOLD, THRESHOLD + 1, the clear level and
-                            one below it), a clear level that floors at 0, THRESHOLD at 0
-                            and at 0x3FF, writes of THRESHOLD and of HYSTERESIS while the
-                            alarm is set, and a partial-strobe write to HYSTERESIS, which
-                            must answer SLVERR and change nothing. A register reset while
-                            the alarm is set must clear it, and an access follows in the
-                            first cycle after the reset ends. Then HYSTERESIS is written
-                            with 5 and read back at THRESHOLD 400, and the alarm set at
-                            code 405 must stay set at codes 396 to 400 and clear at 395,
-                            which fails if the configuration clock gate misses the
-                            HYSTERESIS write.
+``+test=hysteresis``        Release 1.1 only. HYSTERESIS after reset, written with all ones  DR-16, DR-17,
+                            and with 5 and read back, with unmapped words around it still    DR-21 to DR-23
+                            answering SLVERR. At THRESHOLD 400 and HYSTERESIS 5, codes 400
+                            and 401 (set), 396 to 400 (held) and 395 (cleared), and jumps to
+                            394 and 396. Writes of each register while the alarm is set,
+                            partial-strobe writes to HYSTERESIS (SLVERR, no change), a core
+                            reset that keeps both, a register reset while the alarm is set
+                            with accesses in the first cycle after it ends, a clear level
+                            that floors at 0 (THRESHOLD 20 with HYSTERESIS 19 to 21, and
+                            THRESHOLD 0), THRESHOLD at 0x3FE and 0x3FF, and 30 random steps
+                            near the boundaries. After each write the alarm must reach its
+                            level within two ``reg_clk`` cycles of the response and hold it
+                            for eight cycles, and STATUS[2] must agree. A configuration gate
+                            that misses the HYSTERESIS write, a clear at below instead of at
+                            the clear level, a clear level that wraps and the RTL of release
+                            1.0 each fail the run.
 ``+test=xcheck``            Four-state run from unknown values: no control output            DR-4
                             (``res_valid``, ``res_drop``, the ready and valid outputs,
                             ``reg_bresp``, ``reg_rresp``, ``overtemp_alarm``) is unknown
@@ -294,10 +298,11 @@ pin fails it, and so does the case in ``tests/flow/cases/sensor_drop_high`` (2.0
 Equivalence with the RTL
 ------------------------
 
-Sign-off compares each level's netlist with the RTL in the equivalence check. For the top of
-release 1.0 the check rests 12 of its 19,408 compare points (``u_core_registers.read_data[20]``
-and others) on random simulation, 64 runs of 20,000 cycles each, and not on a proof. The figure
-for the top after the ECO of release 1.1 is given in the ECO's run record.
+Sign-off compares each level's final netlist with the RTL (its rtl check), and with the
+synthesized netlist (its equiv check). For the top of release 1.0 the rtl check rests 12 of its
+19,408 compare points (``u_core_registers.read_data[20]`` and others) on random simulation of
+20,000 cycles, not on a proof. For the ECO'd top of release 1.1 the same 12 registers rest on
+random simulation, of 19,438 points, and its equiv check left no point unproved (run eco-01).
 
 Mutants
 -------
@@ -342,7 +347,8 @@ Not checked
 - TEMP and VOLTAGE values are checked only against the sensor model's codes, and the
   conversion period is not measured. Codes that change faster than the conversions are
   checked only once they settle.
-- STATUS[2] is checked only in the sensor run, and STATUS[1] only during a long write.
+- STATUS[2] is checked only in the sensor run and in ``+test=hysteresis``, and STATUS[1] only
+  during a long write.
 - The order of the boundary inside an operation window is checked for monotonicity only,
   as the specification leaves it free.
 - Lookups that read a table entry left undetermined by a reset are not compared until the
