@@ -52,11 +52,51 @@ def read_case(path):
             case["registers"] = words[1:]
         elif words[0] == "swap" and len(words) in (2, 3):
             case["swap"] = words[1:]
+        elif words[0] == "driver" and len(words) == 3:
+            case["driver"] = words[1:]
+        elif words[0] == "tie" and len(words) == 3 and words[2] in ("0", "1"):
+            case["tie"] = words[1:]
         else:
             sys.exit("prepare: %s:%d: unknown line: %s" % (path, number, line))
-    if ("cell" not in case and "registers" not in case) or "swap" not in case:
+    if "driver" in case or "tie" in case:
+        if "driver" not in case or "tie" not in case:
+            sys.exit("prepare: %s needs both a driver line and a tie line" % path)
+    elif ("cell" not in case and "registers" not in case) or "swap" not in case:
         sys.exit("prepare: %s needs a cell or registers line and a swap line" % path)
     return case
+
+
+INSTANCE = re.compile(r"^(\s*)(\S+)(\s+)(\\\S+ |\S+)(\s*\()(.*?)(\);)", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+OUTPUT_PINS = ("Y", "Q", "QN", "CON", "SN", "GCLK")
+
+
+def tie_driver_input(text, case):
+    """Tie one input of the cell that drives a named instance pin to a constant."""
+    sink_name, sink_pin = case["driver"]
+    input_pin, value = case["tie"]
+    instances = []
+    for match in INSTANCE.finditer(text):
+        if match.group(2) in ("module", "input", "output", "wire", "assign"):
+            continue
+        nets = dict((pin, net.strip()) for pin, net in PIN.findall(match.group(6)))
+        instances.append((match, match.group(4).strip().lstrip("\\"), nets))
+    sinks = [nets[sink_pin] for _, name, nets in instances if name == sink_name and sink_pin in nets]
+    if len(sinks) != 1:
+        sys.exit("prepare: no instance %s with pin %s" % (sink_name, sink_pin))
+    net = sinks[0]
+    drivers = [(match, name, nets) for match, name, nets in instances
+               if any(nets.get(pin) == net for pin in OUTPUT_PINS)]
+    if len(drivers) != 1:
+        sys.exit("prepare: %d cells drive net %s, not one" % (len(drivers), net))
+    match, name, nets = drivers[0]
+    if input_pin not in nets or input_pin in OUTPUT_PINS:
+        sys.exit("prepare: %s %s has no input %s" % (match.group(2), name, input_pin))
+    connections = PIN.sub(lambda found: ".%s(%s)" % (found.group(1), "1'b" + value if found.group(1) == input_pin else found.group(2)),
+                          match.group(6))
+    print("prepare: case: %s %s drives %s of %s, its %s (%s) tied to %s" % (
+        match.group(2), name, sink_pin, sink_name, input_pin, nets[input_pin], value))
+    return text[:match.start(6)] + connections + text[match.end(6):]
 
 
 def swap_register_inputs(text, case):
@@ -123,7 +163,12 @@ def main():
         text = rejoin_scan_in(text)
     if args.case:
         case = read_case(args.case)
-        text = swap_register_inputs(text, case) if "registers" in case else swap_pins(text, case)
+        if "driver" in case:
+            text = tie_driver_input(text, case)
+        elif "registers" in case:
+            text = swap_register_inputs(text, case)
+        else:
+            text = swap_pins(text, case)
     open(args.target, "w").write(text)
 
 

@@ -14,6 +14,7 @@ here=$(realpath "$(dirname "$0")")
 root=$(realpath "$here/../..")
 threads=${EQCHECK_THREADS:-8}
 revision=${EQCHECK_REV:-HEAD}
+folder=${EQCHECK_SRC:+$(realpath "$EQCHECK_SRC")}
 budget=${EQCHECK_BUDGET_S:-540}
 start=$(date +%s)
 
@@ -35,20 +36,39 @@ mkdir -p "$work/in" "$work/src"
 cd "$work"
 step "level $level, netlist $netlist${case_file:+, case $case_file}, in $work"
 
-# Take the RTL and constraints from git
-commit=$(git -C "$root" rev-parse --short "$revision")
-git -C "$root" archive "$revision" rtl "$EQ_SDC" | tar -x -C src
-if ! git -C "$root" diff --quiet "$revision" -- rtl "$EQ_SDC"; then
-  step "note: the work tree's RTL or constraints differ from $commit, which is what is checked"
+# Take the RTL and constraints from a source folder, else from git
+# A level's constraints given by an absolute path are read where they lie.
+copied=(rtl)
+if [[ $EQ_SDC == /* ]]; then
+  sdc=$EQ_SDC
+else
+  sdc=$work/src/$EQ_SDC
+  copied+=("$EQ_SDC")
 fi
+folder=${folder:-${EQ_SRC:-}}
+if [ -n "$folder" ]; then
+  folder=$(realpath "$folder")
+  source_name=$folder
+  for path in "${copied[@]}"; do
+    [ -e "$folder/$path" ] || { echo "eqcheck: no $path in $folder" >&2; exit 1; }
+  done
+  (cd "$folder" && cp -r --parents "${copied[@]}" "$work/src/")
+else
+  source_name=$(git -C "$root" rev-parse --short "$revision")
+  git -C "$root" archive "$revision" "${copied[@]}" | tar -x -C src
+  if ! git -C "$root" diff --quiet "$revision" -- "${copied[@]}"; then
+    step "note: the work tree's RTL or constraints differ from $source_name, which is what is checked"
+  fi
+fi
+[ -f "$sdc" ] || { echo "eqcheck: no constraints $sdc" >&2; exit 1; }
 rtl=()
 for pattern in $EQ_RTL; do
   for file in src/$pattern; do
-    [ -f "$file" ] || { echo "eqcheck: no RTL file $pattern in $commit" >&2; exit 1; }
+    [ -f "$file" ] || { echo "eqcheck: no RTL file $pattern in $source_name" >&2; exit 1; }
     [[ " ${rtl[*]:-} " == *" $PWD/$file "* ]] || rtl+=("$PWD/$file")
   done
 done
-step "RTL of $commit: ${#rtl[@]} files"
+step "RTL of $source_name: ${#rtl[@]} files"
 
 libs=($EQ_LIBS $EQ_MACRO_LIBS)
 lib_args=()
@@ -72,7 +92,7 @@ step "reference written, findings: $(cut -d' ' -f1 in/ref.findings | sort | uniq
 mkdir -p synth
 EQCHECK_STAGES=$work/in/stages DESIGN_NAME=$EQ_TOP SYNTH_OUT_DIR=$work/synth \
   SYNTH_LIBS="$EQ_LIBS" SYNTH_MACRO_LIBS="$EQ_MACRO_LIBS" SYNTH_LEFS="$EQ_LEFS" \
-  SYNTH_DONT_USE="$EQ_DONT_USE" SYNTH_FILES="${rtl[*]}" SYNTH_SDC="$work/src/$EQ_SDC" \
+  SYNTH_DONT_USE="$EQ_DONT_USE" SYNTH_FILES="${rtl[*]}" SYNTH_SDC="$sdc" \
   SYNTH_SDC_DIRS="$EQ_SDC_DIRS" SYNTH_THREADS="$threads" \
   $EQ_SYNTH_EXE "$here/synth_stages.tcl" "$root/tools/synth.tcl" > synth.log 2>&1 || {
   tail -20 synth.log
@@ -82,7 +102,7 @@ EQCHECK_STAGES=$work/in/stages DESIGN_NAME=$EQ_TOP SYNTH_OUT_DIR=$work/synth \
 if [ -f "$EQ_SYNTH_NETLIST" ] && cmp -s <(grep -v generated-by "synth/$EQ_TOP.v") <(grep -v generated-by "$EQ_SYNTH_NETLIST"); then
   step "hints written; their synthesis gives the flow's netlist exactly"
 else
-  step "hints written; note: their synthesis differs from $EQ_SYNTH_NETLIST, so the flow's netlist is not of $commit or was made otherwise"
+  step "hints written; note: their synthesis differs from $EQ_SYNTH_NETLIST, so the flow's netlist is not of $source_name or was made otherwise"
 fi
 
 # Write the netlist of a stage database
@@ -101,7 +121,7 @@ fi
 prepare_args=()
 for port in $EQ_SCAN_OUTPUTS; do prepare_args+=(--remove-output "$port"); done
 # Scan stitching rewires the lanes' scan inputs at the top, which only shift mode uses
-[ "$level" != anycast_resolver ] || prepare_args+=(--rejoin-scan-in)
+[ "$EQ_TOP" != anycast_resolver ] || prepare_args+=(--rejoin-scan-in)
 [ -z "$case_file" ] || prepare_args+=(--case "$case_file")
 python3 "$here/prepare_netlist.py" netlist.v in/net.v "${prepare_args[@]}"
 step "netlist copied to in/net.v"
@@ -148,7 +168,7 @@ if [ -n "$case_file" ]; then
   exit 1
 fi
 case $status in
-  0) echo "eqcheck: PASS: $EQ_TOP is equivalent to the RTL of $commit" ;;
+  0) echo "eqcheck: PASS: $EQ_TOP is equivalent to the RTL of $source_name" ;;
   1) echo "eqcheck: FAIL: not equivalent (see $work/check.log and eqcheck.log)" >&2 ;;
   2) echo "eqcheck: FAIL: no answer within the budget" >&2 ;;
   124) echo "eqcheck: FAIL: stopped by the time limit" >&2 ;;
