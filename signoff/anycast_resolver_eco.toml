@@ -94,12 +94,12 @@ reason = "held data of the toggle handshake, taken on reg_clk when the synchroni
 
 
 # ECO bounds from the trial extraction of the cones, 553 cells and 10 registers
-# Added: the cones and registers with 6% for repair buffers. Removed: the 161 cells that the
-# trial's sweep freed, with 10%. Nets: the 982 nets whose pins the trial changed, with 60% for
-# neighbours that the router moves. Nothing released is moved or resized.
+# Added: the cones and registers with 15% for repair buffers. Removed: the 161 cells that the
+# trial's sweep freed, with 10%. Nets: the nets whose pins the stage changes, about 1,000, with
+# half again for neighbours that the router moves. Nothing released is moved or resized.
 [[goal]]
 figure = "cells_added"
-max = 600
+max = 650
 
 [[goal]]
 figure = "cells_removed"
@@ -115,4 +115,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1570
+max = 1500

@@ -33,8 +33,15 @@ proc touch { net } {
   if { $net ne "NULL" } { dict set ::touched [$net getName] 1 }
 }
 
+# Names of the synthesized netlist as the database keeps them, with escaped brackets
+proc db_name { name } {
+  regsub -all {\\?([][])} $name {\\\1} escaped
+  return $escaped
+}
+
 proc find_inst { name } {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [db_name $name]]
+  if { $inst eq "NULL" } { set inst [$::block findInst $name] }
   if { $inst eq "NULL" } { error "eco: no instance $name" }
   return $inst
 }
@@ -64,7 +71,18 @@ proc resolve_net { ref } {
   if { [regexp {^port:(.+)$} $ref -> port] } {
     set bterm [$::block findBTerm $port]
     if { $bterm eq "NULL" } { error "eco: no port $port" }
-    return [$bterm getNet]
+    set net [$bterm getNet]
+
+    # Take an input past its port buffer, which every port keeps
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] } { return [$output getNet] }
+        }
+      }
+    }
+    error "eco: no buffer behind port $port"
   }
   error "eco: unread reference $ref"
 }
@@ -93,7 +111,7 @@ foreach fields $lines {
   lassign $fields kind name master reference
   if { $kind ne "register" } { continue }
   if { ![regexp {^DFFHQN(x[0-9])_ASAP7_75t_(\w+)$} $master -> drive vt] } { error "eco: no scan twin for $master" }
-  set flop [odb::dbInst_create $block [$db findMaster SDFH${drive}_ASAP7_75t_$vt] $name]
+  set flop [odb::dbInst_create $block [$db findMaster SDFH${drive}_ASAP7_75t_$vt] [db_name $name]]
   set peer [find_inst $reference]
   connect_pin [find_pin $flop CLK] [[find_pin $peer CLK] getNet]
   connect_pin [find_pin $flop SE] [[find_pin $peer SE] getNet]
@@ -191,36 +209,84 @@ for { set pass 0 } { $pass < 8 && [llength $unplaced] } { incr pass } {
       }
     }
     if { [llength $xs] == 0 } { lappend waiting $inst ; continue }
-    set x [expr { int([tcl::mathop::+ {*}$xs] / [llength $xs]) }]
-    set y [expr { int([tcl::mathop::+ {*}$ys] / [llength $ys]) }]
-    $inst setLocation $x $y
+    $inst setLocation [expr { int([tcl::mathop::+ {*}$xs] / [llength $xs]) }] [expr { int([tcl::mathop::+ {*}$ys] / [llength $ys]) }]
     $inst setPlacementStatus PLACED
   }
   set unplaced $waiting
 }
 if { [llength $unplaced] } { error "eco: [llength $unplaced] new cells meet no placed pin" }
 
-# Legalize the new cells alone, every released cell locked
+# Draw each new cell to the centre of all its nets' pins, new cells included, a few times over
+# A cell that meets one released pin and new cells else would stay on that pin, far from its
+# cone. Nets of more than 16 pins, such as the clock and the scan enable, do not pull.
+for { set round 0 } { $round < 20 } { incr round } {
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16 } { continue }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if { $peer eq $inst } { continue }
+        lassign [$peer getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if { [llength $xs] == 0 } { continue }
+    $inst setLocation [expr { int([tcl::mathop::+ {*}$xs] / [llength $xs]) }] [expr { int([tcl::mathop::+ {*}$ys] / [llength $ys]) }]
+  }
+}
+
+# Lock every released cell and keep it from sizing, so that placement and repair move and
+# size only the new cells and their own buffers
 set held {}
-set fresh [dict create]
-foreach inst $new_cells { dict set fresh $inst 1 }
 foreach inst [$block getInsts] {
-  if { [dict exists $fresh $inst] } { continue }
+  if { ![dict exists $released [$inst getName]] } { continue }
+  $inst setDoNotTouch 1
   if { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
 }
+
+# Hold the nets that meet no new cell as well
+set held_nets {}
+foreach net [$block getNets] {
+  set meets_new 0
+  foreach iterm [$net getITerms] {
+    if { ![dict exists $released [[$iterm getInst] getName]] } { set meets_new 1 ; break }
+  }
+  if { !$meets_new } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+
+# Legalize the new cells
 detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Repair slew and capacitance with a margin, since the legalizer has put some cells far apart
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
 check_placement -verbose
 
 # Power pins of the new cells
 global_connect
 
-# Route again every net whose pins changed or moved
+# Route again every net whose pins changed or that meets a new cell
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" } { continue }
+  foreach iterm [$net getITerms] {
+    if { ![dict exists $released [[$iterm getInst] getName]] } { touch $net ; break }
+  }
+}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
+  if { $net eq "NULL" } { continue }
   set wire [$net getWire]
   if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
 }
@@ -229,17 +295,6 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 20 -verbose 0
 
 # Repair on extracted parasitics, where the layout tool has a command for it
-# Released cells are locked and kept from sizing, so that repair works on the new cells and
-# on buffers alone.
-set held {}
-foreach inst [$block getInsts] {
-  if { [dict exists $fresh $inst] || ![dict exists $released [$inst getName]] } { continue }
-  $inst setDoNotTouch 1
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
 if { [info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne "" } {
   source $::env(ECO_REPAIR_HOOK)
 } else {
@@ -247,6 +302,7 @@ if { [info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne "" } {
 }
 foreach inst $held { $inst setPlacementStatus PLACED }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
 
 # Fill the rows again
 filler_placement $::env(FILL_CELLS)
