@@ -19,8 +19,8 @@ SIGNOFF_ARGS ?=
 help:
 	@echo "make test        model, views, testbench and four-state runs"
 	@echo "make ci          what CI runs (see the README)"
-	@echo "make signoff     every level from a clean build to sign-off (SIGNOFF_ARGS=--release --record)"
-	@echo "make handoff     the hand-off views of both levels under build/handoff"
+	@echo "make signoff     the lane and release 1.1's top from a clean build to sign-off (SIGNOFF_ARGS=--release)"
+	@echo "make handoff     the hand-off views of the lane and release 1.1's top under build/handoff"
 
 # Quick checks
 test: model-test views-test bench xcheck
@@ -92,11 +92,14 @@ eco-signoff-scripts: lane-final lane-views eco-final
 # Sign-off of the lane and of release 1.1's top
 # Every check runs even where one before it fails, and make still fails at the end. The top's
 # make files pick the lane's views when they are read, so the top runs in a make of its own
-# once the lane is built. The released top's own sign-off stays as signoff-top and
-# signoff-scripts.
+# once the lane is built. The lane's sign-off runs while the released top and the ECO are
+# built. The released top's own sign-off stays as signoff-top and signoff-scripts.
 signoff:
 	status=0; \
-	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) lane-final lane-views || status=1; \
+	$(MAKE) signoff-lane & lane_signoff=$$!; \
+	$(MAKE) eco-final || status=1; \
+	wait $$lane_signoff || status=1; \
 	$(MAKE) -k signoff-eco eco-signoff-scripts || status=1; \
 	exit $$status
 

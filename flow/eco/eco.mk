@@ -130,7 +130,7 @@ eco-frozen-check:
 	$(PYTHON) $(ECO_DIR)/frozen_table.py $(ECO_FROZEN_ARGS) --check
 
 # Picture of the changed region, new cells highlighted
-ECO_IMAGE_RESOLUTION ?= 0.1
+ECO_IMAGE_RESOLUTION ?= 0.2
 .PHONY: eco-images
 eco-images:
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && $$1 == "-" { print $$2 }' $(PROJECT_ROOT)/build/anycast_resolver/final/anycast_resolver.def > $(ECO_BUILD)/released_cells.txt
