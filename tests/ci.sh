@@ -120,6 +120,8 @@ step top-equivalence make top-equivalence
 
 # Release 1.1 ECO: patched sources and their bench
 step eco-src make eco-src
+step eco-model python3 build/eco/src/model/test_resolver_model.py
+step eco-model-bad-input expect_failure python3 build/eco/src/model/test_resolver_model.py --bad-input
 echo "=== eco-bench: started in the background $(date +%H:%M:%S)"
 signoff_only signoff/anycast_resolver_eco.toml lock,design,bench build/signoff/ci-eco-bench -j 4 > "$log_dir/eco-bench-run.log" 2>&1 &
 eco_bench=$!
