@@ -14,12 +14,16 @@ Every figure below names the run that made it.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels from a clean checkout and collects their views under
-``build/handoff/``, one folder for each level and one for the sensor. In the file names below,
-NAME is the level, MODE the mode and CORNER the corner. The parasitics are those that
-sign-off extracted, so both sign-off runs must have been made on the same layouts
-(``make signoff``). The target checks each layout's DEF and GDS, and the lane views that the top was
+``make handoff`` builds the lane and the top of release 1.1 (the ECO'd top) from a clean
+checkout and collects their views under ``build/handoff/``, one folder for each level and one
+for the sensor. In the file names below, NAME is the level, MODE the mode and CORNER the
+corner. The parasitics are those that sign-off extracted, so the sign-off runs of
+``signoff/resolver_lane.toml`` and ``signoff/anycast_resolver_eco.toml`` must have been made on
+the same layouts (``make signoff``), and the target stops if either has not finished. It
+checks each layout's DEF and GDS, each level's constraints, and the lane views that the top was
 judged with, against the checksums that the sign-off runs recorded, and stops on a difference.
+The views of release 1.0's top carry the same names and are not part of this hand-off. You
+rebuild them from release 1.0's commit ``ed40b53``.
 
 ================ ======================================== =============================================
 View             Files in ``resolver_lane/`` and          Notes

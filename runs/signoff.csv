@@ -17,6 +17,24 @@ anycast_resolver,setup_slack_ns,0.012095
 anycast_resolver,synth_cells,26436
 anycast_resolver,timed_endpoints,27033
 anycast_resolver,wire_length_um,684221
+anycast_resolver_eco,bench_latency_cycles,17
+anycast_resolver_eco,bench_lookups_per_cycle,8
+anycast_resolver_eco,bench_sensor_follow_cycles,596
+anycast_resolver_eco,bench_workload_end_ns,7513
+anycast_resolver_eco,bench_workload_start_ns,5512
+anycast_resolver_eco,cell_area_um2,5577.49
+anycast_resolver_eco,core_area_um2,206379
+anycast_resolver_eco,die_area_um2,206556
+anycast_resolver_eco,excepted_endpoints,181
+anycast_resolver_eco,exceptions,16
+anycast_resolver_eco,hold_slack_ns,0.00955
+anycast_resolver_eco,max_delays_ns,2.001
+anycast_resolver_eco,period_ns,0.667
+anycast_resolver_eco,power_mw,386.364
+anycast_resolver_eco,setup_slack_ns,0.011835
+anycast_resolver_eco,synth_cells,26912
+anycast_resolver_eco,timed_endpoints,27076
+anycast_resolver_eco,wire_length_um,691559
 resolver_lane,bench_latency_cycles,17
 resolver_lane,bench_lookups_per_cycle,8
 resolver_lane,bench_sensor_follow_cycles,596
