@@ -22,5 +22,5 @@ reference for all that is seen at the ports and registers, and the testbench and
 model are written from it. The *Top floorplan* and the *Port budgets* give the geometry and the
 timing budgets of both levels, and the *Verification plan* lists the testbench runs and the
 sign-off checks. The *Design review* holds the review findings with their fixes and tests. The
-*Integration notes* are for chip integration, and *Release 1.0* gives the verdicts and
-deliverables of the release.
+*Integration notes* are for chip integration, and *Release notes* give the verdicts and
+deliverables of releases 1.0 and 1.1.

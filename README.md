@@ -38,7 +38,8 @@ integration notes and the release notes.
 ## Targets and results
 
 Figures rest on the abstract SRAM models, so every timing, power and drop figure here is an
-estimate.
+estimate. The top's figures are those of release 1.1 (run eco-01), with release 1.0's where
+they differ.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -51,22 +52,22 @@ estimate.
 | Lane utilization | 63% | 62.4% (152.712 x 96.120 um) | lane-signoff-04 |
 | Lane power, workload activity | none given | 46.2 mW | lane-signoff-04 |
 | Lane static drop | 1% per rail | 0.65% VDD, 0.68% VSS | lane-signoff-04 |
-| Top setup slack, SS, 5% OCV | 0 ps or better | +12.1 ps | top-route-22 sign-off |
-| Top hold slack, all corners and modes | 0 ps or better | +9.6 ps (FF) | top-route-22 sign-off |
-| Port register skew, core_clk, worst corner | 33.4 ps or less | 27.3 ps (FF) | top-route-22 sign-off |
-| Top router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | top-route-22 sign-off |
-| Top cells as placed | about 27,000 | 37,642 (26,436 synthesized) | top-route-22 sign-off |
-| Top power, workload activity | none given | 386.4 mW (macros 370.5 mW) | top-route-22 sign-off |
-| Top static drop | 2% per rail | 1.58% VDD, 1.62% VSS | top-route-22 sign-off |
-| Sensor supply drop | 1.5% or less | 0.07% VDD, 0.08% VSS | `check_sensor_drop.py` on top-route-22 |
-| Sensor centre to member-bank centroid | 60 um or less | 0.2 um | `check_top_floorplan.py` on top-route-22 |
-| Centre channel at global route | no overflow | none inside the channel (3 gcell edges one track over, on the east edges of lanes 0 and 4), router clean | run top-route-22 |
-| Flat timing, both levels, extracted | 0 ps or better | setup +18.1 ps at SS, hold +7.1 ps at FF, both modes; levels' mean arrivals within 6 ps | `make flat-timing` on top-route-22 |
-| Scan shift through every chain | every chain shifts | 16 top chains and 2 lane chains | `make top-scan-shift lane-scan-shift` on top-route-22 |
-| SLVT share of cells | 35% or less | lane 17.4%, top 16.1% | lane-signoff-04, top-route-22 |
-| Channels between instances | 12 um or less | 6.74 to 11.88 um | run top-route-22 |
-| Mutants caught, top and lane | 85% and 70% in control | top 97%, 90%; lane 97%, 95% | top-route-22, lane-signoff-04 |
-| Coverage of lines and branches | 90% | lane 100%, 100%; top 97.3%, 95.3% | lane-signoff-04, top-route-22 |
+| Top setup slack, SS, 5% OCV | 0 ps or better | +11.8 ps (1.0: +12.1 ps) | eco-01 sign-off |
+| Top hold slack, all corners and modes | 0 ps or better | +9.6 ps (FF) | eco-01 sign-off |
+| Port register skew, core_clk, worst corner | 33.4 ps or less | 27.3 ps (FF) | eco-01 sign-off |
+| Top router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | eco-01 sign-off |
+| Top cells as placed | about 27,000 | 38,057 (1.0: 37,642) | eco-01 sign-off |
+| Top power, workload activity | none given | 386.4 mW (macros 370.5 mW) | eco-01 sign-off |
+| Top static drop | 2% per rail | 1.58% VDD, 1.62% VSS | eco-01 sign-off |
+| Sensor supply drop | 1.5% or less | 0.07% VDD, 0.08% VSS | `check_sensor_drop.py` on eco-01 |
+| Sensor centre to member-bank centroid | 60 um or less | 0.2 um | `check_top_floorplan.py` on eco-01 |
+| Centre channel at global route | no overflow | none inside the channel (3 gcell edges one track over, on the east edges of lanes 0 and 4), router clean | run top-route-22 (the ECO routes incrementally) |
+| Flat timing, both levels, extracted | 0 ps or better | setup +13.7 ps at SS, hold +7.1 ps at FF, both modes (1.0: +18.1 ps, +7.1 ps) | flat timing of `make signoff` on eco-01 |
+| Scan shift through every chain | every chain shifts | 16 top chains (the ten new flops in chain 13) and 2 lane chains | scan shift of `make signoff` on eco-01 |
+| SLVT share of cells | 35% or less | lane 17.4%, top 16.2% | lane-signoff-04, eco-01 |
+| Channels between instances | 12 um or less | 6.74 to 11.88 um | eco-01 |
+| Mutants caught, top and lane | 85% and 70% in control | top 97%, 90%; lane 97%, 95% | eco-01, lane-signoff-04 |
+| Coverage of lines and branches | 90% | lane 100%, 100%; top 97.3%, 95.4% | lane-signoff-04, eco-01 |
 
 The release runs of `runs/release-1.0.rst` rebuilt both layouts byte for byte and read every
 figure above again. The lanes' registers share one mean clock arrival with the top's (run record
