@@ -85,12 +85,20 @@ The test command, which CI runs, is:
 It checks the lock, the reference model, the sensor and memory views, the four-state run, lint,
 the bench and design at both levels, the mutants, and both levels' layouts to their final
 databases and GDS, with early sign-off, floorplan, slack, router, scan shift and equivalence
-checks, coverage, and it ends with a line `N passed, N failed`. From a clean clone of the
-release commit `ed40b53`, with `.ci/run` and an empty HOME on this machine's 15 cores, it ended
-48 passed, 0 failed in 19 minutes. `make test` runs the quick checks, `make signoff` rebuilds every level, runs the sign-off command on each and then
-the project's own checks (scan shift, flat timing, SLVT share, channel widths, floorplan,
-sensor supply drop), and `make handoff` collects the hand-off views of both levels under
-`build/handoff/`.
+checks, coverage. For release 1.1 it then applies the patches to a copy, runs the patched model,
+bench and four-state runs, checks the rebuilt 1.0 top against the release checksums (and a
+changed DEF against them, which must fail), runs the ECO stage at full size through routing,
+and checks its frozen table, its equivalence with the patched RTL (and a bad case), its early
+sign-off and its frozen goals. It ends with a line `N passed, N failed`. From a clean clone of
+commit `a80f2ee`, with `.ci/run` and an empty HOME on this machine's 15 cores, it ended 61
+passed, 0 failed in 24 minutes.
+
+`make test` runs the quick checks. `make signoff` rebuilds the lane and release 1.1's top (the
+released top first, matched byte for byte against release 1.0, then the ECO), runs the sign-off
+command on the lane and on the ECO'd top, and then the project's own checks on them (scan
+shift, four-state run, flat timing, SLVT share, channel widths, floorplan, sensor supply drop).
+`make handoff` collects the hand-off views of the lane and the ECO'd top under
+`build/handoff/`. The released top's own sign-off stays available as `make signoff-top`.
 
 Sign-off itself does not trace the scan chains, time both levels flat, or measure the SLVT
 share, the channel widths and the drop at the sensor's pins, so those are the project's
@@ -113,11 +121,12 @@ ASAP7 from OpenROAD-flow-scripts.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the lane, the top and the shared wrappers |
+| `rtl/` | SystemVerilog of the lane, the top and the shared wrappers, frozen at release 1.0 (the lock holds it) |
+| `eco/` | release 1.1's patches of the RTL, constraints, testbench and reference model |
 | `models/`, `views/` | own SRAM simulation models, the thermal sensor's LEF, Liberty and model |
 | `model/`, `tb/`, `tests/` | reference model, testbench, directed cases and project checks |
 | `constraints/` | SDC of both levels for the functional and scan-shift modes |
-| `flow/` | floorplan generation, layout hooks and make fragments of both levels |
+| `flow/` | floorplan generation, layout hooks and make fragments of both levels; `flow/eco/` holds the ECO stage |
 | `signoff/`, `designs/` | sign-off configurations, the locked limits and the open items |
 | `runs/` | run table and run records with their pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
