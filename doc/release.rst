@@ -1,5 +1,66 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 adds hysteresis to the over-temperature alarm: the register HYSTERESIS at 0x0084 and
+the alarm rule of the *Interface specification*, section *Sensor and alarm*. It is built as a
+functional ECO on the routed top of release 1.0. The frozen RTL, testbench, reference model and
+scripts of release 1.0 are unchanged. The patches in ``eco/`` (RTL, constraints, testbench and
+model) are applied to a copy under ``build/``. ``make`` rebuilds both levels of release 1.0 byte
+for byte, the ECO stage checks the rebuilt top against release 1.0's checksums, and it then
+changes the routed top to match the patched RTL (run record *eco-01*). The lane and its views
+are those of release 1.0, so its sign-off stands for both releases.
+
+Release 1.1 is commit ``a80f2ee``. Its release runs from a clean checkout are recorded in the
+run record *release-1.1*. Their layouts equal those of runs lane-signoff-04 and eco-01 byte for
+byte, and the rebuilt top of release 1.0 equals that release's.
+
+=================================== ================================================================
+Item                                Verdict
+=================================== ================================================================
+sign-off of ``resolver_lane``       SIGNOFF PASS with ``--release``, 28 checks, nothing open
+sign-off of the ECO'd top           SIGNOFF PASS with ``--release``, 30 checks, nothing open,
+(``anycast_resolver_eco``)          ``frozen`` and the ECO's goals included
+project checks of ``make signoff``  pass (flat timing, scan shift, four-state run, SLVT share,
+                                    channels, floorplans, sensor supply drop)
+hand-off read-back check            pass, 12 timing runs (top by the lanes' views and both levels
+                                    flat, ``func`` and ``shift``, SS, TT and FF)
+lock                                pass, checked in the same clone once a copy of the lock was
+                                    placed beside it, which the release runs lacked
+=================================== ================================================================
+
+``make signoff`` took 88 minutes and ``make handoff`` 2 on this machine.
+
+Deliverables of release 1.1 that differ from release 1.0:
+
+=============================================== ================================ =====================================
+Deliverable                                     Built by                         State
+=============================================== ================================ =====================================
+GDS, LEF, Liberty (SS, TT, FF), routed netlist  ``make handoff``                 built from the ECO'd top of eco-01
+and parasitics (SS, TT, FF) of the top
+resolved constraints of the top, ``func`` and   ``make handoff``                 from the patched constraints, written
+``shift`` at SS, TT and FF                                                       and read back for every mode and corner
+sign-off of the lane and of the ECO'd top       ``make signoff``                 SIGNOFF PASS with ``--release``
+ECO stage, its equivalence and early sign-off   ``make ci``                      pass
+patched testbench (twelve runs) and model       ``make eco-src``, sign-off's     pass
+                                                bench, ``make ci``
+=============================================== ================================ =====================================
+
+The known limits of release 1.0 below hold for release 1.1 as well. In addition:
+
+- The release 1.0 base holds no spare cells, so the ECO changes base layers as well as metal.
+  Its 576 new cells lie in free sites of the shared slot, 88 of them more than 12 rows from
+  where the stage aimed them, since the rows beside the register port are full.
+- The ECO's synthesis builds the copied cones with a setup margin of 500 ps on ``reg_clk``
+  (run record *eco-trial-01*), which only that synthesis reads.
+- The mutant draw changed no line of the new logic. Two mutants of it that no test can catch
+  were foreseen by the review and not tried (run record *eco-01*).
+- Crosstalk was not estimated again for the new wires.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Stockerau-ILM is the hardened block ``anycast_resolver`` with its eight
 ``resolver_lane`` partitions and the thermal sensor black box, built from commit ``ed40b53``.
@@ -7,7 +68,7 @@ The RTL is frozen at commit ``e127cc9`` with ``RANGE_ENTRIES`` = 64. You build e
 from a clean checkout with the targets below. Nothing that is built is kept in the repository.
 
 Verdicts
---------
+~~~~~~~~
 
 The release runs are recorded in the run record *release-1.0*. Their layouts equal those of runs
 lane-signoff-04 and top-route-22 byte for byte.
@@ -24,7 +85,7 @@ hand-off read-back check            pass, 8 timing runs (top by the lanes' views
 =================================== ================================================================
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 =============================================== ================================ =====================================
 Deliverable                                     Built by                         State
@@ -50,7 +111,7 @@ The *Integration notes* say how to read the views and give the clocks, resets, p
 power that the block expects.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The SRAMs are the kit's abstract models, ``fakeram7_256x32`` and ``fakeram_256x64``, with
   typical-only timing and no layout. Every figure that involves them is an estimate, and you

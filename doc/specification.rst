@@ -67,8 +67,9 @@ Release Built from                        Content
 ======= ================================= ==========================================================
 1.0     commit ``ed40b53``                the base. RTL frozen at ``e127cc9``, signed off on runs
                                           lane-signoff-04 and top-route-22
-1.1     release 1.0 and the patches in    HYSTERESIS at 0x0084 and an alarm with hysteresis, as a
-        ``eco/``                          functional ECO on the routed top. The lane is unchanged
+1.1     commit ``a80f2ee``, built from    HYSTERESIS at 0x0084 and an alarm with hysteresis, as a
+        release 1.0 and the patches in    functional ECO on the routed top, signed off on run
+        ``eco/``                          eco-01. The lane is unchanged
 ======= ================================= ==========================================================
 
 In release 1.0 the alarm follows the comparison of the latest temperature code with THRESHOLD, so

@@ -73,6 +73,8 @@ release-1.0     top sign-off  +12.1    0         +9.6   --        0     --      
 eco-trial-01    routed (e)    -357.7   --        --     --        0     --      eco-trial-01.rst
 eco-01          routed (e)    +13.9    0         +9.5   --        0     --      eco-01.rst
 eco-01          sign-off      +11.8    0         +9.6   --        0     --      eco-01.rst
+release-1.1     lane sign-off +18.9    0         +7.1   --        0     8794    release-1.1.rst
+release-1.1     top sign-off  +11.8    0         +9.6   --        0     --      release-1.1.rst
 =============== ============= ======== ========= ====== ========= ===== ======= ===========
 
 The figures of lane-place-01 are not valid: the scan swap had left every flop without its
@@ -118,3 +120,5 @@ Rows eco- are the ECO stage of release 1.1 on the routed top of release 1.0, reb
 byte. Rows marked (e) are the layout tool's figures on its own extraction of the routed layout,
 before the repair of the stage for eco-trial-01 and after it for eco-01. The sign-off row of
 eco-01 is a whole run of ``signoff/anycast_resolver_eco.toml``, recorded with ``--record``.
+Rows release-1.1 are the ``--release`` sign-off runs of release 1.1 from a clean checkout, on
+layouts equal byte for byte to those of lane-signoff-04 and eco-01.

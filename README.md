@@ -10,6 +10,36 @@ thermal sensor with its over-temperature alarm.
 
 ![anycast_resolver after detailed routing, eight lanes and the sensor (run top-route-22)](runs/top-route-22.png)
 
+![The ECO's changed region of release 1.1, new cells highlighted (run eco-01)](runs/eco-01.png)
+
+## Release 1.1
+
+Release 1.1 is commit `a80f2ee`. It adds the register HYSTERESIS at 0x0084, which holds a set
+over-temperature alarm until the temperature code falls to THRESHOLD minus HYSTERESIS, as a
+functional ECO on the routed top of release 1.0. Nothing else changes at the ports or
+registers, and with HYSTERESIS at 0 the alarm is that of release 1.0. The frozen RTL, testbench,
+model and scripts stay as released. The patches in `eco/` go to a copy under `build/`, the
+released top is rebuilt and checked byte for byte against release 1.0, and the ECO stage
+(`flow/eco/`) copies the changed cones into it, with 576 cells added, 161 removed, none of the
+released cells moved or resized (run record `runs/eco-01.rst`, picture `runs/eco-01.png`).
+
+From a clean checkout of `a80f2ee`, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for
+the lane (28 checks) and for the ECO'd top (30 checks, with the frozen check and the ECO's
+goals), every project check passed, and `make handoff` built and read back the 1.1 views, in
+90 minutes in all (`runs/release-1.1.rst`). The clone had no copy of the lock beside it, so
+the lock check did not apply there. It passed in the same clone once a copy was placed. The layouts are byte for byte those of runs
+lane-signoff-04 and eco-01, whose figures the table below gives and `runs/signoff.csv` records
+as of commit `a80f2ee`. The commits after the release change documents and run records
+only.
+
+Closed in release 1.1: the alarm's hysteresis and its ECO, the shift mode's hold cuts of the
+sensor handshake (narrowed to the other clock's pins by a constraint patch), the unused scan
+swap option (removed, and both 1.0 levels rebuilt to the same bytes), and the note in the
+verification plan that sign-off's RTL comparison rests 12 points on random cycles. Open: the
+known limits below and in `doc/release.rst`, among them that the mutant draw changed no line
+of the new logic, that crosstalk was not estimated again for the new wires, and that the ECO
+changes base layers, since the released top holds no spare cells.
+
 ## Release 1.0
 
 Release 1.0 is commit `ed40b53`. From a clean checkout of that commit,
