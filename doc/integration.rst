@@ -59,12 +59,14 @@ and hold slack must equal those of the session that wrote it.
 ``make handoff-check`` reads the views into a fresh timing run, as you will: the top with the
 lanes' and the sensor's Liberty views, and both levels flat from the two netlists with the
 lane's parasitics read once for each lane. It fails on a missing view, a cell that no library
-gives, or a loaded net without parasitics. On the views of release 1.0 (the layouts of runs
-lane-signoff-04 and top-route-22), in ``func``, it read:
+gives, or a loaded net without parasitics. On the views of release 1.1 (the layouts of runs
+lane-signoff-04 and eco-01, release run release-1.1), in ``func``, it read:
 
 =========================================== =========== =========== =========== ===========
 Run                                         Setup SS    Hold SS     Setup FF    Hold FF
 =========================================== =========== =========== =========== ===========
+top by the lanes' views (eco-01)            +12.2 ps    +17.2 ps    +158.5 ps   +9.5 ps
+both levels flat (eco-01)                   +12.2 ps    +17.2 ps    +158.5 ps   +7.1 ps
 top by the lanes' views (top-route-22)      +12.1 ps    +17.0 ps    +158.1 ps   +9.5 ps
 both levels flat (top-route-22)             +12.1 ps    +17.0 ps    +158.1 ps   +7.1 ps
 =========================================== =========== =========== =========== ===========

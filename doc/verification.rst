@@ -339,6 +339,14 @@ reset of ``op_write_pipe`` lost in         A write bit only acts together with t
                                            lane only through the top.
 ========================================== ===========================================================
 
+For release 1.1 the mutant and coverage checks run on the patched design with the patched
+testbench, at the same bars. In run eco-01 the top caught 29 of 30 mutants (96.7%) and 18 of 20
+in control (90%), and its survivors are the first three of the table above. The draw changed no
+line of the new logic, and coverage left none of it uncovered. Two mutants of the new logic
+would change nothing at the ports: ``hysteresis > threshold`` written as ``>=``, since equal
+values give a clear level of 0 either way, and the ``temperature_captured`` term of a set alarm,
+since TEMP[16] is 1 whenever the alarm is set. Neither has been drawn yet.
+
 Not checked
 -----------
 
