@@ -124,7 +124,7 @@ traced chain. The four-state run of the patched bench passed. The channels measu
 
 The mutant draw of this run changed no line of the new logic. Its three survivors (20, 91 and
 107) are those of release 1.0, listed with their reasons in the *Verification plan*. The
-reviewer of the change foresaw two mutants of the new logic that no test can catch
+second review of the change foresaw two mutants of the new logic that no test can catch
 (``hysteresis > threshold`` as ``>=``, and the ``temperature_captured`` term of the held alarm,
 which is 1 whenever the alarm is set). Neither was drawn. Coverage leaves no line or branch of
 the new logic uncovered.
