@@ -61,7 +61,8 @@
       "+test=register_map",
       "+test=range_order",
       "+test=range_fields",
-      "+test=range_bounds"
+      "+test=range_bounds",
+      "+test=hysteresis"
     ]
   },
   "spec": "doc/interface.rst",

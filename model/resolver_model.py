@@ -23,6 +23,7 @@ OP_ADDR = 0x0020
 OP_CMD = 0x0024
 OP_DATA = 0x0040
 FORCED = 0x0060
+HYSTERESIS = 0x0084
 SRGB_BASE = 0x1000
 SRGB_SIZE = 0x1004
 
@@ -204,6 +205,8 @@ class ResolverModel:
     def reset_register_domain(self):
         self.control = 0
         self.threshold = 0x3FF
+        self.hysteresis = 0
+        self.overtemp = 0
         self.temperature = None
         self.voltage = None
         self.next_select = SELECT_TEMPERATURE
@@ -247,12 +250,26 @@ class ResolverModel:
 
     def capture_temperature(self, code):
         self.temperature = code & 0x3FF
+        self.update_alarm()
 
     def capture_voltage(self, code):
         self.voltage = code & 0x3FF
 
+    def clear_level(self):
+        return max(self.threshold - self.hysteresis, 0)
+
+    # The alarm is evaluated after each change of the code or of a register, and a second
+    # evaluation with the same inputs gives the same result.
+    def update_alarm(self):
+        if self.temperature is None:
+            self.overtemp = 0
+        elif self.overtemp:
+            self.overtemp = int(self.temperature > self.clear_level())
+        else:
+            self.overtemp = int(self.temperature > self.threshold)
+
     def alarm(self):
-        return int(self.temperature is not None and self.temperature > self.threshold)
+        return self.overtemp
 
     # register port
     @staticmethod
@@ -264,6 +281,7 @@ class ResolverModel:
     def is_mapped(self, address):
         return (address <= OP_CMD
                 or OP_DATA <= address < FORCED + 0x20
+                or address == HYSTERESIS
                 or SRGB_BASE <= address < SRGB_BASE + 8 * SRGB_ENTRIES)
 
     def reg_read(self, address):
@@ -285,6 +303,8 @@ class ResolverModel:
             return self.window, OKAY
         if address == THRESHOLD:
             return self.threshold, OKAY
+        if address == HYSTERESIS:
+            return self.hysteresis, OKAY
         if address == TEMP:
             if self.temperature is None:
                 return 0, OKAY
@@ -328,6 +348,10 @@ class ResolverModel:
             self.window = data & 0xFF
         elif address == THRESHOLD:
             self.threshold = data & 0x3FF
+            self.update_alarm()
+        elif address == HYSTERESIS:
+            self.hysteresis = data & 0x3FF
+            self.update_alarm()
         elif address == OP_ADDR:
             self.op_addr = data & 0x0007_00FF
         elif OP_DATA <= address < OP_DATA + 0x20:

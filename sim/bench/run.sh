@@ -10,7 +10,7 @@ out=build/bench/$simulator
 mkdir -p "$out"
 runs=("+test=workload" "+test=table_writes" "+test=directed" "+test=resets" "+test=random_start +seed=7"
       "+test=readback" "+test=sensor" "+test=register_map" "+test=range_order" "+test=range_fields"
-      "+test=range_bounds")
+      "+test=range_bounds" "+test=hysteresis")
 
 # list the sources, packages first
 list=$out/files.f

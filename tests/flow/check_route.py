@@ -10,7 +10,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("metrics", help="the router's metrics file (JSON) of the detailed route")
     parser.add_argument("--key", required=True, help="pending key, without a colon")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     arguments = parser.parse_args()
 
     # Read the final violation count, failing when it is missing

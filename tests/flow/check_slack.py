@@ -31,7 +31,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="timing report of the stage")
     parser.add_argument("--key", required=True, help="pending key of this stage's slack, without a colon")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     arguments = parser.parse_args()
 
     # Read both slacks, failing when either is missing
