@@ -8,19 +8,17 @@ include flow/resolver_lane/lane.mk
 include flow/anycast_resolver/top.mk
 -include tests/flow/scan_shift.mk
 -include flow/anycast_resolver/flat.mk
-include flow/eco/eco.mk
 
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
-.PHONY: help test ci model-test views-test bench xcheck lint signoff signoff-lane signoff-top signoff-scripts lane-views-present handoff \
-  signoff-eco eco-signoff-scripts eco-xcheck
+.PHONY: help test ci model-test views-test bench xcheck lint signoff signoff-lane signoff-top signoff-scripts lane-views-present handoff
 
 help:
 	@echo "make test        model, views, testbench and four-state runs"
 	@echo "make ci          what CI runs (see the README)"
-	@echo "make signoff     the lane and release 1.1's top from a clean build to sign-off (SIGNOFF_ARGS=--release)"
-	@echo "make handoff     the hand-off views of the lane and release 1.1's top under build/handoff"
+	@echo "make signoff     both levels from a clean build to sign-off and the project's checks (SIGNOFF_ARGS=--release)"
+	@echo "make handoff     the hand-off views of both levels under build/handoff"
 
 # Quick checks
 test: model-test views-test bench xcheck
@@ -67,40 +65,17 @@ signoff-scripts: lane-final lane-views top-final
 	python3 tests/flow/check_sensor_drop.py build/signoff/anycast_resolver/ir
 	$(MAKE) lane-check LANE_CHECK_DEF=build/resolver_lane/final/resolver_lane.def
 
-# Release 1.1: sign-off of the ECO on the released top
-# eco-final first rebuilds the released top and stops unless it equals release 1.0 byte for
-# byte, so that release's sign-off of the top stands.
-signoff-eco: lane-views-present eco-final
-	signoff run signoff/anycast_resolver_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
-# Project checks on the ECO'd top
-ECO_FINAL_NETLIST = build/eco/results/asap7/anycast_resolver/base/6_final.v
-eco-xcheck:
-	FOUR_STATE_HOOK=$(PROJECT_ROOT)/tools/four_state_sim.sh bash build/eco/src/sim/bench/run.sh four-state
-
-eco-signoff-scripts: lane-final lane-views eco-final
-	$(MAKE) eco-xcheck lane-scan-shift
-	$(MAKE) top-scan-shift TOP_SCAN_NETLIST=$(PROJECT_ROOT)/$(ECO_FINAL_NETLIST) SCAN_SHIFT_BUILD=$(PROJECT_ROOT)/build/scan_shift_eco
-	$(MAKE) flat-timing FLAT_TOP_NETLIST=$(PROJECT_ROOT)/$(ECO_FINAL_NETLIST) FLAT_BUILD=$(PROJECT_ROOT)/build/flat_timing_eco \
-	  FLAT_TOP_PARASITICS=$(PROJECT_ROOT)/build/signoff/anycast_resolver_eco/parasitics FLAT_SDC=$(PROJECT_ROOT)/build/eco/src/constraints/anycast_resolver.sdc
-	python3 tests/flow/check_slvt.py build/eco/final/anycast_resolver.def
-	python3 tests/flow/check_channels.py build/eco/final/anycast_resolver.def --lef build/resolver_lane/views/resolver_lane.lef
-	python3 tests/flow/check_top_floorplan.py build/eco/final/anycast_resolver.def --plan build/anycast_resolver/floorplan/top_floorplan.tcl --config flow/anycast_resolver/config.mk
-	python3 tests/flow/check_sensor_drop.py build/signoff/anycast_resolver_eco/ir
-	$(MAKE) lane-check LANE_CHECK_DEF=build/resolver_lane/final/resolver_lane.def
-
-# Sign-off of the lane and of release 1.1's top
+# Sign-off of both levels
 # Every check runs even where one before it fails, and make still fails at the end. The top's
 # make files pick the lane's views when they are read, so the top runs in a make of its own
-# once the lane is built. The lane's sign-off runs while the released top and the ECO are
-# built. The released top's own sign-off stays as signoff-top and signoff-scripts.
+# once the lane is built. The lane's sign-off runs while the top is built.
 signoff:
 	status=0; \
 	$(MAKE) lane-final lane-views || status=1; \
 	$(MAKE) signoff-lane & lane_signoff=$$!; \
-	$(MAKE) eco-final || status=1; \
+	$(MAKE) top-final || status=1; \
 	wait $$lane_signoff || status=1; \
-	$(MAKE) -k signoff-eco eco-signoff-scripts || status=1; \
+	$(MAKE) -k signoff-top signoff-scripts || status=1; \
 	exit $$status
 
 # Hand-off views, their constraints and the read-back check

@@ -1,4 +1,4 @@
-# Hand-off views of release 1.1
+# Hand-off views of both levels
 
 HANDOFF         ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF_WORK    ?= $(PROJECT_ROOT)/build/handoff_work
@@ -8,22 +8,18 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LEVELS  := resolver_lane anycast_resolver
 
-include $(PROJECT_ROOT)/flow/eco/handoff.mk
-
 # Where each level's signed-off files lie
-# The top is the ECO'd top of release 1.1. Release 1.0's top is left out, because its views
-# carry the same cell and file names as the new ones. They can be rebuilt from release 1.0's commit.
 HANDOFF_LANE_FINAL   ?= $(LANE_BUILD)/final
 HANDOFF_LANE_RESULTS ?= $(LANE_RESULTS)
 HANDOFF_LANE_VIEWS   ?= $(LANE_VIEWS_DIR)
 HANDOFF_LANE_SDC     ?= $(PROJECT_ROOT)/constraints/resolver_lane.sdc
-HANDOFF_TOP_FINAL    ?= $(ECO_BUILD)/final
-HANDOFF_TOP_RESULTS  ?= $(ECO_RESULTS)
-HANDOFF_TOP_VIEWS    ?= $(ECO_VIEWS_DIR)
-HANDOFF_TOP_SDC      ?= $(ECO_SDC)
+HANDOFF_TOP_FINAL    ?= $(TOP_BUILD)/final
+HANDOFF_TOP_RESULTS  ?= $(TOP_RESULTS)
+HANDOFF_TOP_VIEWS    ?= $(TOP_VIEWS_DIR)
+HANDOFF_TOP_SDC      ?= $(PROJECT_ROOT)/constraints/anycast_resolver.sdc
 HANDOFF_SIGNOFF      ?= $(PROJECT_ROOT)/build/signoff
 HANDOFF_LANE_SIGNOFF ?= $(HANDOFF_SIGNOFF)/resolver_lane
-HANDOFF_TOP_SIGNOFF  ?= $(HANDOFF_SIGNOFF)/anycast_resolver_eco
+HANDOFF_TOP_SIGNOFF  ?= $(HANDOFF_SIGNOFF)/anycast_resolver
 HANDOFF_SENSOR       := $(PROJECT_ROOT)/views/thermal_sensor
 
 HANDOFF_SCRIPTS := $(PROJECT_ROOT)/flow/handoff
@@ -32,12 +28,12 @@ HANDOFF_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DI
 
 .PHONY: handoff handoff-collect handoff-signed-off handoff-snapshot handoff-check handoff-check-case FORCE
 
-# Build the lane and the ECO'd top, then collect and check
+# Build both levels, then collect and check
 # The top's make fragment picks the lane views when it is read, so the top runs in a make of its
 # own once the lane's views exist.
 handoff:
 	$(MAKE) lane-final lane-views
-	$(MAKE) eco-final eco-handoff-views
+	$(MAKE) top-final top-handoff-views
 	$(MAKE) handoff-collect
 	$(MAKE) handoff-check
 
@@ -75,7 +71,7 @@ handoff-signed-off:
 	  test -s $$file || { echo "handoff: FAIL $$file is missing"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then \
-	  echo "handoff: FAIL the sign-off runs of signoff/resolver_lane.toml and signoff/anycast_resolver_eco.toml must both have finished (make signoff)"; \
+	  echo "handoff: FAIL the sign-off runs of signoff/resolver_lane.toml and signoff/anycast_resolver.toml must both have finished (make signoff)"; \
 	fi; \
 	exit $$status
 
@@ -105,10 +101,10 @@ handoff-snapshot: handoff-signed-off
 	  build/resolver_lane/final/resolver_lane.def=$(HANDOFF_SNAP_LANE)/resolver_lane.def \
 	  build/resolver_lane/final/resolver_lane.gds=$(HANDOFF_SNAP_LANE)/resolver_lane.gds \
 	  constraints/resolver_lane.sdc=$(HANDOFF_SNAP_LANE)/resolver_lane.sdc
-	@$(PYTHON) $(HANDOFF_SCRIPTS)/check_signed_off.py $(HANDOFF_SNAP_TOP)/report.json --name anycast_resolver_eco \
-	  build/eco/final/anycast_resolver.def=$(HANDOFF_SNAP_TOP)/anycast_resolver.def \
-	  build/eco/final/anycast_resolver.gds=$(HANDOFF_SNAP_TOP)/anycast_resolver.gds \
-	  build/eco/src/constraints/anycast_resolver.sdc=$(HANDOFF_SNAP_TOP)/anycast_resolver.sdc \
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/check_signed_off.py $(HANDOFF_SNAP_TOP)/report.json --name anycast_resolver \
+	  build/anycast_resolver/final/anycast_resolver.def=$(HANDOFF_SNAP_TOP)/anycast_resolver.def \
+	  build/anycast_resolver/final/anycast_resolver.gds=$(HANDOFF_SNAP_TOP)/anycast_resolver.gds \
+	  constraints/anycast_resolver.sdc=$(HANDOFF_SNAP_TOP)/anycast_resolver.sdc \
 	  build/resolver_lane/views/resolver_lane.gds=$(HANDOFF_SNAP_LANE)/resolver_lane.gds \
 	  build/resolver_lane/views/resolver_lane.lef=$(HANDOFF_SNAP_LANE)/resolver_lane.lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),build/resolver_lane/views/resolver_lane_$(corner).lib=$(HANDOFF_SNAP_LANE)/resolver_lane_$(corner).lib)
@@ -120,7 +116,7 @@ handoff_libs_anycast_resolver = $(ASAP7_$(1)_LIBS) $(HANDOFF_SNAP_LANE)/resolver
 # Resolved constraints of one level $(1), mode $(2) and corner $(3)
 # The constraints source sign-off's SDC procedures for their budget reference, which the
 # integrator does not have, so the timer's resolved copy is handed off and read back in a fresh
-# session. The top's are the ECO's patched constraints, taken from the snapshot.
+# session. Each level's are taken from the snapshot.
 define handoff_sdc_rule
 $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3).stamp: FORCE
 	$$(call handoff_stamp,$$@,$(HANDOFF_WORK)/$(1)/$(1).odb $(HANDOFF_WORK)/$(1)/$(1)_$(3).spef \
@@ -155,7 +151,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 
-# Views of the lane, the ECO'd top and the sensor
+# Views of both levels and the sensor
 handoff-collect: handoff-snapshot
 	$(MAKE) -j $(HANDOFF_THREADS) THREADS=1 $(HANDOFF_SDCS)
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach ext,gds lef v,$(call handoff_copy,$(HANDOFF_WORK)/$(level)/$(level).$(ext),$(HANDOFF)/$(level)/$(level).$(ext))))

@@ -118,60 +118,6 @@ step sensor-drop-bad-input expect_failure python3 tests/flow/check_sensor_drop.p
 step top-early signoff run signoff/anycast_resolver.toml --early "$top_last_def" --out build/signoff/ci-top-early
 step top-equivalence make top-equivalence
 
-# Release 1.1 ECO: patched sources and their bench
-step eco-src make eco-src
-step eco-model python3 build/eco/src/model/test_resolver_model.py
-step eco-model-bad-input expect_failure python3 build/eco/src/model/test_resolver_model.py --bad-input
-echo "=== eco-bench: started in the background $(date +%H:%M:%S)"
-signoff_only signoff/anycast_resolver_eco.toml lock,design,bench build/signoff/ci-eco-bench -j 4 > "$log_dir/eco-bench-run.log" 2>&1 &
-eco_bench=$!
-
-# Give the patched bench this checkout's simulator hook, because the copy holds no tools folder
-eco_hook=$PWD/tools/four_state_sim.sh
-step eco-four-state env FOUR_STATE_HOOK="$eco_hook" bash build/eco/src/sim/bench/run.sh four-state
-step eco-four-state-hysteresis env FOUR_STATE_HOOK="$eco_hook" bash build/eco/src/sim/bench/run.sh four-state +test=hysteresis
-
-# Released top against release 1.0, then the ECO stage through routing and finish
-step eco-base make eco-base
-step eco-base-case make eco-base-case
-step eco-final make eco-final
-step eco-frozen-check make eco-frozen-check
-
-# ECO frozen check and goals, judged on their own items
-# The goals check also holds the bench and die area goals, which only a whole run measures, so its
-# verdict fails in this run and the ECO's five goals and the frozen check are read from the report.
-eco_frozen_goals() {
-  local out=build/signoff/ci-eco-frozen
-  rm -rf "$out"
-  signoff_only signoff/anycast_resolver_eco.toml frozen,goals "$out" -j 2
-  echo "signoff ended with exit $?, judged on the items below"
-  python3 - "$out/report.json" <<'EOF'
-import json
-import sys
-
-checks = json.load(open(sys.argv[1]))["checks"]
-failed = 0
-frozen = checks.get("frozen", {}).get("status", "missing")
-print("frozen: %s" % frozen)
-failed += frozen != "pass"
-items = {item["name"]: item for item in checks.get("goals", {}).get("items", [])}
-for name in ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"):
-    item = items.get(name, {"status": "missing", "text": "not in the report"})
-    print("goal %s: %s, %s" % (name, item["status"], item["text"]))
-    failed += item["status"] != "pass"
-sys.exit(1 if failed else 0)
-EOF
-}
-
-# Checks that only read the ECO's layout, sign-off's in the background
-echo "=== eco-early, eco-frozen-goals: started in the background $(date +%H:%M:%S)"
-signoff run signoff/anycast_resolver_eco.toml --early build/eco/final/anycast_resolver.def --out build/signoff/ci-eco-early -j 4 \
-  > "$log_dir/eco-early-run.log" 2>&1 &
-eco_early=$!
-eco_frozen_goals > "$log_dir/eco-frozen-goals-run.log" 2>&1 &
-eco_goals=$!
-step eco-equivalence make eco-equivalence
-
 # Collect the background runs
 wait_for() {
   local pid=$1
@@ -185,9 +131,6 @@ step mutants-top wait_for "$top_mutants" "$log_dir/mutants-top-run.log"
 step mutants-lane wait_for "$lane_mutants" "$log_dir/mutants-lane-run.log"
 step coverage-top wait_for "$top_coverage" "$log_dir/coverage-top-run.log"
 step coverage-lane wait_for "$lane_coverage" "$log_dir/coverage-lane-run.log"
-step eco-bench wait_for "$eco_bench" "$log_dir/eco-bench-run.log"
-step eco-early wait_for "$eco_early" "$log_dir/eco-early-run.log"
-step eco-frozen-goals wait_for "$eco_goals" "$log_dir/eco-frozen-goals-run.log"
 
 echo
 if [ "$failed" -gt 0 ]; then
