@@ -68,6 +68,3 @@ default_goal := $(.DEFAULT_GOAL)
 include $(TOOLS_DIR)/eqcheck/eqcheck.mk
 .DEFAULT_GOAL := $(default_goal)
 endif
-
-# laypnr's own repair for the ECO stage on the routed top
-export ECO_REPAIR_HOOK := $(TOOLS_DIR)/hooks/eco_repair.tcl
