@@ -8,16 +8,18 @@ include flow/resolver_lane/lane.mk
 include flow/anycast_resolver/top.mk
 -include tests/flow/scan_shift.mk
 -include flow/anycast_resolver/flat.mk
+include tests/flow/crosstalk/crosstalk.mk
 
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
-.PHONY: help test ci model-test views-test bench xcheck lint signoff signoff-lane signoff-top signoff-scripts lane-views-present handoff
+.PHONY: help test ci model-test views-test bench xcheck lint signoff signoff-lane signoff-top signoff-scripts signoff-crosstalk lane-views-present handoff
 
 help:
 	@echo "make test        model, views, testbench and four-state runs"
 	@echo "make ci          what CI runs (see the README)"
 	@echo "make signoff     both levels from a clean build to sign-off and the project's checks (SIGNOFF_ARGS=--release)"
+	@echo "make crosstalk   the crosstalk bound on both levels' final databases"
 	@echo "make handoff     the hand-off views of both levels under build/handoff"
 
 # Quick checks
@@ -65,6 +67,11 @@ signoff-scripts: lane-final lane-views top-final
 	python3 tests/flow/check_sensor_drop.py build/signoff/anycast_resolver/ir
 	$(MAKE) lane-check LANE_CHECK_DEF=build/resolver_lane/final/resolver_lane.def
 
+# The crosstalk bound on both final databases, after its bad input
+signoff-crosstalk: lane-final lane-views top-final
+	$(MAKE) crosstalk-case
+	$(MAKE) crosstalk
+
 # Sign-off of both levels
 # Every check runs even where one before it fails, and make still fails at the end. The top's
 # make files pick the lane's views when they are read, so the top runs in a make of its own
@@ -75,7 +82,7 @@ signoff:
 	$(MAKE) signoff-lane & lane_signoff=$$!; \
 	$(MAKE) top-final || status=1; \
 	wait $$lane_signoff || status=1; \
-	$(MAKE) -k signoff-top signoff-scripts || status=1; \
+	$(MAKE) -k signoff-top signoff-scripts signoff-crosstalk || status=1; \
 	exit $$status
 
 # Hand-off views, their constraints and the read-back check

@@ -118,6 +118,10 @@ step sensor-drop-bad-input expect_failure python3 tests/flow/check_sensor_drop.p
 step top-early signoff run signoff/anycast_resolver.toml --early "$top_last_def" --out build/signoff/ci-top-early
 step top-equivalence make top-equivalence
 
+# Crosstalk bound on both routed databases, after its bad inputs
+step crosstalk-bad-input make crosstalk-case
+step crosstalk make crosstalk
+
 # Collect the background runs
 wait_for() {
   local pid=$1

@@ -1,0 +1,242 @@
+# Timing of one level under one coupling factor, for the crosstalk bound
+#
+# One session a level, mode, corner, check and SPEF variant, so that the corners' clock
+# latencies stay apart. The SPEF variants already carry each net's coupling as grounded
+# capacitance times its factor (crosstalk_spef.py). XT_JOB=clock_nets writes the nets of the
+# clock network instead, which the variants need.
+#
+# Environment: XT_LEVEL (lane, top or flat), XT_JOB (timing or clock_nets), SDC_MODE, XT_CHECK
+# (setup or hold), XT_LIBS, XT_TOP (top module), XT_NETLISTS, XT_SDC, XT_TOP_SPEF (the level's
+# own SPEF), XT_LANE_SPEF and XT_LANES (flat run), XT_REPORT.
+
+set level $::env(XT_LEVEL)
+set job $::env(XT_JOB)
+set mode $::env(SDC_MODE)
+set report_path $::env(XT_REPORT)
+set lanes [expr { $level eq "flat" ? $::env(XT_LANES) : {} }]
+
+# Read the libraries and the netlists
+foreach lib $::env(XT_LIBS) { read_liberty $lib }
+foreach netlist $::env(XT_NETLISTS) { read_verilog $netlist }
+link_design $::env(XT_TOP)
+
+# Stop on any cell that no library gave, since the linker keeps it as an empty box
+set unbound [get_cells -hierarchical -quiet -filter "liberty_cell == NULL && is_hierarchical == 0" *]
+if { [llength $unbound] } {
+  set masters [lsort -unique [lmap cell $unbound { get_property $cell ref_name }]]
+  error "crosstalk timing: [llength $unbound] cells have no library cell: [lrange $masters 0 9]"
+}
+foreach lane $lanes {
+  set instance [get_cells $lane]
+  if { [get_property $instance ref_name] ne "resolver_lane" || ![get_property $instance is_hierarchical] } {
+    error "crosstalk timing: $lane is not the resolver_lane netlist"
+  }
+}
+
+# Scan endpoints: the scan input of a flop, a lockup latch, a lane's scan input and a scan
+# output port. In func, scan_en holds every flop on its functional input, so a path to one of
+# these carries nothing there; shift judges them.
+proc is_scan_endpoint { name } {
+  if { [regexp {/SI$} $name] } { return 1 }
+  if { [regexp {(^|/)scan_lockup_[^/]*/D$} $name] } { return 1 }
+  if { [regexp {(^|/)scan_in[^/]*$} $name] && [string first / $name] >= 0 } { return 1 }
+  if { [regexp {^scan_out} $name] } { return 1 }
+  return 0
+}
+
+proc scope { name } {
+  set head [lindex [split $name /] 0]
+  if { $head in $::lanes } { return $head }
+  return top
+}
+
+# Nets of the clock network, from a session without parasitics
+if { $job eq "clock_nets" } {
+  set ::clock_tree_built 1
+  read_sdc $::env(XT_SDC)
+  set out [open $report_path w]
+  set count 0
+  foreach net [get_nets -hierarchical *] {
+    set clocked 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if { [llength [get_property $pin clocks]] } { set clocked 1; break }
+    }
+    if { $clocked } {
+      puts $out [get_full_name $net]
+      incr count
+    }
+  }
+  puts $out "end clock nets $count"
+  close $out
+  puts "crosstalk timing: $count clock nets"
+  exit 0
+}
+
+set check $::env(XT_CHECK)
+set side [dict get {setup max hold min} $check]
+set report [open $report_path w]
+puts $report "crosstalk timing report"
+puts $report "run $level $mode $::env(XT_CORNER) $check $::env(XT_VARIANT)"
+foreach name {XT_TOP_SPEF XT_LANE_SPEF XT_SDC} {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    puts $report "input [string tolower [string range $name 3 end]] $::env($name)"
+  }
+}
+
+# Parasitics of the level, and of every lane in the flat run
+read_spef $::env(XT_TOP_SPEF)
+foreach lane $lanes { read_spef -path $lane $::env(XT_LANE_SPEF) }
+
+# Constraints with the clock tree in place
+set ::clock_tree_built 1
+read_sdc $::env(XT_SDC)
+puts "crosstalk timing: design read"
+
+# Drivers without parasitics
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts $report "section annotation"
+foreach line [split $annotation \n] {
+  if { [regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count found] } {
+    puts $report "[expr { $found eq "unannotated" ? "unannotated" : "partial" }] $count"
+  } elseif { [regexp {^\s+(\S+)$} $line -> name] } {
+    # A driver whose net has no load carries no timing
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    set loads 0
+    if { $net ne "" } {
+      set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    puts $report "driver $name loads $loads"
+  }
+}
+puts $report "end annotation"
+
+# Worst endpoints, each once, sorted, with scan endpoints marked
+set paths [find_timing_paths -path_delay $side -group_path_count 3000 -endpoint_path_count 1 -sort_by_slack]
+set rows {}
+foreach path $paths {
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  lappend rows [list $slack $start $end [is_scan_endpoint $end]]
+}
+set rows [lsort -real -index 0 $rows]
+if { ![llength $rows] } { error "crosstalk timing: no constrained path" }
+
+set worst [lindex $rows 0 0]
+set worst_data none
+set failing_data 0
+set failing_scan 0
+foreach row $rows {
+  lassign $row slack start end scan
+  if { $scan } {
+    if { $slack < 0 } { incr failing_scan }
+  } else {
+    if { $worst_data eq "none" } { set worst_data $slack }
+    if { $slack < 0 } { incr failing_data }
+  }
+}
+# The list must reach past the failing endpoints, or a count and the data figure could be short
+set last [lindex $rows end 0]
+set complete [expr { [llength $rows] < 3000 || $last >= 0 }]
+if { $worst_data eq "none" } {
+  error "crosstalk timing: the 3000 worst endpoints are all scan endpoints"
+}
+
+puts $report "section slack"
+puts $report [format "worst_slack %.1f" $worst]
+puts $report [format "worst_slack_without_scan %.1f" $worst_data]
+puts $report [format "tns %.1f" [total_negative_slack -$side]]
+puts $report "failing_endpoints_without_scan $failing_data"
+puts $report "failing_scan_endpoints $failing_scan"
+puts $report "endpoints_listed [llength $rows] complete $complete"
+puts $report "end slack"
+puts "crosstalk timing: worst [format %.1f $worst], without scan endpoints [format %.1f $worst_data]"
+
+# The 20 worst endpoints, and the 10 worst that are not scan endpoints
+puts $report "section paths"
+set rank 0
+foreach row [lrange $rows 0 19] {
+  lassign $row slack start end scan
+  set levels [lsort -unique [list [scope $start] [scope $end]]]
+  puts $report [format "path %d %.1f %s %s %s %s" [incr rank] $slack [expr { $scan ? "scan" : "data" }] \
+    [join $levels ,] $start $end]
+}
+set rank 0
+foreach row $rows {
+  lassign $row slack start end scan
+  if { $scan } { continue }
+  set levels [lsort -unique [list [scope $start] [scope $end]]]
+  puts $report [format "data_path %d %.1f %s %s %s" [incr rank] $slack [join $levels ,] $start $end]
+  if { $rank >= 10 } { break }
+}
+puts $report "end paths"
+
+# Worst path that crosses a lane boundary, in the flat run
+if { $level eq "flat" } {
+  puts $report "section interfaces"
+  set crossing none
+  foreach row $rows {
+    lassign $row slack start end scan
+    if { [scope $start] ne [scope $end] && !$scan } { set crossing $row; break }
+  }
+  if { $crossing ne "none" } {
+    puts $report [format "crossing %.1f %s %s" {*}[lrange $crossing 0 2]]
+  }
+  foreach { group patterns } {
+    requests {req_*}
+    winners {winner_*}
+    broadcast {update_* slot_window* forced_slot}
+    read-back {readback_*}
+    reset {core_rst_n}
+  } {
+    set pins {}
+    foreach lane $lanes {
+      foreach pattern $patterns { lappend pins {*}[get_pins -quiet $lane/$pattern] }
+    }
+    set worst_group none
+    if { [llength $pins] } {
+      foreach path [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if { $worst_group eq "none" || $slack < $worst_group } { set worst_group $slack }
+      }
+    }
+    if { $worst_group ne "none" } { set worst_group [format %.1f $worst_group] }
+    puts $report "interface $group pins [llength $pins] worst $worst_group"
+  }
+  puts $report "end interfaces"
+}
+
+# Slack of each net of the level: the worst over its pins, for the table per bus
+if { $level ne "flat" } {
+  puts $report "section nets"
+  set property [dict get {max slack_max min slack_min} $side]
+  # The second figure leaves out the net's scan endpoints and its driver, whose slack also
+  # holds the paths into the next flop's scan input; func judges that one.
+  foreach net [get_nets -hierarchical *] {
+    set all ""
+    set data ""
+    set scan_loads 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slack [get_property $pin $property]
+      set scan [is_scan_endpoint [get_full_name $pin]]
+      if { $scan } { incr scan_loads }
+      if { $slack eq "" || $slack eq "INF" || $slack eq "-INF" } { continue }
+      if { $all eq "" || $slack < $all } { set all $slack }
+      if { [get_property $pin direction] ne "input" || $scan } { continue }
+      if { $data eq "" || $slack < $data } { set data $slack }
+    }
+    if { $all eq "" } { continue }
+    if { !$scan_loads } { set data $all }
+    set data [expr { $data eq "" ? "none" : [format %.1f $data] }]
+    puts $report [format "net %s %.1f %s" [get_full_name $net] $all $data]
+  }
+  puts $report "end nets"
+}
+
+# The worst path in full in the log
+report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+
+puts $report "end report"
+close $report
+puts "crosstalk timing: report $report_path"
