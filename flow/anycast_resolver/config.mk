@@ -67,8 +67,14 @@ export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/layer_rc.tcl
 # Clock layers and bus spacing before global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 
-# Repair the routed layout on extracted parasitics before fill
+# Repair the routed layout on extracted parasitics before fill, then under the crosstalk bound
+# (the specification's crosstalk bound): setup with every data net's coupling doubled, hold
+# with it removed
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/post_detail_route.tcl
+export BOUND_REPAIR_ROUNDS   = 4
+export BOUND_SETUP_MARGIN    = 10
+export BOUND_HOLD_MARGIN     = 5
+export BOUND_SPEF_SCRIPT     = $(FLOW_COMMON)/crosstalk_spef.py
 
 # Let global routing go on past congestion, so that every trial leaves its congestion map
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -6,5 +6,8 @@ if { [info exists ::env(TOP_POST_DETAIL_ROUTE_HOOK)] && $::env(TOP_POST_DETAIL_R
 } else {
   puts "post detail route: no repair of the layout tool given, the routed layout is kept"
 }
+
+# Then repair under the crosstalk bound
+source $::env(FLOW_COMMON)/bound_repair.tcl
 report_worst_slack -max
 report_worst_slack -min

@@ -90,7 +90,8 @@ TOP_LAYOUT_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN) $(TOP_BUILD)/floo
   $(LANE_LEF) $(LANE_LIB) $(subst _SS.lib,_FF.lib,$(LANE_LIB)) $(wildcard $(dir $(LANE_LEF))resolver_lane.gds) \
   $(wildcard $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor.lef $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_*.lib) \
   $(TOP_MK_DIR)/config.mk $(filter-out $(addprefix %/,$(TOP_REPORT_SCRIPTS)),$(wildcard $(TOP_MK_DIR)/*.tcl)) \
-  $(filter-out $(addprefix %/,$(FLOW_REPORT_SCRIPTS)),$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl)) $(TOP_TOOL_HOOKS)
+  $(filter-out $(addprefix %/,$(FLOW_REPORT_SCRIPTS)),$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl)) $(TOP_TOOL_HOOKS) \
+  $(PROJECT_ROOT)/flow/common/crosstalk_spef.py
 TOP_LAYOUT_STAMP = $(TOP_BUILD)/layout_inputs.sha256
 TOP_OLD = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(foreach file,$(TOP_LAYOUT_INPUTS),-o $(file))
 

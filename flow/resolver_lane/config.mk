@@ -48,6 +48,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_COMMON)/macro_clock_detach.tcl
 export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_COMMON)/post_grt.tcl
+
+# Repair under the crosstalk bound after detailed routing (the specification's crosstalk bound):
+# setup with every data net's coupling doubled, hold with it removed
+export POST_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/bound_repair.tcl
+export BOUND_REPAIR_ROUNDS   = 4
+export BOUND_SETUP_MARGIN    = 10
+export BOUND_HOLD_MARGIN     = 5
+export BOUND_SPEF_SCRIPT     = $(FLOW_COMMON)/crosstalk_spef.py
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_REPORT_METRICS    = 1

@@ -77,7 +77,7 @@ FLOW_REPORT_SCRIPTS := flat_timing.tcl picture.tcl report_timing.tcl write_stage
 LANE_LAYOUT_INPUTS = $(LANE_NETLIST) $(LANE_SDC) $(LANE_OUTLINE) $(LANE_FLOW_DIR)/config.mk \
   $(LANE_FLOW_DIR)/macros.tcl $(LANE_FLOW_DIR)/pins.tcl $(LANE_FLOW_DIR)/pdn.tcl \
   $(filter-out $(wildcard $(LANE_ROOT)/flow/common/top_*.tcl) $(addprefix %/,$(FLOW_REPORT_SCRIPTS)),\
-    $(wildcard $(LANE_ROOT)/flow/common/*.tcl))
+    $(wildcard $(LANE_ROOT)/flow/common/*.tcl)) $(LANE_ROOT)/flow/common/crosstalk_spef.py $(BOUND_REPAIR_HOOK)
 LANE_LAYOUT_STAMP := $(LANE_BUILD)/layout_inputs.sha256
 LANE_OLD  = -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc $(foreach file,$(LANE_LAYOUT_INPUTS),-o $(file))
 

@@ -101,7 +101,7 @@ $(XT_BUILD)/%/clock_nets.txt: $(XT_BUILD)/%/in/final.odb
 
 # SPEF variants
 $(XT_BUILD)/%/variants.done: $(XT_BUILD)/%/coupled.spef $(XT_BUILD)/%/clock_nets.txt
-	$(PYTHON) $(XT_MK_DIR)/crosstalk_spef.py $^ $(XT_BUILD)/$* --variants $(XT_VARIANTS) > $(XT_BUILD)/$*/variants.log 2>&1 \
+	$(PYTHON) $(PROJECT_ROOT)/flow/common/crosstalk_spef.py $^ $(XT_BUILD)/$* --variants $(XT_VARIANTS) > $(XT_BUILD)/$*/variants.log 2>&1 \
 	  || { cat $(XT_BUILD)/$*/variants.log; exit 1; }
 	cat $(XT_BUILD)/$*/variants.log
 	touch $@
