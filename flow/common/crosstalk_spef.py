@@ -8,8 +8,9 @@ coupling to a clock net counts with the data net), and the clock factor for the 
 clock network. A variant is named dXcY: d2c1 doubles the data nets' coupling and keeps the
 clock nets' as extracted, d0c1 removes the data nets' coupling.
 
-The extraction lists each coupling capacitor under both of its nets, own node first; this is
-checked, and any other line in a capacitance section stops the script.
+The extraction lists each coupling capacitor under both of its nets, own node first. Both are
+checked: the coupling that net A lists to net B must equal what B lists to A, and any other line
+in a capacitance section stops the script.
 """
 
 import argparse
@@ -66,6 +67,9 @@ def transform(spef, clock_nets, variants, out_dir):
     in_map = False
     seen_clock = set()
     counts = {"nets": 0, "clock_nets": 0, "coupling": 0, "data_coupling_pf": 0.0, "clock_coupling_pf": 0.0}
+    # Coupling listed by each net to each other net or pin, and the net of every pin
+    listed = {}
+    pin_net = {}
     net_lines = None
 
     def write_all(text):
@@ -144,6 +148,7 @@ def transform(spef, clock_nets, variants, out_dir):
                 fields = stripped.split()
                 if fields and fields[0] in ("*I", "*P"):
                     net["pins"].add(fields[1])
+                    pin_net[fields[1]] = net["id"]
                 continue
             if section == "res":
                 net["res"].append(line)
@@ -163,6 +168,8 @@ def transform(spef, clock_nets, variants, out_dir):
                                          % (net["name"], stripped))
                     value = float(fields[3])
                     net["caps"].append((first, 0.0, value))
+                    key = (net["id"], second)
+                    listed[key] = listed.get(key, 0.0) + value
                     counts["coupling"] += 1
                     if net["name"] in clock_nets:
                         counts["clock_coupling_pf"] += value
@@ -180,6 +187,24 @@ def transform(spef, clock_nets, variants, out_dir):
     missing = clock_nets - seen_clock
     if counts["nets"] == 0:
         raise InputError("no *D_NET in %s" % spef)
+    if counts["clock_nets"] == 0:
+        raise InputError("no clock net of the list is in %s" % spef)
+
+    # Each pair of nets must list the same coupling from both sides
+    pairs = {}
+    for (own, other), value in listed.items():
+        other_net = pin_net.get(other, other.split(":")[0])
+        pairs[(own, other_net)] = pairs.get((own, other_net), 0.0) + value
+    unpaired = 0
+    for (own, other), value in pairs.items():
+        back = pairs.get((other, own))
+        if back is None or abs(back - value) > 1e-4 * max(value, back) + 1e-9:
+            unpaired += 1
+            if unpaired <= 3:
+                print("crosstalk_spef: coupling of %s to %s is %.6g pF, back %s" % (own, other, value, back))
+    if unpaired:
+        raise InputError("%d of %d net pairs do not list the same coupling from both sides" % (unpaired, len(pairs)))
+    counts["pairs"] = len(pairs)
     return counts, missing
 
 
@@ -196,10 +221,10 @@ def main():
     except (InputError, OSError, ValueError) as error:
         print("crosstalk_spef: FAIL %s" % error)
         sys.exit(1)
-    print("crosstalk_spef: %d nets, %d of them clock nets, %d coupling entries; coupling listed "
-          "under data nets %.3f pF, under clock nets %.3f pF"
-          % (counts["nets"], counts["clock_nets"], counts["coupling"], counts["data_coupling_pf"],
-             counts["clock_coupling_pf"]))
+    print("crosstalk_spef: %d nets, %d of them clock nets, %d coupling entries between %d net pairs, "
+          "each listed alike from both sides; coupling listed under data nets %.3f pF, under clock nets %.3f pF"
+          % (counts["nets"], counts["clock_nets"], counts["coupling"], counts["pairs"] // 2,
+             counts["data_coupling_pf"], counts["clock_coupling_pf"]))
     # A clock net without parasitics (a port's net kept in the netlist only) is reported
     if missing:
         print("crosstalk_spef: %d clock nets of the timing netlist are not in the SPEF, first %s"

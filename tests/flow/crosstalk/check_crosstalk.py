@@ -41,14 +41,13 @@ LINES = {
     "input": re.compile(r"^input (\S+) (\S+)$"),
     "count": re.compile(r"^(unannotated|partial) ([0-9]+)$"),
     "driver": re.compile(r"^driver (\S+) loads ([0-9]+)$"),
-    "figure": re.compile(r"^(worst_slack|worst_slack_without_scan|tns) (-?[0-9.]+)$"),
-    "failing": re.compile(r"^(failing_endpoints_without_scan|failing_scan_endpoints) ([0-9]+)$"),
-    "listed": re.compile(r"^endpoints_listed ([0-9]+) complete ([01])$"),
+    "figure": re.compile(r"^(worst_slack|worst_slack_without_scan) (-?[0-9.]+)$"),
+    "failing": re.compile(r"^(failing_endpoints|failing_endpoints_without_scan|failing_scan_endpoints|scan_endpoints) ([0-9]+)$"),
     "path": re.compile(r"^path ([0-9]+) (-?[0-9.]+) (scan|data) (\S+) (\S+) (\S+)$"),
     "data_path": re.compile(r"^data_path ([0-9]+) (-?[0-9.]+) (\S+) (\S+) (\S+)$"),
     "crossing": re.compile(r"^crossing (-?[0-9.]+) (\S+) (\S+)$"),
     "interface": re.compile(r"^interface (\S+) pins ([0-9]+) worst (\S+)$"),
-    "net": re.compile(r"^net (\S+) (-?[0-9.]+) (-?[0-9.]+|none)$"),
+    "net": re.compile(r"^net (\S+) (-?[0-9.]+)$"),
 }
 
 
@@ -63,7 +62,7 @@ def plain(name):
 def parse_report(path):
     """One session's report; the problems found in it"""
     result = {"run": None, "inputs": {}, "sections": [], "counts": {}, "drivers": [], "figures": {},
-              "failing": {}, "listed": None, "paths": [], "data_paths": [], "crossing": None,
+              "failing": {}, "paths": [], "data_paths": [], "crossing": None,
               "interfaces": {}, "nets": {}, "ended": False}
     problems = []
     exit_path = path[:-len(".rpt")] + ".exit"
@@ -123,8 +122,6 @@ def parse_report(path):
                 result["figures"][match.group(1)] = float(match.group(2))
             elif kind == "failing" and section == "slack":
                 result["failing"][match.group(1)] = int(match.group(2))
-            elif kind == "listed" and section == "slack":
-                result["listed"] = (int(match.group(1)), match.group(2) == "1")
             elif kind == "path" and section == "paths":
                 rank, slack, scan, levels, start, end = match.groups()
                 result["paths"].append((int(rank), float(slack), scan, levels, start, end))
@@ -137,8 +134,7 @@ def parse_report(path):
                 worst = match.group(3)
                 result["interfaces"][match.group(1)] = (int(match.group(2)), None if worst == "none" else float(worst))
             elif kind == "net" and section == "nets":
-                data = match.group(3)
-                result["nets"][plain(match.group(1))] = (float(match.group(2)), None if data == "none" else float(data))
+                result["nets"][plain(match.group(1))] = float(match.group(2))
             else:
                 problems.append("line %d in the wrong section: %s" % (number, line[:100]))
     if section:
@@ -162,10 +158,10 @@ def judge_report(name, result, problems):
     for section in ["annotation", "slack", "paths"] + (["interfaces"] if level == "flat" else ["nets"]):
         if section not in result["sections"]:
             problems.append("no %s section" % section)
-    for figure in ("worst_slack", "worst_slack_without_scan", "tns"):
+    for figure in ("worst_slack", "worst_slack_without_scan"):
         if figure not in result["figures"]:
             problems.append("no %s" % figure)
-    for figure in ("failing_endpoints_without_scan", "failing_scan_endpoints"):
+    for figure in ("failing_endpoints", "failing_endpoints_without_scan", "failing_scan_endpoints", "scan_endpoints"):
         if figure not in result["failing"]:
             problems.append("no %s" % figure)
     for kind in ("unannotated", "partial"):
@@ -293,9 +289,7 @@ def bus_table(level, build, results):
             if result is None or bus == "clocks":
                 line += " %10s" % "-"
                 continue
-            index = 1 if figure == "data" else 0
-            values = [result["nets"][name][index] for name in members if name in result["nets"]]
-            values = [value for value in values if value is not None]
+            values = [result["nets"][name] for name in members if name in result["nets"]]
             line += " %10s" % text(min(values) if values else None)
         print(line)
         rows.append(bus)
@@ -337,8 +331,9 @@ def main():
         results[name] = result
         for problem in problems:
             errors.append("%s: %s" % (name, problem))
-        if result["listed"] and not result["listed"][1]:
-            notes.append("%s: the 3000 endpoints listed all fail, so its failing counts are lower bounds" % name)
+        failing = result["failing"]
+        if failing.get("scan_endpoints") == 0:
+            errors.append("%s: no scan endpoint was found to set apart" % name)
 
     # Figures of each run
     for level in levels:
@@ -367,21 +362,23 @@ def main():
         figures = results[name]["figures"]
         key = "crosstalk_%s_%s_%s" % (level, mode, check)
         figure = figures.get("worst_slack_without_scan" if mode == "func" else "worst_slack")
-        if figure is None:
+        count = results[name]["failing"].get("failing_endpoints_without_scan" if mode == "func" else "failing_endpoints")
+        # A slack that rounds to zero still fails by its count
+        if figure is None or count is None:
             verdict = "ERROR"
-        elif figure >= 0:
+        elif figure >= 0 and count == 0:
             verdict = "pass"
         elif key in pending:
             verdict = "open"
         else:
             verdict = "FAIL"
-            failures.append("%s: %.1f ps, negative and not in the pending list" % (key, figure))
+            failures.append("%s: %.1f ps, %d failing endpoints, not in the pending list" % (key, figure, count))
         scan_note = ""
         if mode == "func" and figures.get("worst_slack") is not None:
             scan_note = "with scan endpoints %.1f ps" % figures["worst_slack"]
         print("%-30s %8s ps  %-5s %s" % (key, text(figure), verdict, scan_note))
         verdict_rows.append((key, figure, verdict))
-        if key in pending and figure is not None and figure >= 0:
+        if key in pending and verdict == "pass":
             notes.append("pending row %s carries nothing that fails: remove it" % key)
 
     # Worst paths of the bound's runs

@@ -91,12 +91,20 @@ xt_top_top   = anycast_resolver
 xt_sdc_lane  = $(XT_LANE_SDC)
 xt_sdc_top   = $(XT_TOP_SDC)
 
-# Nets of the clock network, on the SS libraries in func
+# Nets of the clock network in either mode, on the SS libraries
+define xt_clock_nets
+	XT_LEVEL=$(1) XT_JOB=clock_nets SDC_MODE=$(2) XT_LIBS="$(call xt_libs_$(1),SS)" XT_TOP=$(xt_top_$(1)) \
+	  XT_NETLISTS=$(XT_BUILD)/$(1)/in/netlist.v XT_SDC=$(xt_sdc_$(1)) XT_REPORT=$(XT_BUILD)/$(1)/clock_nets_$(2).txt \
+	  timeout $(XT_TIMEOUT) $(PNR_EXE) -exit -no_init -threads $(XT_THREADS) $(XT_MK_DIR)/timing.tcl > $(XT_BUILD)/$(1)/clock_nets_$(2).log 2>&1 \
+	  || { tail -5 $(XT_BUILD)/$(1)/clock_nets_$(2).log; exit 1; }
+	grep -q "^end clock nets " $(XT_BUILD)/$(1)/clock_nets_$(2).txt
+
+endef
 $(XT_BUILD)/%/clock_nets.txt: $(XT_BUILD)/%/in/final.odb
-	XT_LEVEL=$* XT_JOB=clock_nets SDC_MODE=func XT_LIBS="$(call xt_libs_$*,SS)" XT_TOP=$(xt_top_$*) \
-	  XT_NETLISTS=$(XT_BUILD)/$*/in/netlist.v XT_SDC=$(xt_sdc_$*) XT_REPORT=$@.part \
-	  timeout $(XT_TIMEOUT) $(PNR_EXE) -exit -no_init -threads $(XT_THREADS) $(XT_MK_DIR)/timing.tcl > $(XT_BUILD)/$*/clock_nets.log 2>&1 \
-	  || { tail -5 $(XT_BUILD)/$*/clock_nets.log; exit 1; }
+	$(call xt_clock_nets,$*,func)
+	$(call xt_clock_nets,$*,shift)
+	grep -hv "^end clock nets " $(XT_BUILD)/$*/clock_nets_func.txt $(XT_BUILD)/$*/clock_nets_shift.txt | sort -u > $@.part
+	echo "end clock nets $$(wc -l < $@.part)" >> $@.part
 	mv $@.part $@
 
 # SPEF variants
@@ -139,25 +147,27 @@ $(XT_BUILD)/flat/%.rpt: $(XT_BUILD)/lane/variants.done $(XT_BUILD)/top/variants.
 	  > $(XT_BUILD)/flat/$*.log 2>&1; echo $$? > $(XT_BUILD)/flat/$*.exit
 	@echo "crosstalk: flat $*, exit $$(cat $(XT_BUILD)/flat/$*.exit), $$(date +%H:%M:%S)"
 
-# The check must reject a run with a negative slack that the pending list does not carry, and
-# one whose report was cut short, each for its reason, and must pass the first with its row
+# The check must reject a run with a negative slack that the pending list does not carry, one
+# whose slack rounds to zero but fails, one whose report was cut short, and a SPEF whose two
+# nets list different couplings, each for its reason, and must pass the first with its row
 XT_CASES = $(XT_MK_DIR)/cases
 XT_CASE_RUNS = --levels lane --runs "$(XT_BOUND_RUNS)" --flat-runs ""
+define xt_case
+	@status=0; $(PYTHON) $(XT_MK_DIR)/check_crosstalk.py --build $(XT_CASES)/$(1) --pending $(2) \
+	  $(XT_CASE_RUNS) > $(XT_BUILD)-case/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq $(3) ] && grep -q -- "$(4)" $(XT_BUILD)-case/$(1).log; then echo "crosstalk case $(1): $(5), as it must be"; \
+	else echo "crosstalk case $(1): FAIL not $(5) (exit $$status)"; exit 1; fi
+
+endef
 crosstalk-case:
 	@mkdir -p $(XT_BUILD)-case
-	@status=0; $(PYTHON) $(XT_MK_DIR)/check_crosstalk.py --build $(XT_CASES)/negative_slack --pending /dev/null \
-	  $(XT_CASE_RUNS) > $(XT_BUILD)-case/negative_slack.log 2>&1 || status=$$?; \
-	if [ $$status -eq 1 ] && grep -q "FAIL crosstalk_lane_func_setup: -12.0 ps, negative and not in the pending list" \
-	  $(XT_BUILD)-case/negative_slack.log; then echo "crosstalk case negative_slack: rejected as it must be"; \
-	else echo "crosstalk case negative_slack: FAIL not rejected for its negative slack (exit $$status)"; exit 1; fi
-	@status=0; $(PYTHON) $(XT_MK_DIR)/check_crosstalk.py --build $(XT_CASES)/truncated --pending /dev/null \
-	  $(XT_CASE_RUNS) > $(XT_BUILD)-case/truncated.log 2>&1 || status=$$?; \
-	if [ $$status -eq 1 ] && grep -q "shift_FF_hold_d0c1: the report ends inside section paths" \
-	  $(XT_BUILD)-case/truncated.log; then echo "crosstalk case truncated: rejected as it must be"; \
-	else echo "crosstalk case truncated: FAIL not rejected for its cut report (exit $$status)"; exit 1; fi
+	$(call xt_case,negative_slack,/dev/null,1,FAIL crosstalk_lane_func_setup: -12.0 ps,rejected)
+	$(call xt_case,rounded_slack,/dev/null,1,FAIL crosstalk_lane_func_setup: -0.0 ps,rejected)
+	$(call xt_case,truncated,/dev/null,1,shift_FF_hold_d0c1: the report ends inside section paths,rejected)
 	@echo "crosstalk_lane_func_setup the case's own row" > $(XT_BUILD)-case/pending
-	@status=0; $(PYTHON) $(XT_MK_DIR)/check_crosstalk.py --build $(XT_CASES)/negative_slack --pending $(XT_BUILD)-case/pending \
-	  $(XT_CASE_RUNS) > $(XT_BUILD)-case/negative_slack_pending.log 2>&1 || status=$$?; \
-	if [ $$status -eq 0 ] && grep -q "^crosstalk: OPEN" $(XT_BUILD)-case/negative_slack_pending.log; then \
-	  echo "crosstalk case negative_slack with its pending row: open, as it must be"; \
-	else echo "crosstalk case negative_slack with its pending row: FAIL not open (exit $$status)"; exit 1; fi
+	$(call xt_case,negative_slack,$(XT_BUILD)-case/pending,0,^crosstalk: OPEN,open with its pending row)
+	@status=0; $(PYTHON) $(PROJECT_ROOT)/flow/common/crosstalk_spef.py $(XT_CASES)/unpaired/coupled.spef \
+	  $(XT_CASES)/unpaired/clock_nets.txt $(XT_BUILD)-case > $(XT_BUILD)-case/unpaired.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "do not list the same coupling from both sides" $(XT_BUILD)-case/unpaired.log; then \
+	  echo "crosstalk case unpaired: rejected, as it must be"; \
+	else echo "crosstalk case unpaired: FAIL not rejected (exit $$status)"; exit 1; fi

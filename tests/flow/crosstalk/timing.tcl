@@ -100,7 +100,10 @@ foreach line [split $annotation \n] {
     puts $report "[expr { $found eq "unannotated" ? "unannotated" : "partial" }] $count"
   } elseif { [regexp {^\s+(\S+)$} $line -> name] } {
     # A driver whose net has no load carries no timing
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    set object [get_pins -quiet $name]
+    if { $object eq "" } { set object [get_ports -quiet $name] }
+    if { $object eq "" } { error "crosstalk timing: unannotated driver $name is neither a pin nor a port" }
+    set net [get_nets -quiet -of_objects $object]
     set loads 0
     if { $net ne "" } {
       set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
@@ -111,77 +114,104 @@ foreach line [split $annotation \n] {
 }
 puts $report "end annotation"
 
-# Worst endpoints, each once, sorted, with scan endpoints marked
-set paths [find_timing_paths -path_delay $side -group_path_count 3000 -endpoint_path_count 1 -sort_by_slack]
-set rows {}
-foreach path $paths {
-  set slack [get_property $path slack]
-  set start [get_full_name [get_property $path startpoint]]
-  set end [get_full_name [get_property $path endpoint]]
-  lappend rows [list $slack $start $end [is_scan_endpoint $end]]
+# Endpoints that fail, each once
+proc failing_endpoints { side } {
+  set failing [dict create]
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    if { [get_property $path slack] < 0 } { dict set failing [get_full_name [get_property $path endpoint]] 1 }
+  }
+  return [dict keys $failing]
 }
-set rows [lsort -real -index 0 $rows]
+
+# Worst endpoints, sorted over every path group
+proc worst_rows { side count } {
+  set rows {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set end [get_full_name [get_property $path endpoint]]
+    lappend rows [list [get_property $path slack] [get_full_name [get_property $path startpoint]] $end \
+      [is_scan_endpoint $end]]
+  }
+  return [lrange [lsort -real -index 0 $rows] 0 [expr { $count - 1 }]]
+}
+
+# Slack of each net of the level, the worst over its pins, for the table per bus
+proc write_nets { report side } {
+  puts $report "section nets"
+  set property [dict get {max slack_max min slack_min} $side]
+  foreach net [get_nets -hierarchical *] {
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slack [get_property $pin $property]
+      if { $slack eq "" || $slack eq "INF" || $slack eq "-INF" } { continue }
+      if { $worst eq "" || $slack < $worst } { set worst $slack }
+    }
+    if { $worst ne "" } { puts $report [format "net %s %.2f" [get_full_name $net] $worst] }
+  }
+  puts $report "end nets"
+}
+
+# Figures with every endpoint
+set worst [worst_slack -$side]
+set failing_all [failing_endpoints $side]
+set failing_scan [llength [lsearch -all -inline -not [lmap end $failing_all { is_scan_endpoint $end }] 0]]
+set rows [worst_rows $side 20]
 if { ![llength $rows] } { error "crosstalk timing: no constrained path" }
 
-set worst [lindex $rows 0 0]
-set worst_data none
-set failing_data 0
-set failing_scan 0
-foreach row $rows {
-  lassign $row slack start end scan
-  if { $scan } {
-    if { $slack < 0 } { incr failing_scan }
-  } else {
-    if { $worst_data eq "none" } { set worst_data $slack }
-    if { $slack < 0 } { incr failing_data }
+# Scan endpoints: the scan inputs of flops and of the lanes, lockup latches, scan outputs
+set scan_pins [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet -hierarchical scan_lockup_*/D]]
+foreach lane [get_cells -quiet u_lane*] {
+  if { ![get_property $lane is_hierarchical] } {
+    set scan_pins [concat $scan_pins [get_pins -quiet [get_full_name $lane]/scan_in*]]
   }
 }
-# The list must reach past the failing endpoints, or a count and the data figure could be short
-set last [lindex $rows end 0]
-set complete [expr { [llength $rows] < 3000 || $last >= 0 }]
-if { $worst_data eq "none" } {
-  error "crosstalk timing: the 3000 worst endpoints are all scan endpoints"
-}
+set scan_ports [get_ports -quiet scan_out*]
+
+# Shift judges every endpoint, func none of the scan endpoints, which scan_en holds unused there
+if { $mode eq "shift" && $level ne "flat" } { write_nets $report $side }
+if { [llength $scan_pins] } { set_false_path -to $scan_pins }
+if { [llength $scan_ports] } { set_false_path -to $scan_ports }
+set worst_data [worst_slack -$side]
+set failing_data [llength [failing_endpoints $side]]
+set data_rows [worst_rows $side 10]
 
 puts $report "section slack"
-puts $report [format "worst_slack %.1f" $worst]
-puts $report [format "worst_slack_without_scan %.1f" $worst_data]
-puts $report [format "tns %.1f" [total_negative_slack -$side]]
+puts $report [format "worst_slack %.2f" $worst]
+puts $report [format "worst_slack_without_scan %.2f" $worst_data]
+puts $report "failing_endpoints [llength $failing_all]"
 puts $report "failing_endpoints_without_scan $failing_data"
 puts $report "failing_scan_endpoints $failing_scan"
-puts $report "endpoints_listed [llength $rows] complete $complete"
+puts $report "scan_endpoints [expr { [llength $scan_pins] + [llength $scan_ports] }]"
 puts $report "end slack"
 puts "crosstalk timing: worst [format %.1f $worst], without scan endpoints [format %.1f $worst_data]"
 
 # The 20 worst endpoints, and the 10 worst that are not scan endpoints
 puts $report "section paths"
 set rank 0
-foreach row [lrange $rows 0 19] {
+foreach row $rows {
   lassign $row slack start end scan
   set levels [lsort -unique [list [scope $start] [scope $end]]]
-  puts $report [format "path %d %.1f %s %s %s %s" [incr rank] $slack [expr { $scan ? "scan" : "data" }] \
+  puts $report [format "path %d %.2f %s %s %s %s" [incr rank] $slack [expr { $scan ? "scan" : "data" }] \
     [join $levels ,] $start $end]
 }
 set rank 0
-foreach row $rows {
+foreach row $data_rows {
   lassign $row slack start end scan
-  if { $scan } { continue }
   set levels [lsort -unique [list [scope $start] [scope $end]]]
-  puts $report [format "data_path %d %.1f %s %s %s" [incr rank] $slack [join $levels ,] $start $end]
-  if { $rank >= 10 } { break }
+  puts $report [format "data_path %d %.2f %s %s %s" [incr rank] $slack [join $levels ,] $start $end]
 }
 puts $report "end paths"
+if { $mode eq "func" && $level ne "flat" } { write_nets $report $side }
 
 # Worst path that crosses a lane boundary, in the flat run
 if { $level eq "flat" } {
   puts $report "section interfaces"
   set crossing none
-  foreach row $rows {
+  foreach row [worst_rows $side 3000] {
     lassign $row slack start end scan
-    if { [scope $start] ne [scope $end] && !$scan } { set crossing $row; break }
+    if { [scope $start] ne [scope $end] } { set crossing $row; break }
   }
   if { $crossing ne "none" } {
-    puts $report [format "crossing %.1f %s %s" {*}[lrange $crossing 0 2]]
+    puts $report [format "crossing %.2f %s %s" {*}[lrange $crossing 0 2]]
   }
   foreach { group patterns } {
     requests {req_*}
@@ -201,37 +231,10 @@ if { $level eq "flat" } {
         if { $worst_group eq "none" || $slack < $worst_group } { set worst_group $slack }
       }
     }
-    if { $worst_group ne "none" } { set worst_group [format %.1f $worst_group] }
+    if { $worst_group ne "none" } { set worst_group [format %.2f $worst_group] }
     puts $report "interface $group pins [llength $pins] worst $worst_group"
   }
   puts $report "end interfaces"
-}
-
-# Slack of each net of the level: the worst over its pins, for the table per bus
-if { $level ne "flat" } {
-  puts $report "section nets"
-  set property [dict get {max slack_max min slack_min} $side]
-  # The second figure leaves out the net's scan endpoints and its driver, whose slack also
-  # holds the paths into the next flop's scan input; func judges that one.
-  foreach net [get_nets -hierarchical *] {
-    set all ""
-    set data ""
-    set scan_loads 0
-    foreach pin [get_pins -quiet -of_objects $net] {
-      set slack [get_property $pin $property]
-      set scan [is_scan_endpoint [get_full_name $pin]]
-      if { $scan } { incr scan_loads }
-      if { $slack eq "" || $slack eq "INF" || $slack eq "-INF" } { continue }
-      if { $all eq "" || $slack < $all } { set all $slack }
-      if { [get_property $pin direction] ne "input" || $scan } { continue }
-      if { $data eq "" || $slack < $data } { set data $slack }
-    }
-    if { $all eq "" } { continue }
-    if { !$scan_loads } { set data $all }
-    set data [expr { $data eq "" ? "none" : [format %.1f $data] }]
-    puts $report [format "net %s %.1f %s" [get_full_name $net] $all $data]
-  }
-  puts $report "end nets"
 }
 
 # The worst path in full in the log
