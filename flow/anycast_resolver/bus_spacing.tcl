@@ -62,12 +62,15 @@ proc net_span { net } {
   return [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]
 }
 
-# Space the winners and the requests only
+# Space the winners, the requests and the read-back
 # With the broadcast as well, global route overflowed on 24 tracks and gave up the rule on
-# most nets, and setup missed by 1.3 ps on the flow's extraction (run top-crosstalk-01b).
+# most nets, and setup missed by 1.3 ps on the flow's extraction (run top-crosstalk-01b). The
+# read-back (515 nets, 45% of their capacitance coupling) held the worst path of the
+# crosstalk bound on the first rebuild of release 1.2 (run top-crosstalk-02).
 set buses {
   winners   forward  {winner_*}
   requests  backward {req_*}
+  read-back forward  {readback_*}
 }
 
 # Collect the pieces of each bus with a pin span of 25 um or more

@@ -28,8 +28,14 @@ export GDS_ALLOW_EMPTY = thermal_sensor|fakeram.*
 export CORNER       = WC
 export CORNERS      = slow fast
 export ASAP7_USE_VT = RVT LVT SLVT
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_LIB) $(SENSOR_VIEWS)/thermal_sensor_SS.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _SS.lib,_FF.lib,$(LANE_LIB)) $(SENSOR_VIEWS)/thermal_sensor_FF.lib
+# The lanes are timed for setup on their view under the crosstalk bound where the lane has it,
+# at SS with the lane's data coupling doubled, so that a path across a lane boundary meets the
+# bound in the flat run too. Hold takes the plain view at FF. Sign-off and the hand-off take
+# the plain views.
+LANE_SETUP_LIB ?= $(LANE_LIB)
+LANE_HOLD_LIB  ?= $(subst _SS.lib,_FF.lib,$(LANE_LIB))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SETUP_LIB) $(SENSOR_VIEWS)/thermal_sensor_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_HOLD_LIB) $(SENSOR_VIEWS)/thermal_sensor_FF.lib
 export HOLD_SLACK_MARGIN = 10
 
 # Floorplan from the generator
@@ -71,7 +77,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 # (the specification's crosstalk bound): setup with every data net's coupling doubled, hold
 # with it removed
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/post_detail_route.tcl
-export BOUND_REPAIR_ROUNDS   = 4
+export BOUND_REPAIR_ROUNDS   = 6
 export BOUND_SETUP_MARGIN    = 10
 export BOUND_HOLD_MARGIN     = 5
 export BOUND_SPEF_SCRIPT     = $(FLOW_COMMON)/crosstalk_spef.py

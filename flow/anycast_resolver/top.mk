@@ -19,7 +19,9 @@ LANE_LEF = $(LANE_VIEWS)/resolver_lane.lef
 # generator would otherwise take whichever DEF under build/ happens to be newest.
 LANE_BANKS_DEF = $(if $(filter $(LANE_OWN_VIEWS),$(LANE_VIEWS)),$(wildcard $(PROJECT_ROOT)/build/resolver_lane/final/resolver_lane.def))
 LANE_LIB = $(firstword $(wildcard $(LANE_VIEWS)/resolver_lane_SS.lib) $(LANE_VIEWS)/resolver_lane.lib)
-export LANE_LEF LANE_LIB
+LANE_SETUP_LIB = $(firstword $(wildcard $(LANE_VIEWS)/resolver_lane_SS_bound.lib) $(LANE_LIB))
+LANE_HOLD_LIB  = $(subst _SS.lib,_FF.lib,$(LANE_LIB))
+export LANE_LEF LANE_LIB LANE_SETUP_LIB LANE_HOLD_LIB
 
 # Constraints in the functional mode, and the folder of sign-off's SDC procedures
 TOP_SDC       ?= $(PROJECT_ROOT)/constraints/anycast_resolver.sdc
@@ -87,7 +89,8 @@ $(TOP_BUILD)/synth/inputs.sha256: top-views content-stamps
 # would redo a stage for a newer hook or view, is told that every input is old (-o).
 TOP_REPORT_SCRIPTS := images.tcl ir_drop.tcl report_clocks.tcl report_timing.tcl views.tcl write_def.tcl
 TOP_LAYOUT_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOORPLAN) $(TOP_BUILD)/floorplan/top_floorplan.mk \
-  $(LANE_LEF) $(LANE_LIB) $(subst _SS.lib,_FF.lib,$(LANE_LIB)) $(wildcard $(dir $(LANE_LEF))resolver_lane.gds) \
+  $(LANE_LEF) $(LANE_LIB) $(subst _SS.lib,_FF.lib,$(LANE_LIB)) $(LANE_SETUP_LIB) $(LANE_HOLD_LIB) \
+  $(wildcard $(dir $(LANE_LEF))resolver_lane.gds) \
   $(wildcard $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor.lef $(PROJECT_ROOT)/views/thermal_sensor/thermal_sensor_*.lib) \
   $(TOP_MK_DIR)/config.mk $(filter-out $(addprefix %/,$(TOP_REPORT_SCRIPTS)),$(wildcard $(TOP_MK_DIR)/*.tcl)) \
   $(filter-out $(addprefix %/,$(FLOW_REPORT_SCRIPTS)),$(wildcard $(PROJECT_ROOT)/flow/common/*.tcl)) $(TOP_TOOL_HOOKS) \

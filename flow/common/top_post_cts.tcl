@@ -72,11 +72,25 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Hold repair otherwise turns the buffer at a request port into a delay cell, which then drives
 # the long wire to its request register with a slow edge (122 ps and 233 ps of slew at SS on
 # req_hash[65] in flat timing of top-clock-11). Held, the buffers keep their drive, and hold
-# repair pads the path beside the registers instead.
+# repair pads the path beside the registers instead. Each is made a BUFx6f first: a BUFx2 held
+# at req_label[64] drove 36 fF with 238 ps of slew, 70 ps short under the crosstalk bound
+# (run top-crosstalk-03).
 foreach port [get_ports {req_valid* req_label* req_hash* req_neighbor*}] {
   foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
-    set_dont_touch [get_cells -of_objects $pin]
+    set cell [get_cells -of_objects $pin]
+    if { [regexp {^(BUF|HB)} [get_property $cell ref_name]] } { replace_cell $cell BUFx6f_ASAP7_75t_R }
+    set_dont_touch $cell
   }
+}
+
+# Delay the resets into their synchronizers
+# In shift, test_mode bypasses the synchronizers and the tester drives the resets against the
+# clocks, so removal at the synchronizers' flops is timed there. Without the coupling of its
+# wire, core_rst_n was 5.5 ps short of removal at FF (run top-crosstalk-03). In func the
+# synchronizers retime the release, so the delay costs nothing.
+foreach pin [get_pins {u_core_reset_sync.*/RESETN u_reg_reset_sync.*/RESETN u_sensor_reset_sync.*/RESETN}] {
+  set cell [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name reset_delay -net_name reset_delay]
+  set_dont_touch $cell
 }
 
 # Repair setup and hold against the built tree, then legalise

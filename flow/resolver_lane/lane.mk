@@ -151,6 +151,23 @@ $(LANE_VIEWS_DIR)/$(LANE)_%.lib: $(LANE_RESULTS)/6_final.odb $(LANE_SDC) $(LANE_
 	  $(PNR_SCRIPT) $(LANE_FLOW_DIR)/views.tcl > $(LANE_VIEWS_DIR)/$(LANE)_$*.log 2>&1
 	grep "worst slack\|views:" $(LANE_VIEWS_DIR)/$(LANE)_$*.log
 
+# Views for the top's layout under the crosstalk bound: setup at SS with the lane's data
+# coupling doubled, hold at FF with it removed
+LANE_BOUND_LIBS := $(LANE_VIEWS_DIR)/$(LANE)_SS_bound.lib $(LANE_VIEWS_DIR)/$(LANE)_FF_bound.lib
+lane-views: $(LANE_BOUND_LIBS)
+lane_bound_variant = $(if $(filter SS,$(1)),d2c1,d0c1)
+
+$(LANE_VIEWS_DIR)/$(LANE)_%_bound.lib: THREADS = $(LANE_THREADS)
+$(LANE_VIEWS_DIR)/$(LANE)_%_bound.lib: $(LANE_RESULTS)/6_final.odb $(LANE_SDC) $(LANE_FLOW_DIR)/views.tcl \
+  $(LANE_ROOT)/flow/common/crosstalk_spef.py $(LANE_ROOT)/flow/common/clock_nets.tcl
+	mkdir -p $(LANE_VIEWS_DIR)
+	ODB=$(LANE_RESULTS)/6_final.odb FLOW_COMMON=$(LANE_ROOT)/flow/common PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  VIEW_LIBS="$(ASAP7_$*_LIBS) $(LANE_MACRO_LIBS)" VIEW_SDC=$(LANE_SDC) SDC_MODE=func \
+	  DESIGN_NAME=$(LANE) VIEW_NAME=$(LANE)_$*_bound VIEW_LIB=$@ VIEW_SPEF=$(LANE_VIEWS_DIR)/$(LANE)_$*_bound.spef \
+	  VIEW_VARIANT=$(call lane_bound_variant,$*) BOUND_SPEF_SCRIPT=$(LANE_ROOT)/flow/common/crosstalk_spef.py PYTHON=$(PYTHON) \
+	  $(PNR_SCRIPT) $(LANE_FLOW_DIR)/views.tcl > $(LANE_VIEWS_DIR)/$(LANE)_$*_bound.log 2>&1
+	grep "worst slack\|views:\|crosstalk_spef" $(LANE_VIEWS_DIR)/$(LANE)_$*_bound.log
+
 # The LEF is written in the slow corner's session
 $(LANE_VIEWS_DIR)/$(LANE).lef: $(LANE_VIEWS_DIR)/$(LANE)_SS.lib
 	test -s $@
