@@ -118,6 +118,10 @@ step sensor-drop-bad-input expect_failure python3 tests/flow/check_sensor_drop.p
 step top-early signoff run signoff/anycast_resolver.toml --early "$top_last_def" --out build/signoff/ci-top-early
 step top-equivalence make top-equivalence
 
+# The pin comparison of the release record must reject a moved pin and a changed pin order
+step pins-check-bad-input expect_failure python3 tests/flow/compare_pins.py tests/flow/cases/pins/reference.def tests/flow/cases/pins/moved.def
+step pins-order-bad-input expect_failure python3 tests/flow/compare_pins.py tests/flow/cases/pins/reference.def tests/flow/cases/pins/swapped.def
+
 # Crosstalk bound on both routed databases, after its bad inputs
 step crosstalk-bad-input make crosstalk-case
 step crosstalk make crosstalk
