@@ -59,10 +59,9 @@ PICTURE_GUI = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -exit -no_init -thre
 # laypnr's own commands for the top, sourced by the flow's hooks of the same stage
 export TOP_POST_FLOORPLAN_HOOK    := $(TOOLS_DIR)/hooks/top_post_floorplan.tcl
 export TOP_POST_DETAIL_ROUTE_HOOK := $(TOOLS_DIR)/hooks/top_post_detail_route.tcl
-export TOP_POST_BOUND_REPAIR_HOOK := $(TOOLS_DIR)/hooks/top_post_bound_repair.tcl
 # laypnr's own settings for the repair under the crosstalk bound, at both levels
 export BOUND_REPAIR_HOOK          := $(TOOLS_DIR)/hooks/bound_repair.tcl
-TOP_TOOL_HOOKS := $(TOP_POST_FLOORPLAN_HOOK) $(TOP_POST_DETAIL_ROUTE_HOOK) $(TOP_POST_BOUND_REPAIR_HOOK) $(BOUND_REPAIR_HOOK)
+TOP_TOOL_HOOKS := $(TOP_POST_FLOORPLAN_HOOK) $(TOP_POST_DETAIL_ROUTE_HOOK) $(BOUND_REPAIR_HOOK)
 
 # Equivalence targets, read once however often this file is included
 # The targets must not become make's default goal, which the including Makefile sets.
