@@ -122,3 +122,27 @@ before the repair of the stage for eco-trial-01 and after it for eco-01. The sig
 eco-01 is a whole run of ``signoff/anycast_resolver_eco.toml``, recorded with ``--record``.
 Rows release-1.1 are the ``--release`` sign-off runs of release 1.1 from a clean checkout, on
 layouts equal byte for byte to those of lane-signoff-04 and eco-01.
+
+Crosstalk bound runs
+--------------------
+
+Each row is ``make crosstalk`` on one layout: setup at SS with every data net's coupling
+doubled (x2) and hold at FF with it removed (x0), in ``func`` without the scan endpoints, on the
+lane, the top and both levels flat. Slack in ps. Every shift setup passed by over 4 ns.
+
+================= ======= ======= ======= ======= ======= ======= ======= ====================
+Run               Lane    Lane    Top     Top     Flat    Flat    Shift   Record
+                  x2      x0      x2      x0      x2      x0      hold
+================= ======= ======= ======= ======= ======= ======= ======= ====================
+eco-01            -42.6   -6.8    -73.7   -4.4    -87.4   -8.6    -8.6    top-crosstalk-02.rst
+fold-t4           -42.6   -6.8    -91.6   -16.2   -112.3  -13.2   -16.2   top-crosstalk-02.rst
+fold-t8           -42.6   -6.8    -18.5   -20.1   -80.8   -18.3   -20.1   top-crosstalk-02.rst
+top-crosstalk-03  +9.8    +11.5   -69.7   +3.0    -60.2   +3.0    -5.5    top-crosstalk-03.rst
+top-crosstalk-04b +16.8   +10.9   -101.8  -1.1    -143.7  -9.1    -9.1    top-crosstalk-04.rst
+top-crosstalk-04  +16.8   +10.9   -10.9   +5.8    -40.4   +5.6    +4.6    top-crosstalk-04.rst
+top-crosstalk-05  +16.8   +10.9   -10.9   +5.8    -40.4   +5.6    +4.6    top-crosstalk-05.rst
+================= ======= ======= ======= ======= ======= ======= ======= ====================
+
+The shift hold column is the worst of the three levels. Run top-crosstalk-05 is the layout of
+release 1.2, run top-crosstalk-04 with two buffers of the scan enable tree sized up, and its
+two negative figures stand in ``tb/pending``.
