@@ -4,19 +4,19 @@ anycast_resolver,bench_lookups_per_cycle,8
 anycast_resolver,bench_sensor_follow_cycles,596
 anycast_resolver,bench_workload_end_ns,7513
 anycast_resolver,bench_workload_start_ns,5512
-anycast_resolver,cell_area_um2,5544.34
+anycast_resolver,cell_area_um2,6325.82
 anycast_resolver,core_area_um2,206379
 anycast_resolver,die_area_um2,206556
-anycast_resolver,excepted_endpoints,185
+anycast_resolver,excepted_endpoints,175
 anycast_resolver,exceptions,16
-anycast_resolver,hold_slack_ns,0.00955
+anycast_resolver,hold_slack_ns,0.009159
 anycast_resolver,max_delays_ns,2.001
 anycast_resolver,period_ns,0.667
-anycast_resolver,power_mw,386.352
-anycast_resolver,setup_slack_ns,0.012095
-anycast_resolver,synth_cells,26436
-anycast_resolver,timed_endpoints,27033
-anycast_resolver,wire_length_um,684221
+anycast_resolver,power_mw,388.441
+anycast_resolver,setup_slack_ns,0.010062
+anycast_resolver,synth_cells,26532
+anycast_resolver,timed_endpoints,27073
+anycast_resolver,wire_length_um,712232
 anycast_resolver_eco,bench_latency_cycles,17
 anycast_resolver_eco,bench_lookups_per_cycle,8
 anycast_resolver_eco,bench_sensor_follow_cycles,596
@@ -40,15 +40,15 @@ resolver_lane,bench_lookups_per_cycle,8
 resolver_lane,bench_sensor_follow_cycles,596
 resolver_lane,bench_workload_end_ns,7513
 resolver_lane,bench_workload_start_ns,5512
-resolver_lane,cell_area_um2,5633.83
+resolver_lane,cell_area_um2,5725.68
 resolver_lane,core_area_um2,14145.9
 resolver_lane,die_area_um2,14678.7
 resolver_lane,excepted_endpoints,0
 resolver_lane,exceptions,4
-resolver_lane,hold_slack_ns,0.007088
+resolver_lane,hold_slack_ns,0.011526
 resolver_lane,period_ns,0.667
-resolver_lane,power_mw,46.2476
-resolver_lane,setup_slack_ns,0.018874
+resolver_lane,power_mw,46.2794
+resolver_lane,setup_slack_ns,0.026629
 resolver_lane,synth_cells,31343
 resolver_lane,timed_endpoints,31023
-resolver_lane,wire_length_um,269979
+resolver_lane,wire_length_um,271997
