@@ -15,21 +15,9 @@ source $::env(FLOW_COMMON)/bound_repair.tcl
 # and the rounds under the bound route it again unseen. Sign-off read 12 of its pins up to
 # 0.327 ns of slew against the kit's 0.32 ns on the layout of run top-crosstalk-04.
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-source $::env(FLOW_COMMON)/slew_sizing.tcl
-
-# Size up the clock drivers of port registers late against their mean
-# The rounds under the bound and their routes moved four request-stage registers 35.3 ps after
-# the port registers' mean at SS on the layout of run top-crosstalk-05, behind one BUFx2 leaf
-# buffer, where sign-off allows 33.35 ps (5% of the period).
-set sized [size_late_port_clocks 33.35 0.8]
-
 unset_case_analysis [get_ports {scan_en test_mode}]
-incr sized [size_slow_drivers 320 0.10 {}]
+source $::env(FLOW_COMMON)/slew_sizing.tcl
+size_slow_drivers 320 0.10 [expr { [info exists ::all_args] ? $::all_args : {} }]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-if { $sized } {
-  detailed_placement
-  check_placement
-  detailed_route {*}[expr { [info exists ::all_args] ? $::all_args : {} }]
-}
 report_worst_slack -max
 report_worst_slack -min
