@@ -7,8 +7,10 @@ DR-15 concern the reset and read-back details that the specification adds to the
 and were checked the same way. DR-16 to DR-19 concern the change of release 1.1, HYSTERESIS as an
 ECO on the routed top. They were checked the same way, and their fixes are part of the register
 map and of the ECO. DR-20 to DR-23 come from a second review of that change, by a reviewer who was
-given only the requirements and the change. Bench runs are named by their plusarg (``+test=NAME``), as in the
-*Verification plan*.
+given only the requirements and the change. DR-24 to DR-28 concern release 1.2, the crosstalk
+bound with the 1.1 change folded into the sources. DR-29 to DR-33 come from a review of that
+change by a reviewer given only the requirements and the change. Bench runs are named by their
+plusarg (``+test=NAME``), as in the *Verification plan*.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +227,82 @@ given only the requirements and the change. Bench runs are named by their plusar
      - Stated in the *Interface specification*. The reset value of THRESHOLD still keeps the
        alarm off from reset.
      - ``+test=hysteresis`` (THRESHOLD 0x3FF written with HYSTERESIS 1 holds the alarm)
+   * - DR-24
+     - In ``func`` the scan input of every flop is timed although ``scan_en`` holds it unused.
+       Under doubled coupling a lockup latch into a request-stage scan input read -134.1 ps,
+       while the functional paths were about 56 ps short, so a check that fails on any negative
+       slack could not pass without 140 ps on wires that carry nothing in ``func``.
+     - serious
+     - The crosstalk check cuts the scan endpoints by a false path for its ``func`` verdict and
+       gives the figure with and without them. ``shift`` judges the scan paths.
+     - the ``func`` and ``shift`` runs of ``make crosstalk`` at both levels and its report of
+       the scan endpoints (runs top-crosstalk-02 onward)
+   * - DR-25
+     - The top is timed on the lanes' Liberty views, which count the lanes' own coupling once,
+       and the lane against its port budgets. A top-to-lane path that closes at the top's run
+       misses by what the lane's pin-to-flop coupling adds once both are doubled.
+     - serious
+     - Paths across the lane boundary are judged on a flat run of both levels with coupled
+       parasitics and the same factors. The top's layout times the lanes for setup on a view
+       of the lane with its coupling doubled.
+     - the flat run of ``make crosstalk``
+   * - DR-26
+     - The starting figures came from an older layout (top-route-21), and two layouts of one
+       flow differed by 47 ps under doubled coupling.
+     - serious
+     - The check runs first on eco-01 and on the first rebuild of the folded sources, laid out
+       at 4 and 8 threads, and each bus's budget comes from the worse.
+     - run top-crosstalk-02 (73 ps of spread between the two rebuilds)
+   * - DR-27
+     - The bound doubles every data net's coupling whatever its neighbour, so a winner bit
+       between read-back and broadcast bits keeps its doubled delay.
+     - moderate
+     - Bus order is not a means. Only less coupling or less sensitivity to it counts.
+     - no test, since it rules a means out
+   * - DR-28
+     - Only the ECO's design file held ``+test=hysteresis``. With the ECO's files gone, a build
+       that lost the floor at 0 or the decode of 0x0084 would still pass the bench, coverage and
+       mutants.
+     - moderate
+     - Both design files list twelve runs from the fold-in on.
+     - sign-off's bench at commit ff23482 (17 of 17 items, twelve runs, latency 17, 8 lookups
+       per cycle)
+   * - DR-29
+     - The ``func`` figure without scan endpoints came from a list of the 3,000 worst endpoints
+       of each path group. With more failing scan inputs than that in one group, a failing
+       functional endpoint behind them would be left out.
+     - serious
+     - The session cuts the scan endpoints by a false path and takes the worst slack and the
+       failing endpoints again, exactly.
+     - every ``func`` run of ``make crosstalk`` (its count of scan endpoints must not be 0)
+   * - DR-30
+     - A slack of -0.04 ps prints as -0.0 and passed the comparison with zero, beside a count of
+       one failing endpoint.
+     - minor
+     - A figure fails on a negative slack or on any failing endpoint.
+     - ``make crosstalk-case`` (``rounded_slack``)
+   * - DR-31
+     - A coupling listed under only one of its two nets would leave the other net's share out of
+       both variants, silently.
+     - moderate
+     - The SPEF script sums the coupling of each pair of nets from both sides and stops if they
+       differ.
+     - every SPEF of ``make crosstalk`` and of the repair (160,860 pairs in the lane alike from
+       both sides), and ``make crosstalk-case`` (``unpaired``)
+   * - DR-32
+     - The top's wires over the lanes and in the channels see none of the lanes' own wires,
+       since each level is extracted alone and the flat run reads the two SPEFs.
+     - moderate
+     - Not covered. The integration notes state it with the other limits of the bound.
+     - none
+   * - DR-33
+     - A round of the repair under the bound could leave the layout worse than the round
+       before, since routing the repaired cells changes the wires: the top's fourth round went
+       from -15.9 to -74.0 ps.
+     - moderate
+     - A round that brings neither figure nearer its margin is taken back, wires and all, and
+       tried once more aiming twice as far.
+     - runs top-crosstalk-03 to -05 (the rounds in the layout log)
 
 The review of release 1.1 also corrected one statement of the change. The alarm is already a
 flop in release 1.0, and the change alters its next-state logic only, without an added stage.

@@ -45,19 +45,20 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``e127cc9``, with ``RANGE_ENTRIES`` = 64. From then on an RTL
-change needs a reason from a report, a review or a failing test. The outlines below give the
+change needs a reason from a report, a review or a failing test. The only change since is
+HYSTERESIS, released as an ECO in release 1.1 and folded into ``rtl/`` at commit ``ff23482``. The outlines below give the
 lane 63% utilization or less and follow from it at the top (see the *Top floorplan*). Areas are
 bounding boxes, as sign-off reports ``die_area_um2``, and cells are those that sign-off counts
 as placed in the routed layout (``placed_cells``).
 
-======== ========================================== ============ ========= ===============
+======== ========================================== ============ ========= ================
 Level    Outline                                    Area         Cells     Run
-======== ========================================== ============ ========= ===============
-lane     152.712 x 96.120 um, 62.4% of its core     14,679 um2   38,122    lane-signoff-04
-top      L in 329.184 x 627.480 um, without the     206,556 um2  37,642    top-route-22
+======== ========================================== ============ ========= ================
+lane     152.712 x 96.120 um, 63.1% of its core     14,679 um2   39,897    lane-signoff-05
+top      L in 329.184 x 627.480 um, without the     206,556 um2  44,365    top-crosstalk-05
          notch x 164.592 to 329.184, y 313.740 to
          627.480 (L 154,917 um2)
-======== ========================================== ============ ========= ===============
+======== ========================================== ============ ========= ================
 
 Releases
 --------
@@ -70,6 +71,13 @@ Release Built from                        Content
 1.1     commit ``a80f2ee``, built from    HYSTERESIS at 0x0084 and an alarm with hysteresis, as a
         release 1.0 and the patches in    functional ECO on the routed top, signed off on run
         ``eco/``                          eco-01. The lane is unchanged
+1.2     commit ``668467d``, a         the crosstalk bound, met at both levels but for two
+        candidate, not signed off         figures open in ``tb/pending``, as a full rebuild with
+                                          the same function, ports, pins, latency and outlines,
+                                          and the 1.1 change folded into the sources. The lane
+                                          is signed off on run lane-signoff-05. The top's layout,
+                                          run top-crosstalk-05, fails the drop and the port
+                                          register skew
 ======= ================================= ==========================================================
 
 In release 1.0 the alarm follows the comparison of the latest temperature code with THRESHOLD, so
@@ -78,10 +86,17 @@ Release 1.1 adds HYSTERESIS, which lowers the level at which a set alarm clears 
 *Interface specification*, section *Sensor and alarm*). Nothing else changes at the ports or
 registers.
 
-Release 1.1 leaves the frozen RTL, the testbench, the reference model and the scripts of release
-1.0 as they are. The change is a set of patches in ``eco/`` that make applies to a copy under
-``build/``. The routed top of release 1.0 is then rebuilt, and a scripted ECO stage changes it
-to match the patched RTL. ``resolver_lane`` and its views are those of release 1.0.
+Release 1.1 left the frozen RTL, the testbench, the reference model and the scripts of release
+1.0 as they were. The change was a set of patches in ``eco/`` that make applied to a copy under
+``build/``. The routed top of release 1.0 was then rebuilt, and a scripted ECO stage changed it
+to match the patched RTL. ``resolver_lane`` and its views were those of release 1.0. Release 1.1
+still builds from its own commit.
+
+Release 1.2 folds the 1.1 change into the sources: ``rtl/`` equals the patched copy that release
+1.1 was built from, and the testbench, model, constraints and bench runner carry the patches.
+The ECO's patches and stage have left the main tree. Both levels are laid out again to meet the
+crosstalk bound below, so every layer of both levels changes. The ports, pins, pin order,
+outlines, latency of 17 cycles and throughput of 8 lookups per cycle are those of release 1.1.
 
 Clocks
 ------
@@ -107,6 +122,27 @@ it. Single control bits cross through the two-flop synchronizer wrapper, and the
 cross as data that a toggle handshake holds stable for at least two cycles of the receiving clock
 before it is sampled. The clock-domain crossing check at sign-off covers every such path. No
 other timing exception is planned in ``func``.
+
+Crosstalk bound
+---------------
+
+Sign-off counts every coupling capacitance as grounded. On the top's long buses about half of
+each net's capacitance is coupling, mostly to other bits of the same bus, which launch on the
+same edge, so a pattern such as 0101 to 1010 makes each neighbour switch the other way at
+nearly the same moment. From release 1.2 on, each level's final database must also meet this
+bound, on the layout tool's extraction with coupling kept (the kit's pattern rules, neighbours
+10 tracks wide, couplings of 0.01 fF or more), with sign-off's constraints, uncertainty and 5%
+derate:
+
+- setup at SS in ``func`` and ``shift`` with the coupling of every data net doubled,
+- hold at FF in ``func`` and ``shift`` with the coupling of every data net removed.
+
+A data net's coupling to a clock net counts with the data net, and clock nets stay as
+extracted. In ``func`` a flop's scan input is timed although ``scan_en`` holds it unused, so
+scan endpoints count in ``shift`` only. The bound is met on the lane, on the top with the lanes'
+Liberty views, and on both levels flat, which judges every path across the lane boundary. The
+*Verification plan* describes the check, ``make crosstalk``. The bound leaves out noise on quiet
+nets, coupling between the top's wires and the lanes' own, and timing windows.
 
 Lane pipeline
 -------------

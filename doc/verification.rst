@@ -295,6 +295,56 @@ the drop against the typical corner's 0.7 V, which that analysis uses. A missing
 pin fails it, and so does the case in ``tests/flow/cases/sensor_drop_high`` (2.00% on VDD).
 ``make signoff`` runs it after the top's sign-off.
 
+Crosstalk bound
+---------------
+
+Sign-off counts every coupling capacitance as grounded, so ``make crosstalk`` judges the
+crosstalk bound of the *Stockerau-ILM specification* on both levels' final databases. It
+extracts each level with the layout tool, coupling kept (the kit's ``rcx_patterns.rules``,
+neighbours 10 tracks wide, couplings of 0.01 fF or more), and ``flow/common/crosstalk_spef.py``
+writes SPEF variants in which every coupling capacitor is grounded on its own net's node and
+multiplied by that net's factor. A data net takes the data factor, its coupling to a clock net
+included, and the nets of the clock network, found by the timer in ``func`` and ``shift``, keep
+theirs. The script stops unless each pair of nets lists the same coupling from both sides.
+
+Each session times one level, mode, corner, check and variant with sign-off's constraints,
+which carry the clock uncertainty and the 5% derate:
+
+============================ ================================================== ==========
+Run                          Parasitics                                         Verdict
+============================ ================================================== ==========
+``func`` setup at SS         data coupling doubled, clock nets as extracted     yes
+``func`` hold at FF          data coupling removed, clock nets as extracted     yes
+``shift`` setup at SS        data coupling doubled, clock nets as extracted     yes
+``shift`` hold at FF         data coupling removed, clock nets as extracted     yes
+the same four                clock nets doubled, and clock nets removed         printed
+``func`` setup and hold      as extracted                                       printed
+============================ ================================================== ==========
+
+The runs time the lane, the top on the lanes' Liberty views, and both levels flat (both
+netlists, each lane with the lane's SPEF). The flat run judges every path across the lane
+boundary, since the top's run counts the lanes' own coupling once. In ``func`` the scan input
+of a flop is timed although ``scan_en`` holds it unused, so the session cuts every scan input
+of a flop or lane, lockup latch and scan output by a false path for the verdict, and the report
+gives the ``func`` figure with and without them. ``shift`` judges them. A figure fails on a
+negative slack or any failing endpoint, unless ``tb/pending`` carries its key
+(``crosstalk_LEVEL_MODE_CHECK``). A missing, cut or unparsed report, a session that failed or
+timed out, an unannotated driver with loads, or a SPEF that does not pair fails the check as well.
+The report lists the worst paths of each run, the lanes' pin groups of the flat run and a table
+per bus: requests, request ports, winners, broadcast, read-back, results, register port, scan
+and top logic at the top, the member row, index fan-out, range table and the rest in the lane.
+
+``make crosstalk-case`` runs first and must reject four bad inputs, each for its reason: a
+negative slack that the pending list does not carry, a slack that prints as -0.0 at a failing
+endpoint, a report cut short, and a SPEF whose two nets list different couplings. The first
+must pass as open once the list carries its key. CI runs both on the routed databases, and
+``make signoff`` runs them after sign-off.
+
+The bound leaves out noise on quiet nets (glitches on the scan enable, the resets and the
+clocks), coupling between the top's wires and the lanes' own (the lanes are abstracts in the
+top's extraction), timing windows, other corners than those above, and skew from crosstalk on
+the clock nets, which the printed clock variants scale at launch and capture alike.
+
 Equivalence with the RTL
 ------------------------
 
@@ -303,6 +353,8 @@ synthesized netlist (its equiv check). For the top of release 1.0 the rtl check 
 19,408 compare points (``u_core_registers.read_data[20]`` and others) on random simulation of
 20,000 cycles, not on a proof. For the ECO'd top of release 1.1 the same 12 registers rest on
 random simulation, of 19,438 points, and its equiv check left no point unproved (run eco-01).
+For the rebuilt top of release 1.2's candidate the same 12 rest on random simulation, of 19,439
+points (run record *release-1.2*).
 
 Mutants
 -------
@@ -346,6 +398,15 @@ line of the new logic, and coverage left none of it uncovered. Two mutants of th
 would change nothing at the ports: ``hysteresis > threshold`` written as ``>=``, since equal
 values give a clear level of 0 either way, and the ``temperature_captured`` term of a set alarm,
 since TEMP[16] is 1 whenever the alarm is set. Neither has been drawn yet.
+
+In release 1.2 the hysteresis logic is part of ``rtl/``, and the draw, which stays as it is,
+still reaches no line of it. Of the top's 52 mutants in the release run, nine lie in
+``register_port.sv`` (lines 165, 172, 426, 429, 465, 514, 527 and 531) or in its reset in
+``anycast_resolver.sv``, all in the register port's handshakes, read path and reset, and none
+in the HYSTERESIS register, its decode, the clear level or the alarm (lines 79 to 134, 195,
+321 to 343, 409 to 425 and 458). The top caught 29 of 30 mutants (96.7%) and 18 of 20 in
+control (90%), the lane 29 of 30 and 19 of 20. ``+test=hysteresis`` in the bench, which sign-off
+runs with the other eleven, is what covers that logic.
 
 Not checked
 -----------

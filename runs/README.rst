@@ -141,8 +141,11 @@ top-crosstalk-03  +9.8    +11.5   -69.7   +3.0    -60.2   +3.0    -5.5    top-cr
 top-crosstalk-04b +16.8   +10.9   -101.8  -1.1    -143.7  -9.1    -9.1    top-crosstalk-04.rst
 top-crosstalk-04  +16.8   +10.9   -10.9   +5.8    -40.4   +5.6    +4.6    top-crosstalk-04.rst
 top-crosstalk-05  +16.8   +10.9   -10.9   +5.8    -40.4   +5.6    +4.6    top-crosstalk-05.rst
+top-crosstalk-06  +16.8   +10.9   -12.5   +5.3    -42.4   +5.3    +4.6    top-crosstalk-06.rst
 ================= ======= ======= ======= ======= ======= ======= ======= ====================
 
-The shift hold column is the worst of the three levels. Run top-crosstalk-05 is the layout of
-release 1.2, run top-crosstalk-04 with two buffers of the scan enable tree sized up, and its
-two negative figures stand in ``tb/pending``.
+The shift hold column is the worst of the three levels. Run top-crosstalk-05 is run
+top-crosstalk-04 with two buffers of the scan enable tree sized up, and the layout of
+release 1.2's candidate. Its two negative figures stand in ``tb/pending``. Its release sign-off
+failed the top's drop and port register skew (run record *release-1.2*). Run top-crosstalk-06
+sized clock leaf buffers against the skew, made it worse and was taken back.

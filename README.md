@@ -8,7 +8,59 @@ eligible member by flow hash. The top, `anycast_resolver`, adds the 64-neighbor 
 forms the outgoing label, the AXI4-Lite register port with the table-update broadcast, and the
 thermal sensor with its over-temperature alarm.
 
-![anycast_resolver after detailed routing, eight lanes and the sensor (run top-route-22)](runs/top-route-22.png)
+![anycast_resolver of release 1.2 after detailed routing, eight lanes and the sensor (run top-crosstalk-05)](runs/top-crosstalk-05.png)
+
+## Release 1.2
+
+Release 1.2 is not signed off. Its candidate is commit `668467d`, whose flow equals that of the
+commits after it. The top fails two bars of sign-off in the release run from a clean checkout:
+the static drop on VSS, 2.51% against 2%, at the east end of the highest row under the notch,
+and the port register skew, 35.3 ps against 33.35 ps at SS, at four request-stage registers
+behind one leaf buffer. The lane is signed off (SIGNOFF PASS with `--release`, 29 checks), and
+every project check passes. `make handoff` refuses the top for its sign-off verdict, so no
+hand-off of release 1.2 exists, and release 1.1 stays the one to integrate.
+
+The candidate closes most of the crosstalk exposure of release 1.1 at
+1.5 GHz, with the same function, ports, pins and pin order, outlines, latency (17 cycles) and
+throughput (8 lookups per cycle). Both levels now meet the crosstalk bound of the specification
+(setup at SS with every data net's coupling doubled, hold at FF with it removed, on the lane, the
+top and both levels flat), except for the two figures that `tb/pending` carries:
+
+| Crosstalk bound, ps | Lane | Top | Flat |
+|---|---|---|---|
+| `func` setup, data coupling doubled | +16.8 | -10.9 (open) | -40.4 (open) |
+| `func` hold, data coupling removed | +10.9 | +5.8 | +5.6 |
+| `shift` setup, data coupling doubled | +5601.8 | +4343.1 | +4343.1 |
+| `shift` hold, data coupling removed | +4.6 | +5.8 | +5.6 |
+
+These are `make crosstalk` on the release's layouts (run record `runs/top-crosstalk-05.rst`,
+table per bus there). The top misses at five input-port paths of the register port and request
+stage, the flat run at 36 result outputs that meet at the top alone, since the two runs place
+the outputs' budgets apart. Paths across the lane boundary meet within 8.2 ps in the flat run.
+Both stayed after three attempts, and the runs and what limits them are in
+`runs/top-crosstalk-02.rst` to `-06.rst`.
+
+Release 1.2 folds release 1.1's change into the sources, so `rtl/` holds HYSTERESIS, and the
+ECO's patches and stage have left the main tree. The means against crosstalk: a repair of both
+levels in rounds on their own extraction with coupling doubled and removed, double spacing on
+the read-back as well as the winners and requests, strong request-port buffers, the top's layout
+timing the lanes on a view with their coupling doubled, and a delay before each reset
+synchronizer for the removal checks of the shift mode. The top grew from 38,057 to 44,365
+cells and its SLVT share from 16.2% to 30.0%, the lane from 38,122 to 39,897 cells at 63.1%
+utilization.
+
+The release run (`runs/release-1.2.rst`) took a clean clone of `668467d`, with an empty HOME
+and its layouts built there from the same flow: `make signoff SIGNOFF_ARGS=--release` found
+both levels current, ran 86 minutes, and gave SIGNOFF PASS for the lane and SIGNOFF FAIL for
+the top, with 28 of its checks passed (DRC, LVS, slack at +10.1 ps setup and +9.2 ps hold,
+electrical, mutants, coverage and the lock among them). Both layouts equal the checkout's
+byte for byte, and `runs/signoff.csv` holds their figures as of `668467d`. Run top-crosstalk-06 tried sizing the late registers' clock leaf buffers, which
+made the skew worse (40.7 ps), and was taken back. The drop was not mended.
+
+Release 1.1 is commit `a80f2ee` and still builds from it. Check that commit out into a clean
+folder and run `make signoff SIGNOFF_ARGS=--release` and `make handoff` there, as its README
+says. A clean clone of `a80f2ee` rebuilt the lane, release 1.0's top and the ECO'd top to the
+checksums of `runs/release-1.1.rst` in 8 minutes (`runs/release-1.2.rst`).
 
 ![The ECO's changed region of release 1.1, new cells highlighted (run eco-01)](runs/eco-01.png)
 
@@ -17,28 +69,14 @@ thermal sensor with its over-temperature alarm.
 Release 1.1 is commit `a80f2ee`. It adds the register HYSTERESIS at 0x0084, which holds a set
 over-temperature alarm until the temperature code falls to THRESHOLD minus HYSTERESIS, as a
 functional ECO on the routed top of release 1.0. Nothing else changes at the ports or
-registers, and with HYSTERESIS at 0 the alarm is that of release 1.0. The frozen RTL, testbench,
-model and scripts stay as released. The patches in `eco/` go to a copy under `build/`, the
-released top is rebuilt and checked byte for byte against release 1.0, and the ECO stage
-(`flow/eco/`) copies the changed cones into it, with 576 cells added, 161 removed, none of the
-released cells moved or resized (run record `runs/eco-01.rst`, picture `runs/eco-01.png`).
-
-From a clean checkout of `a80f2ee`, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for
-the lane (28 checks) and for the ECO'd top (30 checks, with the frozen check and the ECO's
-goals), every project check passed, and `make handoff` built and read back the 1.1 views, in
-90 minutes in all (`runs/release-1.1.rst`). The clone had no copy of the lock beside it, so
-the lock check did not apply there. It passed in the same clone once a copy was placed. The layouts are byte for byte those of runs
-lane-signoff-04 and eco-01, whose figures the table below gives and `runs/signoff.csv` records
-as of commit `a80f2ee`. The commits after the release change documents and run records
-only.
-
-Closed in release 1.1: the alarm's hysteresis and its ECO, the shift mode's hold cuts of the
-sensor handshake (narrowed to the other clock's pins by a constraint patch), the unused scan
-swap option (removed, and both 1.0 levels rebuilt to the same bytes), and the note in the
-verification plan that sign-off's RTL comparison rests 12 points on random cycles. Open: the
-known limits below and in `doc/release.rst`, among them that the mutant draw changed no line
-of the new logic, that crosstalk was not estimated again for the new wires, and that the ECO
-changes base layers, since the released top holds no spare cells.
+registers, and with HYSTERESIS at 0 the alarm is that of release 1.0. In that commit, the
+patches in `eco/` go to a copy under `build/`, the released top is rebuilt and checked byte for
+byte against release 1.0, and the ECO stage (`flow/eco/`) copies the changed cones into it, with
+576 cells added, 161 removed, none of the released cells moved or resized (run record
+`runs/eco-01.rst`, picture `runs/eco-01.png`). From a clean checkout of `a80f2ee`,
+`make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for the lane (28 checks) and for the
+ECO'd top (30 checks), every project check passed, and `make handoff` built and read back the
+1.1 views, in 90 minutes in all (`runs/release-1.1.rst`).
 
 ## Release 1.0
 
@@ -51,8 +89,9 @@ at commit `e127cc9` with `RANGE_ENTRIES` = 64. The commits after the release cha
 run records and the picture target (`make top-images`, which redraws the picture below), and no
 input of the layouts.
 
-Every target in the table below is met, and `signoff/pending` is empty. The release notes
-(`doc/release.rst`) list these known limits:
+At release 1.0 every target was met and nothing was open. Its release notes
+(`doc/release.rst`) list these known limits, which hold for the later releases too, but for
+crosstalk, which release 1.2 bounds:
 
 - The SRAMs are the kit's abstract models, so every timing, power and drop figure is an
   estimate.
@@ -68,43 +107,41 @@ integration notes and the release notes.
 ## Targets and results
 
 Figures rest on the abstract SRAM models, so every timing, power and drop figure here is an
-estimate. The top's figures are those of release 1.1 (run eco-01), with release 1.0's where
-they differ.
+estimate. They are those of release 1.2 (runs lane-signoff-05 and top-crosstalk-05, read again
+by the release runs of `runs/release-1.2.rst`), with release 1.1's where they differ.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Throughput | 8 lookups per cycle (12 G/s) | 8.000 lookups per cycle | bench `+test=workload` |
 | Latency | 20 cycles or fewer | 17 cycles | bench `+test=workload` |
-| Lane setup slack, SS 0.63 V 100 C, 5% OCV | 0 ps or better | +18.9 ps | lane-signoff-04 |
-| Lane hold slack, all corners and modes | 0 ps or better | +7.1 ps (FF) | lane-signoff-04 |
-| Lane router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | lane-signoff-04 |
-| Lane cells as placed | about 34,000 | 38,122 (31,343 synthesized) | lane-signoff-04 |
-| Lane utilization | 63% | 62.4% (152.712 x 96.120 um) | lane-signoff-04 |
-| Lane power, workload activity | none given | 46.2 mW | lane-signoff-04 |
-| Lane static drop | 1% per rail | 0.65% VDD, 0.68% VSS | lane-signoff-04 |
-| Top setup slack, SS, 5% OCV | 0 ps or better | +11.8 ps (1.0: +12.1 ps) | eco-01 sign-off |
-| Top hold slack, all corners and modes | 0 ps or better | +9.6 ps (FF) | eco-01 sign-off |
-| Port register skew, core_clk, worst corner | 33.4 ps or less | 27.3 ps (FF) | eco-01 sign-off |
-| Top router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | eco-01 sign-off |
-| Top cells as placed | about 27,000 | 38,057 (1.0: 37,642) | eco-01 sign-off |
-| Top power, workload activity | none given | 386.4 mW (macros 370.5 mW) | eco-01 sign-off |
-| Top static drop | 2% per rail | 1.58% VDD, 1.62% VSS | eco-01 sign-off |
-| Sensor supply drop | 1.5% or less | 0.07% VDD, 0.08% VSS | `check_sensor_drop.py` on eco-01 |
-| Sensor centre to member-bank centroid | 60 um or less | 0.2 um | `check_top_floorplan.py` on eco-01 |
-| Centre channel at global route | no overflow | none inside the channel (3 gcell edges one track over, on the east edges of lanes 0 and 4), router clean | run top-route-22 (the ECO routes incrementally) |
-| Flat timing, both levels, extracted | 0 ps or better | setup +13.7 ps at SS, hold +7.1 ps at FF, both modes (1.0: +18.1 ps, +7.1 ps) | flat timing of `make signoff` on eco-01 |
-| Scan shift through every chain | every chain shifts | 16 top chains (the ten new flops in chain 13) and 2 lane chains | scan shift of `make signoff` on eco-01 |
-| SLVT share of cells | 35% or less | lane 17.4%, top 16.2% | lane-signoff-04, eco-01 |
-| Channels between instances | 12 um or less | 6.74 to 11.88 um | eco-01 |
-| Mutants caught, top and lane | 85% and 70% in control | top 97%, 90%; lane 97%, 95% | eco-01, lane-signoff-04 |
-| Coverage of lines and branches | 90% | lane 100%, 100%; top 97.3%, 95.4% | lane-signoff-04, eco-01 |
+| Lane setup slack, SS 0.63 V 100 C, 5% OCV | 0 ps or better | +26.6 ps (1.1: +18.9 ps) | lane-signoff-05 |
+| Lane hold slack, all corners and modes | 0 ps or better | +11.5 ps (FF) (1.1: +7.1 ps) | lane-signoff-05 |
+| Lane router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | lane-signoff-05 |
+| Lane cells as placed | about 34,000 | 39,897 (31,343 synthesized) | lane-signoff-05 |
+| Lane utilization | 63% | 63.1% (152.712 x 96.120 um) | lane-signoff-05 |
+| Lane power, workload activity | none given | 46.3 mW | lane-signoff-05 |
+| Lane static drop | 1% per rail | 0.65% VDD, 0.68% VSS | lane-signoff-05 |
+| Top setup slack, SS, 5% OCV | 0 ps or better | +10.1 ps (1.1: +11.8 ps) | top-crosstalk-05 sign-off |
+| Top hold slack, all corners and modes | 0 ps or better | +9.2 ps (FF) (1.1: +9.6 ps) | top-crosstalk-05 sign-off |
+| Port register skew, core_clk, worst corner | 33.4 ps or less | 35.3 ps (SS), failed (1.1: 27.3 ps) | release run of top-crosstalk-05 |
+| Top router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | release run of top-crosstalk-05 |
+| Top cells as placed | about 27,000 | 44,365 (1.1: 38,057) | top-crosstalk-05 |
+| Top power, workload activity | none given | 388.4 mW (1.1: 386.4 mW) | top-crosstalk-05 |
+| Top static drop | 2% per rail | 1.59% VDD, 2.51% VSS, failed (1.1: 1.58%, 1.62%) | release run of top-crosstalk-05 |
+| Sensor supply drop | 1.5% or less | 0.07% VDD, 0.08% VSS | `check_sensor_drop.py`, release run |
+| Flat timing, both levels, extracted | 0 ps or better | setup +9.1 ps at SS, hold +3.9 ps at FF, both modes (1.1: +13.7 ps, +7.1 ps) | flat timing of the release run |
+| Scan shift through every chain | every chain shifts | 16 top chains and 2 lane chains | scan shift of the release run |
+| Channels between instances | 12 um or less | 6.74 to 11.88 um | release run |
+| Mutants caught, top and lane | 85% and 70% in control | top 96.7%, 90%; lane 96.7%, 95% | release run |
+| Coverage of lines and branches | 90% | lane 100%, 100%; top 97.3%, 95.4% | release run |
+| Crosstalk bound, setup with data coupling doubled | 0 ps or better | lane +16.8 ps, top -10.9 ps (open), flat -40.4 ps (open) | `make crosstalk`, top-crosstalk-05 |
+| Crosstalk bound, hold with data coupling removed | 0 ps or better | lane +4.6 ps, top +5.8 ps, flat +5.6 ps (worst of both modes) | `make crosstalk`, top-crosstalk-05 |
+| SLVT share of cells | 35% or less | lane 17.4%, top 30.0% (1.1: 16.2%) | lane-signoff-05, top-crosstalk-05 |
 
-The release runs of `runs/release-1.0.rst` rebuilt both layouts byte for byte and read every
-figure above again. The lanes' registers share one mean clock arrival with the top's (run record
+Every run is in `runs/README.rst`, and the sign-off figures of both levels are recorded in
+`runs/signoff.csv`. The lanes' registers share one mean clock arrival with the top's (run record
 `runs/top-clock-01.rst`), and `make top-clock-report` gives the balance of `core_clk` and
-`reg_clk`. Every run is in `runs/README.rst`, and the sign-off figures of both levels are
-recorded in `runs/signoff.csv`. Figures of lane-signoff-04 equal those of lane-signoff-03,
-because the lane rebuilt to the same bytes.
+`reg_clk`.
 
 ## Building and testing
 
@@ -113,27 +150,26 @@ The test command, which CI runs, is:
     make ci
 
 It checks the lock, the reference model, the sensor and memory views, the four-state run, lint,
-the bench and design at both levels, the mutants, and both levels' layouts to their final
-databases and GDS, with early sign-off, floorplan, slack, router, scan shift and equivalence
-checks, coverage. For release 1.1 it then applies the patches to a copy, runs the patched model,
-bench and four-state runs, checks the rebuilt 1.0 top against the release checksums (and a
-changed DEF against them, which must fail), runs the ECO stage at full size through routing,
-and checks its frozen table, its equivalence with the patched RTL (and a bad case), its early
-sign-off and its frozen goals. It ends with a line `N passed, N failed`. From a clean clone of
-commit `a80f2ee`, with `.ci/run` and an empty HOME on this machine's 15 cores, it ended 61
-passed, 0 failed in 24 minutes.
+the bench and design at both levels, the mutants and coverage, and both levels' layouts through
+routing to their final databases and GDS, with early sign-off, floorplan, slack, router, scan
+shift and equivalence checks, and the crosstalk bound (`make crosstalk`) on both routed
+databases after its bad inputs. It ends with a line `N passed, N failed`. From a clean clone of
+commit `d2bd043` (the release's flow and pending list), with `.ci/run` and an empty HOME on this
+machine's 15 cores, it ended 52 passed, 0 failed in 35 minutes, 21 of them in the top's layout,
+and built both levels to the release's bytes.
 
-`make test` runs the quick checks. `make signoff` rebuilds the lane and release 1.1's top (the
-released top first, matched byte for byte against release 1.0, then the ECO), runs the sign-off
-command on the lane and on the ECO'd top, and then the project's own checks on them (scan
-shift, four-state run, flat timing, SLVT share, channel widths, floorplan, sensor supply drop).
-`make handoff` collects the hand-off views of the lane and the ECO'd top under
-`build/handoff/`. The released top's own sign-off stays available as `make signoff-top`.
+`make test` runs the quick checks. `make signoff` rebuilds both levels, runs the sign-off command
+on the lane while the top is built and then on the top, and then the project's own checks (scan
+shift, four-state run, flat timing, SLVT share, channel widths, floorplans, sensor supply drop
+and the crosstalk bound). `make crosstalk` alone judges the crosstalk bound on the final
+databases in `build/`. `make handoff` collects the hand-off views of both levels under
+`build/handoff/`.
 
-Sign-off itself does not trace the scan chains, time both levels flat, or measure the SLVT
-share, the channel widths and the drop at the sensor's pins, so those are the project's
-scripts, each seen to fail on a bad input in `tests/flow/cases/`. Flat timing and the sensor
-drop read the files that the sign-off runs leave (extracted parasitics and voltages).
+Sign-off itself does not trace the scan chains, time both levels flat, count crosstalk, or
+measure the SLVT share, the channel widths and the drop at the sensor's pins, so those are the
+project's scripts, each seen to fail on a bad input in `tests/flow/cases/` or
+`tests/flow/crosstalk/cases/`. Flat timing and the sensor drop read the files that the sign-off
+runs leave (extracted parasitics and voltages), and the crosstalk check extracts for itself.
 
 Make `build/` a link to a folder outside the checkout before a long run. The layout stages of
 each level are targets of their own (`make lane-place`, `make top-grt` and so on, see
@@ -151,12 +187,11 @@ ASAP7 from OpenROAD-flow-scripts.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the lane, the top and the shared wrappers, frozen at release 1.0 (the lock holds it) |
-| `eco/` | release 1.1's patches of the RTL, constraints, testbench and reference model |
+| `rtl/` | SystemVerilog of the lane, the top and the shared wrappers, with release 1.1's HYSTERESIS folded in |
 | `models/`, `views/` | own SRAM simulation models, the thermal sensor's LEF, Liberty and model |
-| `model/`, `tb/`, `tests/` | reference model, testbench, directed cases and project checks |
+| `model/`, `tb/`, `tests/` | reference model, testbench (locked) and open items (`tb/pending`), directed cases and project checks, the crosstalk check in `tests/flow/crosstalk/` |
 | `constraints/` | SDC of both levels for the functional and scan-shift modes |
-| `flow/` | floorplan generation, layout hooks and make fragments of both levels; `flow/eco/` holds the ECO stage |
-| `signoff/`, `designs/` | sign-off configurations, the locked limits and the open items |
+| `flow/` | floorplan generation, layout hooks and make fragments of both levels, the repair under the crosstalk bound |
+| `signoff/`, `designs/` | sign-off configurations and the locked limits |
 | `runs/` | run table and run records with their pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs |
