@@ -21,3 +21,33 @@ size_slow_drivers 320 0.10 [expr { [info exists ::all_args] ? $::all_args : {} }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_worst_slack -max
 report_worst_slack -min
+
+# Last changes, legalized and routed together
+# The port registers' clock arrivals are brought back around the mean here, after every
+# repair, since the repairs size the registers up and so load their clock leaves: on the
+# layout of a trial run with this step ahead of the repairs, the request registers' leaf that
+# it left at +20 ps ended at +36 ps. The aim is 60% of the window: on the layout of run
+# release-1.2 the flow's extraction read the port registers from -26.1 to +29.5 ps of the mean
+# (late arrivals at SS) where sign-off's read -18.7 to +35.2 ps.
+set route_args [expr { [info exists ::all_args] ? $::all_args : {} }]
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(FLOW_COMMON)/top_port_skew.tcl
+source [file join [file dirname [info script]] notch_rail.tcl]
+global_route -start_incremental
+set changed [llength [repair_port_skew {core_clk reg_clk} 0.6]]
+incr changed [clear_notch_rail]
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route {*}$route_args
+
+# Repair what the last changes cost, where the layout tool has a command for it
+if { $changed && [info exists ::env(TOP_POST_DETAIL_ROUTE_HOOK)] && $::env(TOP_POST_DETAIL_ROUTE_HOOK) ne "" } {
+  source $::env(TOP_POST_DETAIL_ROUTE_HOOK)
+}
+
+# The port registers' clock arrivals as they stand
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_port_skew {core_clk reg_clk} 100
+report_worst_slack -max
+report_worst_slack -min
