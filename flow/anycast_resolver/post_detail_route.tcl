@@ -23,28 +23,47 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Last changes, legalized and routed together
-# The port registers' clock arrivals are brought back around the mean here, after every
-# repair, since the repairs size the registers up and so load their clock leaves: on the
-# layout of a trial run with this step ahead of the repairs, the request registers' leaf that
-# it left at +20 ps ended at +36 ps. The aim is 60% of the window: on the layout of run
-# release-1.2 the flow's extraction read the port registers from -26.1 to +29.5 ps of the mean
-# (late arrivals at SS) where sign-off's read -18.7 to +35.2 ps.
-set route_args [expr { [info exists ::all_args] ? $::all_args : {} }]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The port registers' clock arrivals are brought back around the mean after the repairs,
+# since the repairs size the registers up and so load their clock leaves: on the layout of a
+# trial run with this step ahead of the repairs, the request registers' leaf that it left at
+# +20 ps ended at +36 ps. The aim is 60% of the window: on the layout of run release-1.2 the
+# flow's extraction read the port registers from -26.1 to +29.5 ps of the mean (late arrivals
+# at SS) where sign-off's read -18.7 to +35.2 ps. The first pass also clears the row under the
+# notch whose VSS rail has no via.
 source $::env(FLOW_COMMON)/top_port_skew.tcl
 source [file join [file dirname [info script]] notch_rail.tcl]
-global_route -start_incremental
-set changed [llength [repair_port_skew {core_clk reg_clk} 0.6]]
-incr changed [clear_notch_rail]
-detailed_placement
-check_placement
-global_route -end_incremental
-detailed_route {*}$route_args
-
-# Repair what the last changes cost, where the layout tool has a command for it
-if { $changed && [info exists ::env(TOP_POST_DETAIL_ROUTE_HOOK)] && $::env(TOP_POST_DETAIL_ROUTE_HOOK) ne "" } {
-  source $::env(TOP_POST_DETAIL_ROUTE_HOOK)
+proc last_changes { pass route_args } {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  global_route -start_incremental
+  set changed [llength [repair_port_skew {core_clk reg_clk} 0.6]]
+  if { $pass == 1 } { incr changed [clear_notch_rail] }
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  if { $changed } { detailed_route {*}$route_args }
+  # Repair what the changes cost, where the layout tool has a command for it
+  if { $changed && [info exists ::env(TOP_POST_DETAIL_ROUTE_HOOK)] && $::env(TOP_POST_DETAIL_ROUTE_HOOK) ne "" } {
+    uplevel #0 [list source $::env(TOP_POST_DETAIL_ROUTE_HOOK)]
+  }
+  puts "last changes: pass $pass, $changed changes"
+  return $changed
 }
+set route_args [expr { [info exists ::all_args] ? $::all_args : {} }]
+last_changes 1 $route_args
+
+# Rounds under the crosstalk bound again, from the changed layout
+# The clock buffers taken out clock their branches' registers earlier, which the request
+# ports' paths under the bound lose: make crosstalk read -24.1 ps at the top after the first
+# pass on the layout of run top-crosstalk-05, against -10.9 ps before it. The rounds keep only
+# what gains, and the slew sizing follows them as before.
+source $::env(FLOW_COMMON)/bound_repair.tcl
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+unset_case_analysis [get_ports {scan_en test_mode}]
+size_slow_drivers 320 0.10 $route_args
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# The port registers once more, where the rounds moved them
+last_changes 2 $route_args
 
 # The port registers' clock arrivals as they stand
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

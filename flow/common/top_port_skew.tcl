@@ -39,8 +39,8 @@ proc port_skew_port_registers {} {
   }
   foreach pin [get_fanout -from $inputs -endpoints_only] {
     # A reset synchronizer's asynchronous pins end no port path: its registers retime the
-    # release, and sign-off counts no register of sensor_ref_clk in func, whose only registers
-    # on a reset port are its synchronizer's
+    # release. Sign-off's report of run release-1.2 lists no port register of sensor_ref_clk
+    # in func, whose only registers behind a port are its reset synchronizer's.
     if { [regexp {/(RESETN|SETN)$} [get_full_name $pin]] } { continue }
     set cell [get_cells -quiet -of_objects $pin]
     if { $cell ne "" } { dict set names [get_full_name $cell] 1 }
@@ -133,8 +133,9 @@ proc port_skew_leaf_driver { pin_name } {
 # share: the part of the window (5% of the period) that the repair aims within.
 # A late register loses the nearest single-load buffer above it, where its branch's port
 # registers then stay within the aim on the early side. An early register's leaf gets a
-# delay buffer (DELAY_CELL) at its input, where its branch's port registers then stay within
-# the aim on the late side, with the buffer counted at DELAY_GAIN ps.
+# delay buffer (port_skew_delay_cell) at its input, where its branch's port registers then
+# stay within the aim on the late side, with the buffer counted at port_skew_delay_gain ps
+# (a BUFx2 driving one buffer took 28 to 39 ps on the layout of run top-crosstalk-05).
 set ::port_skew_delay_cell BUFx2_ASAP7_75t_R
 set ::port_skew_delay_gain 40.0
 
