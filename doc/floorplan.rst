@@ -206,7 +206,13 @@ spacing to it, and no wire with its spacing on both sides fits into the gap. The
 generator honours the blockage, and no supply shape enters the notch. Its M5 straps stop
 0.8 um short of the blockage. Run top-route-22 therefore leaves out the two rows under the
 notch's south edge east of the notch, so that no cell stands on a rail without a via to the
-grid.
+grid. The VDD straps there end at y = 312.953 um and the VSS straps at y = 312.683 um, so the
+VSS rail at y = 313.2 um, the upper rail of the third row, has no via either. Repeaters of the
+repairs that stood on that row east of the notch drew 2.51% of VSS in the release run of run
+top-crosstalk-05. Since release 1.2 the flow's last changes after routing block that row
+(``ROW_1159``) east of x = 164.592 um for placement, between its taps, and move its cells to
+the rows below (``flow/anycast_resolver/notch_rail.tcl``; 157 cells in run top-crosstalk-07).
+The fourth row's rails, 0.81 and 1.08 um under the notch, reach straps of their own nets.
 
 Clock tree
 ----------
@@ -227,6 +233,17 @@ top's, because the port budgets count from the mean arrival over the registers o
 ``reg_clk`` has a tree of its own, delayed at its root by a chain of ``BUFx4_ASAP7_75t_R`` to
 within one buffer of the mean arrival of ``core_clk`` at SS. The run record *Clock balance
 between the levels* describes how both were found.
+
+The registers on port paths must lie within 5% of the period of their clock's mean arrival.
+The tree builder balances all sinks alike, and a branch that it padded with small buffers in
+series can end outside that window once the repairs have sized its registers up. After every
+repair of the routed top, the flow (``flow/common/top_port_skew.tcl``) takes out the nearest
+single-load buffer above each port register that lies more than 60% of the window after the
+mean, and puts a delay buffer before the leaf of each one that lies more than 60% before it,
+where the branch's other port registers stay within 60%; then it repairs again, runs the rounds
+under the crosstalk bound once more and repeats the check. In run top-crosstalk-07 it took out
+three BUFx2 and delayed one leaf, and sign-off read 26.7 ps against 33.35 ps at SS in run
+top-crosstalk-08 (35.3 ps in run top-crosstalk-05).
 
 Power grid
 ----------

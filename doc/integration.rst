@@ -14,11 +14,11 @@ Every figure below names the run that made it.
 Hand-off views
 --------------
 
-``make handoff`` builds the lane and the top of release 1.1 (the ECO'd top) from a clean
+``make handoff`` builds the lane and the top of release 1.2 from a clean
 checkout and collects their views under ``build/handoff/``, one folder for each level and one
 for the sensor. In the file names below, NAME is the level, MODE the mode and CORNER the
 corner. The parasitics are those that sign-off extracted, so the sign-off runs of
-``signoff/resolver_lane.toml`` and ``signoff/anycast_resolver_eco.toml`` must have been made on
+``signoff/resolver_lane.toml`` and ``signoff/anycast_resolver.toml`` must have been made on
 the same layouts (``make signoff``), and the target stops if either has not finished. It
 checks each layout's DEF and GDS, each level's constraints, and the lane views that the top was
 judged with, against the checksums that the sign-off runs recorded, and stops on a difference.
@@ -233,24 +233,25 @@ buffers the drivers of long wires. The winners, requests and read-back run with 
 on M3 to M7. The request ports' buffers are strong cells that repair leaves alone, and the top's
 layout times the lanes for setup on a view of the lane with its own coupling doubled.
 
-On release 1.2's layouts (run top-crosstalk-05) the bound gives, in ps:
+On release 1.2's layouts (run top-crosstalk-08) the bound gives, in ps:
 
 ============================== ========= ========= =========
 Figure                         Lane      Top       Flat
 ============================== ========= ========= =========
-``func`` setup, x2             +16.8     -10.9     -40.4
-``func`` hold, x0              +10.9     +5.8      +5.6
-``shift`` setup, x2            +5601.8   +4343.1   +4343.1
-``shift`` hold, x0             +4.6      +5.8      +5.6
+``func`` setup, x2             +16.8     -1.4      -39.9
+``func`` hold, x0              +10.9     +8.5      +5.6
+``shift`` setup, x2            +5601.8   +4324.8   +4324.8
+``shift`` hold, x0             +4.6      +8.5      +5.6
 ============================== ========= ========= =========
 
-Two figures stay open. At the top, five paths from input ports miss by up to 10.9 ps: the
-register port's ``reg_wdata[23]`` and ``reg_wdata[7]`` and three request inputs. In the flat run,
-36 result outputs miss by up to 40.4 ps, which meet by 15.5 ps at the top alone, because each
-run computes the budget reference of the ports, the mean clock arrival at the registers, over
-its own registers. Paths across the lane boundary meet within 8.2 ps in the flat run, the worst
-from ``u_update_broadcast.readback_select[1]`` into lane 0. Where your drivers and receivers at
-these ports leave margin against their budgets, that margin covers the misses.
+Two figures stay open. At the top, one path misses by 1.4 ps: the output of
+``u_core_registers.slot_window[0]`` into lane 7's pin ``slot_window[0]``, against the lane view's
+own setup at that pin. In the flat run, 35 result outputs miss by up to 39.9 ps, which meet by
+2.4 ps or more at the top alone, because each run computes the budget reference of the ports,
+the mean clock arrival at the registers, over its own registers. Paths across the lane boundary
+meet within 9.8 ps in the flat run, the worst from ``u_update_broadcast.update_addr[7]`` into
+lane 5. Where your drivers and receivers at the result ports leave margin against their
+budgets, that margin covers the misses.
 
 The layout tool's own crosstalk cures stay off at the top, since they buffered every lane bus
 at about 25 um and cost the top 262 ps at global route (run top-route-11). The lane keeps them. The bound leaves out
@@ -279,12 +280,11 @@ ECO's own runs.
 Release 1.2
 -----------
 
-Release 1.2 is not signed off, and no hand-off of it exists: its top fails the static drop on
-VSS and the port register skew (run record *release-1.2*), so you integrate release 1.1. Its
-candidate is a full rebuild of both levels with the same function, ports, pins, pin order,
-outlines, clocks, resets and port budgets as release 1.1. HYSTERESIS is part of the RTL now, and
-the register map is that of release 1.1. Once signed off, it will come as a new GDS and new
-views of both levels, since every layer changes. The comparison of the DEFs in the run record *release-1.2* shows the
+Release 1.2 (commit ``2a0d5c5``) is signed off at both levels and its hand-off is built and
+read back (run record *release-1.2*). It is a full rebuild of both levels with the same
+function, ports, pins, pin order, outlines, clocks, resets and port budgets as release 1.1.
+HYSTERESIS is part of the RTL now, and the register map is that of release 1.1. It comes as a
+new GDS and new views of both levels, since every layer changes. The comparison of the DEFs in the run record *release-1.2* shows the
 outlines, every pin's layer, shape and place, and the pin order equal to release 1.1's.
 
 Estimates

@@ -5,48 +5,34 @@ Release 1.2
 -----------
 
 Release 1.2 bounds the timing effect of crosstalk, which sign-off does not count, and folds the
-1.1 change into the sources. It is not signed off: its candidate, commit ``668467d``, passes
-sign-off at the lane and fails two bars at the top (below), so release 1.1 stays the release to
-integrate. Function, ports, pins and pin order, outlines, latency (17 cycles),
-throughput (8 lookups per cycle) and the register map are those of release 1.1. Both levels are
-laid out again, so every layer of both changes.
+1.1 change into the sources. Release 1.2 is commit ``2a0d5c5``: from a clean checkout,
+``make signoff SIGNOFF_ARGS=--release`` gave SIGNOFF PASS for both levels, every project check
+passed, and ``make handoff`` built and read back the views (run record *release-1.2*).
+Function, ports, pins and pin order, outlines, latency (17 cycles), throughput (8 lookups per
+cycle) and the register map are those of release 1.1. Both levels are laid out again, so every
+layer of both changes.
 
-Each level now meets the crosstalk bound of the *Stockerau-ILM specification* on its final
-layout (``make crosstalk``, run record *top-crosstalk-05*), except for two figures that stay
-open after three attempts:
+Each level meets the crosstalk bound of the *Stockerau-ILM specification* on its final layout
+(``make crosstalk``, run record *top-crosstalk-08*), except for two figures that stay open after
+four attempts:
 
-- the top's ``func`` setup with data coupling doubled, -10.9 ps at five input-port paths of the
-  register port and the request stage,
-- the flat ``func`` setup with data coupling doubled, -40.4 ps at 36 result outputs that meet by
-  15.5 ps at the top alone, since the flat run places the ports' budget reference elsewhere.
+- the top's ``func`` setup with data coupling doubled, -1.4 ps at one output into a lane pin,
+- the flat ``func`` setup with data coupling doubled, -39.9 ps at 35 result outputs that meet at
+  the top alone, since the flat run places the ports' budget reference elsewhere.
 
-The release runs of the candidate from a clean checkout are recorded in the run record
-*release-1.2*:
-
-=================================== ================================================================
-Item                                Verdict
-=================================== ================================================================
-sign-off of ``resolver_lane``       SIGNOFF PASS with ``--release``, 29 checks, nothing open
-sign-off of ``anycast_resolver``    SIGNOFF FAIL with ``--release``: 28 checks pass, ``ir`` fails
-                                    (VSS 2.51% against 2%) and ``clocks`` fails (port register
-                                    skew 35.3 ps against 33.35 ps at SS)
-project checks of ``make signoff``  pass (flat timing, scan shift, four-state run, SLVT share,
-                                    channels, floorplans, sensor supply drop), and the crosstalk
-                                    bound is open on its two listed figures
-hand-off                            not built: ``make handoff`` refuses the top's verdict
-=================================== ================================================================
-
+The first candidate, commit ``668467d``, failed the top's drop on VSS and port register skew;
+the flow's last changes after routing mend both (run records *top-crosstalk-07* and *-08*).
 
 Deliverables of release 1.2 that differ from release 1.1:
 
 =============================================== ================================ =====================================
 Deliverable                                     Built by                         State
 =============================================== ================================ =====================================
-GDS, LEF, Liberty (SS, TT, FF), routed netlist  ``make handoff``                 not built, the top is not signed
-and parasitics (SS, TT, FF) of both levels                                       off
-resolved constraints of both levels, ``func``   ``make handoff``                 not built, as above
+GDS, LEF, Liberty (SS, TT, FF), routed netlist  ``make handoff``                 built and read back
+and parasitics (SS, TT, FF) of both levels
+resolved constraints of both levels, ``func``   ``make handoff``                 built and read back
 and ``shift`` at SS, TT and FF
-sign-off of both levels                         ``make signoff``                 see the table above
+sign-off of both levels                         ``make signoff``                 SIGNOFF PASS, ``--release``
 crosstalk bound of both levels                  ``make crosstalk``, ``make ci``  two figures open in ``tb/pending``
 =============================================== ================================ =====================================
 
@@ -57,7 +43,7 @@ for crosstalk. In addition:
 
 - The bound leaves out noise on quiet nets, coupling between the top's wires and the lanes'
   own wires, timing windows and other corners.
-- The repair under the bound grew the top from 38,057 to 44,365 cells and its SLVT share
+- The repair under the bound grew the top from 38,057 to 44,448 cells and its SLVT share
   from 16.2% to 30.0% (limit 35%), and the lane from 38,122 to 39,897 cells at 63.1%.
 - The repair's rounds move the top's figures by 10 to 50 ps each, so layouts of the same flow
   at other thread counts can end elsewhere. Only 4 threads, the flow's default, were run for

@@ -55,7 +55,7 @@ as placed in the routed layout (``placed_cells``).
 Level    Outline                                    Area         Cells     Run
 ======== ========================================== ============ ========= ================
 lane     152.712 x 96.120 um, 63.1% of its core     14,679 um2   39,897    lane-signoff-05
-top      L in 329.184 x 627.480 um, without the     206,556 um2  44,365    top-crosstalk-05
+top      L in 329.184 x 627.480 um, without the     206,556 um2  44,448    top-crosstalk-08
          notch x 164.592 to 329.184, y 313.740 to
          627.480 (L 154,917 um2)
 ======== ========================================== ============ ========= ================
@@ -71,13 +71,11 @@ Release Built from                        Content
 1.1     commit ``a80f2ee``, built from    HYSTERESIS at 0x0084 and an alarm with hysteresis, as a
         release 1.0 and the patches in    functional ECO on the routed top, signed off on run
         ``eco/``                          eco-01. The lane is unchanged
-1.2     commit ``668467d``, a         the crosstalk bound, met at both levels but for two
-        candidate, not signed off         figures open in ``tb/pending``, as a full rebuild with
+1.2     commit ``2a0d5c5``            the crosstalk bound, met at both levels but for two
+                                          figures open in ``tb/pending``, as a full rebuild with
                                           the same function, ports, pins, latency and outlines,
-                                          and the 1.1 change folded into the sources. The lane
-                                          is signed off on run lane-signoff-05. The top's layout,
-                                          run top-crosstalk-05, fails the drop and the port
-                                          register skew
+                                          and the 1.1 change folded into the sources, signed off
+                                          on runs lane-signoff-05 and top-crosstalk-08
 ======= ================================= ==========================================================
 
 In release 1.0 the alarm follows the comparison of the latest temperature code with THRESHOLD, so

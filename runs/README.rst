@@ -142,10 +142,15 @@ top-crosstalk-04b +16.8   +10.9   -101.8  -1.1    -143.7  -9.1    -9.1    top-cr
 top-crosstalk-04  +16.8   +10.9   -10.9   +5.8    -40.4   +5.6    +4.6    top-crosstalk-04.rst
 top-crosstalk-05  +16.8   +10.9   -10.9   +5.8    -40.4   +5.6    +4.6    top-crosstalk-05.rst
 top-crosstalk-06  +16.8   +10.9   -12.5   +5.3    -42.4   +5.3    +4.6    top-crosstalk-06.rst
+top-crosstalk-07  +16.8   +10.9   -24.1   +5.5    -40.7   +8.9    +4.6    top-crosstalk-07.rst
+top-crosstalk-08  +16.8   +10.9   -1.4    +8.5    -39.9   +5.6    +4.6    top-crosstalk-08.rst
 ================= ======= ======= ======= ======= ======= ======= ======= ====================
 
 The shift hold column is the worst of the three levels. Run top-crosstalk-05 is run
-top-crosstalk-04 with two buffers of the scan enable tree sized up, and the layout of
-release 1.2's candidate. Its two negative figures stand in ``tb/pending``. Its release sign-off
+top-crosstalk-04 with two buffers of the scan enable tree sized up. Its release sign-off
 failed the top's drop and port register skew (run record *release-1.2*). Run top-crosstalk-06
-sized clock leaf buffers against the skew, made it worse and was taken back.
+sized clock leaf buffers against the skew, made it worse and was taken back. Run
+top-crosstalk-07 adds the flow's last changes (port register repair, notch rail) to -05's
+layout, which mend both and cost the top 13 ps under the bound, and run top-crosstalk-08 runs
+the rounds under the bound again after them: it is release 1.2's layout, and its two negative
+figures stand in ``tb/pending``.

@@ -1,6 +1,46 @@
 release-1.2: release runs from a clean checkout
 ===============================================
 
+Release 1.2 is commit ``2a0d5c5``. A fresh folder was cloned, with ``build/`` linked to an
+empty folder, an empty HOME and a copy of the lock beside it, and laid out at commit
+``7d9c972``, whose flow, constraints and sources equal ``2a0d5c5``'s, in 33 minutes
+(``make lane-final lane-views`` and ``make top-final``). The clone was then checked out at
+``2a0d5c5``, which adds the run records, the pending list's figures and the recorded figures,
+and ran ``make signoff SIGNOFF_ARGS=--release``, ``make handoff`` and
+``make handoff-check-case``. The layouts equal the checkout's, those of runs lane-signoff-05 and
+top-crosstalk-08, byte for byte (sha256, first 16 digits): lane DEF ``e1d07da0e3910cfc``, GDS
+``c693a98d9ee9d95e``; top DEF ``0bfde87b669775bd``, GDS ``44aae031d49e453c``.
+
+=================================== ============================================= ==========
+Step                                Verdict                                       Time
+=================================== ============================================= ==========
+``make signoff``, ``--release``     SIGNOFF PASS resolver_lane, 29 passed;        90 min
+                                    SIGNOFF PASS anycast_resolver, 30 passed
+project checks                      all pass; crosstalk bound open on its two     within the
+                                    listed figures                                above
+``make handoff``                    PASS, read-back ``check_handoff: PASS``       2 min
+``make handoff-check-case``         the bad case rejected                         under 1 min
+=================================== ============================================= ==========
+
+::
+
+   SIGNOFF PASS resolver_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS anycast_resolver: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Flat timing passed 6 of 6 runs (setup +8.5 ps at SS, hold +5.4 ps at FF). The top's port
+register skew was 26.7 ps at SS and its drop 1.59% VDD, 1.51% VSS (run record
+*top-crosstalk-08*). The pins and outline comparison with release 1.1 below was run on the first
+candidate's layouts; the footprint and pin placement of the flow did not change since, and it
+was not repeated on these layouts.
+
+The same runs from a clean clone of commit ``8cb2bc3`` (the layout of run top-crosstalk-07,
+DEF ``6a7159394582e136``) also gave SIGNOFF PASS at both levels and a passing hand-off, in 96
+minutes; it is not the release. A CI trial of ``2a0d5c5`` from a clean clone with an empty HOME
+passed 52 of 52 steps in 45 minutes, while the release run shared the machine.
+
+First candidate, commit 668467d
+===============================
+
 Release 1.2's candidate is commit ``668467d``. It is not signed off: the top fails two bars
 below. A fresh folder was cloned, with ``build/`` linked to an empty folder, an empty HOME and a
 copy of the lock beside it, and laid out at commit ``376a8f8``, whose flow, constraints and

@@ -8,54 +8,49 @@ eligible member by flow hash. The top, `anycast_resolver`, adds the 64-neighbor 
 forms the outgoing label, the AXI4-Lite register port with the table-update broadcast, and the
 thermal sensor with its over-temperature alarm.
 
-![anycast_resolver of release 1.2 after detailed routing, eight lanes and the sensor (run top-crosstalk-05)](runs/top-crosstalk-05.png)
+![anycast_resolver of release 1.2 after detailed routing, eight lanes and the sensor (run top-crosstalk-08)](runs/top-crosstalk-08.png)
 
 ## Release 1.2
 
-Release 1.2 is not signed off. Its candidate is commit `668467d`, whose flow equals that of the
-commits after it. The top fails two bars of sign-off in the release run from a clean checkout:
-the static drop on VSS, 2.51% against 2%, at the east end of the highest row under the notch,
-and the port register skew, 35.3 ps against 33.35 ps at SS, at four request-stage registers
-behind one leaf buffer. The lane is signed off (SIGNOFF PASS with `--release`, 29 checks), and
-every project check passes. `make handoff` refuses the top for its sign-off verdict, so no
-hand-off of release 1.2 exists, and release 1.1 stays the one to integrate.
-
-The candidate closes most of the crosstalk exposure of release 1.1 at
-1.5 GHz, with the same function, ports, pins and pin order, outlines, latency (17 cycles) and
-throughput (8 lookups per cycle). Both levels now meet the crosstalk bound of the specification
-(setup at SS with every data net's coupling doubled, hold at FF with it removed, on the lane, the
-top and both levels flat), except for the two figures that `tb/pending` carries:
+Release 1.2 is commit `2a0d5c5`, which holds its figures; its layouts come from the flow of
+commit `7d9c972`, which the later commits do not change. From a clean clone of `2a0d5c5` with an
+empty HOME, the layouts built there, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for
+the lane (29 checks) and the top (30 checks), every project check passed, and `make handoff`
+built and read back the views of both levels, in 93 minutes (`runs/release-1.2.rst`). It has
+the same function, ports, pins and pin order, outlines, latency (17 cycles) and throughput (8
+lookups per cycle) as release 1.1, folds release 1.1's change into the sources, and bounds the
+timing effect of crosstalk. Both levels meet the crosstalk bound of the specification (setup at
+SS with every data net's coupling doubled, hold at FF with it removed, on the lane, the top and
+both levels flat), except for two figures that `tb/pending` carries:
 
 | Crosstalk bound, ps | Lane | Top | Flat |
 |---|---|---|---|
-| `func` setup, data coupling doubled | +16.8 | -10.9 (open) | -40.4 (open) |
-| `func` hold, data coupling removed | +10.9 | +5.8 | +5.6 |
-| `shift` setup, data coupling doubled | +5601.8 | +4343.1 | +4343.1 |
-| `shift` hold, data coupling removed | +4.6 | +5.8 | +5.6 |
+| `func` setup, data coupling doubled | +16.8 | -1.4 (open) | -39.9 (open) |
+| `func` hold, data coupling removed | +10.9 | +8.5 | +5.6 |
+| `shift` setup, data coupling doubled | +5601.8 | +4324.8 | +4324.8 |
+| `shift` hold, data coupling removed | +4.6 | +8.5 | +5.6 |
 
-These are `make crosstalk` on the release's layouts (run record `runs/top-crosstalk-05.rst`,
-table per bus there). The top misses at five input-port paths of the register port and request
-stage, the flat run at 36 result outputs that meet at the top alone, since the two runs place
-the outputs' budgets apart. Paths across the lane boundary meet within 8.2 ps in the flat run.
-Both stayed after three attempts, and the runs and what limits them are in
-`runs/top-crosstalk-02.rst` to `-06.rst`.
+These are `make crosstalk` on the release's layouts (run record `runs/top-crosstalk-08.rst`,
+table per bus there). The top misses at one output into a lane pin
+(`u_core_registers.slot_window[0]` to `u_lane7/slot_window[0]`), the flat run at 35 result
+outputs that meet at the top alone, since the two runs place the outputs' budgets apart. Paths
+across the lane boundary meet within 9.8 ps in the flat run. Both stayed after four attempts
+(`runs/top-crosstalk-03.rst` to `-05.rst` and `-08.rst`).
 
-Release 1.2 folds release 1.1's change into the sources, so `rtl/` holds HYSTERESIS, and the
-ECO's patches and stage have left the main tree. The means against crosstalk: a repair of both
-levels in rounds on their own extraction with coupling doubled and removed, double spacing on
-the read-back as well as the winners and requests, strong request-port buffers, the top's layout
-timing the lanes on a view with their coupling doubled, and a delay before each reset
-synchronizer for the removal checks of the shift mode. The top grew from 38,057 to 44,365
-cells and its SLVT share from 16.2% to 30.0%, the lane from 38,122 to 39,897 cells at 63.1%
-utilization.
-
-The release run (`runs/release-1.2.rst`) took a clean clone of `668467d`, with an empty HOME
-and its layouts built there from the same flow: `make signoff SIGNOFF_ARGS=--release` found
-both levels current, ran 86 minutes, and gave SIGNOFF PASS for the lane and SIGNOFF FAIL for
-the top, with 28 of its checks passed (DRC, LVS, slack at +10.1 ps setup and +9.2 ps hold,
-electrical, mutants, coverage and the lock among them). Both layouts equal the checkout's
-byte for byte, and `runs/signoff.csv` holds their figures as of `668467d`. Run top-crosstalk-06 tried sizing the late registers' clock leaf buffers, which
-made the skew worse (40.7 ps), and was taken back. The drop was not mended.
+The means against crosstalk: a repair of both levels in rounds on their own extraction with
+coupling doubled and removed, double spacing on the read-back as well as the winners and
+requests, strong request-port buffers, the top's layout timing the lanes on a view with their
+coupling doubled, and a delay before each reset synchronizer for the removal checks of the
+shift mode. The first candidate (`668467d`, run top-crosstalk-05) failed the top's static drop
+on VSS (2.51%) and port register skew (35.3 ps against 33.35 ps). The flow now ends with two
+last changes after its repairs (run records `runs/top-crosstalk-07.rst` and `-08.rst`): it
+takes out single-load clock buffers above late port registers and delays the leaf of early ones
+(`flow/common/top_port_skew.tcl`), and clears the row under the notch whose VSS rail has no via
+(`flow/anycast_resolver/notch_rail.tcl`); then the rounds under the bound run again. Sign-off
+now reads 26.7 ps of port register skew and 1.59%/1.51% of drop. The top grew from 38,057 to
+44,448 cells and its SLVT share from 16.2% to 30.0%, the lane from 38,122 to 39,897 cells at
+63.1% utilization. Commit `8cb2bc3` (the layout of run top-crosstalk-07, before the rounds
+ran again) also passed the same release runs; it is not the release.
 
 Release 1.1 is commit `a80f2ee` and still builds from it. Check that commit out into a clean
 folder and run `make signoff SIGNOFF_ARGS=--release` and `make handoff` there, as its README
@@ -107,7 +102,7 @@ integration notes and the release notes.
 ## Targets and results
 
 Figures rest on the abstract SRAM models, so every timing, power and drop figure here is an
-estimate. They are those of release 1.2 (runs lane-signoff-05 and top-crosstalk-05, read again
+estimate. They are those of release 1.2 (runs lane-signoff-05 and top-crosstalk-08, read again
 by the release runs of `runs/release-1.2.rst`), with release 1.1's where they differ.
 
 | Target | Specification | Measured | Where |
@@ -121,22 +116,22 @@ by the release runs of `runs/release-1.2.rst`), with release 1.1's where they di
 | Lane utilization | 63% | 63.1% (152.712 x 96.120 um) | lane-signoff-05 |
 | Lane power, workload activity | none given | 46.3 mW | lane-signoff-05 |
 | Lane static drop | 1% per rail | 0.65% VDD, 0.68% VSS | lane-signoff-05 |
-| Top setup slack, SS, 5% OCV | 0 ps or better | +10.1 ps (1.1: +11.8 ps) | top-crosstalk-05 sign-off |
-| Top hold slack, all corners and modes | 0 ps or better | +9.2 ps (FF) (1.1: +9.6 ps) | top-crosstalk-05 sign-off |
-| Port register skew, core_clk, worst corner | 33.4 ps or less | 35.3 ps (SS), failed (1.1: 27.3 ps) | release run of top-crosstalk-05 |
-| Top router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | release run of top-crosstalk-05 |
-| Top cells as placed | about 27,000 | 44,365 (1.1: 38,057) | top-crosstalk-05 |
-| Top power, workload activity | none given | 388.4 mW (1.1: 386.4 mW) | top-crosstalk-05 |
-| Top static drop | 2% per rail | 1.59% VDD, 2.51% VSS, failed (1.1: 1.58%, 1.62%) | release run of top-crosstalk-05 |
+| Top setup slack, SS, 5% OCV | 0 ps or better | +14.2 ps (1.1: +11.8 ps) | top-crosstalk-08 sign-off |
+| Top hold slack, all corners and modes | 0 ps or better | +8.7 ps (FF) (1.1: +9.6 ps) | top-crosstalk-08 sign-off |
+| Port register skew, core_clk, worst corner | 33.4 ps or less | 26.7 ps (SS) (1.1: 27.3 ps) | release run of top-crosstalk-08 |
+| Top router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | release run of top-crosstalk-08 |
+| Top cells as placed | about 27,000 | 44,448 (1.1: 38,057) | top-crosstalk-08 |
+| Top power, workload activity | none given | 388.4 mW (1.1: 386.4 mW) | top-crosstalk-08 |
+| Top static drop | 2% per rail | 1.59% VDD, 1.51% VSS (1.1: 1.58%, 1.62%) | release run of top-crosstalk-08 |
 | Sensor supply drop | 1.5% or less | 0.07% VDD, 0.08% VSS | `check_sensor_drop.py`, release run |
-| Flat timing, both levels, extracted | 0 ps or better | setup +9.1 ps at SS, hold +3.9 ps at FF, both modes (1.1: +13.7 ps, +7.1 ps) | flat timing of the release run |
+| Flat timing, both levels, extracted | 0 ps or better | setup +8.5 ps at SS, hold +5.4 ps at FF, both modes (1.1: +13.7 ps, +7.1 ps) | flat timing of the release run |
 | Scan shift through every chain | every chain shifts | 16 top chains and 2 lane chains | scan shift of the release run |
 | Channels between instances | 12 um or less | 6.74 to 11.88 um | release run |
 | Mutants caught, top and lane | 85% and 70% in control | top 96.7%, 90%; lane 96.7%, 95% | release run |
 | Coverage of lines and branches | 90% | lane 100%, 100%; top 97.3%, 95.4% | release run |
-| Crosstalk bound, setup with data coupling doubled | 0 ps or better | lane +16.8 ps, top -10.9 ps (open), flat -40.4 ps (open) | `make crosstalk`, top-crosstalk-05 |
-| Crosstalk bound, hold with data coupling removed | 0 ps or better | lane +4.6 ps, top +5.8 ps, flat +5.6 ps (worst of both modes) | `make crosstalk`, top-crosstalk-05 |
-| SLVT share of cells | 35% or less | lane 17.4%, top 30.0% (1.1: 16.2%) | lane-signoff-05, top-crosstalk-05 |
+| Crosstalk bound, setup with data coupling doubled | 0 ps or better | lane +16.8 ps, top -1.4 ps (open), flat -39.9 ps (open) | `make crosstalk`, top-crosstalk-08 |
+| Crosstalk bound, hold with data coupling removed | 0 ps or better | lane +4.6 ps, top +8.5 ps, flat +5.6 ps (worst of both modes) | `make crosstalk`, top-crosstalk-08 |
+| SLVT share of cells | 35% or less | lane 17.4%, top 30.0% (1.1: 16.2%) | lane-signoff-05, top-crosstalk-08 |
 
 Every run is in `runs/README.rst`, and the sign-off figures of both levels are recorded in
 `runs/signoff.csv`. The lanes' registers share one mean clock arrival with the top's (run record
