@@ -362,12 +362,23 @@ def load_config(path):
     for slot in config["mix"]:
         if slot.get("type") not in TYPES + ("tie",):
             raise CannotRun("mix slot %s has an unknown type %s" % (slot.get("slot"), slot.get("type")))
+    clocks = set(config["regions"].values())
     for case in config["case"]:
         if not case.get("logic") or not case.get("needs") or not case.get("distance"):
             raise CannotRun("sizing case %s lacks its logic, needs or distance" % case.get("name"))
         for kind in case["needs"]:
             if kind not in TYPES:
                 raise CannotRun("sizing case %s needs an unknown type %s" % (case["name"], kind))
+        if "clock" in case and case["clock"] not in clocks:
+            raise CannotRun("sizing case %s names clock %s, which no region has" % (case["name"], case["clock"]))
+        if "unit" in case:
+            try:
+                unit = re.compile(case["unit"])
+            except (re.error, TypeError) as error:
+                raise CannotRun("sizing case %s has a bad unit pattern: %s" % (case["name"], error))
+            if unit.groups != 1:
+                raise CannotRun("sizing case %s: its unit pattern has %d capture groups, not 1"
+                                % (case["name"], unit.groups))
     return config
 
 
@@ -690,6 +701,12 @@ def selected(name, selectors):
     return False
 
 
+def natural(unit):
+    if unit is None:
+        return ()
+    return tuple(int(part) if part.isdigit() else part for part in re.split(r"(\d+)", unit))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="final DEF")
@@ -829,33 +846,80 @@ def run(args, report):
     # Sizing cases
     spare_points = []
     for group in complete:
+        clock = config["regions"][spares.region_of[group]]
         for slot, component in spares.groups[group].items():
             kind = spares.mix[slot]["type"]
             if kind != "tie":
-                spare_points.append(spares.centre(component) + (kind,))
+                spare_points.append(spares.centre(component) + (kind, clock))
     for case in config["case"]:
         radius = float(case["distance"])
-        logic = [spares.centre(component) for component in cells if selected(component.name, case["logic"])]
-        if not logic:
+        members = [component for component in cells if selected(component.name, case["logic"])]
+        if not members:
             report.fail("sizing", "case %s: its logic matches no standard cell" % case["name"])
             continue
-        logic_grid = Grid(logic, radius)
-        available = dict.fromkeys(TYPES, 0)
-        for x, y, kind in spare_points:
-            if any(math.hypot(x - lx, y - ly) <= radius for lx, ly in logic_grid.near(x, y)):
-                available[kind] += 1
         print("sizing case %s: %s" % (case["name"], case.get("description", "")))
-        print("  within %.1f um of %d cells of its logic" % (radius, len(logic)))
+
+        # Keep flops of the case's clock
+        clock = case.get("clock")
+        points = [(x, y, kind) for x, y, kind, on in spare_points if kind != "flop" or clock in (None, on)]
+        print("  within %.1f um of %d cells of its logic, flops on %s"
+              % (radius, len(members), clock or "any clock"))
+
+        # Split the logic into units
+        units = {}
+        if "unit" in case:
+            pattern = re.compile(case["unit"])
+            loose = []
+            for component in members:
+                match = pattern.search(unescape(component.name))
+                if match is None or match.group(1) is None:
+                    loose.append(unescape(component.name))
+                else:
+                    units.setdefault(match.group(1), []).append(spares.centre(component))
+            if loose:
+                report.fail("sizing", "case %s: %d cells of its logic are in no unit, such as %s"
+                            % (case["name"], len(loose), ", ".join(loose[:3])))
+                continue
+        else:
+            units[None] = [spares.centre(component) for component in members]
+
+        # Count spares near each unit
+        needs = {kind: int(case["needs"].get(kind, 0)) for kind in TYPES}
+        counts = {}
+        for unit, logic in units.items():
+            logic_grid = Grid(logic, radius)
+            available = dict.fromkeys(TYPES, 0)
+            for x, y, kind in points:
+                if any(math.hypot(x - lx, y - ly) <= radius for lx, ly in logic_grid.near(x, y)):
+                    available[kind] += 1
+            counts[unit] = available
+
+        # Rank units by least margin
+        def margin(unit):
+            return (min((counts[unit][kind] - needs[kind] for kind in TYPES if needs[kind]), default=0),
+                    sum(counts[unit].values()), natural(unit))
+        order = sorted(counts, key=margin)
+        worst = order[0]
+        short_units = [unit for unit in order if any(counts[unit][kind] < needs[kind] for kind in TYPES)]
+        if worst is not None:
+            print("  %d units by %s, each on its own: worst unit %s (%d cells), %d units short"
+                  % (len(units), case["unit"], worst, len(units[worst]), len(short_units)))
         print("  %-9s %7s %10s" % ("type", "needed", "available"))
         short = []
         for kind in TYPES:
-            needed = int(case["needs"].get(kind, 0))
-            mark = "  short" if available[kind] < needed else ""
-            print("  %-9s %7d %10d%s" % (kind, needed, available[kind], mark))
-            if available[kind] < needed:
-                short.append("%s %d of %d" % (kind, available[kind], needed))
-        if short:
+            available = counts[worst][kind]
+            mark = "  short" if available < needs[kind] else ""
+            print("  %-9s %7d %10d%s" % (kind, needs[kind], available, mark))
+            if available < needs[kind]:
+                short.append("%s %d of %d" % (kind, available, needs[kind]))
+        if not short:
+            continue
+        if worst is None:
             report.fail("sizing", "case %s is short: %s" % (case["name"], ", ".join(short)))
+        else:
+            report.fail("sizing", "case %s is short: unit %s has %s (%d of %d units short: %s)"
+                        % (case["name"], worst, ", ".join(short), len(short_units), len(units),
+                           " ".join(sorted(short_units, key=natural)[:LISTED])))
 
 
 if __name__ == "__main__":

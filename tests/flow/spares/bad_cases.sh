@@ -21,6 +21,8 @@ case $level in
     group=spare_elig_01
     cover=grid
     sizing=eligibility
+    data_pin=('u_range_table.g_entry\[0\].valid$_DFF_P_' D)
+    gated_pin=('u_range_table.g_entry\[0\].valid$_DFF_P_' CLK)
     ;;
   top)
     design=anycast_resolver
@@ -31,6 +33,8 @@ case $level in
     group=spare_port_01
     cover=channel
     sizing=register_port
+    data_pin=('u_register_port.overtemp_alarm$_DFF_P_' D)
+    gated_pin=('u_register_port.threshold\[0\]$_DFFE_PP_' CLK)
     ;;
   *)
     echo "usage: $0 lane|top"
@@ -48,8 +52,9 @@ run_case() {
   local def=$2
   local want=$3
   local message=$4
+  local settings=${5:-$config}
   local log=$cases/$label.log
-  python3 tests/flow/check_spares.py "$def" --reference "$place" --config "$config" "${lefs[@]}" > "$log" 2>&1
+  python3 tests/flow/check_spares.py "$def" --reference "$place" --config "$settings" "${lefs[@]}" > "$log" 2>&1
   local got=$?
   if [ "$got" -ne "$want" ]; then
     echo "FAIL $label: exit $got, expected $want ($log)"
@@ -76,6 +81,22 @@ fault_case() {
   run_case "$label" "$cases/$label.def" 1 "$message"
 }
 
+# Edit a copy of the configuration, then expect the check of the unchanged layout to name its fault
+config_case() {
+  local label=$1
+  local message=$2
+  local edit=$3
+  local copy=$cases/$label.toml
+  echo "making $label"
+  sed -E "$edit" "$config" > "$copy"
+  if cmp -s "$config" "$copy"; then
+    echo "FAIL $label: the edit '$edit' changed nothing in $config"
+    status=1
+    return
+  fi
+  run_case "$label" "$final" 1 "$message" "$copy"
+}
+
 echo "spare check cases of the $level: $final against $place"
 run_case unchanged "$final" 0 "^PASSED"
 fault_case nand2_deleted "^FAIL group: $group lacks nand2" delete "${group}_nand2"
@@ -87,6 +108,39 @@ fault_case flop_output_joined "^FAIL flop chain: ${group}_flop0 QN reaches" load
 fault_case tie_joined "^FAIL tie net: ${group}_lo reaches" load "${group}_tielo" L
 fault_case region_deleted "^FAIL distance: [0-9]+ standard cells farther" region "$cover"
 fault_case sizing_short "^FAIL sizing: case $sizing is short" starve "$config" "$sizing"
+
+# Spare flops off their clock, scan enable, tie or chain
+fault_case clock_on_data "^FAIL flop clock: ${group}_flop0 CLK is on [^ ]+, which is no clock net" \
+  pin "${group}_flop0" CLK "${data_pin[@]}"
+fault_case clock_gated "^FAIL flop clock: ${group}_flop0 CLK comes from [^ ]+ GCLK \(ICG[^)]*\), not straight" \
+  pin "${group}_flop0" CLK "${gated_pin[@]}"
+fault_case scan_enable_tied "^FAIL flop scan: ${group}_flop0 SE .* off the scan enable: comes from ${group}_tielo" \
+  pin "${group}_flop0" SE "${group}_tielo" L
+fault_case flop_tie_high "^FAIL flop tie: ${group}_flop0 D is on ${group}_hi, not ${group}_lo" \
+  pin "${group}_flop0" D "${group}_tiehi" H
+fault_case flop_tie_data "^FAIL flop tie: ${group}_flop1 D is on [^ ]+, not ${group}_lo" \
+  pin "${group}_flop1" D "${data_pin[@]}"
+fault_case scan_in_tied "^FAIL flop scan: ${group}_flop1 SI is open or off the chain: driven by ${group}_tielo" \
+  pin "${group}_flop1" SI "${group}_tielo" L
+fault_case scan_in_data "^FAIL flop scan: ${group}_flop0 SI is open or off the chain: driven by" \
+  pin "${group}_flop0" SI "${data_pin[@]}"
+
+# Sizing against the clock and the unit of a case
+config_case case_clock_unknown "^FAIL input: .*sizing case [a-z_0-9]+ names clock ref_clk, which no region has" \
+  '0,/^clock = /s/^clock = .*/clock = "ref_clk"/'
+case $level in
+  lane)
+    fault_case range_entry_starved "^FAIL sizing: case range_entry is short: unit [0-9]+ has .*XOR/XNOR 0 of 4" \
+      starve "$config" range_entry 21
+    ;;
+  top)
+    fault_case clock_core "^FAIL flop clock: ${group}_flop0 CLK comes from port core_clk, not straight from reg_clk" \
+      pin "${group}_flop0" CLK spare_results_01_flop0 CLK
+    # The copy adds a reg_clk region without groups, so that register_port still names a known clock.
+    config_case port_region_core_clk "^FAIL sizing: case register_port is short: flop 0 of 10$" \
+      's/^port = "reg_clk"$/port = "core_clk"\nregister = "reg_clk"/'
+    ;;
+esac
 
 [ "$status" -eq 0 ] && echo "all spare check cases of the $level behave as expected"
 exit $status

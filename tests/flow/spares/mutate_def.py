@@ -98,6 +98,18 @@ class Plan:
             return
         sys.exit("mutate_def: no functional load to move")
 
+    # Move one pin of a component onto the net of another component's pin
+    def move_pin(self, owner, pin, other, other_pin):
+        source = self.net_of(owner, pin)
+        target = self.net_of(other, other_pin)
+        if source is None or target is None:
+            sys.exit("mutate_def: %s %s or %s %s is on no net" % (owner, pin, other, other_pin))
+        if source == target:
+            sys.exit("mutate_def: %s %s is already on %s" % (owner, pin, target))
+        self.connections(source).remove((owner, pin))
+        self.connections(target).append((owner, pin))
+        print("moved %s %s from %s to %s" % (owner, pin, source, target))
+
 
 def groups_of(layout):
     groups = {}
@@ -108,15 +120,20 @@ def groups_of(layout):
     return groups
 
 
-def starve(plan, config_path, case_name):
+def starve(plan, config_path, case_name, unit=None):
     with open(config_path, "rb") as config_file:
         config = tomllib.load(config_file)
     case = next((case for case in config["case"] if case["name"] == case_name), None)
     if case is None:
         sys.exit("mutate_def: no sizing case %s" % case_name)
+    if unit is not None and "unit" not in case:
+        sys.exit("mutate_def: sizing case %s has no units" % case_name)
     scale = 1.0 / plan.layout.units
     logic = [(component.x * scale, component.y * scale) for name, component in plan.layout.components.items()
-             if not name.startswith("spare_") and check_spares.selected(name, case["logic"])]
+             if not name.startswith("spare_") and check_spares.selected(name, case["logic"])
+             and (unit is None or in_unit(name, case["unit"], unit))]
+    if not logic:
+        sys.exit("mutate_def: no logic of %s%s" % (case_name, "" if unit is None else " in unit " + unit))
     reach = float(case["distance"]) + LOCATION_MARGIN
     grid = check_spares.Grid(logic, reach)
     starved = []
@@ -125,8 +142,13 @@ def starve(plan, config_path, case_name):
                for member in members for x, y in grid.near(member.x * scale, member.y * scale)):
             plan.delete_group(group)
             starved.append(group)
-    print("deleted %d groups within %.1f um of the logic of %s: %s"
-          % (len(starved), reach, case_name, " ".join(starved)))
+    print("deleted %d groups within %.1f um of the logic of %s%s: %s"
+          % (len(starved), reach, case_name, "" if unit is None else " in unit " + unit, " ".join(starved)))
+
+
+def in_unit(name, pattern, unit):
+    match = re.search(pattern, check_spares.unescape(name))
+    return match is not None and match.group(1) == unit
 
 
 def rebuild(name, text, connections):
@@ -190,7 +212,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("fault", choices=("delete", "move", "resize", "load", "region", "starve"))
+    parser.add_argument("fault", choices=("delete", "move", "resize", "load", "pin", "region", "starve"))
     parser.add_argument("arguments", nargs="*")
     args = parser.parse_args()
     layout = check_spares.read_def(args.source)
@@ -216,8 +238,10 @@ def main():
         for group in groups:
             plan.delete_group(group)
         print("deleted %d groups of %s" % (len(groups), args.arguments[0]))
+    elif args.fault == "pin":
+        plan.move_pin(*args.arguments[:4])
     elif args.fault == "starve":
-        starve(plan, args.arguments[0], args.arguments[1])
+        starve(plan, *args.arguments[:3])
 
     write(plan, args.source, args.target)
     print("wrote %s" % args.target)
