@@ -34,6 +34,34 @@ step() {
   fi
 }
 
+# Start one check in the background, to be judged by collect
+declare -A background_pids background_starts
+start_step() {
+  local name=$1
+  shift
+  echo "=== $name: started in the background $(date +%H:%M:%S)"
+  "$@" > "$log_dir/$name.log" 2>&1 &
+  background_pids[$name]=$!
+  background_starts[$name]=$(date +%s)
+}
+
+# Wait for a background check and count it
+collect() {
+  local name=$1
+  local took
+  if wait "${background_pids[$name]}"; then
+    passed=$((passed + 1))
+    took=$(( $(date +%s) - background_starts[$name] ))
+    echo "=== $name: pass (collected $took s after its start)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    took=$(( $(date +%s) - background_starts[$name] ))
+    echo "=== $name: FAIL (collected $took s after its start), last lines of $log_dir/$name.log:"
+    tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
 # A project check must reject its bad input
 expect_failure() {
   if "$@"; then
@@ -82,6 +110,10 @@ lane_coverage=$!
 
 # Lane layout to the final database and its views, then its checks
 step lane-flow make lane-final lane-views
+
+# Early sign-off and equivalence of the lane while the top is laid out
+start_step lane-early signoff run signoff/resolver_lane.toml --early build/resolver_lane/place.def -j 2 --out build/signoff/ci-lane-early
+start_step lane-equivalence make lane-equivalence EQCHECK_THREADS=4
 step lane-route python3 tests/flow/check_route.py "$lane_metrics/5_2_route.json" --key resolver_lane_route
 step lane-timing-ss make lane-timing LANE_STAGE=6_final LANE_CORNER=SS
 step lane-slack-ss python3 tests/flow/check_slack.py build/resolver_lane/timing_6_final.txt --key resolver_lane_final_ss
@@ -89,9 +121,7 @@ step lane-timing-ff make lane-timing LANE_STAGE=6_final LANE_CORNER=FF
 step lane-slack-ff python3 tests/flow/check_slack.py build/resolver_lane/timing_6_final_FF.txt --key resolver_lane_final_ff
 step lane-timing-shift make lane-timing LANE_STAGE=6_final LANE_MODE=shift LANE_CORNER=FF
 step lane-slack-shift python3 tests/flow/check_slack.py build/resolver_lane/timing_6_final_shift_FF.txt --key resolver_lane_final_shift_ff
-step lane-early signoff run signoff/resolver_lane.toml --early build/resolver_lane/place.def --out build/signoff/ci-lane-early
 step lane-floorplan make lane-check LANE_CHECK_DEF=build/resolver_lane/final/resolver_lane.def
-step lane-equivalence make lane-equivalence
 step lane-slvt python3 tests/flow/check_slvt.py build/resolver_lane/final/resolver_lane.def
 step slvt-check-bad-input expect_failure python3 tests/flow/check_slvt.py tests/flow/cases/slvt_heavy.def
 step lane-scan-shift make lane-scan-shift
@@ -99,6 +129,15 @@ step route-check-bad-input expect_failure python3 tests/flow/check_route.py test
 
 # Top layout as far as it goes, then its checks
 step top-flow make "$top_last_target"
+collect lane-early
+collect lane-equivalence
+
+# Longer checks of the top side by side, the crosstalk bound after its bad inputs
+step crosstalk-bad-input make crosstalk-case
+start_step top-early signoff run signoff/anycast_resolver.toml --early "$top_last_def" -j 3 --out build/signoff/ci-top-early
+start_step top-equivalence make top-equivalence EQCHECK_THREADS=4
+start_step spare-check-bad-input make spare-check-cases
+start_step crosstalk make crosstalk XT_JOBS=4
 step top-route python3 tests/flow/check_route.py "$top_metrics/5_2_route.json" --key anycast_resolver_route
 step top-timing make top-timing TOP_STAGE=5_1_grt
 step top-slack python3 tests/flow/check_slack.py build/anycast_resolver/timing_5_1_grt.txt --key anycast_resolver_grt
@@ -115,20 +154,19 @@ step top-floorplan python3 tests/flow/check_top_floorplan.py build/anycast_resol
 step top-floorplan-bad-input expect_failure python3 tests/flow/check_top_floorplan.py tests/flow/cases/top_floorplan_bad.def --plan tests/flow/cases/top_floorplan_plan.tcl --lane-lef tests/flow/cases/top_floorplan_views.lef --lane-def tests/flow/cases/top_floorplan_lane.def --sensor-lef tests/flow/cases/top_floorplan_views.lef --bank-lef tests/flow/cases/top_floorplan_views.lef --cell-lef tests/flow/cases/top_floorplan_views.lef
 step top-floorplan-cases bash tests/flow/cases/top_floorplan_cases.sh
 step sensor-drop-bad-input expect_failure python3 tests/flow/check_sensor_drop.py tests/flow/cases/sensor_drop_high
-step top-early signoff run signoff/anycast_resolver.toml --early "$top_last_def" --out build/signoff/ci-top-early
-step top-equivalence make top-equivalence
 
 # The pin comparison of the release record must reject a moved pin and a changed pin order
 step pins-check-bad-input expect_failure python3 tests/flow/compare_pins.py tests/flow/cases/pins/reference.def tests/flow/cases/pins/moved.def
 step pins-order-bad-input expect_failure python3 tests/flow/compare_pins.py tests/flow/cases/pins/reference.def tests/flow/cases/pins/swapped.def
 
-# Spare cells of both routed layouts, after their bad inputs
-step spare-check-bad-input make spare-check-cases
+# Spare cells of both routed layouts
 step spare-check make spare-check
 
-# Crosstalk bound on both routed databases, after its bad inputs
-step crosstalk-bad-input make crosstalk-case
-step crosstalk make crosstalk
+# Collect the top's longer checks
+collect top-early
+collect top-equivalence
+collect spare-check-bad-input
+collect crosstalk
 
 # Collect the background runs
 wait_for() {
