@@ -386,16 +386,19 @@ plusarg (``+test=NAME``), as in the *Verification plan*.
        flop whatever its clock, so a change at one range entry or to a ``reg_clk`` register can
        find its spares out of reach or on ``core_clk`` while the case passes.
      - moderate
-     - Open. The case tables print the counts per type and the regions' clocks are fixed by
-       name, but neither the entry nor the flop's clock is judged per case.
-     - none yet
+     - Fixed. A case names its clock, and a spare flop counts only where its region runs on it.
+       The range-entry case is judged at each of the 64 entries on its own (worst entry 21: 14
+       gates of each type in reach, 2 to 6 needed).
+     - ``make spare-check``; faulty copies ``range_entry_starved`` and
+       ``port_region_core_clk`` of ``make spare-check-cases``, whose shortage the former
+       rules did not report
    * - DR-44
      - The faulty copies of the spare check cover no rule of the spare flops (clock, scan
        enable, D tie, chain).
      - minor
-     - Open. Those rules failed on copies edited by hand while the check was written, which is
-       not repeated in CI.
-     - none yet
+     - Fixed. Faulty copies move a spare flop's clock onto a data net, a gated clock and (top)
+       ``core_clk``, and its scan enable, D and scan input off their nets.
+     - ``make spare-check-cases`` (lane 18 copies, top 19), in CI
    * - DR-45
      - Nothing shows that a later change keeps to metal: the check would fail any used spare,
        and no comparison of the base layers with the released layout exists.

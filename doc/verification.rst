@@ -303,7 +303,10 @@ gates were fixed, and the kit's LEFs (``tests/flow/check_spares.py``, settings i
 - a standard cell lies farther than 25 um (lane) or 40 um (top) from the centre of the
   nearest complete group,
 - a sizing case finds fewer spares of a type within 30 um of its logic than it needs (the
-  *Stockerau-ILM specification*, section *Spare cells*).
+  *Stockerau-ILM specification*, section *Spare cells*). A spare flop counts for a case only
+  when its region runs on the case's clock (``reg_clk`` for the register port, ``core_clk``
+  for the others), and the lane's range-entry case must find its needs beside each of the 64
+  entries on its own, not beside the table as a whole.
 
 It prints the groups and cells per region, the count per type, the spare area and its share,
 the worst distance and a table per sizing case. A missing file, an unread DEF line or a level
@@ -311,8 +314,13 @@ without groups fails it. ``make spare-check-cases`` (``tests/flow/spares/bad_cas
 copies of both layouts with eight faults: a NAND2 taken out, a gate output joined to a load, a
 gate moved by one site, a gate resized, a flop's QN joined to a logic input, a tie net joined
 to a logic pin, one region's groups taken out, and the groups near one case's logic taken out.
-Each copy must fail for its own reason, which the script finds in the output, and the
-unchanged layout must pass. ``make signoff`` and CI run both.
+Further copies move a spare flop's clock onto a data net and onto a gated clock (and at the
+top onto ``core_clk``), its scan enable, D and scan input off their nets, and name an unknown
+clock in a case. Two copies show the per-case rules: the groups near range entry 21 taken out
+(26 of 64 entries short), and the port region's clock named ``core_clk`` (no ``reg_clk`` flop
+left for the register port). The lane has 18 faulty copies and the top 19. Each copy must fail
+for its own reason, which the script finds in the output, and the unchanged layout must pass.
+``make signoff`` and CI run both.
 
 Sensor supply drop
 ------------------
