@@ -574,9 +574,10 @@ spare flops' clock power           about 0.01 mW of      about 0.1 mW of
                                    2.25 mW               4.53 mW
 ================================== ===================== =====================
 
-The lane stays in its outline, so its utilization rises. The spares take 0.37 points of it. The
-other 2.2 points against the same commit without spares are repair cells (run record
-lane-spares-01). The spare flops' clock power is their share of the clock sinks times each
+The lane stays in its outline, so its utilization rises. Against the same commit laid out
+without spares it rises 2.2 points: the spares take 0.37 of them, and the other 1.8 points
+(253 um2) are repair cells, most of them rebuffers of the rounds under the crosstalk bound (run
+record lane-spares-01). The spare flops' clock power is their share of the clock sinks times each
 level's clock power at the workload's activity, an estimate. Every figure of power rests on the
 abstract SRAM models.
 
