@@ -379,8 +379,9 @@ plusarg (``+test=NAME``), as in the *Verification plan*.
      - The eligibility case counts 8 conditions and an 8-bit register at three gates a bit, 32
        multi-input gates, where it asks for 28.
      - moderate
-     - Open, as DR-41.
-     - none yet
+     - Fixed. The case asks for 16 NAND (32 multi-input gates). The region's 6 groups stay, and
+       the cover groups in reach give the case 32 of each type.
+     - ``make spare-check`` on the final lane of run lane-spares-01
    * - DR-43
      - The spare check credits a case with any spare within 30 um of any cell of its unit, and a
        flop whatever its clock, so a change at one range entry or to a ``reg_clk`` register can

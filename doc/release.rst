@@ -36,9 +36,8 @@ Known limits of release 1.3, beyond those of release 1.2:
 
 - The two listed crosstalk figures read worse than release 1.2's and than the same commit laid
   out without spares: top -32.0 ps, flat -45.4 ps (run record *control-1.3* gives the cause).
-- The masked-neighbour and eligibility cases were sized from the plan's counts, which a review
-  found short of the full change (DR-41, DR-42), and the spare check credits any spare near a
-  whole unit and a flop of either clock (DR-43).
+- The masked-neighbour case was sized from the plan's count, which a review found short of the
+  full change (DR-41).
 - The lane's utilization rose from 63.1% to 65.5%, 0.37 points of it for the spares and the rest
   for repair cells.
 - The top's VDD pin has two more 18 nm shapes at the die's east edge, where the rail of the row

@@ -532,11 +532,15 @@ top, results       drop of a result whose winner has one masked           6 flop
                    on each of the eight results
 top, lane requests one more condition on each lane's request, beside its  4 AOI/OAI, 6 NAND, 4 NOR, 4 INV,
                    request registers, for each of the eight lanes         2 BUF
-lane, eligibility  one more condition in each of the eight members'       8 flops, 8 AOI/OAI, 12 NAND, 8 NOR,
+lane, eligibility  one more condition in each of the eight members'       8 flops, 8 AOI/OAI, 16 NAND, 8 NOR,
                    eligibility and one 8-bit register                     8 INV, 4 BUF
 lane, range entry  a change of one range entry's compare                  4 XOR/XNOR, 4 AOI/OAI, 6 NAND,
                                                                           4 NOR, 2 INV
 ================== ====================================================== ===================================
+
+The eligibility case counts three two-input gates and an inverter for each register bit and
+one NAND for each condition. Its region holds 6 groups, sized from an earlier count of 12 NAND,
+and the cover groups within reach of the eligibility logic bring it 32 gates of each type.
 
 The register port's logic is the cells of ``u_register_port``, the results' those of
 ``u_result_stage``, a lane's requests its request registers in ``u_request_stage``, the

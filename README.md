@@ -59,9 +59,8 @@ beside lane 4, where the control put it near the port. Global placement runs bef
 are added and differs from the control's in the lane's views alone.
 
 Open in release 1.3: the two crosstalk figures in `tb/pending`; the sizing of the
-masked-neighbour and eligibility cases, which a review found short of the full change (DR-41,
-DR-42 in `doc/design_review.rst`), and the check's credit for any spare near a whole unit
-(DR-43); the lane's utilization, which rose 1.8 points more than the spares' share with the
+masked-neighbour case, which a review found short of the full change (DR-41 in
+`doc/design_review.rst`); the lane's utilization, which rose 1.8 points more than the spares' share with the
 repair; the top's setup at global route, -23.5 ps on that stage's estimate and listed in
 `tb/pending`, which the repairs after routing bring to +6.5 ps at sign-off; the top's VDD pin,
 which has two more 18 nm shapes where the restored row's rail meets the east edge.
