@@ -59,23 +59,22 @@ and hold slack must equal those of the session that wrote it.
 ``make handoff-check`` reads the views into a fresh timing run, as you will: the top with the
 lanes' and the sensor's Liberty views, and both levels flat from the two netlists with the
 lane's parasitics read once for each lane. It fails on a missing view, a cell that no library
-gives, or a loaded net without parasitics. On the views of release 1.1 (the layouts of runs
-lane-signoff-04 and eco-01, release run release-1.1), in ``func``, it read:
+gives, or a loaded net without parasitics. On the views of release 1.3 (the layouts of runs
+lane-spares-01 and top-spares-02, release run release-1.3), in ``func``, it read:
 
 =========================================== =========== =========== =========== ===========
 Run                                         Setup SS    Hold SS     Setup FF    Hold FF
 =========================================== =========== =========== =========== ===========
-top by the lanes' views (eco-01)            +12.2 ps    +17.2 ps    +158.5 ps   +9.5 ps
-both levels flat (eco-01)                   +12.2 ps    +17.2 ps    +158.5 ps   +7.1 ps
-top by the lanes' views (top-route-22)      +12.1 ps    +17.0 ps    +158.1 ps   +9.5 ps
-both levels flat (top-route-22)             +12.1 ps    +17.0 ps    +158.1 ps   +7.1 ps
+top by the lanes' views                     +7.6 ps     +12.4 ps    +132.6 ps   +9.2 ps
+both levels flat                            +7.6 ps     +12.4 ps    +132.6 ps   +9.0 ps
 =========================================== =========== =========== =========== ===========
 
-The flat run here keeps the top's budget reference, a register of the top. The project's own
-flat timing (``make flat-timing``) counts the budgets from the mean arrival over the lanes'
-registers as well. In top-route-22 the lanes' registers and the top's share one mean arrival
-within 6 ps at SS and 3 ps at FF, and flat timing on sign-off's extraction meets setup at SS by
-18.1 ps and hold at FF by 7.1 ps in both modes (see *Port budgets* for each lane interface).
+Both runs count the port budgets from the top's own reference pins, as the hand-off
+constraints give them. The project's flat timing (``make flat-timing``) does the same and read
+the same figures on sign-off's extraction (setup +7.6 ps at SS in ``func``, hold +9.0 ps at FF
+in both modes). Sign-off's own figures for the top alone are setup +6.5 ps and hold +9.2 ps, from its
+constraints, whose budgets count from the mean arrival at the registers. Release 1.1's views read
++12.2 ps and +9.5 ps (top) and +7.1 ps of hold flat.
 
 Clocks and insertion delay
 --------------------------
@@ -98,18 +97,18 @@ paths:
 
 =================== ============================= ======================= =======================
 Clock               Mean arrival, top registers   Views, SS, min to max   Views, FF, min to max
-                    SS / TT / FF (top-route-22)   (top-route-22)          (top-route-22)
+                    SS / TT / FF (top-spares-02)  (top-spares-02)         (top-spares-02)
 =================== ============================= ======================= =======================
-``core_clk``        571.4 / 416.3 / 326.8 ps      486.2 to 602.1 ps       270.3 to 355.4 ps
-``reg_clk``         548.3 / 388.4 / 297.2 ps      508.6 to 553.7 ps       281.9 to 300.9 ps
-``sensor_ref_clk``  202.1 / 151.8 / 121.8 ps      179.7 to 192.8 ps       109.0 to 119.1 ps
+``core_clk``        635.2 / 460.8 / 359.3 ps      522.6 to 647.8 ps       293.4 to 370.3 ps
+``reg_clk``         643.6 / 451.3 / 340.9 ps      583.0 to 620.0 ps       313.9 to 335.9 ps
+``sensor_ref_clk``  201.5 / 151.6 / 122.0 ps      175.8 to 187.9 ps       106.3 to 116.1 ps
 =================== ============================= ======================= =======================
 
 Inside the block each lane expects ``core_clk`` at its pin early by its own insertion delay,
 so that its registers are clocked with the top's. The lane's mean arrival from its pin is
-270.7 ps at SS, 188.2 ps at TT and 142.2 ps at FF behind a ``BUFx4_ASAP7_75t_R`` driver, and its
-views give 207.7 to 268.2 ps at SS and 112.4 to 146.2 ps at FF for an ideal edge
-(lane-signoff-04). The mean arrivals are those that sign-off reports. The views' figures are
+273.8 ps at SS, 191.4 ps at TT and 145.8 ps at FF behind a ``BUFx4_ASAP7_75t_R`` driver, and its
+views give 223.0 to 282.8 ps at SS and 117.6 to 157.5 ps at FF for an ideal edge
+(lane-spares-01). The mean arrivals are those that sign-off reports (release run release-1.3). The views' figures are
 their clock tree paths for a rising edge at the smallest input transition.
 
 Resets

@@ -7,11 +7,11 @@ Release 1.3
 Release 1.3 adds spare cell groups to the base layers of both levels, so that a later change can
 be wired in metal alone (*Integration notes*, section *Spare cells*). It is a full rebuild with
 the function, ports, signal pins, pin order, outlines, latency, throughput and register map of
-release 1.2, so every layer of both levels changes. The layouts come from the flow of commit
-``6eb4521`` and the recorded figures from commit ``bc4e4f9``. From a clean checkout,
-``make signoff SIGNOFF_ARGS=--release`` gave SIGNOFF PASS for the lane, and the top's run had
-passed 25 checks with none failed when it was stopped unfinished, so release 1.3 is not yet
-signed off and its hand-off is not built (run record *release-1.3*).
+release 1.2, so every layer of both levels changes. Release 1.3 is commit ``bc40e82``. The
+layouts come from the flow of commit ``6eb4521`` and the recorded figures from commit
+``bc4e4f9``. From a clean checkout, ``make signoff SIGNOFF_ARGS=--release`` gave SIGNOFF PASS
+for both levels with every project check passing, and ``make handoff`` built and read back the
+views of both levels (run record *release-1.3*).
 
 The lane holds 23 groups (368 cells, 0.86% of its cell area) and the top 79 (1,264 cells,
 2.7%). Every standard cell lies within 25 um (lane) or 40 um (top) of a complete group, and each
@@ -25,9 +25,9 @@ Deliverables of release 1.3 that differ from release 1.2:
 =============================================== ================================ =====================================
 Deliverable                                     Built by                         State
 =============================================== ================================ =====================================
-GDS, LEF, Liberty (SS, TT, FF), routed netlist  ``make handoff``                 see the run record *release-1.3*
+GDS, LEF, Liberty (SS, TT, FF), routed netlist  ``make handoff``                 built, read back (PASS)
 and parasitics (SS, TT, FF) of both levels
-sign-off of both levels                         ``make signoff``                 see the run record *release-1.3*
+sign-off of both levels                         ``make signoff``                 SIGNOFF PASS, both levels, ``--release``
 spare cells of both levels                      ``make spare-check``             pass on both final layouts
 crosstalk bound of both levels                  ``make crosstalk``, ``make ci``  two figures open in ``tb/pending``
 =============================================== ================================ =====================================

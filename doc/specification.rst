@@ -77,9 +77,10 @@ Release Built from                        Content
                                           the same function, ports, pins, latency and outlines,
                                           and the 1.1 change folded into the sources, signed off
                                           on runs lane-signoff-05 and top-crosstalk-08
-1.3     the commit named in the release   spare cells in the base layers of both levels, as a full
-        notes                             rebuild with the same function, ports, pins, latency and
-                                          outlines, on runs lane-spares-01 and top-spares-02
+1.3     commit ``bc40e82``                spare cells in the base layers of both levels, as a full
+                                          rebuild with the same function, ports, pins, latency and
+                                          outlines, signed off on runs lane-spares-01 and
+                                          top-spares-02
 ======= ================================= ==========================================================
 
 In release 1.0 the alarm follows the comparison of the latest temperature code with THRESHOLD, so

@@ -75,6 +75,8 @@ eco-01          routed (e)    +13.9    0         +9.5   --        0     --      
 eco-01          sign-off      +11.8    0         +9.6   --        0     --      eco-01.rst
 release-1.1     lane sign-off +18.9    0         +7.1   --        0     8794    release-1.1.rst
 release-1.1     top sign-off  +11.8    0         +9.6   --        0     --      release-1.1.rst
+release-1.3     lane sign-off +25.3    0         +9.0   --        0     --      release-1.3.rst
+release-1.3     top sign-off  +6.5     0         +9.2   --        0     --      release-1.3.rst
 =============== ============= ======== ========= ====== ========= ===== ======= ===========
 
 The figures of lane-place-01 are not valid: the scan swap had left every flop without its
@@ -122,6 +124,9 @@ before the repair of the stage for eco-trial-01 and after it for eco-01. The sig
 eco-01 is a whole run of ``signoff/anycast_resolver_eco.toml``, recorded with ``--record``.
 Rows release-1.1 are the ``--release`` sign-off runs of release 1.1 from a clean checkout, on
 layouts equal byte for byte to those of lane-signoff-04 and eco-01.
+Rows release-1.3 are the ``--release`` sign-off runs of release 1.3 (commit ``bc40e82``) from a
+clean checkout, on layouts equal byte for byte to those of lane-spares-01 and top-spares-02.
+Release 1.2's sign-off runs are in its run record.
 
 Crosstalk bound runs
 --------------------

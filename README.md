@@ -14,14 +14,14 @@ thermal sensor with its over-temperature alarm.
 
 Release 1.3 adds spare cells to the base layers of both levels, so that a late change can be
 wired in metal alone, as a full rebuild with the same function, ports, signal pins and pin order,
-outlines, latency (17 cycles) and throughput (8 lookups per cycle) as release 1.2. Its layouts
-come from the flow of commit `6eb4521` (runs lane-spares-01 and top-spares-02), and its figures
-are recorded at commit `bc4e4f9`. Release 1.3 is not yet signed off as a release: from a clean clone at
-`bc4e4f9`, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for the lane (29 checks), and
-the top's run had passed 25 of its checks, none failed, when the session ended with drc,
-mutants, levels, goals and record still running; the project checks of that run and
-`make handoff` were not reached (`runs/release-1.3.rst`). The CI trial of the same flow passed
-every check but one listed since (53 of 54).
+outlines, latency (17 cycles) and throughput (8 lookups per cycle) as release 1.2. Release 1.3
+is commit `bc40e82`. Its layouts come from the flow of commit `6eb4521` (runs lane-spares-01
+and top-spares-02), and its figures are recorded at commit `bc4e4f9`. From a clean clone at
+`bc40e82`, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for the lane (29 checks)
+and the top (30 checks), every project check passed, the crosstalk bound met all but its two
+listed figures, and `make handoff` built and read back the views of both levels, in 100 minutes
+with the layouts already built (`runs/release-1.3.rst`). The layouts equal those of runs
+lane-spares-01 and top-spares-02 byte for byte. A CI trial of the same commit beside that run passed 54 of 54 in 40 minutes.
 
 | Spares | Lane | Top |
 |---|---|---|
@@ -35,7 +35,8 @@ The groups sit over the logic that the specification's sizing cases change (the 
 the results, each lane's requests, the eligibility logic and the range table) and over a cover of
 the rows. `make spare-check` checks them on both final layouts: complete groups, tied inputs,
 gates that drive nothing, flops that drive only their scan chain, gates fixed where they were
-first legalized, the distance rule and the count per type for each sizing case. The picture
+first legalized, the distance rule and the count per type for each sizing case, with a case's
+spare flops only on its own clock and the range-entry case at every entry on its own. The picture
 `runs/top-spares-02-spares.png` shows the top's spares in red.
 
 Release 1.3 also gives the rails under the notch vias of their own net in the grid, so that the
@@ -63,7 +64,13 @@ masked-neighbour case, which a review found short of the full change (DR-41 in
 `doc/design_review.rst`); the lane's utilization, which rose 1.8 points more than the spares' share with the
 repair; the top's setup at global route, -23.5 ps on that stage's estimate and listed in
 `tb/pending`, which the repairs after routing bring to +6.5 ps at sign-off; the top's VDD pin,
-which has two more 18 nm shapes where the restored row's rail meets the east edge.
+which has two more 18 nm shapes where the restored row's rail meets the east edge; review
+finding DR-45, since nothing yet compares a later change's base layers with release 1.3's GDS.
+
+Closed from the review of release 1.3: the spare check judges a case's flops by its clock and
+the range-entry case at every entry (DR-43), and faulty copies now cover the spare flops' rules
+(DR-44), both in the release commit; the eligibility case asks for 16 NAND (DR-42, commit
+`43f81d5`, after the release run, met on the same layouts).
 
 ## Release 1.2
 
@@ -205,9 +212,10 @@ the bench and design at both levels, the mutants and coverage, and both levels' 
 routing to their final databases and GDS, with early sign-off, floorplan, slack, router, scan
 shift and equivalence checks, and the crosstalk bound (`make crosstalk`) on both routed
 databases after its bad inputs. It ends with a line `N passed, N failed`. From a clean clone of
-commit `d2bd043` (the release's flow and pending list), with `.ci/run` and an empty HOME on this
-machine's 15 cores, it ended 52 passed, 0 failed in 35 minutes, 21 of them in the top's layout,
-and built both levels to the release's bytes.
+commit `bc40e82` (release 1.3), with `.ci/run` and an empty HOME on this machine's 15 cores
+and the release run beside it, it ended 54 passed, 0 failed in 40 minutes, 27 of them in the
+top's layout, and built both levels to the release's bytes. The longer checks of each level run
+side by side, the lane's beside the top's layout.
 
 `make test` runs the quick checks. `make signoff` rebuilds both levels, runs the sign-off command
 on the lane while the top is built and then on the top, and then the project's own checks (scan
