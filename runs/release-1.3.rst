@@ -104,8 +104,12 @@ under the bound, hold -2.5 ps at one request input, lane DEF ``9f195cade3998885`
 CI
 --
 
-``.ci/run`` from a clean clone of commit ``bc40e82`` with an empty HOME, beside the release run
-above: 54 passed, 0 failed in 40 minutes. The lane's layout took 5 minutes and the top's 27, of
+``.ci/run`` from a clean clone of commit ``dbba345`` (the release commit with the eligibility
+case of ``43f81d5`` and the documents) with an empty HOME, alone on the machine: 54 passed,
+0 failed in 35 minutes. The lane's layout took 4 minutes and the top's 24, and the top's
+longer checks side by side 5 minutes. Both layouts equal the release's bytes.
+
+The same from a clean clone of commit ``bc40e82``, beside the release run above: 54 passed, 0 failed in 40 minutes. The lane's layout took 5 minutes and the top's 27, of
 which 21 in routing and the repair after it. The lane's early sign-off and equivalence ran
 beside the top's layout, and the top's early sign-off, equivalence, spare check cases and
 crosstalk bound side by side after it (6 minutes together). Both layouts equal the release's

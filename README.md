@@ -21,7 +21,8 @@ and top-spares-02), and its figures are recorded at commit `bc4e4f9`. From a cle
 and the top (30 checks), every project check passed, the crosstalk bound met all but its two
 listed figures, and `make handoff` built and read back the views of both levels, in 100 minutes
 with the layouts already built (`runs/release-1.3.rst`). The layouts equal those of runs
-lane-spares-01 and top-spares-02 byte for byte. A CI trial of the same commit beside that run passed 54 of 54 in 40 minutes.
+lane-spares-01 and top-spares-02 byte for byte. A CI trial of the same commit beside that run passed 54 of 54 in 40 minutes, and one
+of the documents' commit `dbba345` alone in 35.
 
 | Spares | Lane | Top |
 |---|---|---|
@@ -212,9 +213,9 @@ the bench and design at both levels, the mutants and coverage, and both levels' 
 routing to their final databases and GDS, with early sign-off, floorplan, slack, router, scan
 shift and equivalence checks, and the crosstalk bound (`make crosstalk`) on both routed
 databases after its bad inputs. It ends with a line `N passed, N failed`. From a clean clone of
-commit `bc40e82` (release 1.3), with `.ci/run` and an empty HOME on this machine's 15 cores
-and the release run beside it, it ended 54 passed, 0 failed in 40 minutes, 27 of them in the
-top's layout, and built both levels to the release's bytes. The longer checks of each level run
+commit `dbba345` (release 1.3 and its documents), with `.ci/run` and an empty HOME on this
+machine's 15 cores, it ended 54 passed, 0 failed in 35 minutes, 24 of them in the top's layout,
+and built both levels to the release's bytes. The longer checks of each level run
 side by side, the lane's beside the top's layout.
 
 `make test` runs the quick checks. `make signoff` rebuilds both levels, runs the sign-off command
