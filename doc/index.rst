@@ -23,4 +23,4 @@ model are written from it. The *Top floorplan* and the *Port budgets* give the g
 timing budgets of both levels, and the *Verification plan* lists the testbench runs and the
 sign-off checks. The *Design review* holds the review findings with their fixes and tests. The
 *Integration notes* are for chip integration, and *Release notes* give the verdicts and
-deliverables of releases 1.0 and 1.1.
+deliverables of releases 1.0 to 1.3.

@@ -109,7 +109,8 @@ are 0.
    member's adjacency.
 
 All eight pipelines hold the same tables, apart from the short window described under table
-operations.
+operations and after a reset that ends a header or member write, which can leave the lanes
+different in that entry until it is written again.
 
 Table formats
 -------------
@@ -158,14 +159,15 @@ Register map
 
 Addresses are byte addresses. Bits [1:0] of an address are ignored. A write whose ``reg_wstrb``
 is not ``4'b1111`` is answered with SLVERR and has no effect. An address that is not in the map
-is answered with SLVERR, and a read of it returns 0. Bits that the table does not name read as 0
-and are ignored on writes.
+is answered with SLVERR, and a read of it returns 0. A write to a read-only register is answered
+with OKAY and has no effect. Bits that the table does not name read as 0 and are ignored on
+writes.
 
 HYSTERESIS is new in release 1.1. It is placed at 0x0084, above the words of release 1.0, so
 that 0x0028 to 0x003C and 0x0080 stay unmapped as before.
 
 Registers in the core domain (marked *core*) answer all accesses with SLVERR while the core
-domain is in reset, and the access has no effect.
+domain is in reset, and the access has no effect. A read so answered returns 0.
 
 ================== ========== ====== =============================================================
 Address            Name       Access Contents
@@ -174,7 +176,12 @@ Address            Name       Access Contents
 0x0004             CONFIG     RO     [7:0] ``RANGE_ENTRIES``, [15:8] pipelines (8), [23:16] SRGB
                                      entries (64)
 0x0008             STATUS     RO     [0] core domain in reset, [1] table operation in progress,
-                                     [2] ``overtemp_alarm``
+                                     [2] ``overtemp_alarm``. [1] is set within two ``reg_clk``
+                                     cycles after an ``OP_CMD`` write that starts an operation is
+                                     accepted and cleared within two cycles after its response,
+                                     and it stays 0 while the response waits for ``reg_bready``.
+                                     After a register reset that cancels an operation, it reads 1
+                                     until every lane has ended that operation
 0x000C             CONTROL    RW     [0] sensor enable (reset 0)
 0x0010             WINDOW     RW     *core*. [7:0] slot window in ``core_clk`` cycles (reset 64)
 0x0014             THRESHOLD  RW     [9:0] over-temperature threshold (reset 0x3FF)
@@ -183,7 +190,11 @@ Address            Name       Access Contents
 0x0020             OP_ADDR    RW     [7:0] entry, group or row, [18:16] lane for read-back
 0x0024             OP_CMD     RW     [2:0] operation code. A write starts the operation. A read
                                      returns the last code written and, in [8], whether the last
-                                     operation ended with SLVERR
+                                     operation ended with SLVERR. A write answered with SLVERR
+                                     during a core reset or for its entry also sets [2:0] and
+                                     [8]. A write refused for its strobes changes nothing. While
+                                     an operation runs, [2:0] shows its code and [8] still shows
+                                     the operation before
 0x0040 to 0x005C   OP_DATA    RW     eight data words, ``OP_DATA[k]`` at 0x0040 + 4k
 0x0060 to 0x007C   FORCED     RO     *core*. [15:0] forced slots of lane ``k`` at 0x0060 + 4k,
                                      saturating at 0xFFFF
@@ -193,10 +204,12 @@ Address            Name       Access Contents
 0x1004 + 8n        SRGB_SIZE  RW     *core*. [19:0] size of SRGB entry ``n``
 ================== ========== ====== =============================================================
 
-A write of SRGB_BASE is held in a staging register, and the following write of SRGB_SIZE for
-the same entry writes base and size together in one ``core_clk`` cycle. A SRGB_SIZE write
-without a preceding SRGB_BASE write for that entry keeps the entry's base. A read returns the
-entry as stored. The write response is sent after the entry is written.
+A write of SRGB_BASE is held in a staging register, and the next write of SRGB_SIZE for that
+entry writes base and size together in one ``core_clk`` cycle and empties the staging
+register. One staging register serves all entries. A SRGB_BASE write of any entry replaces its
+contents, other writes leave them, and a core reset empties it. A register reset does not. A
+SRGB_SIZE write for an entry whose base is not staged keeps the entry's base. A read returns
+the entry as stored. The write response is sent after the entry is written.
 
 Table operations
 ----------------
@@ -210,8 +223,9 @@ SRGB write cannot overlap a table operation.
 ===== ================ ===================================================================
 Code  Operation        Data
 ===== ================ ===================================================================
-0     range write      ``OP_ADDR`` [6:0] entry. ``OP_DATA[0]`` [19:0] start, ``OP_DATA[1]``
-                       [19:0] end, ``OP_DATA[2]`` [7:0] preference, [15:8] group, [31] valid
+0     range write      ``OP_ADDR`` [6:0] entry ([7] is ignored). ``OP_DATA[0]`` [19:0] start,
+                       ``OP_DATA[1]`` [19:0] end, ``OP_DATA[2]`` [7:0] preference, [15:8]
+                       group, [31] valid
 1     local SRGB write ``OP_DATA[0]`` [19:0] base, ``OP_DATA[1]`` [19:0] size
 2     header write     ``OP_ADDR`` [7:0] group. ``OP_DATA[0]`` header word
 3     member write     ``OP_ADDR`` [7:0] row. ``OP_DATA[m]`` member ``m``
@@ -235,8 +249,9 @@ lane's FORCED counter counts it. A header or member write therefore costs each l
 lookup. A member write changes all eight members of the row at once.
 
 A header or member read uses free slots only. If the window passes with no free slot, the read
-is abandoned, the ``OP_CMD`` write is answered with SLVERR, and ``OP_DATA`` is unchanged. Range and
-local SRGB reads need no slot and always succeed.
+is abandoned, the ``OP_CMD`` write is answered with SLVERR, and ``OP_DATA`` is unchanged. With
+WINDOW at 0, a header or member write takes the first slot offered, and a header or member read
+is abandoned. Range and local SRGB reads need no slot and always succeed.
 
 Ordering:
 
@@ -247,7 +262,7 @@ Ordering:
   response sees the new contents. In between, the boundary falls at a point that depends on the
   lane's free cycles, and it is free to fall anywhere.
 - Because lanes apply one write at different cycles, two pipelines can resolve one label
-  differently for up to the window plus the latency.
+  differently for up to the window plus the latency, or longer after a reset (see *Resets*).
 - The write response comes only after all lookups that used the old contents have left the
   result ports. Software can therefore rely on it before it writes the SRGB table.
 - A lane takes its slot no later than the request taken WINDOW + 12 ``core_clk`` cycles after
@@ -266,12 +281,12 @@ with the unused members at weight 0, then write the header with the new count.
 Register port
 -------------
 
-The port takes one write and one read at a time, and they run independently. ``reg_awready``
-and ``reg_wready`` are 1 while no write is in progress and the register domain is out of reset.
-They take the address and the data in either order, and the write runs once it has both. The next
-write is taken after the response has been accepted. ``reg_arready`` is 1 while no read is in
-progress, and the next read is taken after the read data has been accepted. Responses
-are held until the master accepts them.
+The port takes one write and one read at a time, and they run independently. It takes the
+address and the data of a write in either order, and the write runs once it has both.
+``reg_awready`` falls at the edge that takes the address and ``reg_wready`` at the edge that
+takes the data. Both are 1 again from the edge at which the response is accepted.
+``reg_arready`` falls at the edge that takes a read address and is 1 again from the edge at
+which the read data is accepted. Responses are held until the master accepts them.
 
 Sensor and alarm
 ----------------
@@ -280,8 +295,8 @@ While CONTROL[0] is 1, the sensor interface converts continuously, alternating t
 supply voltage, and stores each code in TEMP or VOLTAGE with bit 16 set. Conversions start
 within 1 us after the bit is set. The sensor black box ``thermal_sensor`` starts a conversion
 when ``start`` is 1 at a rising edge of its ``ref_clk``, with ``select`` 0 for temperature and 1
-for voltage, and returns the code with a one-cycle ``valid`` pulse a fixed number of ``ref_clk``
-cycles later. It ignores ``start`` while it converts.
+for voltage, and returns the code with a one-cycle ``valid`` pulse four ``ref_clk`` cycles
+later, the figure assumed in the sensor's views. It ignores ``start`` while it converts.
 
 ``overtemp_alarm`` is registered on ``reg_clk``, and STATUS[2] reads it. It is set when TEMP[16]
 is 1 and the temperature code is above THRESHOLD. Once set, it stays set until the code is at or
@@ -365,12 +380,17 @@ response), CONTROL, THRESHOLD, HYSTERESIS, TEMP, VOLTAGE, OP_ADDR, OP_CMD and OP
 interface and ``overtemp_alarm``. An access to HYSTERESIS in the first cycle after the reset ends
 follows the same rules as one to any other register. A conversion in progress is abandoned, as
 *Sensor and alarm* describes. The minimum length of ``reg_rst_n`` lets the sensor end such a
-conversion while the sensor domain is still in reset. A shorter pulse can leave codes in the wrong
-register. Lookups continue. A table operation in progress is cancelled in each lane that has not
-applied it yet, and those lanes keep their old contents. The port takes a new ``OP_CMD`` write
-after the reset, but the operation starts only when the cancellation has ended in every lane.
+conversion while the sensor domain is still in reset, for a conversion of at most seven
+``ref_clk`` cycles. A shorter pulse can leave codes in the wrong register. Lookups continue. A
+table operation in progress is cancelled in each lane that has not applied it yet, and those
+lanes keep their old contents. The port takes a new ``OP_CMD`` write after the reset, but the
+operation starts only when the cancellation has ended in every lane.
 
 Both resets together clear all of the above.
+
+A reset of either domain that ends a header or member write can leave the lanes that applied it
+with the new contents and the others with the old, so software must write that entry again
+after the reset.
 
 Lane interface
 --------------
@@ -401,7 +421,10 @@ Port                    Dir   Width  Meaning
 ``update_seq``          in    1      sequence bit of the operation, per lane
 ``update_cancel``       in    1      cancel the pending operation (one cycle)
 ``update_done``         out   1      sequence bit of the last ended operation
-``update_error``        out   1      the last ended operation was abandoned or cancelled
+``update_error``        out   1      the last ended operation was abandoned or cancelled.
+                                     A cancel sampled while the operation is open sets
+                                     it, also in the operation's last cycle. A cancel
+                                     after the operation has ended changes nothing
 ``slot_window``         in    8      WINDOW
 ``readback_select``     in    4      16-bit slice of the staging register for read-back
 ``readback_data``       out   16     the slice selected by ``readback_select`` two cycles
@@ -435,13 +458,19 @@ member row   ``b``  [31:0] member ``2b``, [63:32] member ``2b+1`` (the data of m
 
 The top toggles its sequence bit for lane ``k`` when it starts an operation there, and drives
 ``update_start`` only for the lanes that the operation concerns (all eight for a write, the
-selected lane for a read). A lane holds one pending operation. It sets ``update_done`` to the
-operation's sequence bit when the operation ends or is cancelled. A write ends 16 cycles after
-the edge at which it was applied (range and local SRGB) or at which its slot was taken (header
-and member), so that no lookup that used the old contents is still inside the block. A read
-ends when its data is in the staging register. The top takes an operation as ended when the
-``update_done`` of each concerned lane equals its sequence bit.
+selected lane for a read). A lane holds one pending operation. A header or member operation is
+offered first to the request that the lane samples two edges after the edge that samples
+``update_start``. A forced slot takes the request sampled WINDOW + 2 edges after that edge. The
+lane sets ``update_done`` to the operation's sequence bit when the operation ends or is
+cancelled. A write ends 16 cycles after the edge at which it was applied (range and local SRGB)
+or at which its slot was taken (header and member), so that no lookup that used the old
+contents is still inside the block. A read ends when its data is in the staging register. The
+top takes an operation as ended when the ``update_done`` of each concerned lane equals its
+sequence bit.
 
 Because the sequence bits belong to the core domain, like ``core_rst_n``, a register-domain
 reset does not clear them. It makes the top assert ``update_cancel``, after which each lane
-echoes the sequence bit of the cancelled operation.
+echoes the sequence bit of the cancelled operation. A write is applied two edges after the edge
+that samples ``update_start`` (range and local SRGB) or when its slot is taken (header and
+member). A lane cancelled after that keeps the new contents and still ends with
+``update_error`` set.

@@ -297,25 +297,30 @@ and a read-back waits for a pending write, so one slot never carries a read and 
 Range entries and the local SRGB base and size are flops, each read in a single stage (S2 and
 S1). A lane writes them at one edge, with no slot, and no lookup is lost. A header or member-row
 write needs the single-port SRAM for one cycle. The lane offers the operation to every request
-slot from the first one after ``update_start``, and takes the first free slot (``req_valid``
-low). When the window (WINDOW, 64 cycles after reset) passes without one, the lane takes the next
-slot, returns that request with ``drop`` set, and pulses ``forced_slot`` for the FORCED counter.
-The operation travels down the pipeline in its slot and writes the header at S6 or all eight
-members at S7. A write ends 16 cycles after the edge at which it was applied or its slot was
-taken, so that no lookup that read the old contents is still inside the block when the response
-is sent. Software can therefore write the SRGB table as soon as it has the response. The top
-writes an SRGB entry directly, in one ``core_clk`` cycle.
+slot and takes the first free slot (``req_valid`` low). When the window (WINDOW, 64 cycles after
+reset) passes without one, the lane takes the next slot, returns that request with ``drop`` set,
+and pulses ``forced_slot`` for the FORCED counter. A header or member operation is offered first
+to the request that the lane samples two edges after the edge that samples ``update_start``. A
+forced slot takes the request sampled WINDOW + 2 edges after that edge. The operation travels
+down the pipeline in its slot and writes the header at S6 or all eight members at S7. A write
+ends 16 cycles after the edge at which it was applied or its slot was taken, so that no lookup
+that read the old contents is still inside the block when the response is sent. Software can
+therefore write the SRGB table as soon as it has the response. The top writes an SRGB entry
+directly, in one ``core_clk`` cycle.
 
 Header and member read-backs use free slots only. A forced slot would drop a live lookup for a
 read that software can repeat, so a read that finds no free slot within the window is abandoned.
 The lane ends it with ``update_error`` set, and the OP_CMD write is answered with SLVERR. A read
 puts its data into the lane's staging register, and the broadcast fetches the words over the one
-shared read-back bus with ``update_word``.
+shared read-back bus with ``readback_select``.
 
 The sequence bits are kept per lane, in the top's core domain and in each lane. A
 register-domain reset never clears them. It makes the broadcast assert ``update_cancel`` to every
-lane whose operation has not ended. A cancelled lane drops its pending operation, keeps its old
-contents and echoes the cancelled operation's bit. The broadcast starts no new operation until
+lane whose operation has not ended. A cancelled lane drops its pending operation and echoes the
+cancelled operation's bit. A write is applied two edges after the edge that samples
+``update_start`` (range and local SRGB) or when its slot is taken (header and member). A lane
+cancelled before that keeps its old contents. A lane cancelled after that keeps the new
+contents and still ends with ``update_error`` set. The broadcast starts no new operation until
 every lane's ``update_done`` equals its sequence bit, so a completion left over from before the
 reset is never counted for a later operation. A core reset clears the bits on both sides at once.
 

@@ -249,25 +249,14 @@ Assumptions
 
 Where the *Interface specification* leaves a choice, the following rules are taken:
 
-- A SRGB_BASE write stays staged until a SRGB_SIZE write for the same entry, even if a
-  SRGB_SIZE write for another entry comes in between.
-- A write to a read-only register in the map is answered with OKAY and has no effect.
-- OP_CMD reads, like writes, are answered with SLVERR while the core domain is in reset.
-  The read data of a core register answered with SLVERR is not checked.
 - Register accesses within 10 core cycles of a core reset edge may be answered either way,
   and the testbench then requires only that the effect follows the response.
-- OP_CMD[2:0] takes the code of each OP_CMD write that is answered, including one that
-  ends with SLVERR, and OP_CMD[8] then shows that answer, also for a write refused during a
-  core reset. A write rejected for its strobes changes nothing.
 - A lane is taken to receive an operation within 12 cycles of its acceptance. A free slot
   from then on must be used, and a forced slot is taken no earlier than WINDOW - 1 edges
   after acceptance.
-- The testbench does not program WINDOW = 0, whose meaning is not given.
 - Because conversions run continuously and alternate, a change of both sensor codes must
   show in TEMP and VOLTAGE within 1 us, the bound that the specification sets for the first
   conversion. The longest seen is about 600 ``core_clk`` cycles (400 ns).
-- The staging register of SRGB_BASE is not reset by either reset in the model, and the
-  testbench does not rely on it across a reset.
 
 Scan shift
 ----------
@@ -460,3 +449,5 @@ Not checked
 - Lookups that read a table entry left undetermined by a reset are not compared until the
   entry is rewritten.
 - A register reset during a SRGB write is not exercised.
+- The read data of a *core* register answered with SLVERR is not checked.
+- WINDOW at 0 is not programmed.

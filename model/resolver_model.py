@@ -199,6 +199,7 @@ class ResolverModel:
             lane.local_base = 0
             lane.local_size = 0
         self.srgb_size = [0] * SRGB_ENTRIES
+        self.staged_entry = None
         self.window = 64
         self.forced = [0] * PIPELINES
 
@@ -289,8 +290,8 @@ class ResolverModel:
         address &= 0xFFFC
         if not self.is_mapped(address):
             return 0, SLVERR
-        if self.core_in_reset and (self.is_core_register(address) or address == OP_CMD):
-            return None, SLVERR
+        if self.core_in_reset and self.is_core_register(address):
+            return 0, SLVERR
         if address == ID:
             return ID_VALUE, OKAY
         if address == CONFIG:
@@ -340,7 +341,11 @@ class ResolverModel:
             return SLVERR
         if not self.is_mapped(address):
             return SLVERR
-        if self.core_in_reset and (self.is_core_register(address) or address == OP_CMD):
+        if self.core_in_reset and address == OP_CMD:
+            self.op_cmd = data & 7
+            self.op_error = 1
+            return SLVERR
+        if self.core_in_reset and self.is_core_register(address):
             return SLVERR
         if address == CONTROL:
             self.control = data & 1

@@ -146,6 +146,22 @@ def test_srgb_staging():
     expect(model.reg_read(SRGB_BASE + 8 * 5), (0x777, OKAY), "staging kept over another entry's size")
 
 
+def test_srgb_staging_resets():
+    model = ResolverModel()
+    model.program([(SRGB_BASE + 8 * 4, 0x1234)])
+    model.reset_register_domain()
+    model.program([(SRGB_SIZE + 8 * 4, 0x55)])
+    expect(model.reg_read(SRGB_BASE + 8 * 4), (0x1234, OKAY), "staged base kept over register reset")
+
+    # a core reset empties the staging register
+    model.program([(SRGB_BASE + 8 * 4, 0x4321)])
+    model.core_in_reset = True
+    model.reset_core_domain()
+    model.core_in_reset = False
+    model.program([(SRGB_SIZE + 8 * 4, 0x66)])
+    expect(model.reg_read(SRGB_BASE + 8 * 4), (0x1234, OKAY), "staged base emptied by core reset")
+
+
 def test_resets():
     model = basic_model()
     model.program([(WINDOW, 9), (CONTROL, 1), (THRESHOLD, 5)])
@@ -156,6 +172,7 @@ def test_resets():
     model.core_in_reset = True
     expect(model.reg_read(WINDOW)[1], SLVERR, "core register during core reset")
     expect(model.reg_write(OP_CMD, 6), SLVERR, "operation during core reset")
+    expect(model.reg_read(OP_CMD), (0x106, OKAY), "refused operation in OP_CMD during core reset")
     expect(model.reg_read(STATUS), (5, OKAY), "status during core reset")
     model.reset_core_domain()
     model.core_in_reset = False

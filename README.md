@@ -166,8 +166,7 @@ integration notes and the release notes.
 
 Figures rest on the abstract SRAM models, so every timing, power and drop figure here is an
 estimate. They are those of release 1.3 (runs lane-spares-01 and top-spares-02), with release
-1.2's beside them where they differ. Rows that name the release run are those of
-`runs/release-1.2.rst` until `runs/release-1.3.rst` gives them.
+1.2's beside them where they differ.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -188,7 +187,7 @@ estimate. They are those of release 1.3 (runs lane-spares-01 and top-spares-02),
 | Top power, workload activity | none given | 393.8 mW (1.2: 388.4 mW) | top-spares-02 |
 | Top static drop | 2% per rail | 1.61% VDD, 1.53% VSS (1.2: 1.59%, 1.51%) | top-spares-02 sign-off |
 | Sensor supply drop | 1.5% or less | 0.07% VDD, 0.08% VSS | `check_sensor_drop.py`, release run |
-| Flat timing, both levels, extracted | 0 ps or better | setup +8.5 ps at SS, hold +5.4 ps at FF, both modes (1.1: +13.7 ps, +7.1 ps) | flat timing of the release run |
+| Flat timing, both levels, extracted | 0 ps or better | setup +7.6 ps (`func`, SS), hold +12.4 ps (SS) and +9.0 ps (FF) (1.2: +8.5 ps at SS, +5.4 ps at FF) | flat timing of the release run |
 | Scan shift through every chain | every chain shifts | 16 top chains and 2 lane chains | scan shift of the release run |
 | Channels between instances | 12 um or less | 6.74 to 11.88 um | release run |
 | Mutants caught, top and lane | 85% and 70% in control | top 96.7%, 90%; lane 96.7%, 95% | release run |
