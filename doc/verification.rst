@@ -321,6 +321,31 @@ the drop against the typical corner's 0.7 V, which that analysis uses. A missing
 pin fails it, and so does the case in ``tests/flow/cases/sensor_drop_high`` (2.00% on VDD).
 ``make signoff`` runs it after the top's sign-off.
 
+Flat timing
+-----------
+
+Sign-off times each level on its own, with the lanes as Liberty views at the top, so a path
+across the lane boundary is timed with both sides' cells only by ``make flat-timing``. It reads
+both routed netlists with sign-off's SPEF of each level (each lane by ``read_spef -path``) and
+the top's constraints, counts the port budgets from the top's own reference pins, as the
+hand-off constraints do, and times six sessions: ``func`` setup at SS, hold at SS and FF, and
+the same three in ``shift``. ``tests/flow/check_flat_timing.py`` fails a run on
+
+- a negative slack, or a worst slack and a count of failing endpoints that disagree,
+- a driver with loads but no parasitics, or a partly annotated net,
+- an unconstrained endpoint that ``tb/pending`` does not carry with a reason, under the key
+  ``flat_unconstrained/`` followed by the endpoint's name,
+- a lane that was not read as a netlist, a missing section, line or figure, an unread line, a
+  report cut short, or a session that failed or timed out,
+
+and the check fails when the runs read different files, or when a ``flat_unconstrained/`` row
+names no unconstrained endpoint of the runs. The count of unconstrained endpoints comes from
+the timer's ``check_setup``, and output that is neither empty nor a count is written as a count
+that the check cannot read. ``make flat-timing-case`` runs first and must reject a report cut
+short and a complete report with one unconstrained endpoint (``tests/flow/cases/``), and must
+pass that report once a pending row carries its endpoint. CI runs the cases, and
+``make signoff`` runs the check after sign-off.
+
 Crosstalk bound
 ---------------
 

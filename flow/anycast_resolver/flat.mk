@@ -86,18 +86,30 @@ flat-timing: flat-timing-case flat-snapshot
 	$(call flat_run,shift,FF,hold)
 	$(FLAT_CHECK) --paths $(FLAT_REPORTS)
 
-# The check must reject a report that was cut short, and say where it ends
+# The check must reject a report that was cut short, and say where it ends, and a complete
+# report with an unconstrained endpoint that the pending list does not name. The same report
+# passes with a row for that endpoint.
 FLAT_CASE = $(PROJECT_ROOT)/tests/flow/cases/flat_timing_truncated.rpt
+FLAT_CASE_UNCONSTRAINED = $(PROJECT_ROOT)/tests/flow/cases/flat_timing_unconstrained.rpt
+FLAT_CASE_PENDING = $(PROJECT_ROOT)/tests/flow/cases/flat_timing_pending
+comma := ,
+
+define flat_case
+	@status=0; $(FLAT_CHECK) $(1) --pending $(2) > $(FLAT_BUILD)/case_$(3).log 2>&1 || status=$$?; \
+	grep -E 'FAIL|ends inside|unconstrained endpoint |flat timing:' $(FLAT_BUILD)/case_$(3).log; \
+	if [ $$status -eq $(4) ] && grep -q '$(5)' $(FLAT_BUILD)/case_$(3).log; then \
+	  echo "flat timing case $(3): $(6)"; \
+	else \
+	  echo "flat timing case $(3): FAIL the check did not give exit $(4) and '$(5)' (exit $$status)"; exit 1; \
+	fi
+
+endef
 
 flat-timing-case:
 	@mkdir -p $(FLAT_BUILD)
-	@status=0; $(FLAT_CHECK) $(FLAT_CASE) > $(FLAT_BUILD)/case.log 2>&1 || status=$$?; \
-	grep -E 'FAIL|ends inside' $(FLAT_BUILD)/case.log; \
-	if [ $$status -eq 1 ] && grep -q 'the report ends inside section paths' $(FLAT_BUILD)/case.log; then \
-	  echo "flat timing case: rejected as it must be"; \
-	else \
-	  echo "flat timing case: FAIL the check did not reject the cut report as expected (exit $$status)"; exit 1; \
-	fi
+	$(call flat_case,$(FLAT_CASE),/dev/null,truncated,1,the report ends inside section paths,rejected as it must be)
+	$(call flat_case,$(FLAT_CASE_UNCONSTRAINED),/dev/null,unconstrained,1,without a pending row and reason,rejected as it must be)
+	$(call flat_case,$(FLAT_CASE_UNCONSTRAINED),$(FLAT_CASE_PENDING),listed,0,flat timing: 1 passed$(comma) 0 failed,passed with its pending row)
 
 # Clock balance of the routed top at each corner, on the flow's extracted parasitics
 define clock_report

@@ -266,7 +266,11 @@ puts $report "end clocks"
 with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -verbose }
 puts $unconstrained
 puts $report "section unconstrained"
-set count 0
+# Write an unreadable count where the output is neither empty nor a count, so the judge fails
+set count unknown
+if { [string trim $unconstrained] eq "" } {
+  set count 0
+}
 regexp {There (?:are|is) (\d+) unconstrained endpoints?} $unconstrained -> count
 puts $report "unconstrained_endpoints $count"
 set endpoints [regexp -all -inline -line {^\s+(\S+)$} $unconstrained]

@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+PENDING_PREFIX = "flat_unconstrained/"
 SECTIONS = ("annotation", "slack", "paths", "interfaces", "clocks", "unconstrained")
 NUMBER = r"-?(?:[0-9]+(?:\.[0-9]*)?|INF|Inf|inf)"
 
@@ -160,7 +161,18 @@ def parse(path):
     return result, problems
 
 
-def judge(result, problems):
+def read_pending(path):
+    """Return the pending list's rows of unconstrained endpoints, by endpoint"""
+    rows = {}
+    with open(path) as pending:
+        for line in pending:
+            words = line.split(None, 1)
+            if words and words[0].startswith(PENDING_PREFIX):
+                rows[words[0][len(PENDING_PREFIX):]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
+def judge(result, problems, pending, used):
     """Add the failures of the figures to the problems"""
     if "annotation" in result["sections"]:
         for kind in ("unannotated", "partial"):
@@ -212,6 +224,11 @@ def judge(result, problems):
             problems.append("no count of unconstrained endpoints")
         elif result["unconstrained"] != len(result["endpoints"]):
             problems.append(f"{result['unconstrained']} unconstrained endpoints counted but {len(result['endpoints'])} listed")
+        for endpoint in result["endpoints"]:
+            if pending.get(endpoint):
+                used.add(endpoint)
+            else:
+                problems.append(f"unconstrained endpoint {endpoint} without a pending row and reason")
     return problems
 
 
@@ -242,7 +259,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+", help="one report for each mode, corner and check")
     parser.add_argument("--paths", action="store_true", help="also print the worst paths of each run")
+    parser.add_argument("--pending", default="tb/pending", help="open items, with a row for each unconstrained endpoint allowed")
     arguments = parser.parse_args()
+
+    # Read the rows that allow an unconstrained endpoint, each with its reason
+    try:
+        pending = read_pending(arguments.pending)
+    except OSError as error:
+        print(f"check_flat_timing: FAIL cannot read the pending list: {error}")
+        return 1
+    used = set()
 
     passed = 0
     failed = 0
@@ -253,7 +279,7 @@ def main():
         result, problems = parse(path)
         if status_problem:
             problems.insert(0, status_problem)
-        problems = judge(result, problems)
+        problems = judge(result, problems, pending, used)
         name = result["run"] or os.path.basename(path)
         # Parasitics are read for the run's corner, the netlists and constraints for all runs
         words = (result["run"] or "").split()
@@ -285,8 +311,9 @@ def main():
         if arguments.paths:
             for rank, slack, crossing, levels, start, end in result["paths"]:
                 print(f"    {rank:2d} {slack:8.1f} {'crossing' if crossing else 'inside  '} {start} -> {end}")
-            for endpoint in result["endpoints"]:
-                print(f"    unconstrained {endpoint}")
+        for endpoint in result["endpoints"]:
+            reason = pending.get(endpoint)
+            print(f"    unconstrained {endpoint}: {f'pending, {reason}' if reason else 'not in the pending list'}")
 
     # Every run must have read the same files, and the runs of one corner the same parasitics
     mixed = 0
@@ -298,8 +325,13 @@ def main():
         for date, path in sorted(values):
             print(f"check_flat_timing: input {key} {date} {path}")
 
+    # A pending row that no run needed must go
+    stale = sorted(set(pending) - used)
+    for endpoint in stale:
+        print(f"check_flat_timing: FAIL pending row {PENDING_PREFIX}{endpoint} names no unconstrained endpoint of these runs")
+
     print(f"flat timing: {passed} passed, {failed} failed")
-    return 1 if failed or mixed else 0
+    return 1 if failed or mixed or stale else 0
 
 
 if __name__ == "__main__":
