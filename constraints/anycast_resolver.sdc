@@ -119,21 +119,20 @@ if {$mode eq "func"} {
   set_false_path -setup -to [get_ports scan_out*]
 
   # Resets
+  # End each bound at the synchronizers' clear pins, the only clear pins in the design. A bound
+  # without an end makes the timer take every pin without a load as an endpoint, and report the
+  # unused address bits as unconstrained.
+  set clear_pins [all_registers -async_pins]
   # core_rst_n only clears the first two flops of the core reset synchronizer, asynchronously,
   # and they release on core_clk. Bound the route to one core_clk cycle, so that both clear
   # together.
-  set_max_delay 667 -ignore_clock_latency -from [get_ports core_rst_n]
+  set_max_delay 667 -ignore_clock_latency -from [get_ports core_rst_n] -to $clear_pins
   # Bound reg_rst_n to one reg_clk cycle, since it clears the register and sensor reset
   # synchronizers in the same way.
-  set_max_delay 1334 -ignore_clock_latency -from [get_ports reg_rst_n]
+  set_max_delay 1334 -ignore_clock_latency -from [get_ports reg_rst_n] -to $clear_pins
   # Cut hold from the resets, because the synchronizers retime the release. A removal miss can
   # only make the first flop late by one cycle, which the reset sequence allows.
   set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
-  # Cut the reset ports' paths to register data pins, which run only through each
-  # synchronizer's test-mode bypass. Case analysis holds test_mode at 0 but leaves the
-  # multiplexer cell's data arc open, and the equivalence check proves that the port then
-  # reaches no data pin.
-  set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers -data_pins]
 
   # Sensor handshake between sensor_ref_clk and reg_clk
   # Bound the asynchronous paths to one reg_clk cycle. The request toggle passes a two-flop
