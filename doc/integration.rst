@@ -14,8 +14,8 @@ Every figure below names the run that made it.
 Hand-off views
 --------------
 
-``make handoff`` builds the lane and the top of release 1.3 from a clean
-checkout and collects their views under ``build/handoff/``, one folder for each level and one
+``make handoff`` builds the lane and the top of a clean checkout (release 1.3's at its commit
+``bc40e82``) and collects their views under ``build/handoff/``, one folder for each level and one
 for the sensor. In the file names below, NAME is the level, MODE the mode and CORNER the
 corner. The parasitics are those that sign-off extracted, so the sign-off runs of
 ``signoff/resolver_lane.toml`` and ``signoff/anycast_resolver.toml`` must have been made on
