@@ -13,7 +13,7 @@ include tests/flow/crosstalk/crosstalk.mk
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
-.PHONY: help test ci model-test views-test bench xcheck lint signoff signoff-lane signoff-top signoff-scripts signoff-crosstalk lane-views-present handoff spare-check spare-check-cases
+.PHONY: help test ci model-test views-test bench xcheck lint signoff signoff-lane signoff-top signoff-scripts signoff-crosstalk lane-views-present handoff spare-check spare-check-cases port-skew-margin port-skew-margin-case
 
 help:
 	@echo "make test        model, views, testbench and four-state runs"
@@ -65,8 +65,34 @@ signoff-scripts: lane-final lane-views top-final
 	python3 tests/flow/check_channels.py build/anycast_resolver/place.def --lef build/resolver_lane/views/resolver_lane.lef
 	python3 tests/flow/check_top_floorplan.py build/anycast_resolver/final.def --plan build/anycast_resolver/floorplan/top_floorplan.tcl --config flow/anycast_resolver/config.mk
 	python3 tests/flow/check_sensor_drop.py build/signoff/anycast_resolver/ir
+	$(MAKE) port-skew-margin-case port-skew-margin
 	$(MAKE) lane-check LANE_CHECK_DEF=build/resolver_lane/final/resolver_lane.def
 	$(MAKE) spare-check spare-check-cases
+
+# Port register skew at sign-off, with the specification's 5 ps kept under each limit
+port-skew-margin:
+	python3 tests/flow/check_port_skew_margin.py build/signoff/resolver_lane/report.json
+	python3 tests/flow/check_port_skew_margin.py build/signoff/anycast_resolver/report.json
+
+# The same check must reject the top of run top-resets-01 (2.65 ps kept at SS), a figure that it
+# can't read and a report without port skew figures, and pass the lane of that run
+PORT_SKEW_CASES = tests/flow/cases/port_skew
+define port_skew_case
+	@status=0; python3 tests/flow/check_port_skew_margin.py $(PORT_SKEW_CASES)/$(1).json > build/port_skew_case_$(1).log 2>&1 || status=$$?; \
+	grep -E 'error|port register skew:' build/port_skew_case_$(1).log; \
+	if [ $$status -eq $(2) ] && grep -q '$(3)' build/port_skew_case_$(1).log; then \
+	  echo "port skew margin case $(1): exit $$status, as it must"; \
+	else \
+	  echo "port skew margin case $(1): exit $$status, where $(2) with '$(3)' was due"; exit 1; \
+	fi
+
+endef
+port-skew-margin-case:
+	@mkdir -p build
+	$(call port_skew_case,top_resets_01,1,func/SS/core_clk: 2.65 ps kept)
+	$(call port_skew_case,lane_unreadable,1,unreadable figure)
+	$(call port_skew_case,lane_no_port_skew,1,no port register skew)
+	$(call port_skew_case,lane_resets_01,0,each keeps 5.00 ps or more)
 
 # Spare cells of both final layouts, against the placement stage where the gates were fixed
 SPARE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef

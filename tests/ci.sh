@@ -154,6 +154,7 @@ step top-floorplan python3 tests/flow/check_top_floorplan.py build/anycast_resol
 step top-floorplan-bad-input expect_failure python3 tests/flow/check_top_floorplan.py tests/flow/cases/top_floorplan_bad.def --plan tests/flow/cases/top_floorplan_plan.tcl --lane-lef tests/flow/cases/top_floorplan_views.lef --lane-def tests/flow/cases/top_floorplan_lane.def --sensor-lef tests/flow/cases/top_floorplan_views.lef --bank-lef tests/flow/cases/top_floorplan_views.lef --cell-lef tests/flow/cases/top_floorplan_views.lef
 step top-floorplan-cases bash tests/flow/cases/top_floorplan_cases.sh
 step sensor-drop-bad-input expect_failure python3 tests/flow/check_sensor_drop.py tests/flow/cases/sensor_drop_high
+step port-skew-margin-bad-input make port-skew-margin-case
 
 # The pin comparison of the release record must reject a moved pin and a changed pin order
 step pins-check-bad-input expect_failure python3 tests/flow/compare_pins.py tests/flow/cases/pins/reference.def tests/flow/cases/pins/moved.def
