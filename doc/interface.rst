@@ -382,9 +382,10 @@ follows the same rules as one to any other register. A conversion in progress is
 *Sensor and alarm* describes. The minimum length of ``reg_rst_n`` lets the sensor end such a
 conversion while the sensor domain is still in reset, for a conversion of at most seven
 ``ref_clk`` cycles. A shorter pulse can leave codes in the wrong register. Lookups continue. A
-table operation in progress is cancelled in each lane that has not applied it yet, and those
-lanes keep their old contents. The port takes a new ``OP_CMD`` write after the reset, but the
-operation starts only when the cancellation has ended in every lane.
+table operation in progress is cancelled in each lane that has not ended it, and a lane whose
+write has not gone ahead by the rule of *Lane interface* keeps its old contents. The port takes
+a new ``OP_CMD`` write after the reset, but the operation starts only when the cancellation has
+ended in every lane.
 
 Both resets together clear all of the above.
 
@@ -472,5 +473,8 @@ Because the sequence bits belong to the core domain, like ``core_rst_n``, a regi
 reset does not clear them. It makes the top assert ``update_cancel``, after which each lane
 echoes the sequence bit of the cancelled operation. A write is applied two edges after the edge
 that samples ``update_start`` (range and local SRGB) or when its slot is taken (header and
-member). A lane cancelled after that keeps the new contents and still ends with
-``update_error`` set.
+member). A range or local SRGB write goes ahead if the lane samples ``update_cancel`` at the
+edge after the one that samples ``update_start`` or later, and a header or member write if the
+lane samples it at the edge that samples the request of its slot or later. The lane then keeps
+the new contents and still ends with ``update_error`` set. An earlier cancel leaves the old
+contents.

@@ -315,14 +315,17 @@ puts its data into the lane's staging register, and the broadcast fetches the wo
 shared read-back bus with ``readback_select``.
 
 The sequence bits are kept per lane, in the top's core domain and in each lane. A
-register-domain reset never clears them. It makes the broadcast assert ``update_cancel`` to every
-lane whose operation has not ended. A cancelled lane drops its pending operation and echoes the
-cancelled operation's bit. A write is applied two edges after the edge that samples
-``update_start`` (range and local SRGB) or when its slot is taken (header and member). A lane
-cancelled before that keeps its old contents. A lane cancelled after that keeps the new
-contents and still ends with ``update_error`` set. The broadcast starts no new operation until
-every lane's ``update_done`` equals its sequence bit, so a completion left over from before the
-reset is never counted for a later operation. A core reset clears the bits on both sides at once.
+register-domain reset never clears them. It makes the broadcast assert ``update_cancel`` to
+every lane whose operation has not ended. A cancelled lane drops its pending operation and
+echoes the cancelled operation's bit. A write is applied two edges after the edge that samples
+``update_start`` (range and local SRGB) or when its slot is taken (header and member). A range
+or local SRGB write goes ahead if the lane samples ``update_cancel`` at the edge after the one
+that samples ``update_start`` or later, and a header or member write if the lane samples it at
+the edge that samples the request of its slot or later. The lane then keeps the new contents and
+still ends with ``update_error`` set. An earlier cancel leaves the old contents. The broadcast
+starts no new operation until every lane's ``update_done`` equals its sequence bit, so a
+completion left over from before the reset is never counted for a later operation. A core reset
+clears the bits on both sides at once.
 
 Resets
 ------
