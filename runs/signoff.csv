@@ -4,19 +4,19 @@ anycast_resolver,bench_lookups_per_cycle,8
 anycast_resolver,bench_sensor_follow_cycles,596
 anycast_resolver,bench_workload_end_ns,7513
 anycast_resolver,bench_workload_start_ns,5512
-anycast_resolver,cell_area_um2,6718.06
+anycast_resolver,cell_area_um2,6718.7
 anycast_resolver,core_area_um2,206379
 anycast_resolver,die_area_um2,206556
 anycast_resolver,excepted_endpoints,163
 anycast_resolver,exceptions,15
-anycast_resolver,hold_slack_ns,0.012918
+anycast_resolver,hold_slack_ns,0.01291
 anycast_resolver,max_delays_ns,2.001
 anycast_resolver,period_ns,0.667
-anycast_resolver,power_mw,393.888
-anycast_resolver,setup_slack_ns,0.004731
+anycast_resolver,power_mw,393.855
+anycast_resolver,setup_slack_ns,0.007861
 anycast_resolver,synth_cells,26562
 anycast_resolver,timed_endpoints,27384
-anycast_resolver,wire_length_um,731037
+anycast_resolver,wire_length_um,730997
 anycast_resolver_eco,bench_latency_cycles,17
 anycast_resolver_eco,bench_lookups_per_cycle,8
 anycast_resolver_eco,bench_sensor_follow_cycles,596
