@@ -79,6 +79,8 @@ release-1.3     lane sign-off +25.3    0         +9.0   --        0     --      
 release-1.3     top sign-off  +6.5     0         +9.2   --        0     --      release-1.3.rst
 top-resets-01   final         -1.2     -1.5      +27.4  --        0     --      top-resets-01.rst
 top-resets-01   sign-off      +4.7     0         +12.9  --        0     --      top-resets-01.rst
+top-skew-01     final         +1.0     0         +27.4  --        0     --      top-skew-01.rst
+top-skew-01     sign-off      +7.9     0         +12.9  --        0     --      top-skew-01.rst
 =============== ============= ======== ========= ====== ========= ===== ======= ===========
 
 The figures of lane-place-01 are not valid: the scan swap had left every flop without its
@@ -131,6 +133,10 @@ clean checkout, on layouts equal byte for byte to those of lane-spares-01 and to
 Rows top-resets-01 are the top laid out again after the reset ports' bounds were given an end,
 from a clean clone at commit ``2d6dc90`` on release 1.3's lane. Its final row is the flow's
 extraction after the repair that follows detailed routing.
+Rows top-skew-01 are the top laid out again with the port skew repair's resizing step, from a
+clean clone at commit ``8152670`` on the same lane; its global route's DEF equals
+top-resets-01's byte for byte. Its final row is the flow's extraction after the repair that follows
+detailed routing.
 Release 1.2's sign-off runs are in its run record.
 
 Crosstalk bound runs
@@ -157,6 +163,7 @@ top-crosstalk-08  +16.8   +10.9   -1.4    +8.5    -39.9   +5.6    +4.6    top-cr
 control-1.3       +9.7    +7.9    -9.1    -2.5    -34.3   -2.5    -2.5    control-1.3.rst
 top-spares-02     +9.7    +14.1   -32.0   +3.3    -45.4   +3.3    +3.3    top-spares-02.rst
 top-resets-01     +9.7    +14.1   -30.4   +7.8    -30.4   +7.6    +6.5    top-resets-01.rst
+top-skew-01       +9.7    +14.1   -17.5   +4.6    -20.9   +4.6    +4.6    top-skew-01.rst
 ================= ======= ======= ======= ======= ======= ======= ======= ====================
 
 The shift hold column is the worst of the three levels. Run top-crosstalk-05 is run
@@ -173,5 +180,5 @@ pins, as the hand-off constraints do. Counted that way, run top-crosstalk-08 rea
 Run control-1.3 is release 1.3's commit laid out without spares, and run top-spares-02 is
 release 1.3's layout, on the lane of run lane-spares-01. Run top-spares-01, a trial that
 balanced the port registers' leaves in the clock tree, was judged by the flow's own rounds
-under the bound (hold -9.7 ps) and not by ``make crosstalk``. Run top-resets-01 is the current
+under the bound (hold -9.7 ps) and not by ``make crosstalk``. Run top-skew-01 is the current
 top, whose two negative figures stand in ``tb/pending``.
