@@ -14,16 +14,17 @@ Every figure below names the run that made it.
 Hand-off views
 --------------
 
-``make handoff`` builds the lane and the top of a clean checkout (release 1.3's at its commit
-``bc40e82``) and collects their views under ``build/handoff/``, one folder for each level and one
-for the sensor. In the file names below, NAME is the level, MODE the mode and CORNER the
-corner. The parasitics are those that sign-off extracted, so the sign-off runs of
-``signoff/resolver_lane.toml`` and ``signoff/anycast_resolver.toml`` must have been made on
-the same layouts (``make signoff``), and the target stops if either has not finished. It
-checks each layout's DEF and GDS, each level's constraints, and the lane views that the top was
-judged with, against the checksums that the sign-off runs recorded, and stops on a difference.
-The views of release 1.0's top carry the same names and are not part of this hand-off. You
-rebuild them from release 1.0's commit ``ed40b53``.
+``make handoff`` builds the lane and the top of a clean checkout (the current layouts at commit
+``8152670``, run top-skew-01, and release 1.3's at its commit ``bc40e82``) and collects their
+views under ``build/handoff/``, one folder for each level and one for the sensor. In the file
+names below, NAME is the level, MODE the mode and CORNER the corner. The parasitics are those
+that sign-off extracted, so the sign-off runs of ``signoff/resolver_lane.toml`` and
+``signoff/anycast_resolver.toml`` must have been made on the same layouts (``make signoff``),
+and the target stops if either has not finished. It checks each layout's DEF and GDS, each
+level's constraints, and the lane views that the top was judged with, against the checksums that
+the sign-off runs recorded, and stops on a difference. The views of release 1.0's top carry the
+same names and are not part of this hand-off. You rebuild them from release 1.0's commit
+``ed40b53``.
 
 ================ ======================================== =============================================
 View             Files in ``resolver_lane/`` and          Notes
@@ -59,22 +60,23 @@ and hold slack must equal those of the session that wrote it.
 ``make handoff-check`` reads the views into a fresh timing run, as you will: the top with the
 lanes' and the sensor's Liberty views, and both levels flat from the two netlists with the
 lane's parasitics read once for each lane. It fails on a missing view, a cell that no library
-gives, or a loaded net without parasitics. On the views of release 1.3 (the layouts of runs
-lane-spares-01 and top-spares-02, release run release-1.3), in ``func``, it read:
+gives, or a loaded net without parasitics. On the views of the layouts that are handed off (the
+lane of run lane-spares-01, which is release 1.3's, and the top of run top-skew-01), in
+``func``, it read:
 
 =========================================== =========== =========== =========== ===========
 Run                                         Setup SS    Hold SS     Setup FF    Hold FF
 =========================================== =========== =========== =========== ===========
-top by the lanes' views                     +7.6 ps     +12.4 ps    +132.6 ps   +9.2 ps
-both levels flat                            +7.6 ps     +12.4 ps    +132.6 ps   +9.0 ps
+top by the lanes' views                     +7.8 ps     +26.3 ps    +103.5 ps   +12.9 ps
+both levels flat                            +7.8 ps     +23.8 ps    +103.5 ps   +9.0 ps
 =========================================== =========== =========== =========== ===========
 
 Both runs count the port budgets from the top's own reference pins, as the hand-off
 constraints give them. The project's flat timing (``make flat-timing``) does the same and read
-the same figures on sign-off's extraction (setup +7.6 ps at SS in ``func``, hold +9.0 ps at FF
-in both modes). Sign-off's own figures for the top alone are setup +6.5 ps and hold +9.2 ps, from its
-constraints, whose budgets count from the mean arrival at the registers. Release 1.1's views read
-+12.2 ps and +9.5 ps (top) and +7.1 ps of hold flat.
+the same figures on sign-off's extraction (setup +7.8 ps at SS in ``func``, hold +9.0 ps at FF
+in both modes). Sign-off's own figures for the top alone are setup +7.9 ps and hold +12.9 ps,
+from its constraints, whose budgets count from the mean arrival at the registers. Release 1.3's
+views read +7.6 ps and +9.2 ps (top) and +9.0 ps of hold flat.
 
 Clocks and insertion delay
 --------------------------
@@ -97,19 +99,21 @@ paths:
 
 =================== ============================= ======================= =======================
 Clock               Mean arrival, top registers   Views, SS, min to max   Views, FF, min to max
-                    SS / TT / FF (top-spares-02)  (top-spares-02)         (top-spares-02)
+                    SS / TT / FF (top-skew-01)    (top-skew-01)           (top-skew-01)
 =================== ============================= ======================= =======================
-``core_clk``        635.2 / 460.8 / 359.3 ps      522.6 to 647.8 ps       293.4 to 370.3 ps
-``reg_clk``         643.6 / 451.3 / 340.9 ps      583.0 to 620.0 ps       313.9 to 335.9 ps
-``sensor_ref_clk``  201.5 / 151.6 / 122.0 ps      175.8 to 187.9 ps       106.3 to 116.1 ps
+``core_clk``        601.8 / 446.4 / 354.7 ps      498.4 to 619.1 ps       288.6 to 371.5 ps
+``reg_clk``         600.2 / 422.8 / 321.6 ps      558.7 to 599.8 ps       303.6 to 325.0 ps
+``sensor_ref_clk``  206.9 / 155.4 / 125.1 ps      180.1 to 193.3 ps       109.0 to 119.3 ps
 =================== ============================= ======================= =======================
 
 Inside the block each lane expects ``core_clk`` at its pin early by its own insertion delay,
 so that its registers are clocked with the top's. The lane's mean arrival from its pin is
 273.8 ps at SS, 191.4 ps at TT and 145.8 ps at FF behind a ``BUFx4_ASAP7_75t_R`` driver, and its
 views give 223.0 to 282.8 ps at SS and 117.6 to 157.5 ps at FF for an ideal edge
-(lane-spares-01). The mean arrivals are those that sign-off reports (release run release-1.3). The views' figures are
-their clock tree paths for a rising edge at the smallest input transition.
+(lane-spares-01). The mean arrivals are those that sign-off reports, for the lane in release run
+release-1.3 and for the top in run top-skew-01 (``sensor_ref_clk`` from ``shift``, the only mode
+in which sign-off reports it). The views' figures are their clock tree paths for a rising edge
+at the smallest input transition.
 
 Resets
 ------
@@ -232,26 +236,25 @@ buffers the drivers of long wires. The winners, requests and read-back run with 
 on M3 to M7. The request ports' buffers are strong cells that repair leaves alone, and the top's
 layout times the lanes for setup on a view of the lane with its own coupling doubled.
 
-On release 1.3's layouts (runs lane-spares-01 and top-spares-02) the bound gives, in ps:
+On the layouts that are handed off (runs lane-spares-01 and top-skew-01) the bound gives, in ps:
 
 ============================== ========= ========= =========
 Figure                         Lane      Top       Flat
 ============================== ========= ========= =========
-``func`` setup, x2             +9.7      -32.0     -45.4
-``func`` hold, x0              +14.1     +3.3      +3.3
-``shift`` setup, x2            +5626.8   +4253.2   +4253.2
-``shift`` hold, x0             +6.5      +3.3      +3.3
+``func`` setup, x2             +9.7      -17.5     -20.9
+``func`` hold, x0              +14.1     +4.6      +4.6
+``shift`` setup, x2            +5626.8   +4311.1   +4311.1
+``shift`` hold, x0             +6.5      +4.6      +4.6
 ============================== ========= ========= =========
 
-Two figures stay open. At the top, 45 paths miss by up to 32.0 ps: request inputs of lane 4
-(``req_label[91]`` first), whose register the placement put beside lane 4, far from its port,
-and outputs into the lane pins of lanes 5 to 7 (``slot_window[5]``, ``readback_select[1]``,
-``update_data``) against the lane views' own setup there. In the flat run the worst paths run
-from the update broadcast into the registers of lanes 5 to 7, by up to 45.4 ps. The flat runs
-count every port budget from the top's own reference pins, which the hand-off constraints carry,
-so they time the ports as you do. Release 1.2's layouts read -1.4 ps at the top and, counted
-that way, -9.8 ps flat. Where your drivers at the request ports of lane 4 leave margin against
-their budget, that margin covers part of the top's misses.
+Two figures stay open. At the top, 52 paths miss by up to 17.5 ps: request inputs of lane 7
+(``req_label[145]`` first) and outputs of the update broadcast into the lane pins of lane 7
+(``update_data[16]``, ``update_data[14]``, ``update_data[2]``) against the lane view's own
+setup there. In the flat run the worst paths run from the update broadcast into the registers
+of lanes 7 and 0, by up to 20.9 ps. The flat runs count every port budget from the top's own
+reference pins, which the hand-off constraints carry, so they time the ports as you do. Release
+1.3's layouts read -32.0 ps at the top and -45.4 ps flat. Where your drivers at the request
+ports of lane 7 leave margin against their budget, that margin covers part of the top's misses.
 
 The layout tool's own crosstalk cures stay off at the top, since they buffered every lane bus
 at about 25 um and cost the top 262 ps at global route (run top-route-11). The lane keeps them. The bound leaves out

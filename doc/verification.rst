@@ -346,6 +346,20 @@ short and a complete report with one unconstrained endpoint (``tests/flow/cases/
 pass that report once a pending row carries its endpoint. CI runs the cases, and
 ``make signoff`` runs the check after sign-off.
 
+Port register skew margin
+-------------------------
+
+Sign-off fails a port register only beyond its limit, 5% of the clock's period from the mean
+arrival, and the specification keeps 5 ps of that in hand. ``make port-skew-margin`` reads each
+level's sign-off report with ``tests/flow/check_port_skew_margin.py``, which fails on every
+``port_skew`` figure (each mode, corner and clock) that lies less than 5 ps under its limit, on
+a figure that it cannot read or whose status is not a pass, and on a missing report, clocks
+check or port skew figure. ``make port-skew-margin-case`` runs first and must reject the top of
+run top-resets-01 (30.70 ps at SS against 33.35 ps), a copy of a lane report with its first
+figure cut and one without port skew figures, and must pass that run's lane
+(``tests/flow/cases/port_skew/``, written by its ``extract.py`` from the sign-off reports). CI
+runs the cases, and ``make signoff`` runs the check after sign-off.
+
 Crosstalk bound
 ---------------
 

@@ -8,35 +8,33 @@ eligible member by flow hash. The top, `anycast_resolver`, adds the 64-neighbor 
 forms the outgoing label, the AXI4-Lite register port with the table-update broadcast, and the
 thermal sensor with its over-temperature alarm.
 
-![anycast_resolver of release 1.3 after detailed routing, eight lanes and the sensor (run top-spares-02)](runs/top-spares-02.png)
+![anycast_resolver after detailed routing, eight lanes and the sensor (run top-skew-01)](runs/top-skew-01.png)
 
-## After release 1.3
+## Current layout
 
-The top's bounds on `core_rst_n` and `reg_rst_n` end at the reset synchronizers' clear pins.
-Without an end, those bounds made the timer take every pin without a load as an endpoint, so
-the register port's unused address bits `reg_awaddr[1:0]` and `reg_araddr[1:0]` read as
-unconstrained endpoints in every `func` run of flat timing on release 1.3's layouts (4 in each
-of three runs). A cut from the reset ports to every data pin, which in the timer covered only
-those clear pins, is gone, so the reset routes now have their bounds and recovery checks. Flat
-timing fails on any unconstrained endpoint that `tb/pending` does not carry, and reads 0 in all
-six runs. The lane is release 1.3's layout, byte for byte. The top was laid out again, since
-synthesis read the new bounds (run record `runs/top-resets-01.rst`, picture below). From a
-clean clone at commit `2d6dc90`, `make signoff` gave SIGNOFF PASS for the lane (28 checks) and
-every project check passed. The top's sign-off passed every check but the record of its figures,
-where the constraint change moves the count of exceptions (15 against 16) and excepted
-endpoints (163 against 175). A second run of the top's sign-off with `--record` wrote those
-figures into `runs/signoff.csv` and gave SIGNOFF PASS (29 checks), and `make handoff` read the views of both
-levels back (setup +5.4 ps at SS, hold +12.9 ps at FF by the lanes' views and +9.0 ps flat).
+The lane is release 1.3's layout, byte for byte. The top is laid out from commit `8152670`
+(run record `runs/top-skew-01.rst`) and differs from release 1.3's in two ways. In `func`, the
+bounds on `core_rst_n` and `reg_rst_n` end at the reset synchronizers' clear pins, so no
+endpoint is left unconstrained. After routing, the port skew repair resizes clock buffers and
+inverters above the port registers outside its aim before it takes any buffer out. The
+outline, every pin and the pin order equal release 1.3's (`tests/flow/compare_pins.py`), and
+no ECO or metal change is applied. From a clean clone at that commit, `make signoff` gave
+SIGNOFF PASS for the lane (28 checks) and the top (29 checks), every project check passed, and
+`make handoff` built the views of both levels and read them back.
 
-Open on the current top: the port register skew keeps 2.65 ps of the window in hand (30.7 ps
-against 33.35 ps at SS) where the specification keeps 5 ps, because the routed repair could not
-take out the buffer above the latest request register without overshooting its branch; the
-flow's own extraction reads setup at -1.2 ps and its global route at -5.8 ps, both in
-`tb/pending` (sign-off reads +4.7 ps); and the two crosstalk figures, now -30.4 ps at the top
-and flat, in `tb/pending`. The outline, every pin and the pin order equal release 1.3's
-(`tests/flow/compare_pins.py`), and the other open items of release 1.3 below stay open.
+| Top, run top-skew-01 | Figure |
+|---|---|
+| setup, `func` SS (sign-off) | +7.9 ps |
+| hold, worst (sign-off) | +12.9 ps (FF) |
+| port register skew, `core_clk` | 23.05 ps at SS, 10.30 ps kept under 33.35 ps |
+| flat timing | setup +7.8 ps, hold +23.8 ps (SS) and +9.0 ps (FF), 0 unconstrained endpoints |
+| hand-off read-back, top by the lanes' views | setup +7.8 ps (SS), hold +12.9 ps (FF) |
+| crosstalk bound, `func` setup / hold | top -17.5 / +4.6 ps, flat -20.9 / +4.6 ps |
+| power, drop, cells | 393.9 mW, 1.61% VDD and 1.53% VSS, 48,702 cells with 1,232 spares |
 
-![anycast_resolver after detailed routing (run top-resets-01)](runs/top-resets-01.png)
+Open on the current top: the two crosstalk setup figures and the top's setup at global route
+(-5.8 ps on that stage's estimate, +7.9 ps at sign-off), all in `tb/pending`. The other open
+items of release 1.3 below stay open.
 
 ## Release 1.3
 
@@ -194,7 +192,7 @@ integration notes and the release notes.
 
 Figures rest on the abstract SRAM models, so every timing, power and drop figure here is an
 estimate. They are those of the current layouts, the lane of run lane-spares-01 (release 1.3's)
-and the top of run top-resets-01, with release 1.3's beside them where they differ.
+and the top of run top-skew-01, with release 1.3's beside them where they differ.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -207,22 +205,22 @@ and the top of run top-resets-01, with release 1.3's beside them where they diff
 | Lane utilization | 63% | 65.5% with the spares (152.712 x 96.120 um) | lane-spares-01 |
 | Lane power, workload activity | none given | 46.9 mW | lane-spares-01 |
 | Lane static drop | 1% per rail | 0.68% worst rail | lane-spares-01 |
-| Top setup slack, SS, 5% OCV | 0 ps or better | +4.7 ps (1.3: +6.5 ps) | top-resets-01 sign-off |
-| Top hold slack, all corners and modes | 0 ps or better | +12.9 ps (FF) (1.3: +9.2 ps) | top-resets-01 sign-off |
-| Port register skew, core_clk, worst corner | 33.4 ps or less, 5 ps kept | 30.7 ps (SS), 2.65 ps kept: a miss (1.3: 21.2 ps) | top-resets-01 sign-off |
-| Top router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | top-resets-01 sign-off |
-| Top cells as placed | about 48,000 (planned 27,000 until 1.3) | 48,670 with 1,232 spares (1.3: 47,470 with 1,264) | top-resets-01 |
-| Top power, workload activity | none given | 393.9 mW (1.3: 393.8 mW) | top-resets-01 |
-| Top static drop | 2% per rail | 1.61% VDD, 1.53% VSS | top-resets-01 sign-off |
-| Sensor supply drop | 1.5% or less | 0.07% VDD, 0.08% VSS | `check_sensor_drop.py`, top-resets-01 |
-| Flat timing, both levels, extracted | 0 ps or better, nothing unconstrained | setup +5.4 ps (`func`, SS), hold +23.8 ps (SS) and +9.0 ps (FF), 0 unconstrained endpoints in each of the six runs (1.3: +7.6 ps, +12.4 ps, +9.0 ps, 4 unconstrained endpoints in each `func` run) | `make flat-timing`, top-resets-01 |
-| Scan shift through every chain | every chain shifts | 16 top chains and 2 lane chains | scan shift, top-resets-01 |
-| Channels between instances | 12 um or less | 6.74 to 11.88 um | top-resets-01 |
-| Mutants caught, top and lane | 85% and 70% in control | top 96.7%, 90%; lane 96.7%, 95% | sign-off of top-resets-01 |
-| Coverage of lines and branches | 90% | lane 100%, 100%; top 97.3%, 95.4% | sign-off of top-resets-01 |
-| Crosstalk bound, setup with data coupling doubled | 0 ps or better | lane +9.7 ps, top -30.4 ps (open), flat -30.4 ps (open) (1.3: -32.0 ps, -45.4 ps) | `make crosstalk`, top-resets-01 |
-| Crosstalk bound, hold with data coupling removed | 0 ps or better | lane +6.5 ps, top +7.8 ps, flat +7.6 ps (worst of both modes) (1.3: top and flat +3.3 ps) | `make crosstalk`, top-resets-01 |
-| SLVT share of cells | 35% or less | lane 25.5%, top 27.9% (1.3: top 28.7%) | lane-spares-01, top-resets-01 |
+| Top setup slack, SS, 5% OCV | 0 ps or better | +7.9 ps (1.3: +6.5 ps) | top-skew-01 sign-off |
+| Top hold slack, all corners and modes | 0 ps or better | +12.9 ps (FF) (1.3: +9.2 ps) | top-skew-01 sign-off |
+| Port register skew, core_clk, worst corner | 33.4 ps or less, 5 ps kept | 23.05 ps (SS), 10.30 ps kept (1.3: 21.2 ps) | top-skew-01 sign-off, `check_port_skew_margin.py` |
+| Top router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | top-skew-01 sign-off |
+| Top cells as placed | about 48,000 (planned 27,000 until 1.3) | 48,702 with 1,232 spares (1.3: 47,470 with 1,264) | top-skew-01 |
+| Top power, workload activity | none given | 393.9 mW (1.3: 393.8 mW) | top-skew-01 |
+| Top static drop | 2% per rail | 1.61% VDD, 1.53% VSS | top-skew-01 sign-off |
+| Sensor supply drop | 1.5% or less | 0.07% VDD, 0.08% VSS | `check_sensor_drop.py`, top-skew-01 |
+| Flat timing, both levels, extracted | 0 ps or better, nothing unconstrained | setup +7.8 ps (`func`, SS), hold +23.8 ps (SS) and +9.0 ps (FF), 0 unconstrained endpoints in each of the six runs (1.3: +7.6 ps, +12.4 ps, +9.0 ps, 4 unconstrained endpoints in each `func` run) | `make flat-timing`, top-skew-01 |
+| Scan shift through every chain | every chain shifts | 16 top chains and 2 lane chains | scan shift, top-skew-01 |
+| Channels between instances | 12 um or less | 6.74 to 11.88 um | top-skew-01 |
+| Mutants caught, top and lane | 85% and 70% in control | top 96.7%, 90%; lane 96.7%, 95% | sign-off of top-skew-01 |
+| Coverage of lines and branches | 90% | lane 100%, 100%; top 97.3%, 95.4% | sign-off of top-skew-01 |
+| Crosstalk bound, setup with data coupling doubled | 0 ps or better | lane +9.7 ps, top -17.5 ps (open), flat -20.9 ps (open) (1.3: -32.0 ps, -45.4 ps) | `make crosstalk`, top-skew-01 |
+| Crosstalk bound, hold with data coupling removed | 0 ps or better | lane +6.5 ps, top +4.6 ps, flat +4.6 ps (worst of both modes) (1.3: top and flat +3.3 ps) | `make crosstalk`, top-skew-01 |
+| SLVT share of cells | 35% or less | lane 25.5%, top 27.9% (1.3: top 28.7%) | lane-spares-01, top-skew-01 |
 
 Every run is in `runs/README.rst`, and the sign-off figures of both levels are recorded in
 `runs/signoff.csv`. The lanes' registers share one mean clock arrival with the top's (run record
@@ -240,23 +238,24 @@ the bench and design at both levels, the mutants and coverage, and both levels' 
 routing to their final databases and GDS, with early sign-off, floorplan, slack, router, scan
 shift and equivalence checks, and the crosstalk bound (`make crosstalk`) on both routed
 databases after its bad inputs. It ends with a line `N passed, N failed`. From a clean clone of
-commit `768d799`, with `.ci/run` and an empty HOME on this machine's 15 cores, beside a sign-off
-run of the top, it ended 54 passed, 0 failed in 42 minutes, 31 of them in the top's layout, and
-built both levels to the bytes of run top-resets-01. The longer checks of each level run
+commit `777246e`, with `.ci/run` and an empty HOME on this machine's 15 cores, beside a sign-off
+run of the top, it ended 55 passed, 0 failed in 40 minutes, 29 of them in the top's layout, and
+built both levels to the DEF checksums of run top-skew-01. The longer checks of each level run
 side by side, the lane's beside the top's layout.
 
 `make test` runs the quick checks. `make signoff` rebuilds both levels, runs the sign-off command
 on the lane while the top is built and then on the top, and then the project's own checks (scan
-shift, four-state run, flat timing, SLVT share, channel widths, floorplans, sensor supply drop
-and the crosstalk bound). `make crosstalk` alone judges the crosstalk bound on the final
+shift, four-state run, flat timing, SLVT share, channel widths, floorplans, sensor supply drop,
+the port register skew kept under sign-off's limit and the crosstalk bound). `make crosstalk` alone judges the crosstalk bound on the final
 databases in `build/`. `make handoff` collects the hand-off views of both levels under
 `build/handoff/`.
 
-Sign-off itself does not trace the scan chains, time both levels flat, count crosstalk, or
-measure the SLVT share, the channel widths and the drop at the sensor's pins, so those are the
-project's scripts, each seen to fail on a bad input in `tests/flow/cases/` or
-`tests/flow/crosstalk/cases/`. Flat timing and the sensor drop read the files that the sign-off
-runs leave (extracted parasitics and voltages), and the crosstalk check extracts for itself.
+Sign-off itself does not trace the scan chains, time both levels flat, count crosstalk, hold
+the port register skew to the specification's 5 ps under its limit, or measure the SLVT share,
+the channel widths and the drop at the sensor's pins, so those are the project's scripts, each
+seen to fail on a bad input in `tests/flow/cases/` or `tests/flow/crosstalk/cases/`. Flat timing,
+the sensor drop and the port skew margin read what the sign-off runs leave (extracted
+parasitics, voltages and the report), and the crosstalk check extracts for itself.
 
 Make `build/` a link to a folder outside the checkout before a long run. The layout stages of
 each level are targets of their own (`make lane-place`, `make top-grt` and so on, see
