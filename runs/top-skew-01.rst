@@ -128,7 +128,9 @@ crosstalk bound                     lane +9.7 / +14.1 ps, top -17.5 (open) / +4.
 A CI trial of commit ``777246e`` (this flow with the documents' change of the cancelled lane
 write), from a fresh clone with an empty HOME beside the sign-off of this run, ended 55 passed,
 0 failed in 40 minutes (lane layout 273 s, top layout 1,756 s), with the same DEF checksums
-as this run.
+as this run. A CI trial of commit ``750456b`` (these documents) alone on the machine ended
+55 passed, 0 failed in 36 minutes (lane layout 176 s, top layout 1,634 s), with the same DEF
+checksums.
 
 Figures of the top
 ------------------

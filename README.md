@@ -238,9 +238,9 @@ the bench and design at both levels, the mutants and coverage, and both levels' 
 routing to their final databases and GDS, with early sign-off, floorplan, slack, router, scan
 shift and equivalence checks, and the crosstalk bound (`make crosstalk`) on both routed
 databases after its bad inputs. It ends with a line `N passed, N failed`. From a clean clone of
-commit `777246e`, with `.ci/run` and an empty HOME on this machine's 15 cores, beside a sign-off
-run of the top, it ended 55 passed, 0 failed in 40 minutes, 29 of them in the top's layout, and
-built both levels to the DEF checksums of run top-skew-01. The longer checks of each level run
+commit `750456b`, with `.ci/run` and an empty HOME on this machine's 15 cores and nothing else
+running, it ended 55 passed, 0 failed in 36 minutes, 27 of them in the top's layout, and built
+both levels to the DEF checksums of run top-skew-01. The longer checks of each level run
 side by side, the lane's beside the top's layout.
 
 `make test` runs the quick checks. `make signoff` rebuilds both levels, runs the sign-off command
